@@ -1,0 +1,478 @@
+..
+   ===========================================================================
+   specification.rst  Ektara-EC block specification
+   ===========================================================================
+
+==============================
+Ektara-EC block specification
+==============================
+
+Ektara-EC is the nonlinear frequency-domain echo canceller of an eight-port
+VDSL2 line-card chip. One block serves all eight lines. For each line and
+symbol it models the line driver's third- and fifth-order distortion from the
+transmit samples, transforms both orders to the lowest 512 tones, and
+subtracts three adaptive kernels (linear, third and fifth order) from the
+received tones. The kernels adapt by decision-error LMS. The block is one
+level, ``ektara_ec``, on IHP SG13G2 at 128 MHz under a long-life timing
+set-up. Ports, registers and stream rules are given in the interface
+specification (Ektara-EC interface specification).
+
+1. Rates and parameters
+=======================
+
+The block runs on one clock, ``clk``, at 128 MHz. The symbol period is
+32,000 cycles (250 us).
+
+.. table:: Rates
+
+   ===================================== ==========================================
+   Quantity                              Value
+   ===================================== ==========================================
+   Core clock                            128 MHz (7.8125 ns)
+   Lines                                 8
+   Tones per line                        512 (tones 0 to 511)
+   Kernels                               3 (linear, third order, fifth order)
+   Transmit samples per line and symbol  4,096, carried as 1,024 beats of 4 x 16 bits
+   Decimated samples per line            1,024 complex
+   Kernel engine rate                    one tone every 2 cycles
+   ===================================== ==========================================
+
+The parameter ``LANES`` sets the front-end width. It is 4 by default and 2 in
+the smaller build. Any other value stops elaboration, because a 4-sample beat
+and four polyphase branches do not divide among 3 lanes without a gearbox and
+four coefficient sets in every lane. ``LANES`` changes the cycle budget and
+never a result.
+
+2. Number formats
+=================
+
+Samples, basis values, tones, coefficients and errors are 16-bit two's
+complement fractions (Q1.15, value = integer / 2^15). A complex word is 32
+bits with I (real part) in bits [31:16] and Q (imaginary part) in bits
+[15:0].
+
+The operators below are used throughout.
+
+.. table:: Arithmetic operators
+
+   ============== ========================================================
+   Operator       Definition
+   ============== ========================================================
+   rnd(x, n)      (x + 2^(n-1)) >> n, arithmetic shift (round half up)
+   sat16(x)       x limited to -32,768 .. 32,767
+   cm(a, b)       complex product, (ar*br - ai*bi) + j(ar*bi + ai*br), exact
+   conj(b)        br - j*bi
+   ============== ========================================================
+
+Every intermediate sum and product is exact. Rounding and saturation happen
+only where a rule below names them.
+
+3. Front end
+============
+
+3.1 Sample order
+----------------
+
+Beat ``b`` (0 to 1,023) of a line carries samples ``s = 4b + p`` for ``p``
+= 0 to 3, sample ``4b`` in data bits [15:0] and sample ``4b+3`` in bits
+[63:48]. Sample ``s`` of a line's previous symbol is taken as sample
+``s - 4,096`` of the current one.
+
+3.2 Clip and powers
+-------------------
+
+Each sample ``x`` is clipped to the clip level ``c`` (0 to 32,767, from the
+clip register, sampled at line start):
+
+* ``xc = min(max(x, -c), c)``
+* ``x2 = rnd(xc * xc, 15)`` (0 to 32,766)
+* ``x3 = rnd(x2 * xc, 15)``
+* ``x4 = rnd(x2 * x2, 15)``
+* ``x5 = rnd(x4 * xc, 15)``
+
+No saturation is needed, since ``|xc|`` is at most 32,767.
+
+3.3 Decimation filter
+---------------------
+
+The decimator is a 64-tap low-pass filter, decimating by 4. Its output ``m``
+(0 to 1,023) for input sequence ``u`` is:
+
+``y[m] = sat16(rnd(sum(k = 0..63) h[k] * u[4m + 3 - k], 15))``
+
+The filter runs on ``u = x3`` and on ``u = x5``, and the decimated sample is
+``z[m] = y3[m] + j*y5[m]``. Inputs with ``4m + 3 - k < 0`` come from the
+line's previous symbol (section 3.4).
+
+The coefficients are a Hamming-windowed sinc with a cutoff of 0.11 of the
+input rate, normalized to unit gain and rounded to Q1.15 (sum 32,766). They
+are symmetric, ``h[k] = h[63 - k]``. The table gives ``h[0]`` to ``h[31]``.
+
+.. table:: Decimation filter coefficients h[0] to h[31]
+
+   ===== ======= ======= ======= ======= ======= ======= ======= =======
+   k     +0      +1      +2      +3      +4      +5      +6      +7
+   ===== ======= ======= ======= ======= ======= ======= ======= =======
+   0     6       22      31      28      7       -27     -61     -75
+   8     -49     18      105     168     157     51      -124    -293
+   16    -356    -241    47      404     657     631     247     -411
+   24    -1085   -1417   -1082   69      1912    4054    5942    7048
+   ===== ======= ======= ======= ======= ======= ======= ======= =======
+
+In hardware the filter is four polyphase branches of 16 taps. Branch ``r``
+holds ``h[4j + r]`` for ``j`` = 0 to 15 and is fed by samples of phase ``p =
+3 - r``. At 4 lanes, lane ``p`` takes sample ``4b + p`` of each beat and owns
+the branch of that phase for both orders. At 2 lanes a beat takes 2 cycles
+and lane ``q`` serves phases ``q`` and ``q + 2`` in turn. The branch sums are
+added exactly across lanes before the single rounding above.
+
+3.4 Tail and head buffer
+------------------------
+
+The filter history spans 60 samples of the previous symbol. At the start of a
+line the last 64 clipped samples ``xc`` of that line's previous symbol are
+read from the tail memory and pass through the powers and the filter without
+producing output (priming). They are not clipped again. At the end of the
+line its own last 64 clipped samples (beats 1,008 to 1,023) are written
+back. After reset the tail is zero.
+
+The tail memory is one two-port 512 x 32 macro:
+
+.. table:: Tail memory map
+
+   ============ =================================================================
+   Address      Contents
+   ============ =================================================================
+   32l + w      line ``l``, samples 4,032 + 2w (bits [15:0]) and 4,033 + 2w (bits [31:16]), w = 0 to 31
+   256 + m      head buffer, ``z[m]`` for m = 0 to 255 of the line in the front end
+   ============ =================================================================
+
+Decimated samples ``z[0]`` to ``z[255]`` go to the head buffer and ``z[256]``
+to ``z[1023]`` to the FFT working memory at address ``m``. The head buffer
+lets a line's front end run while the previous line's tone pass holds the
+working memory.
+
+3.5 Truncated and overlong lines
+--------------------------------
+
+A line is exactly 1,024 beats. If ``last`` comes on beat ``b`` < 1,023, the
+front end continues with zero samples for beats ``b + 1`` to 1,023 without
+taking further beats, and counts a framing fault. If beat 1,023 comes without
+``last``, the line ends there, a framing fault is counted, and the following
+beats are dropped up to and including the next ``last`` (each counted as
+dropped).
+
+4. FFT
+======
+
+4.1 Transform
+-------------
+
+Each line's 1,024 decimated samples are transformed as one complex sequence.
+The transform is two radix-32 passes over the working memory (``N = 1,024 =
+32 x 32``). With ``n = 32*n1 + n2`` and ``k = k1 + 32*k2``:
+
+* Pass 1, for each column ``n2``: a 32-point transform over ``n1`` of
+  ``z[32*n1 + n2]`` gives ``A[n2][k1]``, which is multiplied by the twiddle
+  ``W1024^(n2*k1)`` and written to address ``32*k1 + n2``.
+* Pass 2, for each row ``k1``: a 32-point transform over ``n2`` of
+  ``A[n2][k1]`` gives ``Z[k1 + 32*k2]``, written to address ``32*k1 + k2``.
+
+Bin ``k`` therefore ends at the digit-swapped address ``32*(k mod 32) + (k
+div 32)``. ``W_M^e`` is ``exp(-2*pi*j*e/M)``.
+
+4.2 The 32-point transform
+--------------------------
+
+The 32-point transform is a radix-2 decimation-in-frequency transform of
+five stages with spans ``L`` = 16, 8, 4, 2 and 1. Stage ``L`` works on blocks
+of ``2L`` elements of the array ``x``. For ``i`` = 0 to ``L - 1`` in each
+block, with ``u = x[i]`` and ``v = x[i + L]``:
+
+* ``x[i] = S(u + v)``
+* ``x[i + L] = T(S(u - v), 16*i/L)``, the twiddle exponent counted in
+  ``W32``
+
+After the fifth stage ``x[q]`` holds bin ``bitrev5(q)``. In pass 1, ``S(a) =
+sat16(rnd(a, 1))`` on each component (every stage halves, so pass 1 scales by
+1/32). In pass 2, ``S(a) = sat16(a)`` (no scaling). The transform as a whole
+is the DFT divided by 32, which keeps the power of a noise-like input.
+Tonal inputs can saturate in pass 2.
+
+4.3 Twiddles
+------------
+
+The twiddle operation ``T(a, e)`` multiplies by ``W_M^e``. ``W32^e`` is
+``W1024^(32e)``, so one table serves both. With ``e`` reduced modulo 1,024:
+
+* ``e = 0``: ``T(a) = a`` (bypass)
+* ``e = 256`` (``-j``): ``T(a) = sat16(ai) + j*sat16(-ar)``
+* otherwise: ``T(a) = sat16(rnd(cm(a, w), 15))`` on each component, with
+  ``w = C(e) - j*S(e)``
+
+The table is a quarter wave, ``Q[i] = floor(32,767 * sin(2*pi*i/1,024) +
+0.5)`` for ``i`` = 0 to 256 (``Q[256]`` = 32,767). For ``e = 256*q + r``
+with ``r`` = 0 to 255:
+
+.. table:: Twiddle components by quadrant
+
+   ===== ============= =============
+   q     C(e)          S(e)
+   ===== ============= =============
+   0     Q[256 - r]    Q[r]
+   1     -Q[r]         Q[256 - r]
+   2     -Q[256 - r]   -Q[r]
+   3     Q[r]          -Q[256 - r]
+   ===== ============= =============
+
+4.4 Engine and schedule
+-----------------------
+
+The engine is two radix-2 single-path delay-feedback pipelines (path A and
+path B), each taking one word a cycle, so the engine reads and writes two
+words a cycle. A pass works on pairs of transforms: path A takes column (or
+row) ``2q`` and path B takes ``2q + 1``. The working memory is two two-port
+512 x 32 macros (FFT-A and FFT-B). Address ``a`` (0 to 1,023) lies in bank
+``a[0] xor a[5]`` at word ``a[9:1]``. Port A of each macro reads and port B
+writes.
+
+Path A reads its transform 8 cycles ahead of path B, and an 8-word delay
+aligns the two at the pipelines' inputs. In pass 1, elements ``n1`` < 8 come
+from the head buffer, so path A reads it in the first 8 cycles of a pair and
+path B in the next 8. The two working-memory reads of a cycle then always lie
+in different banks, and so do the two writes. Pass 2 starts when the last
+write of pass 1 has landed.
+
+5. Kernel engine
+================
+
+5.1 Bases
+---------
+
+For tone ``t`` (0 to 511) the basis split reads ``Z(t) = a + jb`` and ``Z(N
+- t) = c + jd`` (``Z(N) = Z(0)``) and forms:
+
+* ``X3(t) = sat16(rnd(a + c, 1)) + j*sat16(rnd(b - d, 1))``
+* ``X5(t) = sat16(rnd(b + d, 1)) + j*sat16(rnd(c - a, 1))``
+
+The linear basis ``X1(t)`` is the transmit tone from the ``tx_tone_`` stream.
+The bases of kernels 1, 3 and 5 are ``B1 = X1``, ``B3 = X3`` and ``B5 = X5``.
+
+5.2 Cancellation
+----------------
+
+With the line's coefficients ``H1``, ``H3`` and ``H5`` of tone ``t`` and the
+received tone ``Y``:
+
+* ``P = cm(H1, B1) + cm(H3, B3) + cm(H5, B5)`` (exact)
+* ``C = sat16(Y - rnd(P, 15))`` on each component
+
+``C`` is sent as the cancelled tone.
+
+5.3 Update
+----------
+
+The decision error ``e`` of a tone is its cancelled tone minus its decision,
+in the cancelled tone's scale. When ``e`` is matched to its tone, each kernel
+``k`` of a line that is not frozen is written as:
+
+* ``D = cm(e, conj(Bk))`` (exact)
+* ``Hk = sat16(Hk + rnd(D, 15 + step))`` on each component
+
+``step`` is the step shift (0 to 15) and ``Hk`` is the value read when the
+tone was fetched. Larger ``step`` values adapt more slowly.
+
+5.4 Error window
+----------------
+
+The window holds up to 16 tones in flight, each with its line, index, bases,
+coefficients, step and freeze flag. An entry is taken when its transmit tone
+is accepted, and retired when its error is matched, when a later error is
+matched, when it expires, or when its pass ends before its received tone
+arrived. The rules for matching are given in the interface specification.
+Sixteen entries cover the longest round trip of a tone, about 24 cycles from
+the transmit tone to the error, at one tone every two cycles.
+
+5.5 Slices and coefficient memory
+---------------------------------
+
+Each kernel has a slice with four single-port 512 x 64 macros, one for each
+line pair ``p``, addressed by tone. Bits [31:0] hold line ``2p`` and bits
+[63:32] line ``2p + 1``, each as 16-bit I (upper) and Q (lower). Writes use
+the bit mask, so a write touches one line. Each slice has one complex
+multiplier, used for ``cm(Hk, Bk)`` in one cycle and ``cm(e, conj(Bk))`` in
+the other. Each tone slot of 2 cycles gives a macro one read and one write.
+
+6. Cycle budget
+===============
+
+Lines are processed one at a time in the order of the transmit-sample
+stream. A line's load into the working memory, its two FFT passes and its
+tone pass share the working memory and run in sequence. Priming and the
+head-buffer part of the load overlap the previous line. The budget below, in
+cycles, is the design target; the measured figures are in the runs records.
+
+.. table:: Cycle budget per line
+
+   ============================================== ======== ========
+   Step                                           4 lanes  2 lanes
+   ============================================== ======== ========
+   Tail read and filter priming (overlapped)      40       40
+   Head buffer load (overlapped)                  256      512
+   Load after the head buffer (768 samples)       768      1,536
+   FFT passes, 2 x (512 + pipeline)               1,100    1,100
+   Tone pass over 512 tones                       1,044    1,044
+   Per line, working memory held                  about 2,912  about 3,680
+   Per symbol of 8 lines                          about 23,300 about 29,450
+   ============================================== ======== ========
+
+The next line may start its front end once the previous line's pass 1 has
+read the head buffer. Both builds fit the 32,000-cycle symbol period.
+
+7. Configuration
+================
+
+Typed beats on the transmit-tone stream write the step shift, the clip level
+and the freeze mask, and request coefficient and register read-back. Clip
+level, step shift and the line's freeze bit are sampled together when a
+line's front end starts. The clip level applies to that line's samples, and
+step and freeze travel with the line through its tone pass and its
+outstanding errors. A write therefore takes effect from the next line start
+and never in the middle of a line.
+
+8. Clocks, reset, modes and test
+================================
+
+8.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ================= ========== ============================ ======
+   Clock             Port       Period                       Mode
+   ================= ========== ============================ ======
+   Core clock        clk        7.8125 ns (128 MHz)          func
+   Scan shift clock  scan_clk   20 ns, asynchronous to clk   shift
+   ================= ========== ============================ ======
+
+A clock mux behind a wrapper selects ``scan_clk`` while ``scan_mode`` is 1,
+so each mode has one clock. ``scan_mode`` changes only while ``rst_n`` is
+asserted. Root clock gates (kit ICG ``sg13g2_slgcp_1`` behind a wrapper, test
+enable on ``scan_mode``) gate each lane, the FFT and each kernel slice, and
+open only while that unit has work. Synthesis adds enable-based gates below
+them.
+
+8.2 Timing set-up
+-----------------
+
+The long-life set-up adds margin to the kit's corners.
+
+.. table:: Timing set-up
+
+   ============================== ========================================
+   Item                           Value
+   ============================== ========================================
+   Setup uncertainty              3% of the period (0.234 ns on clk)
+   Hold uncertainty               50 ps
+   Early derate                   0.95 on cells and nets
+   Late derate                    1.05 on nets, 1.09 on every cell and macro
+   Maximum transition             0.8 ns data, 0.4 ns clock
+   Clock skew                     0.6 ns over every flop
+   Insertion delay                3.0 ns at every sink
+   ============================== ========================================
+
+The macros' read access at the slow corner is 6.42 to 6.69 ns (1P 512 x 64)
+and 6.56 to 6.72 ns (2P 512 x 32). With the 9% late derate the 2P read takes
+7.15 to 7.33 ns of a 7.58 ns budget. Every macro output is therefore captured
+by a flop at its pin with no logic in between, each macro's clock pin leads
+its capture flops by 0.3 to 0.5 ns, and macro clock pins see at most 0.15 ns
+of transition. The macro inputs have negative setup (-0.6 to -0.9 ns), which
+absorbs the lead.
+
+8.3 Reset
+---------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer behind a wrapper. It must stay asserted for at least 4 ``clk``
+cycles. After release the block sweeps zeros into every coefficient and tail
+word (512 cycles). No port accepts a transfer while the logic behind it is in
+reset or in the sweep. The interface specification gives the first transfer
+that may follow.
+
+8.4 Modes and scan
+------------------
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``scan_mode`` = 1, ``scan_en`` = 1). In ``scan_mode`` the reset synchronizer
+is bypassed, the root clock gates are open and the memories' enables are held
+off. Scan uses mux-D flops in 16 chains of equal length, ``scan_in[15:0]``
+to ``scan_out[15:0]``, inserted after the floorplan and stitched by location
+after global placement. ``scan_en`` gets a buffer tree. No chain ends on a
+synchronizer's first stage. The RTL declares the scan ports and drives
+``scan_out`` low until the chains are stitched.
+
+9. Memories
+===========
+
+All memories are the kit's macros behind wrappers, which tie the BIST inputs
+inactive and ``A_DLY`` and ``B_DLY`` to 1. Each wrapper registers the read
+data in a capture flop at the macro pin, so a read returns its data 2 cycles
+after the address is presented.
+
+.. table:: Memories
+
+   ======================= ================================ ===== ===========================================
+   Use                     Macro                            Count Organization
+   ======================= ================================ ===== ===========================================
+   Coefficients            RM_IHPSG13_1P_512x64_c2_bm_bist  12    kernel k, line pair p, address = tone
+   FFT working data        RM_IHPSG13_2P_512x32_c2_bm_bist  2     1,024 complex words, bank a[0] xor a[5]
+   Tail and head buffer    RM_IHPSG13_2P_512x32_c2_bm_bist  1     section 3.4
+   ======================= ================================ ===== ===========================================
+
+While a line is in its tone pass only its three coefficient macros are
+enabled, apart from read-backs.
+
+10. Floorplan
+=============
+
+The die is a 3:2 rectangle, wider than tall, with the core inset 25 um on
+every side. Utilization (standard cells, taps and macros over the core) is
+62% at the floorplan. The floorplan script derives the outline from the
+synthesized cell area and the macro area, and every position from the core
+width ``W`` and height ``H``.
+
+.. table:: Floorplan regions
+
+   ============== ============================================ ============================================
+   Region         Place                                        Contents
+   ============== ============================================ ============================================
+   Front end      west, from the tail memory to the north edge lanes, transmit ports (west), scan ports (north)
+                  and into the west half of the FFT column
+   Tail memory    x 0 to 686 um, south edge, MX                tail and head buffer
+   FFT column     686 um wide, east of the front end           FFT-A north (R0), FFT-B south (MX), engine and
+                                                               basis split in the east half
+   Kernel slices  1,580 um wide, east of the FFT column        kernels 1, 3 and 5, north to south; two macros
+                                                               on top (R0), a channel of (H - 1,178)/3 um, two
+                                                               macros below (MX)
+   Spine          east 105 um                                  kernel common part; receive, error and output
+                                                               ports on the east edge
+   ============== ============================================ ============================================
+
+The clock enters on the north edge through a notch of about 30 um between
+FFT-A and the first coefficient macro, above the root gates at the die
+centre.
+
+11. Power grid
+==============
+
+Standard-cell rails are on Metal1. Horizontal straps on Metal5 cross the
+whole core and the macros, whose ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are
+on Metal4. Vertical straps on TopMetal1 are the block's supply pins, and the
+chip connects them from TopMetal2, which the block leaves free. Static drop is
+at most 2% on each rail at the workload's power.
+
+12. Size
+========
+
+The planned size is about 115,000 cells. The first synthesis counts cells by
+unit and sets ``LANES``. The figures are in the runs records.

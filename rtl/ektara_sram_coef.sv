@@ -1,0 +1,49 @@
+// ============================================================================
+// ektara_sram_coef.sv  single-port 512x64 coefficient macro wrapper
+// ============================================================================
+module ektara_sram_coef (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  output logic [63:0] read_data
+);
+
+  logic        macro_enable;
+  logic        macro_write;
+  logic        macro_read;
+  logic [63:0] macro_read_data;
+
+  assign macro_enable = enable & ~scan_mode;
+  assign macro_write  = macro_enable & write;
+  assign macro_read   = macro_enable & ~write;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK        (clk),
+    .A_MEN        (macro_enable),
+    .A_WEN        (macro_write),
+    .A_REN        (macro_read),
+    .A_ADDR       (address),
+    .A_DIN        (write_data),
+    .A_DLY        (1'b1),
+    .A_DOUT       (macro_read_data),
+    .A_BM         (write_mask),
+    .A_BIST_CLK   (1'b0),
+    .A_BIST_EN    (1'b0),
+    .A_BIST_MEN   (1'b0),
+    .A_BIST_WEN   (1'b0),
+    .A_BIST_REN   (1'b0),
+    .A_BIST_ADDR  (9'd0),
+    .A_BIST_DIN   (64'd0),
+    .A_BIST_BM    (64'd0)
+  );
+
+  // capture flop at the macro pins
+  always_ff @(posedge clk) begin
+    read_data <= macro_read_data;
+  end
+
+endmodule
