@@ -1,0 +1,77 @@
+# ============================================================================
+# ektara_ec.toml  sign-off configuration of the ektara_ec level
+# ============================================================================
+include = "signoff/ektara_ec.limits.toml"
+design  = "design.json"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# coefficients, 12 instances
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# FFT working memory and tail, 3 instances
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ============================================================================
+# Layout outputs
+# ============================================================================
+
+[files]
+synth = "build/flow/synth/ektara_ec.v"
+def   = "build/flow/final/ektara_ec.def"
+gds   = "build/flow/final/ektara_ec.gds"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# full-load window of the workload run, as the testbench prints it
+[power]
+workload = "test=workload"
+mode     = "func"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement, so only the layout has them; the RTL ties scan_out low until then"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Test modes come first, so that func keeps the reset entry.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses u_reset_sync so that the shift clock never waits on a synchronized release; rst_n then drives every flop's reset directly, is held released while the chains shift and changes only with scan_clk stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+stages = 2
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_reset_sync, whose output resets the rest of the block"
