@@ -21,7 +21,13 @@ module ektara_reset_sync (
     end
   end
 
-  // scan bypass: the shift clock must not depend on a synchronized reset
-  assign rst_n_sync = scan_mode ? rst_n_async : second_stage;
+  // scan bypass: a kit mux cell, so that synthesis builds no glitching
+  // gate structure on the reset net
+  sg13g2_mux2_2 u_bypass (
+    .A0 (second_stage),
+    .A1 (rst_n_async),
+    .S  (scan_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule
