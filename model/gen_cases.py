@@ -1,0 +1,546 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py  writes the testbench cases into tests/cases
+# ============================================================================
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ektara_block as block  # noqa: E402
+import ektara_model as arith  # noqa: E402
+from line_driver import LineDriver  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+SMP = 0
+TX = 1
+RX = 2
+PAUSE = 3
+STREAM_NAMES = {SMP: "smp", TX: "tx", RX: "rx"}
+
+EVENT_END = 0
+EVENT_RESET_SMP = 1
+EVENT_RESET_TX = 2
+EVENT_IDLE_START = 3
+EVENT_IDLE_END = 4
+EVENT_GATE = 5
+
+LAG = 4
+UNUSED = 0x1FF
+
+TIMINGS = [
+    block.Timing(slot=2, latency=4, delay=4),
+    block.Timing(slot=2, latency=2, delay=1),
+    block.Timing(slot=3, latency=8, delay=6),
+    block.Timing(slot=2, latency=8, delay=10),
+    block.Timing(slot=4, latency=3, delay=2),
+]
+
+
+# ----------------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------------
+
+
+class Case:
+    def __init__(self, name, seed, **driver):
+        self.name = name
+        self.driver = LineDriver(seed, **driver)
+        self.ops = []
+        self.counts = {SMP: 0, TX: 0, RX: 0}
+        self.events = []
+        self.starts = []
+        self.unchecked = set()
+
+    # streams
+
+    def smp(self, line, data, last):
+        self.ops.append(("smp", line, data, last))
+        self.counts[SMP] += 1
+
+    def tx(self, kind, line, index, data):
+        self.ops.append(("tx", kind, line, index, data))
+        self.counts[TX] += 1
+
+    def rx(self, line, index, data, action=block.ACT_NORMAL, decision=0):
+        self.ops.append(("rx", line, index, data, action, decision))
+        self.counts[RX] += 1
+
+    def write(self, address, value, line=0):
+        self.tx(block.KIND_WRITE, line, address, value)
+
+    def read_register(self, address, line=0):
+        self.tx(block.KIND_REGISTER, line, address, 0)
+
+    def read_coefficient(self, line, tone, selector):
+        self.tx(block.KIND_COEFFICIENT, line, tone, selector)
+
+    # synchronization
+
+    def gate(self, waiting, condition, count=None):
+        """The next beat of `waiting` waits for `count` beats of `condition`."""
+        if count is None:
+            count = self.counts[condition]
+        if count == 0:
+            return
+        self.events.append((EVENT_GATE, (waiting << 26) | (condition << 24) | count, self.counts[waiting]))
+
+    def pause(self, streams, cycles):
+        for stream in streams:
+            self.events.append((EVENT_GATE, (stream << 26) | (PAUSE << 24) | cycles, self.counts[stream]))
+        self.ops.append(("pause", cycles))
+
+    def reset(self, stream, length=4):
+        event = EVENT_RESET_SMP if stream == SMP else EVENT_RESET_TX
+        self.events.append((event, length, self.counts[stream]))
+        self.ops.append(("reset",))
+
+    def idle(self, cycles):
+        self.events.append((EVENT_IDLE_START, 0, self.counts[TX]))
+        self.events.append((EVENT_IDLE_END, cycles, self.counts[TX]))
+
+    # line-level helpers
+
+    def dummy_last(self):
+        self.smp(0, 0, 1)
+
+    def samples(self, beats, first=0, stop=None, last_at=arith.BEATS - 1, line=0):
+        stop = len(beats) if stop is None else stop
+        if first == 0:
+            self.starts.append(self.counts[SMP])
+        for b in range(first, stop):
+            self.smp(line, beats[b], int(b == last_at))
+
+    def tones(self, line, sym, start, indices=range(arith.TONES), rx_indices=None, actions=None,
+              extra=None, lag=LAG):
+        """Tones of one line; a received tone follows its transmit tone by `lag` beats.
+
+        The calls in `extra` run after the transmit tone of their index and before
+        the received tones that this transmit tone releases.
+        """
+        actions = actions or {}
+        extra = extra or {}
+        tx_indices = list(indices)
+        rx_indices = tx_indices if rx_indices is None else list(rx_indices)
+        self.gate(TX, SMP, start + 1)
+        self.gate(TX, RX)
+        self.gate(RX, SMP, start + 1)
+        pending = list(rx_indices)
+        for position, index in enumerate(tx_indices):
+            self.tx(block.KIND_TONE, line, index, sym["tones"][index])
+            for item in extra.get(index, ()):
+                item(self)
+            released = tx_indices[position - lag] if position >= lag else -1
+            while pending and pending[0] <= released:
+                self.received(line, sym, pending.pop(0), actions)
+        for tone in pending:
+            self.received(line, sym, tone, actions)
+
+    def received(self, line, sym, tone, actions):
+        self.rx(line, tone, sym["rx"][tone], actions.get(tone, block.ACT_NORMAL), sym["decisions"][tone])
+
+    # model
+
+    def run(self, timing, lanes=4):
+        model = block.Block(lanes=lanes, timing=timing)
+        for op in self.ops:
+            if op[0] == "smp":
+                model.sample(*op[1:])
+            elif op[0] == "tx":
+                model.transmit(*op[1:])
+            elif op[0] == "rx":
+                model.receive(*op[1:])
+            elif op[0] == "pause":
+                model.timeout(op[1])
+            elif op[0] == "reset":
+                model.settle()
+                model.reset()
+        model.settle()
+        if model.uncertain:
+            raise RuntimeError(f"{self.name}: timing-dependent outcome: {model.uncertain[:4]}")
+        return model
+
+    def solve(self):
+        results = [self.run(timing) for timing in TIMINGS]
+        first = results[0]
+        for other in results[1:]:
+            if other.outputs != first.outputs or other.reads != first.reads:
+                raise RuntimeError(f"{self.name}: outputs depend on timing")
+            if other.actions != first.actions:
+                raise RuntimeError(f"{self.name}: error actions depend on timing")
+            for address in block.COUNTERS:
+                if other.counters[address] != first.counters[address]:
+                    self.unchecked.add(address)
+        return first
+
+    # files
+
+    def write_files(self):
+        model = self.solve()
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        smp, tx, rx = [], [], []
+        for op in self.ops:
+            if op[0] == "smp":
+                _, line, data, last = op
+                smp.append((last << 67) | (line << 64) | data)
+            elif op[0] == "tx":
+                _, kind, line, index, data = op
+                tx.append(tone_word(kind, line, index, data))
+            elif op[0] == "rx":
+                _, line, index, data, _, _ = op
+                rx.append((line << 41) | (index << 32) | data)
+        decisions = [op[5] for op in self.ops if op[0] == "rx"]
+        dec = [(action << 32) | decision for action, decision in zip(model.actions, decisions)]
+        if len(dec) != len(rx):
+            raise RuntimeError(f"{self.name}: {len(rx)} received tones but {len(dec)} outcomes")
+        out = [tone_word(*item) for item in model.outputs]
+        reads = [tone_word(*item) for item in model.reads]
+        counters = [(0 if address in self.unchecked else 1 << 16) | model.counters[address]
+                    for address in block.COUNTERS]
+        events = [(event << 60) | (argument << 32) | position for event, argument, position in self.events]
+        events.append(EVENT_END << 60)
+        meta = [len(smp), len(tx), len(rx), len(out), len(reads), model.lines_processed, 0, len(events)]
+        save(folder, "meta.hex", meta, 8)
+        save(folder, "smp.hex", smp, 17)
+        save(folder, "tx.hex", tx, 12)
+        save(folder, "rx.hex", rx, 11)
+        save(folder, "dec.hex", dec, 9)
+        save(folder, "out.hex", out, 12)
+        save(folder, "reads.hex", reads, 12)
+        save(folder, "counters.hex", counters, 5)
+        save(folder, "events.hex", events, 16)
+        return model
+
+
+def tone_word(kind, line, index, data):
+    return (kind << 44) | (line << 41) | (index << 32) | data
+
+
+def save(folder, name, words, digits):
+    with open(os.path.join(folder, name), "w") as handle:
+        handle.write(f"// {name}  generated by model/gen_cases.py, do not edit\n")
+        for word in words:
+            handle.write(f"{word:0{digits}X}\n")
+
+
+# ----------------------------------------------------------------------------
+# Traffic patterns
+# ----------------------------------------------------------------------------
+
+
+def line_card(case, schedule, tone_options=None):
+    """Normal line card order for a list of (line, symbol data) slots."""
+    tone_options = tone_options or {}
+    case.samples(schedule[0][1]["beats"], line=schedule[0][0])
+    for slot, (line, sym) in enumerate(schedule):
+        start = case.starts[slot]
+        following = schedule[slot + 1] if slot + 1 < len(schedule) else None
+        if following is not None:
+            case.samples(following[1]["beats"], 0, arith.HEAD, line=following[0])
+        case.tones(line, sym, start, **tone_options.get(slot, {}))
+        if following is not None:
+            case.samples(following[1]["beats"], arith.HEAD, line=following[0])
+
+
+def symbols(case, lines, count, **options):
+    return [(line, case.driver.symbol(line, **options)) for _ in range(count) for line in lines]
+
+
+def configure(case, step):
+    case.write(block.STEP, step)
+    case.dummy_last()
+    case.gate(SMP, TX)
+
+
+# ----------------------------------------------------------------------------
+# Bench runs
+# ----------------------------------------------------------------------------
+
+
+def workload():
+    case = Case("workload", seed=101)
+    configure(case, step=1)
+    line_card(case, symbols(case, range(arith.LINES), 3))
+    case.write(block.FREEZE, 0xFF)
+    case.idle(4000)
+    return case
+
+
+def roundtrip():
+    case = Case("roundtrip", seed=202)
+    configure(case, step=1)
+    schedule = symbols(case, range(arith.LINES), 2)
+    options = {slot: {"actions": dict.fromkeys(range(arith.TONES), block.ACT_AT_LIMIT)}
+               for slot in range(len(schedule))}
+    line_card(case, schedule, options)
+    return case
+
+
+def readback():
+    case = Case("readback", seed=303)
+
+    # reads before any line
+    case.read_coefficient(2, 7, 0)
+    for address in (block.BUILD, block.STEP, block.CLIP, block.FREEZE, 0x07F, block.TONE_DROPPED):
+        case.read_register(address, line=5)
+    configure(case, step=2)
+    case.read_register(block.STEP)
+
+    # mid-pass reads in the second symbol
+    def during_line2(c):
+        for selector in range(4):
+            c.read_coefficient(2, 100, selector)
+        c.read_coefficient(2, 450, 0)
+        c.read_coefficient(3, 100, 0)
+        c.read_coefficient(3, 301, 2)
+        c.read_coefficient(5, 200, 1)
+        c.read_register(block.STEP, line=2)
+
+    def during_line3(c):
+        c.read_coefficient(2, 511, 2)
+        c.read_coefficient(3, 20, 0)
+        c.read_coefficient(3, 500, 1)
+        c.read_coefficient(4, 500, 1)
+        c.read_register(block.BUILD, line=3)
+
+    schedule = symbols(case, (2, 3, 5), 2)
+    line_card(case, schedule, {3: {"extra": {300: [during_line2]}}, 4: {"extra": {250: [during_line3]}}})
+
+    # reads at rest
+    case.pause([TX], 200)
+    for address in (block.ERR_MATCHED, block.LINES_DONE, block.TONE_UNANSWERED):
+        case.read_register(address, line=1)
+    case.write(block.LINES_DONE, 0)
+    case.read_register(block.LINES_DONE)
+    for line, tone in ((2, 0), (3, 255), (5, 511), (5, 100)):
+        for selector in range(3):
+            case.read_coefficient(line, tone, selector)
+    return case
+
+
+def errors():
+    case = Case("errors", seed=404)
+    configure(case, step=1)
+    faults = {
+        10: block.ACT_OMIT,
+        20: block.ACT_TWICE,
+        30: block.ACT_SWAP,
+        40: block.ACT_LATE,
+        50: block.ACT_AT_LIMIT,
+        **dict.fromkeys(range(502, 512), block.ACT_AT_LIMIT),
+    }
+    missing_run = dict.fromkeys(range(200, 210), block.ACT_OMIT)
+    missing_run[511] = block.ACT_LATE
+    missing_end = dict.fromkeys(range(502, 512), block.ACT_OMIT)
+
+    def pause_after_run(c):
+        c.pause([RX], 40)
+
+    schedule = symbols(case, (0, 1), 2)
+    options = {
+        0: {"actions": faults},
+        1: {"actions": missing_run, "extra": {210 + LAG: [pause_after_run]}},
+        3: {"actions": missing_end},
+    }
+    line_card(case, schedule, options)
+    return case
+
+
+def truncated():
+    case = Case("truncated", seed=505)
+    configure(case, step=1)
+    schedule = symbols(case, (0, 1, 2, 3), 1)
+
+    # line 1 ends early at beat 700, line 2 misses its last and runs over by 3 beats
+    schedule_beats = [list(sym["beats"]) for _, sym in schedule]
+
+    def stray(c):
+        c.tx(block.KIND_TONE, 7, 33, 0x12345678)
+        c.rx(7, 34, 0x0ABC0DEF)
+
+    case.samples(schedule_beats[0], line=0)
+    start0 = case.starts[0]
+    case.samples(schedule_beats[1], 0, arith.HEAD, last_at=700, line=1)
+    case.tones(0, schedule[0][1], start0, indices=range(256))
+    case.samples(schedule_beats[1], arith.HEAD, 701, last_at=700, line=1)
+
+    start1 = case.starts[1]
+    case.samples(schedule_beats[2], 0, arith.HEAD, last_at=-1, line=2)
+    case.tones(1, schedule[1][1], start1, indices=range(511))
+    case.pause([TX, RX], 200)
+    case.samples(schedule_beats[2], arith.HEAD, last_at=-1, line=2)
+    for extra in range(3):
+        case.smp(2, 0x0001000100010001 * (extra + 1), int(extra == 2))
+
+    start2 = case.starts[2]
+    case.samples(schedule_beats[3], 0, arith.HEAD, line=3)
+    rx_indices = [t for t in range(arith.TONES) if t != 300]
+    tx_indices = [t for t in range(arith.TONES) if t != 400]
+    case.tones(2, schedule[2][1], start2, indices=tx_indices, rx_indices=rx_indices, extra={150: [stray]})
+    case.samples(schedule_beats[3], arith.HEAD, line=3)
+
+    case.tones(3, schedule[3][1], case.starts[3])
+    return case
+
+
+def reset():
+    case = Case("reset", seed=606)
+    configure(case, step=3)
+    line0 = case.driver.symbol(0)
+    line1 = case.driver.symbol(1)
+    line2 = case.driver.symbol(2)
+
+    # line 0 adapts, reset 600 beats into line 1
+    case.samples(line0["beats"])
+    case.samples(line1["beats"], 0, arith.HEAD, line=1)
+    case.tones(0, line0, case.starts[0])
+    case.samples(line1["beats"], arith.HEAD, 600, line=1)
+    case.reset(SMP)
+    case.samples(line1["beats"], 600, line=1)
+    case.gate(TX, SMP)
+    case.read_register(block.STEP)
+    case.read_coefficient(0, 5, 0)
+
+    # reset 100 tones into line 2's pass
+    case.samples(line2["beats"], line=2)
+    start2 = case.starts[2]
+    case.gate(TX, SMP, start2 + 1)
+    case.gate(TX, RX)
+    case.gate(RX, SMP, start2 + 1)
+    for tone in range(100):
+        case.tx(block.KIND_TONE, 2, tone, line2["tones"][tone])
+        case.rx(2, tone, line2["rx"][tone], decision=line2["decisions"][tone])
+    case.gate(TX, RX)
+    case.pause([TX], 40)
+    case.write(UNUSED, 0)
+    case.reset(TX)
+    reset_position = case.counts[TX]
+    for tone in range(100, 104):
+        case.tx(block.KIND_TONE, 2, tone, line2["tones"][tone])
+    case.gate(RX, TX, reset_position + 1)
+    for tone in range(100, 104):
+        case.rx(2, tone, line2["rx"][tone])
+
+    # line 0 again from a swept tail and zero coefficients
+    case.gate(SMP, TX, reset_position + 1)
+    case.dummy_last()
+    case.driver.tails[0][:] = 0
+    again = case.driver.symbol(0)
+    case.samples(again["beats"])
+    case.tones(0, again, case.starts[-1])
+    case.read_coefficient(0, 5, 0)
+    return case
+
+
+def config():
+    case = Case("config", seed=707, tone_amplitude=20000, far_amplitude=0, rms=9000)
+    case.write(block.STEP, 0)
+    case.write(block.CLIP, 0x7FFF)
+    case.write(block.FREEZE, 0)
+    case.write(block.BUILD, 0xFFF)
+    case.write(UNUSED, 0x1234)
+    case.dummy_last()
+    case.gate(SMP, TX)
+    case.gate(TX, SMP, 1)
+    case.write(block.SAMPLE_DROPPED, 0)
+
+    clips = [0x7FFF, 0x7FFF, 0, 0, 0x7FFF, 0x7FFF]
+    lines = [4, 5, 4, 5, 4, 5]
+    schedule = []
+    for line, clip in zip(lines, clips):
+        sym = case.driver.symbol(line, clip=clip)
+        if clip == 0x7FFF and not schedule:
+            sym = full_scale(case, line, sym)
+        sym = saturating(sym)
+        schedule.append((line, sym))
+
+    def after(slot, beat):
+        return lambda c: c.gate(TX, SMP, c.starts[slot] + beat)
+
+    def mid_pass_first(c):
+        after(1, 1)(c)
+        c.write(block.FREEZE, 0x10)
+        c.write(block.STEP, 3)
+        c.read_register(block.FREEZE)
+        c.read_register(block.STEP)
+
+    def mid_pass_second(c):
+        after(3, 1)(c)
+        c.write(block.FREEZE, 0x00)
+        c.write(block.CLIP, 0x7FFF)
+        c.write(block.STEP, 0)
+        c.read_register(block.CLIP)
+
+    # mid-load write for line 5, placed ahead of line 5's first tone
+    def mid_load(c):
+        after(1, 600)(c)
+        c.write(block.CLIP, 0)
+        c.read_register(block.CLIP)
+        c.read_register(block.BUILD)
+        c.read_register(UNUSED)
+
+    options = {0: {"extra": {200: [mid_pass_first], 511: [mid_load]}},
+               2: {"extra": {300: [mid_pass_second]}}}
+    line_card(case, schedule, options)
+    case.pause([TX], 200)
+    case.write(block.ERR_MATCHED, 0)
+    for line in (4, 5):
+        for tone in (3, 260):
+            for selector in range(3):
+                case.read_coefficient(line, tone, selector)
+    return case
+
+
+def full_scale(case, line, sym):
+    """Drives a few samples to both rails to exercise the clip at 0x7FFF."""
+    samples = sym["samples"].copy()
+    samples[100:104] = (-32768, 32767, -32768, 32767)
+    case.driver.tails[line][:] = 0
+    return case.driver.symbol(line, clip=0x7FFF, x1=sym["x1"], samples=samples)
+
+
+def saturating(sym):
+    """Decisions far from the received tone, so that errors and updates saturate."""
+    received = sym["received"]
+    far = (np.where(received[0] >= 0, -30000, 30000), np.where(received[1] >= 0, -30000, 30000))
+    sym = dict(sym)
+    sym["decisions"] = [int(w) for w in arith.pack_array(far)]
+    return sym
+
+
+def stalls():
+    case = Case("stalls", seed=808)
+    configure(case, step=2)
+    line_card(case, symbols(case, (1, 6), 2))
+    return case
+
+
+def scan():
+    case = Case("scan", seed=909)
+    configure(case, step=2)
+    line_card(case, symbols(case, (7,), 1))
+    return case
+
+
+BENCH_RUNS = [workload, roundtrip, readback, errors, truncated, reset, config, stalls, scan]
+
+
+def main(names):
+    for build in BENCH_RUNS:
+        if names and build.__name__ not in names:
+            continue
+        case = build()
+        model = case.write_files()
+        unchecked = ", ".join(f"0x{a:03X}" for a in sorted(case.unchecked)) or "none"
+        print(f"{case.name:10s} smp {case.counts[SMP]:6d}  tx {case.counts[TX]:6d}  rx {case.counts[RX]:6d}"
+              f"  out {len(model.outputs):6d}  reads {len(model.reads):3d}  lines {model.lines_processed:3d}"
+              f"  unchecked counters {unchecked}")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
