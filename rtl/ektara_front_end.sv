@@ -1,0 +1,719 @@
+// ============================================================================
+// ektara_front_end.sv  sample port, line control and decimation lanes
+// ============================================================================
+module ektara_front_end
+  import ektara_fe_coefficients::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                  clk,
+  input  logic [LANES-1:0]      lane_clk,
+  input  logic                  rst_n,
+  output logic                  lane_clock_enable,
+  input  logic                  enable,
+
+  input  logic                  tx_smp_valid,
+  output logic                  tx_smp_ready,
+  input  logic [63:0]           tx_smp_data,
+  input  logic [2:0]            tx_smp_line,
+  input  logic                  tx_smp_last,
+
+  input  logic [14:0]           clip_value,
+  input  logic                  head_free,
+  input  logic                  work_free,
+  output logic                  line_start,
+  output logic [2:0]            line_start_line,
+  output logic                  head_done,
+  output logic                  body_waiting,
+  output logic                  body_active,
+  output logic                  load_done,
+  output logic                  framing_fault,
+  output logic                  sample_dropped,
+
+  output logic                  tail_rd_en,
+  output logic [8:0]            tail_rd_addr,
+  input  logic [31:0]           tail_rd_data,
+  output logic                  tail_wr_en,
+  output logic [8:0]            tail_wr_addr,
+  output logic [31:0]           tail_wr_data,
+
+  output logic [1:0]            work_wr_en,
+  output logic [1:0][8:0]       work_wr_addr,
+  output logic [1:0][31:0]      work_wr_data
+);
+
+  if (LANES != 4 && LANES != 2) begin : g_lanes_check
+    $error("ektara_front_end: LANES must be 4 or 2, the only widths that share four polyphase branches evenly");
+  end
+
+  localparam int DEPTH       = 4;
+  localparam int LANE_WIDTH  = BRANCH_SUM_WIDTH;
+
+  localparam logic [9:0] LAST_BEAT  = 10'd1023;
+  localparam logic [9:0] FIRST_SAVE = 10'd1008;
+
+  localparam logic signed [31:0] HALF = 32'sd16384;
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  logic        port_valid;
+  logic [63:0] port_data;
+  logic [2:0]  port_line;
+  logic        port_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= tx_smp_valid & tx_smp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tx_smp_ready) begin
+      port_data <= tx_smp_data;
+      port_line <= tx_smp_line;
+      port_last <= tx_smp_last;
+    end
+  end
+
+  // ==========================================================================
+  // Line framing
+  // ==========================================================================
+
+  // index of the next beat, where 0 starts a line
+  logic       frame_drop;
+  logic [9:0] frame_index;
+  logic       frame_token;
+
+  logic       beat_dropped;
+  logic       beat_kept;
+  logic       beat_full;
+  logic       beat_end;
+  logic       beat_fault;
+  logic       next_drop;
+  logic [9:0] next_index;
+  logic       next_token;
+
+  always_comb begin
+    beat_dropped = port_valid & frame_drop;
+    beat_kept    = port_valid & ~frame_drop;
+    beat_full    = (frame_index == LAST_BEAT);
+    beat_end     = port_last | beat_full;
+    beat_fault   = beat_kept & (port_last ^ beat_full);
+
+    next_drop  = frame_drop;
+    next_index = frame_index;
+    next_token = frame_token;
+    if (beat_dropped && port_last) begin
+      next_drop = 1'b0;
+    end
+    if (beat_kept) begin
+      next_drop  = beat_full & ~port_last;
+      next_index = beat_end ? 10'd0 : frame_index + 10'd1;
+      if (frame_index == 10'd0) begin
+        next_token = ~frame_token;
+      end
+    end
+  end
+
+  // after reset, beats are dropped up to and including the first last
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_drop     <= 1'b1;
+      frame_index    <= 10'd0;
+      frame_token    <= 1'b0;
+      sample_dropped <= 1'b0;
+      framing_fault  <= 1'b0;
+    end else begin
+      frame_drop     <= next_drop;
+      frame_index    <= next_index;
+      frame_token    <= next_token;
+      sample_dropped <= beat_dropped;
+      framing_fault  <= beat_fault;
+    end
+  end
+
+  // ==========================================================================
+  // Input buffer
+  // ==========================================================================
+
+  logic [63:0]      buffer_data [DEPTH];
+  logic [2:0]       buffer_line [DEPTH];
+  logic [DEPTH-1:0] buffer_end;
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic [2:0]       buffer_count;
+  logic             pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      buffer_count  <= 3'd0;
+    end else begin
+      if (beat_kept) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      buffer_count <= buffer_count + {2'd0, beat_kept} - {2'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_kept) begin
+      buffer_data[write_pointer] <= port_data;
+      buffer_line[write_pointer] <= port_line;
+      buffer_end[write_pointer]  <= beat_end;
+    end
+  end
+
+  // ==========================================================================
+  // Ready
+  // ==========================================================================
+
+  logic line_token;
+  logic head_open;
+  logic body_open;
+  logic token_equal;
+  logic ready_now;
+  logic ready_after;
+  logic [2:0] occupancy;
+
+  // A beat other than a line's first is taken only while the line control
+  // works on the same line and has opened its head or body part.
+  function automatic logic beat_allowed(input logic [9:0] index, input logic same_line,
+                                        input logic head, input logic body);
+    if (index == 10'd0) begin
+      return same_line;
+    end else if (index[9:8] == 2'd0) begin
+      return same_line & head;
+    end else begin
+      return same_line & body;
+    end
+  endfunction
+
+  // Ready and the port are both registered, so the beat taken in this cycle is
+  // not yet framed when the next cycle's ready is set. Both must be allowed.
+  always_comb begin
+    token_equal = (next_token == line_token);
+    ready_now   = next_drop | beat_allowed(next_index, token_equal, head_open, body_open);
+    if (next_drop || next_index == LAST_BEAT) begin
+      ready_after = token_equal;
+    end else if (next_index == 10'd0) begin
+      ready_after = 1'b0;
+    end else begin
+      ready_after = beat_allowed(next_index + 10'd1, token_equal, head_open, body_open);
+    end
+    occupancy = buffer_count + {2'd0, beat_kept} + {2'd0, tx_smp_ready} - {2'd0, pop};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_smp_ready <= 1'b0;
+    end else begin
+      tx_smp_ready <= enable & (occupancy < 3'(DEPTH)) & ready_now & (~tx_smp_ready | ready_after);
+    end
+  end
+
+  // ==========================================================================
+  // Line control
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    LINE_IDLE,
+    LINE_PRIME,
+    LINE_HEAD_WAIT,
+    LINE_RUN,
+    LINE_DRAIN
+  } line_state_t;
+
+  line_state_t line_state;
+
+  logic [2:0]  line_number;
+  logic [14:0] clip_level;
+  logic [9:0]  feed_index;
+  logic        padding;
+  logic        slot_busy;
+  logic [5:0]  read_count;
+  logic [4:0]  return_count;
+  logic [1:0]  return_pipe;
+  logic [31:0] prime_hold;
+  logic        write_done;
+  logic        save_done;
+
+  logic        need_body;
+  logic        beat_waiting;
+  logic        prime_issue;
+  logic        run_issue;
+  logic        issue_valid;
+  logic        issue_prime;
+  logic        issue_save;
+  logic [63:0] issue_data;
+
+  always_comb begin
+    need_body    = (feed_index[9:8] != 2'd0);
+    beat_waiting = padding | (buffer_count != 3'd0);
+    prime_issue  = (line_state == LINE_PRIME) & return_pipe[1] & return_count[0];
+    run_issue    = (line_state == LINE_RUN) & ~slot_busy & beat_waiting & (~need_body | body_open);
+    pop          = run_issue & ~padding;
+
+    issue_valid = prime_issue | run_issue;
+    issue_prime = prime_issue;
+    issue_save  = run_issue & (feed_index >= FIRST_SAVE);
+    if (prime_issue) begin
+      issue_data = {tail_rd_data, prime_hold};
+    end else if (padding) begin
+      issue_data = 64'd0;
+    end else begin
+      issue_data = buffer_data[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_state      <= LINE_IDLE;
+      line_token      <= 1'b0;
+      line_start      <= 1'b0;
+      line_start_line <= 3'd0;
+      line_number     <= 3'd0;
+      head_open       <= 1'b0;
+      body_open       <= 1'b0;
+      body_active     <= 1'b0;
+      feed_index      <= 10'd0;
+      padding         <= 1'b0;
+      read_count      <= 6'd0;
+      return_count    <= 5'd0;
+      load_done       <= 1'b0;
+    end else begin
+      line_start <= 1'b0;
+      load_done  <= 1'b0;
+
+      unique case (line_state)
+        LINE_IDLE: begin
+          if (buffer_count != 3'd0) begin
+            line_state      <= LINE_PRIME;
+            line_token      <= ~line_token;
+            line_start      <= 1'b1;
+            line_start_line <= buffer_line[read_pointer];
+            line_number     <= buffer_line[read_pointer];
+            head_open       <= 1'b0;
+            body_open       <= 1'b0;
+            feed_index      <= 10'd0;
+            padding         <= 1'b0;
+            read_count      <= 6'd0;
+            return_count    <= 5'd0;
+          end
+        end
+
+        // 32 tail words make 16 beats of the previous symbol
+        LINE_PRIME: begin
+          if (!read_count[5]) begin
+            read_count <= read_count + 6'd1;
+          end
+          if (return_pipe[1]) begin
+            return_count <= return_count + 5'd1;
+            if (return_count == 5'd31) begin
+              line_state <= LINE_HEAD_WAIT;
+            end
+          end
+        end
+
+        // head_free is first looked at here, well after the previous load_done
+        LINE_HEAD_WAIT: begin
+          if (head_free) begin
+            head_open  <= 1'b1;
+            line_state <= LINE_RUN;
+          end
+        end
+
+        LINE_RUN: begin
+          // the grant holds through this line's own body load
+          if (need_body && !body_open && work_free) begin
+            body_open   <= 1'b1;
+            body_active <= 1'b1;
+          end
+          if (run_issue) begin
+            feed_index <= feed_index + 10'd1;
+            if (!padding && buffer_end[read_pointer] && feed_index != LAST_BEAT) begin
+              padding <= 1'b1;
+            end
+            if (feed_index == LAST_BEAT) begin
+              line_state <= LINE_DRAIN;
+            end
+          end
+        end
+
+        LINE_DRAIN: begin
+          if (write_done && save_done) begin
+            load_done  <= 1'b1;
+            line_state <= LINE_IDLE;
+          end
+        end
+
+        default: begin
+          line_state <= LINE_IDLE;
+        end
+      endcase
+
+      if (write_done) begin
+        body_active <= 1'b0;
+      end
+    end
+  end
+
+  assign body_waiting = (line_state == LINE_RUN) & need_body & ~body_open;
+
+  // the clip level is sampled with the line's other settings
+  always_ff @(posedge clk) begin
+    if (line_start) begin
+      clip_level <= clip_value;
+    end
+  end
+
+  // ==========================================================================
+  // Priming reads
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_rd_en   <= 1'b0;
+      tail_rd_addr <= 9'd0;
+      return_pipe  <= 2'd0;
+    end else begin
+      tail_rd_en  <= (line_state == LINE_PRIME) & ~read_count[5];
+      return_pipe <= {return_pipe[0], tail_rd_en};
+      if (line_state == LINE_PRIME && !read_count[5]) begin
+        tail_rd_addr <= {1'b0, line_number, read_count[4:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_pipe[1] && !return_count[0]) begin
+      prime_hold <= tail_rd_data;
+    end
+  end
+
+  // ==========================================================================
+  // Lane feed
+  // ==========================================================================
+
+  logic                      feed_valid;
+  logic                      feed_prime;
+  logic                      feed_phase;
+  logic                      feed_save;
+  logic signed [15:0]        feed_sample [LANES];
+
+  if (LANES == 4) begin : g_feed_four
+    // one beat a cycle, but every other cycle from the first saved beat
+    // because the tail port writes one word a cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        feed_valid <= 1'b0;
+        slot_busy  <= 1'b0;
+      end else begin
+        feed_valid <= issue_valid;
+        slot_busy  <= issue_save;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue_valid) begin
+        feed_prime <= issue_prime;
+        feed_save  <= issue_save;
+        for (int lane = 0; lane < LANES; lane++) begin
+          feed_sample[lane] <= issue_data[16*lane +: 16];
+        end
+      end
+    end
+
+    assign feed_phase = 1'b0;
+  end else begin : g_feed_two
+    logic [31:0] upper_half;
+
+    // phases 0 and 1 first, then 2 and 3
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        feed_valid <= 1'b0;
+        feed_phase <= 1'b0;
+        slot_busy  <= 1'b0;
+      end else begin
+        feed_valid <= issue_valid | slot_busy;
+        feed_phase <= slot_busy;
+        slot_busy  <= issue_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue_valid) begin
+        feed_prime <= issue_prime;
+        feed_save  <= issue_save;
+        upper_half <= issue_data[63:32];
+        for (int lane = 0; lane < LANES; lane++) begin
+          feed_sample[lane] <= issue_data[16*lane +: 16];
+        end
+      end else if (slot_busy) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          feed_sample[lane] <= upper_half[16*lane +: 16];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  logic [LANES-1:0]               lane_busy;
+  logic [LANES-1:0]               lane_valid;
+  logic [LANES-1:0]               lane_prime;
+  logic [LANES-1:0]               lane_phase;
+  logic signed [15:0]             lane_clipped [LANES];
+  logic signed [LANE_WIDTH-1:0]   lane_third [LANES];
+  logic signed [LANE_WIDTH-1:0]   lane_fifth [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    ektara_fe_lane #(
+      .LANES (LANES),
+      .LANE  (lane)
+    ) u_lane (
+      .clk           (lane_clk[lane]),
+      .rst_n         (rst_n),
+      .busy          (lane_busy[lane]),
+      .in_valid      (feed_valid),
+      .in_prime      (feed_prime),
+      .in_phase      (feed_phase),
+      .in_sample     (feed_sample[lane]),
+      .clip_value    (clip_level),
+      .clipped       (lane_clipped[lane]),
+      .out_valid     (lane_valid[lane]),
+      .out_prime     (lane_prime[lane]),
+      .out_phase     (lane_phase[lane]),
+      .out_sum_third (lane_third[lane]),
+      .out_sum_fifth (lane_fifth[lane])
+    );
+  end
+
+  // the lanes run from the cycle a sample is fed until their tags are clear
+  assign lane_clock_enable = feed_valid | (|lane_busy);
+
+  // ==========================================================================
+  // Branch sums
+  // ==========================================================================
+
+  logic               pair_valid;
+  logic signed [31:0] pair_third [2];
+  logic signed [31:0] pair_fifth [2];
+
+  if (LANES == 4) begin : g_sum_four
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_valid <= 1'b0;
+      end else begin
+        pair_valid <= lane_valid[0] & ~lane_prime[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        pair_third[pair] <= 32'(lane_third[2*pair]) + 32'(lane_third[2*pair+1]);
+        pair_fifth[pair] <= 32'(lane_fifth[2*pair]) + 32'(lane_fifth[2*pair+1]);
+      end
+    end
+
+    logic unused_lane_tags;
+
+    assign unused_lane_tags = ^{lane_valid[3:1], lane_prime[3:1], lane_phase};
+  end else begin : g_sum_two
+    logic signed [LANE_WIDTH-1:0] first_third [LANES];
+    logic signed [LANE_WIDTH-1:0] first_fifth [LANES];
+
+    // each lane adds its phase q + 2 branch to its phase q branch
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_valid <= 1'b0;
+      end else begin
+        pair_valid <= lane_valid[0] & ~lane_prime[0] & lane_phase[0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_valid[0] && !lane_phase[0]) begin
+          first_third[lane] <= lane_third[lane];
+          first_fifth[lane] <= lane_fifth[lane];
+        end
+        pair_third[lane] <= 32'(first_third[lane]) + 32'(lane_third[lane]);
+        pair_fifth[lane] <= 32'(first_fifth[lane]) + 32'(lane_fifth[lane]);
+      end
+    end
+
+    logic unused_lane_tags;
+
+    assign unused_lane_tags = ^{lane_valid[1], lane_prime[1], lane_phase[1]};
+  end
+
+  logic               total_valid;
+  logic signed [31:0] total_third;
+  logic signed [31:0] total_fifth;
+  logic               round_valid;
+  logic signed [16:0] round_third;
+  logic signed [16:0] round_fifth;
+  logic signed [31:0] biased_third;
+  logic signed [31:0] biased_fifth;
+
+  assign biased_third = (total_third + HALF) >>> 15;
+  assign biased_fifth = (total_fifth + HALF) >>> 15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_valid <= 1'b0;
+      round_valid <= 1'b0;
+    end else begin
+      total_valid <= pair_valid;
+      round_valid <= total_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    total_third <= pair_third[0] + pair_third[1];
+    total_fifth <= pair_fifth[0] + pair_fifth[1];
+    round_third <= biased_third[16:0];
+    round_fifth <= biased_fifth[16:0];
+  end
+
+  logic unused_biased_bits;
+
+  assign unused_biased_bits = ^{biased_third[31:17], biased_fifth[31:17]};
+
+  function automatic logic [15:0] saturate(input logic signed [16:0] value);
+    if (value > 17'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -17'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tail save
+  // ==========================================================================
+
+  logic        save_capture;
+  logic        save_write;
+  logic [31:0] save_word;
+  logic [5:0]  save_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      save_capture <= 1'b0;
+    end else begin
+      save_capture <= feed_valid & feed_save;
+    end
+  end
+
+  if (LANES == 4) begin : g_save_four
+    logic        second_pending;
+    logic [31:0] second_word;
+
+    // the lanes hold a saved beat's clipped samples for one cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_pending <= 1'b0;
+      end else begin
+        second_pending <= save_capture;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (save_capture) begin
+        second_word <= {lane_clipped[3], lane_clipped[2]};
+      end
+    end
+
+    assign save_write = save_capture | second_pending;
+    assign save_word  = second_pending ? second_word : {lane_clipped[1], lane_clipped[0]};
+  end else begin : g_save_two
+    assign save_write = save_capture;
+    assign save_word  = {lane_clipped[1], lane_clipped[0]};
+  end
+
+  // ==========================================================================
+  // Writes
+  // ==========================================================================
+
+  logic [10:0] write_count;
+  logic        head_last;
+  logic        head_write;
+  logic        body_write;
+  logic        body_bank;
+  logic [31:0] sample_word;
+
+  always_comb begin
+    head_write  = round_valid & (write_count[9:8] == 2'd0);
+    body_write  = round_valid & (write_count[9:8] != 2'd0);
+    body_bank   = write_count[0] ^ write_count[5];
+    sample_word = {saturate(round_third), saturate(round_fifth)};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_wr_en  <= 1'b0;
+      work_wr_en  <= 2'b00;
+      write_count <= 11'd0;
+      save_count  <= 6'd0;
+      write_done  <= 1'b0;
+      save_done   <= 1'b0;
+      head_last   <= 1'b0;
+      head_done   <= 1'b0;
+    end else begin
+      tail_wr_en    <= head_write | save_write;
+      work_wr_en[0] <= body_write & ~body_bank;
+      work_wr_en[1] <= body_write & body_bank;
+      head_last     <= head_write & (write_count[7:0] == 8'd255);
+      head_done     <= head_last;
+
+      if (line_start) begin
+        write_count <= 11'd0;
+        save_count  <= 6'd0;
+        write_done  <= 1'b0;
+        save_done   <= 1'b0;
+      end else begin
+        if (round_valid) begin
+          write_count <= write_count + 11'd1;
+          if (write_count == 11'd1023) begin
+            write_done <= 1'b1;
+          end
+        end
+        if (save_write) begin
+          save_count <= save_count + 6'd1;
+          if (save_count == 6'd31) begin
+            save_done <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // head writes and tail saves are a line apart, so they never meet
+  always_ff @(posedge clk) begin
+    if (save_write) begin
+      tail_wr_addr <= {1'b0, line_number, save_count[4:0]};
+      tail_wr_data <= save_word;
+    end else if (head_write) begin
+      tail_wr_addr <= {1'b1, write_count[7:0]};
+      tail_wr_data <= sample_word;
+    end
+    if (body_write) begin
+      work_wr_addr[body_bank] <= write_count[9:1];
+      work_wr_data[body_bank] <= sample_word;
+    end
+  end
+
+endmodule
