@@ -1,0 +1,166 @@
+// ============================================================================
+// ektara_config.sv  configuration registers and status counters
+// ============================================================================
+module ektara_config #(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data,
+
+  input  logic        error_matched,
+  input  logic        error_frozen,
+  input  logic        error_unmatched,
+  input  logic [15:0] entries_skipped,
+  input  logic [15:0] entries_expired,
+  input  logic [4:0]  tones_unanswered,
+  input  logic        tone_passed,
+  input  logic        tone_dropped,
+  input  logic        pass_ended,
+  input  logic        line_done,
+  input  logic        framing_fault,
+  input  logic        sample_dropped,
+
+  output logic [3:0]  step_value,
+  output logic [14:0] clip_value,
+  output logic [7:0]  freeze_value
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam logic [8:0] ADDRESS_STEP    = 9'h000;
+  localparam logic [8:0] ADDRESS_CLIP    = 9'h001;
+  localparam logic [8:0] ADDRESS_FREEZE  = 9'h002;
+  localparam logic [8:0] ADDRESS_BUILD   = 9'h003;
+  localparam logic [8:0] ADDRESS_COUNTER = 9'h010;
+  localparam int         COUNTERS        = 12;
+  localparam logic [11:0] BUILD_VALUE    = {8'd16, 4'(LANES)};
+
+  localparam int ERR_MATCHED     = 0;
+  localparam int ERR_FROZEN      = 1;
+  localparam int ERR_UNMATCHED   = 2;
+  localparam int ENTRY_SKIPPED   = 3;
+  localparam int ENTRY_EXPIRED   = 4;
+  localparam int TONE_UNANSWERED = 5;
+  localparam int TONE_PASSED     = 6;
+  localparam int TONE_DROPPED    = 7;
+  localparam int PASS_ENDED      = 8;
+  localparam int SAMPLE_FRAMING  = 9;
+  localparam int SAMPLE_DROPPED  = 10;
+  localparam int LINES_DONE      = 11;
+
+  function automatic logic [4:0] count_ones(input logic [15:0] value);
+    logic [4:0] total;
+    total = '0;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      total = total + {4'd0, value[bit_index]};
+    end
+    return total;
+  endfunction
+
+  logic [COUNTERS-1:0][15:0] counter;
+  logic [COUNTERS-1:0][4:0]  increment;
+  logic [COUNTERS-1:0]       clear;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_value   <= 4'd8;
+      clip_value   <= 15'h7FFF;
+      freeze_value <= 8'h00;
+    end else if (write_enable) begin
+      if (write_address == ADDRESS_STEP) begin
+        step_value <= write_data[3:0];
+      end
+      if (write_address == ADDRESS_CLIP) begin
+        clip_value <= write_data[14:0];
+      end
+      if (write_address == ADDRESS_FREEZE) begin
+        freeze_value <= write_data[7:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  // Events arrive registered from their units and are registered once more
+  // here, so the population counts stay out of the matching paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      increment[ERR_MATCHED]     <= {4'd0, error_matched};
+      increment[ERR_FROZEN]      <= {4'd0, error_frozen};
+      increment[ERR_UNMATCHED]   <= {4'd0, error_unmatched};
+      increment[ENTRY_SKIPPED]   <= count_ones(entries_skipped);
+      increment[ENTRY_EXPIRED]   <= count_ones(entries_expired);
+      increment[TONE_UNANSWERED] <= tones_unanswered;
+      increment[TONE_PASSED]     <= {4'd0, tone_passed};
+      increment[TONE_DROPPED]    <= {4'd0, tone_dropped};
+      increment[PASS_ENDED]      <= {4'd0, pass_ended};
+      increment[SAMPLE_FRAMING]  <= {4'd0, framing_fault};
+      increment[SAMPLE_DROPPED]  <= {4'd0, sample_dropped};
+      increment[LINES_DONE]      <= {4'd0, line_done};
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      clear[index] = write_enable && (write_address == ADDRESS_COUNTER + 9'(index));
+    end
+  end
+
+  logic [COUNTERS-1:0][16:0] sum;
+
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      sum[index] = {1'b0, counter[index]} + {12'd0, increment[index]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter <= '0;
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (clear[index]) begin
+          counter[index] <= '0;
+        end else if (sum[index][16]) begin
+          counter[index] <= 16'hFFFF;
+        end else begin
+          counter[index] <= sum[index][15:0];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read-back
+  // ==========================================================================
+  always_comb begin
+    read_data = '0;
+    if (read_address == ADDRESS_STEP) begin
+      read_data = {28'd0, step_value};
+    end else if (read_address == ADDRESS_CLIP) begin
+      read_data = {17'd0, clip_value};
+    end else if (read_address == ADDRESS_FREEZE) begin
+      read_data = {24'd0, freeze_value};
+    end else if (read_address == ADDRESS_BUILD) begin
+      read_data = {20'd0, BUILD_VALUE};
+    end else if (read_address[8:4] == ADDRESS_COUNTER[8:4] && read_address[3:0] < 4'(COUNTERS)) begin
+      read_data = {16'd0, counter[read_address[3:0]]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,353 @@
+// ============================================================================
+// ektara_error_window.sv  sixteen tones in flight, error matching
+// ============================================================================
+module ektara_error_window (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // allocation
+  input  logic        allocate,
+  input  logic [2:0]  allocate_line,
+  input  logic [8:0]  allocate_index,
+  input  logic [3:0]  allocate_step,
+  input  logic        allocate_freeze,
+  output logic [3:0]  tail_tag,
+  output logic [4:0]  occupancy,
+
+  // received tones
+  output logic        rx_head_valid,
+  output logic [3:0]  rx_head_tag,
+  output logic [8:0]  rx_head_index,
+  output logic        rx_head_ready,
+  output logic [39:0] rx_head_residue,
+  input  logic        rx_retire,
+  input  logic        rx_cancel,
+  input  logic        discard,
+  input  logic        residue_write,
+  input  logic [3:0]  residue_tag,
+  input  logic [39:0] residue,
+
+  // cancelled-tone transfer
+  input  logic        transferred,
+  input  logic [3:0]  transferred_tag,
+
+  // decision errors
+  input  logic        error_valid,
+  input  logic [2:0]  error_line,
+  input  logic [8:0]  error_index,
+  input  logic [31:0] error_data,
+
+  // updates
+  input  logic [15:0] update_allow,
+  input  logic        update_issue,
+  output logic        update_ready,
+  output logic [3:0]  update_tag,
+  output logic [15:0] update_pending,
+  output logic [15:0] update_pending_next,
+  output logic [31:0] update_error,
+  output logic [2:0]  update_line,
+  output logic [8:0]  update_index,
+  output logic [3:0]  update_step,
+
+  // events
+  output logic        error_matched,
+  output logic        error_frozen,
+  output logic        error_unmatched,
+  output logic [15:0] entries_skipped,
+  output logic [15:0] entries_expired,
+  output logic [4:0]  tones_unanswered
+);
+
+  localparam int ENTRIES = 16;
+
+  // entry states
+  localparam logic [2:0] FREE     = 3'd0;
+  localparam logic [2:0] RX_WAIT  = 3'd1;
+  localparam logic [2:0] OUT_WAIT = 3'd2;
+  localparam logic [2:0] ERR_WAIT = 3'd3;
+  localparam logic [2:0] UPD_WAIT = 3'd4;
+  localparam logic [2:0] DONE     = 3'd5;
+
+  localparam logic [4:0] EXPIRY_AGE = 5'd16;
+
+  // bit j of the result is bit (j + amount) of the ring, so bit 0 is the oldest
+  function automatic logic [15:0] from_head(input logic [15:0] value, input logic [3:0] amount);
+    logic [31:0] doubled;
+    doubled = {value, value};
+    return doubled[{1'b0, amount} +: 16];
+  endfunction
+
+  function automatic logic [15:0] to_ring(input logic [15:0] value, input logic [3:0] amount);
+    logic [31:0] doubled;
+    doubled = {value, value};
+    return doubled[5'd16 - {1'b0, amount} +: 16];
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] one_hot);
+    logic [3:0] position;
+    position = '0;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (one_hot[bit_index]) begin
+        position = position | 4'(bit_index);
+      end
+    end
+    return position;
+  endfunction
+
+  // ==========================================================================
+  // Entries and pointers
+  // ==========================================================================
+  logic [ENTRIES-1:0][2:0]  state;
+  logic [ENTRIES-1:0][2:0]  state_next;
+  logic [ENTRIES-1:0][2:0]  line;
+  logic [ENTRIES-1:0][8:0]  index;
+  logic [ENTRIES-1:0][3:0]  step;
+  logic [ENTRIES-1:0]       freeze;
+  logic [ENTRIES-1:0][4:0]  age;
+  logic [ENTRIES-1:0]       residue_ready;
+  logic [ENTRIES-1:0][39:0] value;
+
+  logic [4:0] head;
+  logic [4:0] tail;
+  logic [4:0] rx_pointer;
+  logic [4:0] rx_pointer_next;
+  logic [4:0] tail_next;
+  logic       release_head;
+  logic [4:0] discard_count;
+  logic [15:0] discarded;
+
+  assign tail_tag      = tail[3:0];
+  assign occupancy     = tail - head;
+  assign release_head  = (head != tail) && (state[head[3:0]] == DONE);
+
+  assign rx_head_valid   = rx_pointer != tail;
+  assign rx_head_tag     = rx_pointer[3:0];
+  assign rx_head_index   = index[rx_pointer[3:0]];
+  assign rx_head_ready   = residue_ready[rx_pointer[3:0]];
+  assign rx_head_residue = value[rx_pointer[3:0]];
+
+  assign rx_pointer_next = rx_pointer + 5'(rx_retire || rx_cancel);
+  assign discard_count   = discard ? tail - rx_pointer_next : 5'd0;
+  assign tail_next       = discard ? rx_pointer_next : tail + 5'(allocate);
+
+  always_comb begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      logic [3:0] distance;
+      distance = 4'(slot) - rx_pointer_next[3:0];
+      discarded[slot] = discard && ({1'b0, distance} < discard_count);
+    end
+  end
+
+  // ==========================================================================
+  // Error matching
+  // ==========================================================================
+  // The oldest entry with the error's line and index is matched; older
+  // entries still awaiting their errors are skipped.
+  logic [15:0] waiting_error;
+  logic [15:0] hit;
+  logic [15:0] hit_from_head;
+  logic [15:0] first_from_head;
+  logic [15:0] older_from_head;
+  logic [15:0] matched_one_hot;
+  logic [15:0] skipped;
+  logic [15:0] expired;
+  logic        hit_any;
+  logic [3:0]  matched_tag;
+  logic        matched_frozen;
+
+  always_comb begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      waiting_error[slot] = state[slot] == ERR_WAIT;
+      hit[slot] = error_valid && waiting_error[slot]
+                  && line[slot] == error_line && index[slot] == error_index;
+    end
+  end
+
+  assign hit_any         = hit != '0;
+  assign hit_from_head   = from_head(hit, head[3:0]);
+  assign first_from_head = hit_from_head & (~hit_from_head + 16'd1);
+  assign older_from_head = hit_any ? first_from_head - 16'd1 : 16'd0;
+  assign matched_one_hot = to_ring(first_from_head, head[3:0]);
+  assign skipped         = to_ring(older_from_head, head[3:0]) & waiting_error;
+  assign matched_tag     = head[3:0] + encode(first_from_head);
+  assign matched_frozen  = freeze[matched_tag];
+
+  always_comb begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      expired[slot] = waiting_error[slot] && age[slot] == EXPIRY_AGE
+                      && !matched_one_hot[slot] && !skipped[slot];
+    end
+  end
+
+  // ==========================================================================
+  // State transitions
+  // ==========================================================================
+  always_comb begin
+    state_next = state;
+
+    if (release_head) begin
+      state_next[head[3:0]] = FREE;
+    end
+
+    if (allocate) begin
+      state_next[tail[3:0]] = RX_WAIT;
+    end
+
+    if (rx_retire) begin
+      state_next[rx_pointer[3:0]] = DONE;
+    end
+    if (rx_cancel) begin
+      state_next[rx_pointer[3:0]] = OUT_WAIT;
+    end
+
+    if (transferred) begin
+      state_next[transferred_tag] = ERR_WAIT;
+    end
+
+    if (update_issue) begin
+      state_next[update_tag] = DONE;
+    end
+
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      if (discarded[slot]) begin
+        state_next[slot] = FREE;
+      end
+      if (skipped[slot] || expired[slot]) begin
+        state_next[slot] = DONE;
+      end
+      if (matched_one_hot[slot] && hit_any) begin
+        state_next[slot] = freeze[slot] ? DONE : UPD_WAIT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= '0;
+      head          <= '0;
+      tail          <= '0;
+      rx_pointer    <= '0;
+      residue_ready <= '0;
+      age           <= '0;
+    end else begin
+      state      <= state_next;
+      head       <= head + 5'(release_head);
+      tail       <= tail_next;
+      rx_pointer <= rx_pointer_next;
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        if (allocate && tail[3:0] == 4'(slot)) begin
+          residue_ready[slot] <= 1'b0;
+        end else if (residue_write && residue_tag == 4'(slot)) begin
+          residue_ready[slot] <= 1'b1;
+        end
+        if (transferred && transferred_tag == 4'(slot)) begin
+          age[slot] <= '0;
+        end else if (waiting_error[slot] && age[slot] != EXPIRY_AGE) begin
+          age[slot] <= age[slot] + 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      if (allocate && tail[3:0] == 4'(slot)) begin
+        line[slot]   <= allocate_line;
+        index[slot]  <= allocate_index;
+        step[slot]   <= allocate_step;
+        freeze[slot] <= allocate_freeze;
+      end
+      // A residue waits for its received tone and an error for its update,
+      // never both at once, so they share one field.
+      if (residue_write && residue_tag == 4'(slot)) begin
+        value[slot] <= residue;
+      end else if (matched_one_hot[slot] && hit_any) begin
+        value[slot] <= {8'd0, error_data};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Update selection
+  // ==========================================================================
+  // The oldest allowed entry awaiting its update is chosen one cycle ahead.
+  logic [15:0] candidates;
+  logic [15:0] candidates_from_head;
+  logic [15:0] chosen_from_head;
+  logic [15:0] issued_one_hot;
+
+  always_comb begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      update_pending[slot]      = state[slot] == UPD_WAIT;
+      update_pending_next[slot] = state_next[slot] == UPD_WAIT;
+      issued_one_hot[slot]      = update_issue && update_tag == 4'(slot);
+    end
+  end
+
+  assign candidates           = update_pending & update_allow & ~issued_one_hot;
+  assign candidates_from_head = from_head(candidates, head[3:0]);
+  assign chosen_from_head     = candidates_from_head & (~candidates_from_head + 16'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_ready <= 1'b0;
+      update_tag   <= '0;
+    end else begin
+      update_ready <= candidates != '0;
+      update_tag   <= head[3:0] + encode(chosen_from_head);
+    end
+  end
+
+  assign update_error = value[update_tag][31:0];
+  assign update_line  = line[update_tag];
+  assign update_index = index[update_tag];
+  assign update_step  = step[update_tag];
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_matched    <= 1'b0;
+      error_frozen     <= 1'b0;
+      error_unmatched  <= 1'b0;
+      entries_skipped  <= '0;
+      entries_expired  <= '0;
+      tones_unanswered <= '0;
+    end else begin
+      error_matched    <= hit_any && !matched_frozen;
+      error_frozen     <= hit_any && matched_frozen;
+      error_unmatched  <= error_valid && !hit_any;
+      entries_skipped  <= skipped;
+      entries_expired  <= expired;
+      tones_unanswered <= 5'(rx_retire) + discard_count;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  logic checks_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b0;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  window_never_over_sixteen : assert property (@(posedge clk) disable iff (!checks_armed)
+    occupancy <= 5'd16);
+  receive_pointer_inside : assert property (@(posedge clk) disable iff (!checks_armed)
+    (rx_pointer - head) <= occupancy);
+  allocation_has_room : assert property (@(posedge clk) disable iff (!checks_armed)
+    !allocate || (occupancy < 5'd16 && state[tail[3:0]] == FREE && !discard));
+  receive_head_exists : assert property (@(posedge clk) disable iff (!checks_armed)
+    !(rx_retire || rx_cancel) || (rx_head_valid && state[rx_pointer[3:0]] == RX_WAIT));
+  transfer_of_cancelled : assert property (@(posedge clk) disable iff (!checks_armed)
+    !transferred || state[transferred_tag] == OUT_WAIT);
+  issue_of_pending : assert property (@(posedge clk) disable iff (!checks_armed)
+    !update_issue || (update_ready && state[update_tag] == UPD_WAIT));
+
+endmodule

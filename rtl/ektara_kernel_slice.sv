@@ -1,0 +1,291 @@
+// ============================================================================
+// ektara_kernel_slice.sv  one kernel's coefficients, multiplier and update
+// ============================================================================
+module ektara_kernel_slice (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        sweep_active,
+  input  logic [8:0]  sweep_address,
+
+  // macro reads (phase A)
+  input  logic        read_request,
+  input  logic [1:0]  read_pair,
+  input  logic [8:0]  read_address,
+  input  logic [1:0]  select_pair,
+  input  logic        select_half,
+  output logic [31:0] read_value,
+
+  // cancellation operands (F+3)
+  input  logic        fetch_load,
+  input  logic [3:0]  fetch_tag,
+  input  logic [31:0] fetch_basis,
+  output logic [32:0] cancel_real,
+  output logic [32:0] cancel_imag,
+
+  // updates
+  input  logic        update_issue,
+  input  logic [3:0]  update_tag,
+  input  logic [31:0] update_error,
+  input  logic [3:0]  update_step,
+  input  logic        update_write,
+  input  logic [1:0]  update_pair,
+  input  logic        update_half,
+  input  logic [8:0]  update_address
+);
+
+  localparam int ENTRIES = 16;
+
+  function automatic logic [15:0] saturate(input logic signed [19:0] value);
+    if (value > 20'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -20'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // ==========================================================================
+  // Macro inputs
+  // ==========================================================================
+  logic [3:0]       macro_enable;
+  logic             macro_write;
+  logic [8:0]       macro_address;
+  logic [31:0]      macro_data;
+  logic             mask_low;
+  logic             mask_high;
+  logic [3:0][63:0] captured;
+  logic [31:0]      updated;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_enable <= '0;
+      macro_write  <= 1'b0;
+      mask_low     <= 1'b0;
+      mask_high    <= 1'b0;
+    end else if (sweep_active) begin
+      macro_enable <= 4'b1111;
+      macro_write  <= 1'b1;
+      mask_low     <= 1'b1;
+      mask_high    <= 1'b1;
+    end else if (read_request) begin
+      macro_enable <= 4'(1) << read_pair;
+      macro_write  <= 1'b0;
+      mask_low     <= 1'b0;
+      mask_high    <= 1'b0;
+    end else if (update_write) begin
+      macro_enable <= 4'(1) << update_pair;
+      macro_write  <= 1'b1;
+      mask_low     <= !update_half;
+      mask_high    <= update_half;
+    end else begin
+      macro_enable <= '0;
+      macro_write  <= 1'b0;
+      mask_low     <= 1'b0;
+      mask_high    <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_active) begin
+      macro_address <= sweep_address;
+      macro_data    <= '0;
+    end else if (read_request) begin
+      macro_address <= read_address;
+    end else if (update_write) begin
+      macro_address <= update_address;
+      macro_data    <= updated;
+    end
+  end
+
+  // ==========================================================================
+  // Coefficient macros, one per line pair
+  // ==========================================================================
+  ektara_sram_coef u_coef_0 (
+    .clk        (clk),
+    .scan_mode  (1'b0),
+    .enable     (macro_enable[0]),
+    .write      (macro_write),
+    .address    (macro_address),
+    .write_data ({macro_data, macro_data}),
+    .write_mask ({{32{mask_high}}, {32{mask_low}}}),
+    .read_data  (captured[0])
+  );
+
+  ektara_sram_coef u_coef_1 (
+    .clk        (clk),
+    .scan_mode  (1'b0),
+    .enable     (macro_enable[1]),
+    .write      (macro_write),
+    .address    (macro_address),
+    .write_data ({macro_data, macro_data}),
+    .write_mask ({{32{mask_high}}, {32{mask_low}}}),
+    .read_data  (captured[1])
+  );
+
+  ektara_sram_coef u_coef_2 (
+    .clk        (clk),
+    .scan_mode  (1'b0),
+    .enable     (macro_enable[2]),
+    .write      (macro_write),
+    .address    (macro_address),
+    .write_data ({macro_data, macro_data}),
+    .write_mask ({{32{mask_high}}, {32{mask_low}}}),
+    .read_data  (captured[2])
+  );
+
+  ektara_sram_coef u_coef_3 (
+    .clk        (clk),
+    .scan_mode  (1'b0),
+    .enable     (macro_enable[3]),
+    .write      (macro_write),
+    .address    (macro_address),
+    .write_data ({macro_data, macro_data}),
+    .write_mask ({{32{mask_high}}, {32{mask_low}}}),
+    .read_data  (captured[3])
+  );
+
+  logic [63:0] captured_pair;
+
+  assign captured_pair = captured[select_pair];
+  assign read_value    = select_half ? captured_pair[63:32] : captured_pair[31:0];
+
+  // ==========================================================================
+  // Tones in flight
+  // ==========================================================================
+  logic [ENTRIES-1:0][31:0] entry_coefficient;
+  logic [ENTRIES-1:0][31:0] entry_basis;
+
+  always_ff @(posedge clk) begin
+    if (fetch_load) begin
+      entry_coefficient[fetch_tag] <= read_value;
+      entry_basis[fetch_tag]       <= fetch_basis;
+    end
+  end
+
+  // ==========================================================================
+  // Complex multiplier
+  // ==========================================================================
+  // cm(H, B) for a fetch and cm(e, conj(B)) for an update share the four
+  // products and differ only in the signs of the combining sums.
+  logic [31:0]        operand_x;
+  logic [31:0]        operand_y;
+  logic               operand_update;
+  logic signed [15:0] x_real;
+  logic signed [15:0] x_imag;
+  logic signed [15:0] y_real;
+  logic signed [15:0] y_imag;
+  logic signed [31:0] product_rr;
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_ri;
+  logic signed [31:0] product_ir;
+  logic               product_update;
+  logic signed [32:0] combined_real;
+  logic signed [32:0] combined_imag;
+
+  always_ff @(posedge clk) begin
+    if (fetch_load) begin
+      operand_x      <= read_value;
+      operand_y      <= fetch_basis;
+      operand_update <= 1'b0;
+    end else if (update_issue) begin
+      operand_x      <= update_error;
+      operand_y      <= entry_basis[update_tag];
+      operand_update <= 1'b1;
+    end
+  end
+
+  assign x_real = operand_x[31:16];
+  assign x_imag = operand_x[15:0];
+  assign y_real = operand_y[31:16];
+  assign y_imag = operand_y[15:0];
+
+  always_ff @(posedge clk) begin
+    product_rr     <= x_real * y_real;
+    product_ii     <= x_imag * y_imag;
+    product_ri     <= x_real * y_imag;
+    product_ir     <= x_imag * y_real;
+    product_update <= operand_update;
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_update) begin
+      combined_real <= 33'(product_rr) + 33'(product_ii);
+      combined_imag <= 33'(product_ir) - 33'(product_ri);
+    end else begin
+      combined_real <= 33'(product_rr) - 33'(product_ii);
+      combined_imag <= 33'(product_ri) + 33'(product_ir);
+    end
+  end
+
+  assign cancel_real = combined_real;
+  assign cancel_imag = combined_imag;
+
+  // ==========================================================================
+  // Update arithmetic
+  // ==========================================================================
+  // rnd(D, 15 + step) is formed as ((D >> (14 + step)) + 1) >> 1, and the
+  // coefficient joins that last addition at twice its weight.
+  logic [31:0]        held_early;
+  logic [31:0]        held_late;
+  logic [1:0]         issue_delay;
+  logic [4:0]         shift;
+  // at the smallest shift the result still fits 20 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [32:0] shifted_real_full;
+  logic signed [32:0] shifted_imag_full;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [19:0] shifted_real;
+  logic signed [19:0] shifted_imag;
+  logic signed [19:0] sum_real;
+  logic signed [19:0] sum_imag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_delay <= '0;
+    end else begin
+      issue_delay <= {issue_delay[0], update_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_issue) begin
+      held_early <= entry_coefficient[update_tag];
+    end
+    if (issue_delay[1]) begin
+      held_late <= held_early;
+    end
+  end
+
+  assign shift             = 5'd14 + {1'b0, update_step};
+  assign shifted_real_full = combined_real >>> shift;
+  assign shifted_imag_full = combined_imag >>> shift;
+
+  always_ff @(posedge clk) begin
+    shifted_real <= shifted_real_full[19:0];
+    shifted_imag <= shifted_imag_full[19:0];
+  end
+
+  assign sum_real = (signed'({{3{held_late[31]}}, held_late[31:16], 1'b0}) + shifted_real + 20'sd1) >>> 1;
+  assign sum_imag = (signed'({{3{held_late[15]}}, held_late[15:0], 1'b0}) + shifted_imag + 20'sd1) >>> 1;
+  assign updated  = {saturate(sum_real), saturate(sum_imag)};
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  logic checks_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b0;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  one_macro_access : assert property (@(posedge clk) disable iff (!checks_armed)
+    32'(sweep_active) + 32'(read_request) + 32'(update_write) <= 1);
+  one_operand_load : assert property (@(posedge clk) disable iff (!checks_armed)
+    !(fetch_load && update_issue));
+
+endmodule

@@ -1,0 +1,643 @@
+// ============================================================================
+// ektara_tone_sequencer.sv  tone slots, pass state and fault rules
+// ============================================================================
+module ektara_tone_sequencer (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             enable,
+  input  logic             sweep_active,
+
+  // transmit-tone port register
+  input  logic             tx_full,
+  input  logic             tx_fresh,
+  input  logic [1:0]       tx_kind,
+  input  logic [2:0]       tx_line,
+  input  logic [8:0]       tx_index,
+  input  logic [31:0]      tx_data,
+  output logic             tx_consume,
+
+  // received-tone port register
+  input  logic             rx_full,
+  input  logic             rx_fresh,
+  input  logic [2:0]       rx_line,
+  input  logic [8:0]       rx_index,
+  output logic             rx_consume,
+
+  // output buffer
+  input  logic             out_room,
+  output logic             out_reserve,
+  output logic             push_valid,
+  output logic [1:0]       push_kind,
+  output logic [2:0]       push_line,
+  output logic [8:0]       push_index,
+  output logic [31:0]      push_data,
+  output logic             push_has_entry,
+  output logic [3:0]       push_tag,
+
+  // pass sequencing
+  input  logic             pass_start,
+  input  logic [2:0]       pass_start_line,
+  input  logic [3:0]       pass_start_step,
+  input  logic             pass_start_freeze,
+  output logic             pass_active,
+  input  logic [7:0]       lines_waiting,
+  input  logic             next_line_waiting,
+
+  // window
+  input  logic [4:0]       window_occupancy,
+  input  logic [3:0]       window_tail_tag,
+  output logic             window_allocate,
+  output logic [2:0]       allocate_line,
+  output logic [8:0]       allocate_index,
+  output logic [3:0]       allocate_step,
+  output logic             allocate_freeze,
+  input  logic             rx_head_valid,
+  input  logic [3:0]       rx_head_tag,
+  input  logic [8:0]       rx_head_index,
+  input  logic             rx_head_ready,
+  output logic             rx_retire,
+  output logic             rx_cancel,
+  output logic             pass_discard,
+  output logic             residue_write,
+  output logic [3:0]       residue_tag,
+  output logic             late_load,
+  output logic             late_pass,
+
+  // updates
+  input  logic             update_ready,
+  input  logic [3:0]       update_tag,
+  input  logic [2:0]       update_line,
+  input  logic [8:0]       update_index,
+  input  logic [3:0]       update_step,
+  input  logic [15:0]      update_pending,
+  input  logic [15:0]      update_pending_next,
+  output logic [15:0]      update_allow,
+  output logic             update_issue,
+  output logic [3:0]       update_shift_step,
+  output logic             update_write,
+  output logic [1:0]       update_pair,
+  output logic             update_half,
+  output logic [8:0]       update_address,
+
+  // working memory
+  output logic [1:0]       work_rd_en,
+  output logic [1:0][8:0]  work_rd_addr,
+  output logic             split_capture,
+  output logic             split_bank_first,
+  output logic             split_bank_second,
+
+  // slices
+  output logic [2:0]       slice_read_request,
+  output logic [1:0]       slice_read_pair,
+  output logic [8:0]       slice_read_address,
+  output logic [1:0]       slice_select_pair,
+  output logic             slice_select_half,
+  input  logic [2:0][31:0] slice_read_value,
+  output logic             fetch_load,
+  output logic [3:0]       fetch_tag,
+  output logic [31:0]      fetch_linear_basis,
+  output logic             slice_clock_enable,
+
+  // cancellation
+  output logic             cancel_load,
+  output logic             cancel_inject,
+  input  logic [31:0]      early_cancelled,
+  input  logic [31:0]      late_cancelled,
+
+  // configuration
+  output logic             config_write,
+  output logic [8:0]       config_address,
+  output logic [31:0]      config_data,
+  input  logic [31:0]      config_read_data,
+
+  // events
+  output logic             tone_passed,
+  output logic             tone_dropped,
+  output logic             pass_ended,
+  output logic             line_done
+);
+
+  localparam logic [1:0] KIND_TONE       = 2'd0;
+  localparam logic [1:0] KIND_WRITE      = 2'd1;
+  localparam logic [1:0] KIND_COEFFICIENT = 2'd2;
+  localparam logic [1:0] KIND_REGISTER   = 2'd3;
+  localparam logic [1:0] OUT_CANCELLED   = 2'd0;
+  localparam logic [1:0] OUT_PASSED      = 2'd1;
+  localparam logic [6:0] PASS_TIMEOUT    = 7'd64;
+  localparam int         FETCH_STAGES    = 8;
+
+  logic [2:0] pass_line;
+  logic [3:0] pass_step;
+  logic       pass_freeze;
+  logic [2:0] fetch_line;
+  logic [3:0] fetch_step;
+  logic       fetch_freeze;
+  logic       tx_fetch_line;
+
+  // ==========================================================================
+  // Slot phase
+  // ==========================================================================
+  // Fetches and read-backs read the macros in phase A, updates write them in
+  // phase B, so each macro sees one read and one write per tone slot.
+  // With nothing in flight, a newly arrived beat that needs a slot may start
+  // one at once instead of waiting a cycle for phase B. Only a fresh beat, or
+  // one that meets the start of its pass, may do so, so a beat that has to
+  // wait cannot hold the phase.
+  logic phase_register;
+  logic phase_b;
+  logic phase_a;
+  logic engine_idle;
+  logic slot_wanted;
+  logic realign;
+
+  assign slot_wanted = (tx_fresh || pass_start)
+                       && (tx_kind == KIND_COEFFICIENT || tx_kind == KIND_REGISTER || tx_fetch_line);
+  assign realign     = engine_idle && slot_wanted && !phase_register;
+  assign phase_b     = phase_register || realign;
+  assign phase_a     = !phase_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_register <= 1'b0;
+    end else begin
+      phase_register <= !phase_b;
+    end
+  end
+
+  // ==========================================================================
+  // Pass state
+  // ==========================================================================
+  logic [6:0] idle_count;
+  logic [7:0] in_process;
+  logic       pass_end;
+  logic       normal_end;
+  logic       early_end;
+  logic       timeout;
+  logic       pass_tone_seen;
+
+  // A tone waiting for its pass is taken in the cycle of pass_start.
+  assign fetch_line    = pass_start ? pass_start_line : pass_line;
+  assign fetch_step    = pass_start ? pass_start_step : pass_step;
+  assign fetch_freeze  = pass_start ? pass_start_freeze : pass_freeze;
+  assign tx_fetch_line = tx_full && tx_kind == KIND_TONE && (pass_active || pass_start)
+                         && tx_line == fetch_line;
+
+  always_comb begin
+    in_process = lines_waiting;
+    if (pass_active) begin
+      in_process[pass_line] = 1'b1;
+    end
+    if (pass_start) begin
+      in_process[pass_start_line] = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Transmit-tone beats
+  // ==========================================================================
+  logic tx_tone;
+  logic tx_pass_line;
+  logic tx_blocks_pass;
+  logic tx_drop;
+  logic tx_write;
+  logic window_room;
+  logic fetch_take;
+  logic read_take;
+  logic barrier_active;
+  logic [15:0] barrier_mask;
+  logic barrier_clear;
+  logic [3:0] update_stage_valid;
+  logic       emit_valid;
+
+  assign tx_tone        = tx_full && tx_kind == KIND_TONE;
+  assign tx_pass_line   = (pass_active || pass_start) && tx_line == fetch_line;
+  assign tx_blocks_pass = tx_tone && !tx_pass_line && in_process[tx_line];
+  assign tx_drop        = enable && tx_tone && !tx_pass_line && !in_process[tx_line];
+  assign tx_write       = enable && tx_full && tx_kind == KIND_WRITE;
+  assign window_room    = window_occupancy < 5'd16;
+  assign fetch_take     = enable && tx_tone && tx_pass_line && phase_b && window_room && !pass_end;
+
+  // A coefficient read waits for the updates of every error matched before
+  // it arrived, and holds back later ones until its macro read is done.
+  assign barrier_clear = (update_pending & barrier_mask) == '0 && update_stage_valid == '0;
+  assign read_take     = enable && tx_full && phase_b && out_room
+                         && (tx_kind == KIND_REGISTER
+                             || (tx_kind == KIND_COEFFICIENT && barrier_active && barrier_clear));
+
+  assign tx_consume = fetch_take || read_take || tx_drop || tx_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      barrier_active <= 1'b0;
+      barrier_mask   <= '0;
+    end else if (tx_fresh && tx_kind == KIND_COEFFICIENT) begin
+      barrier_active <= 1'b1;
+      barrier_mask   <= update_pending_next;
+    end else if (read_take) begin
+      barrier_active <= 1'b0;
+    end
+  end
+
+  assign update_allow = barrier_active ? barrier_mask : 16'hFFFF;
+
+  // ==========================================================================
+  // Received-tone beats
+  // ==========================================================================
+  logic rx_pass_line;
+  logic rx_blocks_pass;
+  logic rx_foreign;
+  logic rx_compare;
+  logic rx_behind;
+  logic rx_ahead;
+  logic rx_equal;
+  logic consume_slot;
+  logic early_ready;
+  logic rx_cancel_early;
+  logic rx_cancel_late;
+  logic rx_pass;
+  logic [FETCH_STAGES-1:0]      stage_valid;
+  logic [FETCH_STAGES-1:0][3:0] stage_tag;
+
+  assign rx_pass_line   = pass_active && rx_line == pass_line;
+  assign rx_blocks_pass = rx_full && !rx_pass_line && in_process[rx_line];
+  assign rx_foreign     = rx_full && !rx_pass_line && !in_process[rx_line];
+  assign rx_compare     = rx_full && rx_pass_line && rx_head_valid;
+  assign rx_behind      = rx_compare && rx_head_index < rx_index;
+  assign rx_ahead       = rx_compare && rx_head_index > rx_index;
+  assign rx_equal       = rx_compare && rx_head_index == rx_index;
+  assign consume_slot   = enable && phase_a && out_room;
+
+  // The received tone joins its fetch in the pipeline when it arrives in
+  // time, and otherwise takes the stored residue.
+  assign early_ready     = stage_valid[6] && stage_tag[6] == rx_head_tag;
+  assign rx_cancel_early = rx_equal && early_ready && consume_slot;
+  assign rx_cancel_late  = rx_equal && rx_head_ready && consume_slot;
+  assign rx_pass         = (rx_ahead || rx_foreign) && consume_slot;
+  assign rx_retire       = enable && rx_behind;
+  assign rx_cancel       = rx_cancel_early || rx_cancel_late;
+  assign rx_consume      = rx_cancel || rx_pass;
+  assign out_reserve     = rx_consume || read_take;
+
+  // ==========================================================================
+  // Pass end
+  // ==========================================================================
+  assign pass_tone_seen = pass_active
+                          && ((tx_fresh && tx_kind == KIND_TONE && tx_line == pass_line)
+                              || (rx_fresh && rx_line == pass_line));
+  assign timeout        = next_line_waiting && idle_count >= PASS_TIMEOUT && !pass_tone_seen;
+  assign normal_end     = rx_consume && rx_pass_line && rx_index == 9'd511;
+  assign early_end      = pass_active && enable && (tx_blocks_pass || rx_blocks_pass || timeout);
+  assign pass_end       = normal_end || early_end;
+  assign pass_discard   = pass_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_active <= 1'b0;
+      pass_line   <= '0;
+      pass_step   <= '0;
+      pass_freeze <= 1'b0;
+      idle_count  <= '0;
+    end else begin
+      if (pass_start) begin
+        pass_active <= 1'b1;
+        pass_line   <= pass_start_line;
+        pass_step   <= pass_start_step;
+        pass_freeze <= pass_start_freeze;
+      end else if (pass_end) begin
+        pass_active <= 1'b0;
+      end
+      if (pass_start || pass_tone_seen) begin
+        idle_count <= 7'd1;
+      end else if (idle_count < PASS_TIMEOUT) begin
+        idle_count <= idle_count + 7'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fetch pipeline
+  // ==========================================================================
+  // Stage n is the fetch's cycle F+n: macro and first basis read in F, second
+  // basis read in F+1, operands in F+3, products in F+4, cancellation sums in
+  // F+6 and F+7.
+  logic [9:0]  bin_first;
+  logic [9:0]  bin_second;
+  logic [FETCH_STAGES-1:0] bank_first;
+  logic [FETCH_STAGES-1:0] bank_second;
+  logic [FETCH_STAGES-1:0][2:0] stage_line;
+  logic [8:0]  second_word;
+  logic [31:0] linear_early;
+  logic [31:0] linear_late;
+  logic        stage_consumed;
+
+  assign bin_first  = {1'b0, tx_index};
+  assign bin_second = 10'd0 - bin_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid    <= '0;
+      stage_consumed <= 1'b0;
+    end else begin
+      stage_valid[0] <= fetch_take;
+      for (int stage = 1; stage < FETCH_STAGES - 1; stage++) begin
+        stage_valid[stage] <= stage_valid[stage - 1] && !pass_end;
+      end
+      stage_valid[FETCH_STAGES - 1] <= stage_valid[FETCH_STAGES - 2] && (!pass_end || rx_cancel_early);
+      stage_consumed <= rx_cancel_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_take) begin
+      stage_tag[0]   <= window_tail_tag;
+      stage_line[0]  <= fetch_line;
+      bank_first[0]  <= bin_first[5] ^ bin_first[0];
+      bank_second[0] <= bin_second[5] ^ bin_second[0];
+      second_word    <= {bin_second[4:0], bin_second[9:6]};
+      linear_early   <= tx_data;
+    end
+    for (int stage = 1; stage < FETCH_STAGES; stage++) begin
+      stage_tag[stage]   <= stage_tag[stage - 1];
+      stage_line[stage]  <= stage_line[stage - 1];
+      bank_first[stage]  <= bank_first[stage - 1];
+      bank_second[stage] <= bank_second[stage - 1];
+    end
+    if (stage_valid[1]) begin
+      linear_late <= linear_early;
+    end
+  end
+
+  assign window_allocate = fetch_take;
+  assign allocate_line   = fetch_line;
+  assign allocate_index  = tx_index;
+  assign allocate_step   = fetch_step;
+  assign allocate_freeze = fetch_freeze;
+
+  // basis reads: Z(t) in F, Z(N - t) in F+1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_rd_en   <= '0;
+      work_rd_addr <= '0;
+    end else begin
+      work_rd_en   <= '0;
+      work_rd_addr <= '0;
+      if (fetch_take) begin
+        work_rd_en[bin_first[5] ^ bin_first[0]]   <= 1'b1;
+        work_rd_addr[bin_first[5] ^ bin_first[0]] <= {bin_first[4:0], bin_first[9:6]};
+      end else if (stage_valid[0] && !pass_end) begin
+        work_rd_en[bank_second[0]]   <= 1'b1;
+        work_rd_addr[bank_second[0]] <= second_word;
+      end
+    end
+  end
+
+  assign split_capture     = stage_valid[2];
+  assign split_bank_first  = bank_first[2];
+  assign split_bank_second = bank_second[3];
+
+  assign fetch_load         = stage_valid[3];
+  assign fetch_tag          = stage_tag[3];
+  assign fetch_linear_basis = linear_late;
+
+  assign cancel_load   = stage_valid[6];
+  assign cancel_inject = rx_cancel_early;
+  assign residue_write = stage_valid[7] && !stage_consumed && !pass_end;
+  assign residue_tag   = stage_tag[7];
+
+  // ==========================================================================
+  // Read-back pipeline
+  // ==========================================================================
+  logic [2:0]       readback_valid;
+  logic [2:0]       readback_register;
+  logic [2:0][1:0]  readback_kernel;
+  logic [2:0][2:0]  readback_line;
+  logic [2:0][8:0]  readback_index;
+  logic [31:0]      register_early;
+  logic [31:0]      register_late;
+  logic [31:0]      readback_data;
+  logic             coefficient_take;
+
+  assign coefficient_take = read_take && tx_kind == KIND_COEFFICIENT;
+  assign config_address   = tx_index;
+  assign config_write     = tx_write;
+  assign config_data      = tx_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback_valid <= '0;
+    end else begin
+      readback_valid <= {readback_valid[1:0], read_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_take) begin
+      readback_register[0] <= tx_kind == KIND_REGISTER;
+      readback_kernel[0]   <= tx_data[1:0];
+      readback_line[0]     <= tx_line;
+      readback_index[0]    <= tx_index;
+      register_early       <= config_read_data;
+    end
+    for (int stage = 1; stage < 3; stage++) begin
+      readback_register[stage] <= readback_register[stage - 1];
+      readback_kernel[stage]   <= readback_kernel[stage - 1];
+      readback_line[stage]     <= readback_line[stage - 1];
+      readback_index[stage]    <= readback_index[stage - 1];
+    end
+    if (readback_valid[1]) begin
+      register_late <= register_early;
+    end
+  end
+
+  always_comb begin
+    readback_data = '0;
+    if (readback_register[2]) begin
+      readback_data = register_late;
+    end else if (readback_kernel[2] != 2'd3) begin
+      readback_data = slice_read_value[readback_kernel[2]];
+    end
+  end
+
+  // ==========================================================================
+  // Slice commands
+  // ==========================================================================
+  always_comb begin
+    slice_read_request = '0;
+    slice_read_pair    = fetch_line[2:1];
+    if (fetch_take) begin
+      slice_read_request = 3'b111;
+    end else if (coefficient_take && tx_data[1:0] != 2'd3) begin
+      slice_read_request = 3'(1) << tx_data[1:0];
+      slice_read_pair    = tx_line[2:1];
+    end
+  end
+
+  assign slice_read_address = tx_index;
+  assign slice_select_pair  = readback_valid[2] ? readback_line[2][2:1] : stage_line[3][2:1];
+  assign slice_select_half  = readback_valid[2] ? readback_line[2][0] : stage_line[3][0];
+
+  // ==========================================================================
+  // Updates
+  // ==========================================================================
+  // Issue in phase A, multiply in phase B (U), combine in U+1, shift in U+2,
+  // add and saturate in U+3, macro write in U+4 (phase B).
+  logic [2:0] update_line_early;
+  logic [8:0] update_index_early;
+  logic [3:0] update_step_early;
+  logic [2:0] update_line_late;
+  logic [8:0] update_index_late;
+
+  assign update_issue = enable && update_ready && phase_a
+                        && (!barrier_active || barrier_mask[update_tag]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_stage_valid <= '0;
+    end else begin
+      update_stage_valid <= {update_stage_valid[2:0], update_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_issue) begin
+      update_line_early  <= update_line;
+      update_index_early <= update_index;
+      update_step_early  <= update_step;
+    end
+    if (update_stage_valid[1]) begin
+      update_line_late  <= update_line_early;
+      update_index_late <= update_index_early;
+      update_shift_step <= update_step_early;
+    end
+  end
+
+  assign update_write   = update_stage_valid[3];
+
+  assign engine_idle = stage_valid == '0 && readback_valid == '0 && update_stage_valid == '0
+                       && !update_ready && update_pending == '0 && !emit_valid;
+  assign update_pair    = update_line_late[2:1];
+  assign update_half    = update_line_late[0];
+  assign update_address = update_index_late;
+
+  // ==========================================================================
+  // Output items
+  // ==========================================================================
+  // Cancelled and passed tones enter the buffer at the end of phase B, read
+  // data at the end of phase A.
+  logic       emit_early;
+  logic [1:0] emit_kind;
+  logic [2:0] emit_line;
+  logic [8:0] emit_index;
+  logic       emit_has_entry;
+  logic [3:0] emit_tag;
+
+  assign late_load = rx_consume && !rx_cancel_early;
+  assign late_pass = rx_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_valid <= 1'b0;
+    end else begin
+      emit_valid <= rx_consume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_consume) begin
+      emit_early     <= rx_cancel_early;
+      emit_kind      <= rx_pass ? OUT_PASSED : OUT_CANCELLED;
+      emit_line      <= rx_line;
+      emit_index     <= rx_index;
+      emit_has_entry <= rx_cancel;
+      emit_tag       <= rx_head_tag;
+    end
+  end
+
+  always_comb begin
+    push_valid     = emit_valid || readback_valid[2];
+    push_kind      = emit_kind;
+    push_line      = emit_line;
+    push_index     = emit_index;
+    push_data      = emit_early ? early_cancelled : late_cancelled;
+    push_has_entry = emit_has_entry;
+    push_tag       = emit_tag;
+    if (!emit_valid) begin
+      push_kind      = readback_register[2] ? KIND_REGISTER : KIND_COEFFICIENT;
+      push_line      = readback_line[2];
+      push_index     = readback_index[2];
+      push_data      = readback_data;
+      push_has_entry = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_passed  <= 1'b0;
+      tone_dropped <= 1'b0;
+      pass_ended   <= 1'b0;
+      line_done    <= 1'b0;
+    end else begin
+      tone_passed  <= rx_pass;
+      tone_dropped <= tx_drop;
+      pass_ended   <= pass_end && !normal_end;
+      line_done    <= pass_end;
+    end
+  end
+
+  // ==========================================================================
+  // Slice clock
+  // ==========================================================================
+  // Every term is a flop, and the trailing cycle lets the macro enables fall
+  // before the clock stops.
+  logic slice_activity;
+  logic slice_trail;
+  logic sweep_trail;
+
+  assign slice_activity = sweep_active || sweep_trail || tx_full || stage_valid != '0
+                          || readback_valid != '0 || update_stage_valid != '0
+                          || update_pending != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_trail <= 1'b0;
+      sweep_trail <= 1'b0;
+    end else begin
+      slice_trail <= slice_activity;
+      sweep_trail <= sweep_active;
+    end
+  end
+
+  assign slice_clock_enable = slice_activity || slice_trail;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  logic checks_armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b0;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  macro_reads_in_phase_a : assert property (@(posedge clk) disable iff (!checks_armed)
+    slice_read_request == '0 || phase_b);
+  macro_writes_in_phase_b : assert property (@(posedge clk) disable iff (!checks_armed)
+    !update_write || phase_a);
+  no_access_during_sweep : assert property (@(posedge clk) disable iff (!checks_armed)
+    !sweep_active || (slice_read_request == '0 && !update_write));
+  one_basis_read : assert property (@(posedge clk) disable iff (!checks_armed)
+    work_rd_en != 2'b11);
+  one_push : assert property (@(posedge clk) disable iff (!checks_armed)
+    !(emit_valid && readback_valid[2]));
+  pass_start_when_idle : assert property (@(posedge clk) disable iff (!checks_armed)
+    !(pass_start && pass_active));
+  early_fetch_in_phase_a : assert property (@(posedge clk) disable iff (!checks_armed)
+    !stage_valid[6] || phase_a);
+
+endmodule
