@@ -1,0 +1,181 @@
+// ============================================================================
+// ektara_sequencer.sv  line hand-offs from front end to tone pass
+// ============================================================================
+module ektara_sequencer (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       line_start,
+  input  logic [2:0] line_start_line,
+  input  logic [3:0] step_value,
+  input  logic [7:0] freeze_value,
+  input  logic       load_done,
+  input  logic       body_waiting,
+  output logic       head_free,
+  output logic       work_free,
+
+  output logic       fft_start,
+  input  logic       fft_busy,
+  input  logic       fft_head_busy,
+
+  output logic       pass_start,
+  output logic [2:0] pass_start_line,
+  output logic [3:0] pass_start_step,
+  output logic       pass_start_freeze,
+  input  logic       pass_active,
+  output logic [7:0] lines_waiting,
+  output logic       next_line_waiting
+);
+
+  typedef enum logic [2:0] {
+    MEMORY_IDLE,
+    MEMORY_FFT_START,
+    MEMORY_FFT,
+    MEMORY_PASS_START,
+    MEMORY_PASS
+  } memory_state_t;
+
+  memory_state_t memory_state;
+
+  logic       older_valid;
+  logic [2:0] older_line;
+  logic [3:0] older_step;
+  logic       older_freeze;
+  logic       newer_valid;
+  logic [2:0] newer_line;
+  logic [3:0] newer_step;
+  logic       newer_freeze;
+  logic       start_freeze;
+  logic       head_unread;
+  logic       fft_taken;
+
+  // working memory owner
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_state <= MEMORY_IDLE;
+    end else begin
+      unique case (memory_state)
+        MEMORY_IDLE: begin
+          if (load_done) begin
+            memory_state <= MEMORY_FFT_START;
+          end
+        end
+        MEMORY_FFT_START: begin
+          memory_state <= MEMORY_FFT;
+        end
+        MEMORY_FFT: begin
+          if (!fft_busy) begin
+            memory_state <= MEMORY_PASS_START;
+          end
+        end
+        MEMORY_PASS_START: begin
+          memory_state <= MEMORY_PASS;
+        end
+        MEMORY_PASS: begin
+          if (!pass_active) begin
+            memory_state <= MEMORY_IDLE;
+          end
+        end
+        default: begin
+          memory_state <= MEMORY_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign fft_start  = (memory_state == MEMORY_FFT_START);
+  assign pass_start = (memory_state == MEMORY_PASS_START);
+  assign fft_taken  = (memory_state == MEMORY_FFT)
+                    | (memory_state == MEMORY_PASS_START)
+                    | (memory_state == MEMORY_PASS);
+
+  // The front end of the loading line is the only writer while the state is
+  // idle, so work_free stays high through its own body load.
+  assign work_free = (memory_state == MEMORY_IDLE);
+
+  // head buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_unread <= 1'b0;
+    end else if (load_done) begin
+      head_unread <= 1'b1;
+    end else if (fft_taken && !fft_head_busy) begin
+      head_unread <= 1'b0;
+    end
+  end
+
+  // load_done is taken in directly so that head_free is already low in the
+  // cycle a loaded head is handed to the FFT.
+  assign head_free = !head_unread && !load_done;
+
+  // line snapshots, oldest first
+  assign start_freeze = freeze_value[line_start_line];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older_valid <= 1'b0;
+      newer_valid <= 1'b0;
+    end else if (pass_start) begin
+      older_valid <= newer_valid || line_start;
+      newer_valid <= newer_valid && line_start;
+    end else if (line_start) begin
+      older_valid <= 1'b1;
+      newer_valid <= older_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      older_line   <= 3'd0;
+      older_step   <= 4'd0;
+      older_freeze <= 1'b0;
+      newer_line   <= 3'd0;
+      newer_step   <= 4'd0;
+      newer_freeze <= 1'b0;
+    end else if (pass_start) begin
+      if (newer_valid) begin
+        older_line   <= newer_line;
+        older_step   <= newer_step;
+        older_freeze <= newer_freeze;
+      end else if (line_start) begin
+        older_line   <= line_start_line;
+        older_step   <= step_value;
+        older_freeze <= start_freeze;
+      end
+      if (newer_valid && line_start) begin
+        newer_line   <= line_start_line;
+        newer_step   <= step_value;
+        newer_freeze <= start_freeze;
+      end
+    end else if (line_start) begin
+      if (!older_valid) begin
+        older_line   <= line_start_line;
+        older_step   <= step_value;
+        older_freeze <= start_freeze;
+      end else begin
+        newer_line   <= line_start_line;
+        newer_step   <= step_value;
+        newer_freeze <= start_freeze;
+      end
+    end
+  end
+
+  assign pass_start_line   = older_line;
+  assign pass_start_step   = older_step;
+  assign pass_start_freeze = older_freeze;
+
+  // lines ahead of their pass
+  always_comb begin
+    lines_waiting = 8'd0;
+    if (older_valid) begin
+      lines_waiting[older_line] = 1'b1;
+    end
+    if (newer_valid) begin
+      lines_waiting[newer_line] = 1'b1;
+    end
+  end
+
+  // body_waiting may lead work_free by a cycle as the body opens
+  assign next_line_waiting = body_waiting && !work_free;
+
+endmodule
