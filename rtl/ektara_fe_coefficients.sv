@@ -78,4 +78,77 @@ package ektara_fe_coefficients;
     return value;
   endfunction
 
+  // h[k] = part 0 + part 1, each with half of the canonical signed digits
+  function automatic logic signed [15:0] coefficient_part(input int index, input int part);
+    logic signed [15:0] value;
+    case (index)
+      0       : value = (part == 0) ? -16'sd2 : 16'sd8;
+      1       : value = (part == 0) ? -16'sd10 : 16'sd32;
+      2       : value = (part == 0) ? -16'sd1 : 16'sd32;
+      3       : value = (part == 0) ? -16'sd4 : 16'sd32;
+      4       : value = (part == 0) ? -16'sd1 : 16'sd8;
+      5       : value = (part == 0) ? 16'sd5 : -16'sd32;
+      6       : value = (part == 0) ? 16'sd3 : -16'sd64;
+      7       : value = (part == 0) ? 16'sd5 : -16'sd80;
+      8       : value = (part == 0) ? 16'sd15 : -16'sd64;
+      9       : value = (part == 0) ? 16'sd2 : 16'sd16;
+      10      : value = (part == 0) ? 16'sd9 : 16'sd96;
+      11      : value = (part == 0) ? 16'sd40 : 16'sd128;
+      12      : value = (part == 0) ? -16'sd3 : 16'sd160;
+      13      : value = (part == 0) ? 16'sd3 : 16'sd48;
+      14      : value = (part == 0) ? 16'sd4 : -16'sd128;
+      15      : value = (part == 0) ? -16'sd5 : -16'sd288;
+      16      : value = (part == 0) ? 16'sd28 : -16'sd384;
+      17      : value = (part == 0) ? 16'sd15 : -16'sd256;
+      18      : value = (part == 0) ? -16'sd17 : 16'sd64;
+      19      : value = (part == 0) ? 16'sd20 : 16'sd384;
+      20      : value = (part == 0) ? 16'sd17 : 16'sd640;
+      21      : value = (part == 0) ? -16'sd9 : 16'sd640;
+      22      : value = (part == 0) ? -16'sd9 : 16'sd256;
+      23      : value = (part == 0) ? -16'sd27 : -16'sd384;
+      24      : value = (part == 0) ? 16'sd3 : -16'sd1088;
+      25      : value = (part == 0) ? 16'sd119 : -16'sd1536;
+      26      : value = (part == 0) ? 16'sd6 : -16'sd1088;
+      27      : value = (part == 0) ? 16'sd5 : 16'sd64;
+      28      : value = (part == 0) ? -16'sd136 : 16'sd2048;
+      29      : value = (part == 0) ? -16'sd10 : 16'sd4064;
+      30      : value = (part == 0) ? 16'sd54 : 16'sd5888;
+      31      : value = (part == 0) ? -16'sd120 : 16'sd7168;
+      32      : value = (part == 0) ? -16'sd120 : 16'sd7168;
+      33      : value = (part == 0) ? 16'sd54 : 16'sd5888;
+      34      : value = (part == 0) ? -16'sd10 : 16'sd4064;
+      35      : value = (part == 0) ? -16'sd136 : 16'sd2048;
+      36      : value = (part == 0) ? 16'sd5 : 16'sd64;
+      37      : value = (part == 0) ? 16'sd6 : -16'sd1088;
+      38      : value = (part == 0) ? 16'sd119 : -16'sd1536;
+      39      : value = (part == 0) ? 16'sd3 : -16'sd1088;
+      40      : value = (part == 0) ? -16'sd27 : -16'sd384;
+      41      : value = (part == 0) ? -16'sd9 : 16'sd256;
+      42      : value = (part == 0) ? -16'sd9 : 16'sd640;
+      43      : value = (part == 0) ? 16'sd17 : 16'sd640;
+      44      : value = (part == 0) ? 16'sd20 : 16'sd384;
+      45      : value = (part == 0) ? -16'sd17 : 16'sd64;
+      46      : value = (part == 0) ? 16'sd15 : -16'sd256;
+      47      : value = (part == 0) ? 16'sd28 : -16'sd384;
+      48      : value = (part == 0) ? -16'sd5 : -16'sd288;
+      49      : value = (part == 0) ? 16'sd4 : -16'sd128;
+      50      : value = (part == 0) ? 16'sd3 : 16'sd48;
+      51      : value = (part == 0) ? -16'sd3 : 16'sd160;
+      52      : value = (part == 0) ? 16'sd40 : 16'sd128;
+      53      : value = (part == 0) ? 16'sd9 : 16'sd96;
+      54      : value = (part == 0) ? 16'sd2 : 16'sd16;
+      55      : value = (part == 0) ? 16'sd15 : -16'sd64;
+      56      : value = (part == 0) ? 16'sd5 : -16'sd80;
+      57      : value = (part == 0) ? 16'sd3 : -16'sd64;
+      58      : value = (part == 0) ? 16'sd5 : -16'sd32;
+      59      : value = (part == 0) ? -16'sd1 : 16'sd8;
+      60      : value = (part == 0) ? -16'sd4 : 16'sd32;
+      61      : value = (part == 0) ? -16'sd1 : 16'sd32;
+      62      : value = (part == 0) ? -16'sd10 : 16'sd32;
+      63      : value = (part == 0) ? -16'sd2 : 16'sd8;
+      default : value = 16'sd0;
+    endcase
+    return value;
+  endfunction
+
 endpackage

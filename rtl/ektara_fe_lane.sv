@@ -16,6 +16,7 @@ module ektara_fe_lane
   input  logic                               in_phase,
   input  logic signed [15:0]                 in_sample,
   input  logic [14:0]                        clip_value,
+  input  logic signed [15:0]                 clip_negative,
 
   output logic signed [15:0]                 clipped,
   output logic                               out_valid,
@@ -27,7 +28,7 @@ module ektara_fe_lane
 
   localparam int BANKS  = (LANES == 2) ? 2 : 1;
   localparam int TAPS   = 16;
-  localparam int STAGES = 12;
+  localparam int STAGES = 13;
   localparam int WIDTH  = BRANCH_SUM_WIDTH;
 
   localparam logic signed [31:0] HALF = 32'sd16384;
@@ -62,20 +63,24 @@ module ektara_fe_lane
   // Clip and powers
   // ==========================================================================
 
-  logic signed [16:0] clip_high;
-  logic signed [16:0] clip_low;
+  logic               above_clip;
+  logic               below_clip;
   logic signed [15:0] clip_result;
+
+  // x < -c is tested as ~x >= c on negative x, which needs no negation
+  always_comb begin
+    above_clip = ~in_sample[15] & (in_sample[14:0] > clip_value);
+    below_clip = in_sample[15] & (~in_sample[14:0] >= clip_value);
+  end
 
   // priming samples were clipped in their own symbol
   always_comb begin
-    clip_high = {2'b00, clip_value};
-    clip_low  = -clip_high;
     if (in_prime) begin
       clip_result = in_sample;
-    end else if (17'(in_sample) > clip_high) begin
-      clip_result = clip_high[15:0];
-    end else if (17'(in_sample) < clip_low) begin
-      clip_result = clip_low[15:0];
+    end else if (above_clip) begin
+      clip_result = {1'b0, clip_value};
+    end else if (below_clip) begin
+      clip_result = clip_negative;
     end else begin
       clip_result = in_sample;
     end
@@ -164,44 +169,92 @@ module ektara_fe_lane
   // Tap products
   // ==========================================================================
 
-  // constant products of the bank just shifted (stage 8)
+  // each constant product is built as two halves of its signed digits
+  // (stage 8), which are then added (stage 9)
+  logic signed [WIDTH-1:0] part_third [TAPS][2];
+  logic signed [WIDTH-1:0] part_fifth [TAPS][2];
   logic signed [WIDTH-1:0] tap_third [TAPS];
   logic signed [WIDTH-1:0] tap_fifth [TAPS];
 
+  // zero low bits and sign copies of a part are not stored
+  function automatic int low_zeros(input logic signed [15:0] first, input logic signed [15:0] second);
+    logic [15:0] merged;
+    merged = first | second;
+    for (int position = 0; position < 16; position++) begin
+      if (merged[position]) begin
+        return position;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int magnitude_bits(input logic signed [15:0] first, input logic signed [15:0] second,
+                                        input int shift);
+    int largest;
+    int bits;
+    largest = (first < 0) ? -int'(first) : int'(first);
+    if (second < 0 && -int'(second) > largest) begin
+      largest = -int'(second);
+    end else if (int'(second) > largest) begin
+      largest = int'(second);
+    end
+    largest = largest >> shift;
+    bits = 0;
+    while ((1 << bits) <= largest) begin
+      bits++;
+    end
+    return bits;
+  endfunction
+
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-    localparam logic signed [15:0] COEFFICIENT_LOW  = coefficient(4 * tap + 3 - LANE);
-    localparam logic signed [15:0] COEFFICIENT_HIGH = coefficient(4 * tap + 1 - LANE);
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      localparam logic signed [15:0] COEFFICIENT_LOW  = coefficient_part(4 * tap + 3 - LANE, part);
+      localparam logic signed [15:0] COEFFICIENT_HIGH = (BANKS == 2) ? coefficient_part(4 * tap + 1 - LANE, part)
+                                                                     : COEFFICIENT_LOW;
+      localparam int SHIFT = low_zeros(COEFFICIENT_LOW, COEFFICIENT_HIGH);
+      localparam int KEPT  = 16 + magnitude_bits(COEFFICIENT_LOW, COEFFICIENT_HIGH, SHIFT);
 
-    logic signed [31:0] low_third;
-    logic signed [31:0] low_fifth;
+      logic signed [31:0]     low_third;
+      logic signed [31:0]     low_fifth;
+      logic signed [KEPT-1:0] kept_third;
+      logic signed [KEPT-1:0] kept_fifth;
 
-    assign low_third = history_third[0][tap] * COEFFICIENT_LOW;
-    assign low_fifth = history_fifth[0][tap] * COEFFICIENT_LOW;
+      assign low_third = history_third[0][tap] * COEFFICIENT_LOW;
+      assign low_fifth = history_fifth[0][tap] * COEFFICIENT_LOW;
 
-    logic unused_low_bits;
+      if (BANKS == 2) begin : g_two_banks
+        logic signed [31:0] high_third;
+        logic signed [31:0] high_fifth;
 
-    assign unused_low_bits = ^{low_third[31:WIDTH], low_fifth[31:WIDTH]};
+        assign high_third = history_third[BANKS-1][tap] * COEFFICIENT_HIGH;
+        assign high_fifth = history_fifth[BANKS-1][tap] * COEFFICIENT_HIGH;
 
-    if (BANKS == 2) begin : g_two_banks
-      logic signed [31:0] high_third;
-      logic signed [31:0] high_fifth;
+        logic unused_product_bits;
 
-      assign high_third = history_third[BANKS-1][tap] * COEFFICIENT_HIGH;
-      assign high_fifth = history_fifth[BANKS-1][tap] * COEFFICIENT_HIGH;
+        assign unused_product_bits = ^{low_third, low_fifth, high_third, high_fifth};
 
-      logic unused_high_bits;
+        always_ff @(posedge clk) begin
+          kept_third <= stage_phase[7] ? high_third[SHIFT +: KEPT] : low_third[SHIFT +: KEPT];
+          kept_fifth <= stage_phase[7] ? high_fifth[SHIFT +: KEPT] : low_fifth[SHIFT +: KEPT];
+        end
+      end else begin : g_one_bank
+        logic unused_product_bits;
 
-      assign unused_high_bits = ^{high_third[31:WIDTH], high_fifth[31:WIDTH]};
+        assign unused_product_bits = ^{low_third, low_fifth};
 
-      always_ff @(posedge clk) begin
-        tap_third[tap] <= stage_phase[7] ? high_third[WIDTH-1:0] : low_third[WIDTH-1:0];
-        tap_fifth[tap] <= stage_phase[7] ? high_fifth[WIDTH-1:0] : low_fifth[WIDTH-1:0];
+        always_ff @(posedge clk) begin
+          kept_third <= low_third[SHIFT +: KEPT];
+          kept_fifth <= low_fifth[SHIFT +: KEPT];
+        end
       end
-    end else begin : g_one_bank
-      always_ff @(posedge clk) begin
-        tap_third[tap] <= low_third[WIDTH-1:0];
-        tap_fifth[tap] <= low_fifth[WIDTH-1:0];
-      end
+
+      assign part_third[tap][part] = WIDTH'(kept_third) <<< SHIFT;
+      assign part_fifth[tap][part] = WIDTH'(kept_fifth) <<< SHIFT;
+    end
+
+    always_ff @(posedge clk) begin
+      tap_third[tap] <= part_third[tap][0] + part_third[tap][1];
+      tap_fifth[tap] <= part_fifth[tap][0] + part_fifth[tap][1];
     end
   end
 
@@ -209,7 +262,7 @@ module ektara_fe_lane
   // Adder tree
   // ==========================================================================
 
-  // one addition per stage (stages 9 to 12)
+  // one addition per stage (stages 10 to 13)
   logic signed [WIDTH-1:0] pair_third [8];
   logic signed [WIDTH-1:0] pair_fifth [8];
   logic signed [WIDTH-1:0] quad_third [4];

@@ -23,6 +23,8 @@ module ektara_front_end
   input  logic                  work_free,
   output logic                  line_start,
   output logic [2:0]            line_start_line,
+  output logic                  claim_valid,
+  output logic [2:0]            claim_line,
   output logic                  head_done,
   output logic                  body_waiting,
   output logic                  body_active,
@@ -137,6 +139,35 @@ module ektara_front_end
   end
 
   // ==========================================================================
+  // Line claim
+  // ==========================================================================
+
+  // A line is in process from its first beat, but line_start follows only
+  // once that beat has left the buffer. The claim covers the gap.
+  logic       first_kept;
+  logic       claim_pending;
+  logic [2:0] claim_number;
+
+  assign first_kept = beat_kept & (frame_index == 10'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim_pending <= 1'b0;
+      claim_number  <= 3'd0;
+    end else begin
+      if (first_kept) begin
+        claim_pending <= 1'b1;
+        claim_number  <= port_line;
+      end else if (line_start) begin
+        claim_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign claim_valid = first_kept | claim_pending;
+  assign claim_line  = claim_pending ? claim_number : port_line;
+
+  // ==========================================================================
   // Input buffer
   // ==========================================================================
 
@@ -236,6 +267,7 @@ module ektara_front_end
 
   logic [2:0]  line_number;
   logic [14:0] clip_level;
+  logic [15:0] clip_negative;
   logic [9:0]  feed_index;
   logic        padding;
   logic        slot_busy;
@@ -371,7 +403,8 @@ module ektara_front_end
   // the clip level is sampled with the line's other settings
   always_ff @(posedge clk) begin
     if (line_start) begin
-      clip_level <= clip_value;
+      clip_level    <= clip_value;
+      clip_negative <= 16'd0 - {1'b0, clip_value};
     end
   end
 
@@ -490,6 +523,7 @@ module ektara_front_end
       .in_phase      (feed_phase),
       .in_sample     (feed_sample[lane]),
       .clip_value    (clip_level),
+      .clip_negative (clip_negative),
       .clipped       (lane_clipped[lane]),
       .out_valid     (lane_valid[lane]),
       .out_prime     (lane_prime[lane]),

@@ -6,7 +6,9 @@
 
 The taps are a Hamming-windowed sinc with a cutoff of 0.11 of the input
 rate, normalized to unit gain and rounded to Q1.15. The script also derives
-the width that holds one polyphase branch sum for any 16-bit input.
+the width that holds one polyphase branch sum for any 16-bit input, and
+splits every tap into two parts of its canonical signed digits, so that the
+lanes can build each constant product over two pipeline stages.
 """
 
 import argparse
@@ -67,6 +69,35 @@ def branch_sum_width(values):
     return width
 
 
+def signed_digits(value):
+    """Canonical signed digits of value as (position, +1 or -1), lowest first."""
+    digits = []
+    position = 0
+    while value:
+        if value & 1:
+            digit = 2 - (value & 3)
+            digits.append((position, digit))
+            value -= digit
+        value >>= 1
+        position += 1
+    return digits
+
+
+def split_parts(value):
+    """Two values that sum to value, each with half of its signed digits."""
+    digits = signed_digits(value)
+    lower = (len(digits) + 1) // 2
+    parts = [sum(digit << position for position, digit in digits[:lower]),
+             sum(digit << position for position, digit in digits[lower:])]
+    if sum(parts) != value:
+        raise ValueError(f"parts of {value} do not sum to it")
+    return parts
+
+
+def literal(value):
+    return f"-16'sd{-value}" if value < 0 else f"16'sd{value}"
+
+
 def package_text(values):
     lines = [
         RULE,
@@ -82,8 +113,21 @@ def package_text(values):
         "    case (index)",
     ]
     for index, value in enumerate(values):
-        literal = f"-16'sd{-value}" if value < 0 else f"16'sd{value}"
-        lines.append(f"      {index:<2d}      : value = {literal};")
+        lines.append(f"      {index:<2d}      : value = {literal(value)};")
+    lines += [
+        "      default : value = 16'sd0;",
+        "    endcase",
+        "    return value;",
+        "  endfunction",
+        "",
+        "  // h[k] = part 0 + part 1, each with half of the canonical signed digits",
+        "  function automatic logic signed [15:0] coefficient_part(input int index, input int part);",
+        "    logic signed [15:0] value;",
+        "    case (index)",
+    ]
+    for index, value in enumerate(values):
+        low, high = split_parts(value)
+        lines.append(f"      {index:<2d}      : value = (part == 0) ? {literal(low)} : {literal(high)};")
     lines += [
         "      default : value = 16'sd0;",
         "    endcase",

@@ -187,6 +187,11 @@ class Bench {
   uint32_t tail_macro_out_ = 0;
   uint32_t tail_capture_ = 0;
 
+  // line claim, from the cycle after a first beat's transfer to its line start
+  bool claim_expected_ = false;
+  int claim_expected_line_ = 0;
+  long claim_cycles_ = 0;
+
   // progress
   int started_ = 0;
   int finished_ = 0;
@@ -208,6 +213,20 @@ void Bench::observe() {
 
   if (!enable_ && top_->tx_smp_ready) {
     fail("tx_smp_ready high while enable is low");
+  }
+
+  if (static_cast<bool>(top_->claim_valid) != claim_expected_) {
+    fail(std::string("claim_valid ") + (top_->claim_valid ? "high" : "low") + ", expected " +
+         (claim_expected_ ? "high" : "low"));
+  } else if (claim_expected_ && static_cast<int>(top_->claim_line) != claim_expected_line_) {
+    fail("claim_line " + std::to_string(top_->claim_line) + ", expected " +
+         std::to_string(claim_expected_line_));
+  }
+  if (claim_expected_) {
+    claim_cycles_++;
+  }
+  if (top_->line_start) {
+    claim_expected_ = false;
   }
 
   if (top_->line_start) {
@@ -498,6 +517,14 @@ void Bench::cycle() {
   if (transfer) {
     check_transfer();
     last_progress_ = cycle_;
+    const Beat& beat = beats_[next_beat_];
+    if (beat.instance >= 0 && beat.index == 0) {
+      if (claim_expected_) {
+        fail("first beat of line " + std::to_string(beat.instance) + " taken while a claim is open");
+      }
+      claim_expected_ = true;
+      claim_expected_line_ = beat.line;
+    }
   }
 
   edge();
@@ -567,8 +594,9 @@ int Bench::run(long expected_faults, long expected_dropped) {
     shortest = (instance == 0 || span < shortest) ? span : shortest;
     longest = span > longest ? span : longest;
   }
-  std::printf("  %d lines, %ld cycles, lane clocks on %ld cycles, line start to load_done %ld..%ld cycles\n",
-              finished_, cycle_, gate_cycles_, shortest, longest);
+  std::printf("  %d lines, %ld cycles, lane clocks on %ld cycles, line start to load_done %ld..%ld cycles, "
+              "claim %ld cycles\n",
+              finished_, cycle_, gate_cycles_, shortest, longest, claim_cycles_);
   return errors_;
 }
 

@@ -5,8 +5,9 @@
 """Build the front-end testbench at LANES = 4 and 2 and run every case.
 
 Each case in tests/cases/front_end is expanded by front_end_model.py and
-simulated with gated lane clocks. One extra run feeds a corrupted
-expectation and passes only if the testbench reports the mismatch.
+simulated with gated lane clocks. Two extra runs pass only if the
+testbench reports a fault: one feeds a corrupted expected sample, the other
+a front end whose line claim ends with the first beat's cycle.
 """
 
 import argparse
@@ -21,6 +22,10 @@ CASES = ROOT / "tests" / "cases" / "front_end"
 SOURCES = ["ektara_fe_coefficients.sv", "ektara_fe_lane.sv", "ektara_front_end.sv"]
 WIDTHS = (4, 2)
 TIMEOUT = 1200
+
+# the claim mutant drops the hold from the first beat to line_start
+CLAIM_LINE = "assign claim_valid = first_kept | claim_pending;"
+CLAIM_MUTANT = "assign claim_valid = first_kept;"
 
 
 def build(lanes, work, rtl):
@@ -38,6 +43,19 @@ def build(lanes, work, rtl):
         print(result.stdout[-4000:] + result.stderr[-4000:])
         return None
     return directory / "front_end_tb"
+
+
+def claim_mutant(work):
+    directory = work / "claim_mutant"
+    directory.mkdir(parents=True, exist_ok=True)
+    for name in SOURCES:
+        text = (RTL / name).read_text()
+        if name == "ektara_front_end.sv":
+            if text.count(CLAIM_LINE) != 1:
+                return None
+            text = text.replace(CLAIM_LINE, CLAIM_MUTANT)
+        (directory / name).write_text(text)
+    return directory
 
 
 def expand(case, work, corrupt=False):
@@ -110,6 +128,25 @@ def main():
         errors = [line for line in output.splitlines() if line.startswith("  cycle ")]
         caught = code == 1 and errors and all("z[700]" in line for line in errors)
         print(f"LANES={lanes} {cases[0].stem} with one corrupted expected sample: "
+              f"{'mismatch reported' if caught else 'NOT REPORTED'}")
+        print(output.rstrip())
+        if caught:
+            passed += 1
+        else:
+            failed += 1
+
+        # the bench must reject a claim that falls before line_start
+        mutant = claim_mutant(arguments.work)
+        binary = build(lanes, arguments.work / "claim_mutant", mutant) if mutant else None
+        files = expand(cases[0], arguments.work)
+        if binary is None or files is None:
+            print(f"LANES={lanes} claim mutant: not built")
+            failed += 1
+            continue
+        code, output = simulate(binary, *files, seed=98)
+        errors = [line for line in output.splitlines() if line.startswith("  cycle ")]
+        caught = code == 1 and errors and all("claim_valid" in line for line in errors)
+        print(f"LANES={lanes} {cases[0].stem} with the claim mutant: "
               f"{'mismatch reported' if caught else 'NOT REPORTED'}")
         print(output.rstrip())
         if caught:
