@@ -2,7 +2,8 @@
 // ektara_ec.sv  Ektara-EC echo canceller top level
 // ============================================================================
 module ektara_ec #(
-  parameter int LANES = 4
+  // 2 lanes come nearest the planned cell count; 4 is the faster build
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        scan_clk,
@@ -100,6 +101,8 @@ module ektara_ec #(
   logic [14:0]      clip_value;
   logic             head_free;
   logic             work_free;
+  logic             claim_valid;
+  logic [2:0]       claim_line;
   logic             line_start;
   logic [2:0]       line_start_line;
   logic             head_done;
@@ -238,6 +241,8 @@ module ektara_ec #(
   ektara_sequencer u_sequencer (
     .clk               (root_clk),
     .rst_n             (core_rst_n),
+    .claim_valid       (claim_valid),
+    .claim_line        (claim_line),
     .line_start        (line_start),
     .line_start_line   (line_start_line),
     .step_value        (step_value),
@@ -278,6 +283,8 @@ module ektara_ec #(
     .clip_value        (clip_value),
     .head_free         (head_free),
     .work_free         (work_free),
+    .claim_valid       (claim_valid),
+    .claim_line        (claim_line),
     .line_start        (line_start),
     .line_start_line   (line_start_line),
     .head_done         (head_done),

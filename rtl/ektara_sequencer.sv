@@ -5,6 +5,8 @@ module ektara_sequencer (
   input  logic       clk,
   input  logic       rst_n,
 
+  input  logic       claim_valid,
+  input  logic [2:0] claim_line,
   input  logic       line_start,
   input  logic [2:0] line_start_line,
   input  logic [3:0] step_value,
@@ -164,9 +166,13 @@ module ektara_sequencer (
   assign pass_start_step   = older_step;
   assign pass_start_freeze = older_freeze;
 
-  // lines ahead of their pass
+  // A line is in process from its first beat, which the front end claims
+  // before its line_start.
   always_comb begin
     lines_waiting = 8'd0;
+    if (claim_valid) begin
+      lines_waiting[claim_line] = 1'b1;
+    end
     if (older_valid) begin
       lines_waiting[older_line] = 1'b1;
     end
