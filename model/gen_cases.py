@@ -530,7 +530,13 @@ def scan():
 BENCH_RUNS = [workload, roundtrip, readback, errors, truncated, reset, config, stalls, scan]
 
 
-def main(names):
+def main(arguments):
+    global CASES
+    names = list(arguments)
+    if "--out" in names:
+        at = names.index("--out")
+        CASES = names[at + 1]
+        del names[at:at + 2]
     for build in BENCH_RUNS:
         if names and build.__name__ not in names:
             continue

@@ -1,23 +1,24 @@
 #!/bin/bash
 # ============================================================================
-# run_lanes2.sh  workload run of the LANES = 2 build
+# run_lanes.sh  workload run of another LANES build
 # ============================================================================
 # The bench may not override parameters, so the top is copied with its
-# LANES default changed to 2 and built beside the other sources.
+# LANES default changed to the value given and built beside the other sources.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/tb_lanes2
+lanes=${1:?usage: run_lanes.sh LANES}
+work=$root/build/tb_lanes$lanes
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 threads=${THREADS:-4}
 
-# Top with LANES = 2
+# Top with the LANES default replaced
 mkdir -p "$work"
-sed -E 's/^(\s*parameter\s+int\s+LANES\s*=\s*)4\b/\12/' "$root/rtl/ektara_ec.sv" > "$work/ektara_ec.sv"
-if ! grep -Eq '^\s*parameter\s+int\s+LANES\s*=\s*2\b' "$work/ektara_ec.sv"; then
-  echo "run_lanes2: no 'parameter int LANES = 4' default found in rtl/ektara_ec.sv" >&2
-  echo "BENCH FAIL lanes2 top not derived"
+sed -E "s/^(\s*parameter\s+int\s+LANES\s*=\s*)[0-9]+\b/\1$lanes/" "$root/rtl/ektara_ec.sv" > "$work/ektara_ec.sv"
+if ! grep -Eq "^\s*parameter\s+int\s+LANES\s*=\s*$lanes\b" "$work/ektara_ec.sv"; then
+  echo "run_lanes: no 'parameter int LANES' default found in rtl/ektara_ec.sv" >&2
+  echo "BENCH FAIL lanes$lanes top not derived"
   exit 1
 fi
 
@@ -34,7 +35,7 @@ verilator --binary --timing -Wno-fatal -j "$threads" --top-module ektara_tb -DFU
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "${sources[@]}" "$work/ektara_ec.sv" "$root"/tb/*.sv > "$work/build.log" 2>&1 || {
   tail -20 "$work/build.log" >&2
-  echo "BENCH FAIL lanes2 build"
+  echo "BENCH FAIL lanes$lanes build"
   exit 1
 }
 
