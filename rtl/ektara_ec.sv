@@ -331,6 +331,7 @@ module ektara_ec #(
     .clk                (root_clk),
     .slice_clk          (slice_clk),
     .rst_n              (core_rst_n),
+    .scan_mode          (scan_mode),
     .slice_clock_enable (slice_clock_enable),
     .enable             (units_enable),
     .sweep_active       (sweep_active),

@@ -20,6 +20,9 @@ module ektara_error_window (
   output logic [8:0]  rx_head_index,
   output logic        rx_head_ready,
   output logic [39:0] rx_head_residue,
+  output logic        rx_awaiting,
+  output logic [8:0]  rx_oldest_index,
+  output logic [8:0]  rx_newest_index,
   input  logic        rx_retire,
   input  logic        rx_cancel,
   input  logic        discard,
@@ -129,6 +132,11 @@ module ektara_error_window (
   assign rx_pointer_next = rx_pointer + 5'(rx_retire || rx_cancel);
   assign discard_count   = discard ? tail - rx_pointer_next : 5'd0;
   assign tail_next       = discard ? rx_pointer_next : tail + 5'(allocate);
+
+  // oldest and newest entries awaiting their received tones after this cycle
+  assign rx_awaiting     = rx_pointer_next != tail_next;
+  assign rx_oldest_index = rx_pointer_next == tail ? allocate_index : index[rx_pointer_next[3:0]];
+  assign rx_newest_index = allocate ? allocate_index : index[tail[3:0] - 4'd1];
 
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin

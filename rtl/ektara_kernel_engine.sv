@@ -7,6 +7,7 @@ module ektara_kernel_engine #(
   input  logic             clk,
   input  logic [2:0]       slice_clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   output logic             slice_clock_enable,
   input  logic             enable,
   input  logic             sweep_active,
@@ -70,6 +71,11 @@ module ektara_kernel_engine #(
   logic [2:0]  rx_line;
   logic [8:0]  rx_index;
   logic        rx_consume;
+  logic        rx_admit;
+  logic        rx_admit_foreign;
+  logic        rx_foreign_taken;
+  logic        rx_held;
+  logic [2:0]  rx_held_line;
   logic        error_valid;
   logic [31:0] error_data;
   logic [2:0]  error_line;
@@ -87,59 +93,64 @@ module ektara_kernel_engine #(
   logic [3:0]  transferred_tag;
 
   ektara_tone_ports u_ports (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .enable          (enable),
-    .tx_tone_valid   (tx_tone_valid),
-    .tx_tone_ready   (tx_tone_ready),
-    .tx_tone_data    (tx_tone_data),
-    .tx_tone_line    (tx_tone_line),
-    .tx_tone_index   (tx_tone_index),
-    .tx_tone_kind    (tx_tone_kind),
-    .tx_full         (tx_full),
-    .tx_fresh        (tx_fresh),
-    .tx_data         (tx_data),
-    .tx_line         (tx_line),
-    .tx_index        (tx_index),
-    .tx_kind         (tx_kind),
-    .tx_consume      (tx_consume),
-    .rx_tone_valid   (rx_tone_valid),
-    .rx_tone_ready   (rx_tone_ready),
-    .rx_tone_data    (rx_tone_data),
-    .rx_tone_line    (rx_tone_line),
-    .rx_tone_index   (rx_tone_index),
-    .rx_full         (rx_full),
-    .rx_fresh        (rx_fresh),
-    .rx_data         (rx_data),
-    .rx_line         (rx_line),
-    .rx_index        (rx_index),
-    .rx_consume      (rx_consume),
-    .dec_err_valid   (dec_err_valid),
-    .dec_err_ready   (dec_err_ready),
-    .dec_err_data    (dec_err_data),
-    .dec_err_line    (dec_err_line),
-    .dec_err_index   (dec_err_index),
-    .error_valid     (error_valid),
-    .error_data      (error_data),
-    .error_line      (error_line),
-    .error_index     (error_index),
-    .out_reserve     (out_reserve),
-    .out_room        (out_room),
-    .push_valid      (push_valid),
-    .push_kind       (push_kind),
-    .push_line       (push_line),
-    .push_index      (push_index),
-    .push_data       (push_data),
-    .push_has_entry  (push_has_entry),
-    .push_tag        (push_tag),
-    .out_tone_valid  (out_tone_valid),
-    .out_tone_ready  (out_tone_ready),
-    .out_tone_data   (out_tone_data),
-    .out_tone_line   (out_tone_line),
-    .out_tone_index  (out_tone_index),
-    .out_tone_kind   (out_tone_kind),
-    .transferred     (transferred),
-    .transferred_tag (transferred_tag)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .enable           (enable),
+    .tx_tone_valid    (tx_tone_valid),
+    .tx_tone_ready    (tx_tone_ready),
+    .tx_tone_data     (tx_tone_data),
+    .tx_tone_line     (tx_tone_line),
+    .tx_tone_index    (tx_tone_index),
+    .tx_tone_kind     (tx_tone_kind),
+    .tx_full          (tx_full),
+    .tx_fresh         (tx_fresh),
+    .tx_data          (tx_data),
+    .tx_line          (tx_line),
+    .tx_index         (tx_index),
+    .tx_kind          (tx_kind),
+    .tx_consume       (tx_consume),
+    .rx_tone_valid    (rx_tone_valid),
+    .rx_tone_ready    (rx_tone_ready),
+    .rx_tone_data     (rx_tone_data),
+    .rx_tone_line     (rx_tone_line),
+    .rx_tone_index    (rx_tone_index),
+    .rx_full          (rx_full),
+    .rx_fresh         (rx_fresh),
+    .rx_data          (rx_data),
+    .rx_line          (rx_line),
+    .rx_index         (rx_index),
+    .rx_consume       (rx_consume),
+    .rx_admit         (rx_admit),
+    .rx_admit_foreign (rx_admit_foreign),
+    .rx_foreign_taken (rx_foreign_taken),
+    .rx_held          (rx_held),
+    .rx_held_line     (rx_held_line),
+    .dec_err_valid    (dec_err_valid),
+    .dec_err_ready    (dec_err_ready),
+    .dec_err_data     (dec_err_data),
+    .dec_err_line     (dec_err_line),
+    .dec_err_index    (dec_err_index),
+    .error_valid      (error_valid),
+    .error_data       (error_data),
+    .error_line       (error_line),
+    .error_index      (error_index),
+    .out_reserve      (out_reserve),
+    .out_room         (out_room),
+    .push_valid       (push_valid),
+    .push_kind        (push_kind),
+    .push_line        (push_line),
+    .push_index       (push_index),
+    .push_data        (push_data),
+    .push_has_entry   (push_has_entry),
+    .push_tag         (push_tag),
+    .out_tone_valid   (out_tone_valid),
+    .out_tone_ready   (out_tone_ready),
+    .out_tone_data    (out_tone_data),
+    .out_tone_line    (out_tone_line),
+    .out_tone_index   (out_tone_index),
+    .out_tone_kind    (out_tone_kind),
+    .transferred      (transferred),
+    .transferred_tag  (transferred_tag)
   );
 
   // ==========================================================================
@@ -157,6 +168,9 @@ module ektara_kernel_engine #(
   logic [8:0]       rx_head_index;
   logic             rx_head_ready;
   logic [39:0]      rx_head_residue;
+  logic             rx_awaiting;
+  logic [8:0]       rx_oldest_index;
+  logic [8:0]       rx_newest_index;
   logic             rx_retire;
   logic             rx_cancel;
   logic             pass_discard;
@@ -222,6 +236,14 @@ module ektara_kernel_engine #(
     .rx_line             (rx_line),
     .rx_index            (rx_index),
     .rx_consume          (rx_consume),
+    .rx_offer_valid      (rx_tone_valid),
+    .rx_offer_line       (rx_tone_line),
+    .rx_offer_index      (rx_tone_index),
+    .rx_admit            (rx_admit),
+    .rx_admit_foreign    (rx_admit_foreign),
+    .rx_foreign_taken (rx_foreign_taken),
+    .rx_held             (rx_held),
+    .rx_held_line        (rx_held_line),
     .out_room            (out_room),
     .out_reserve         (out_reserve),
     .push_valid          (push_valid),
@@ -249,6 +271,9 @@ module ektara_kernel_engine #(
     .rx_head_tag         (rx_head_tag),
     .rx_head_index       (rx_head_index),
     .rx_head_ready       (rx_head_ready),
+    .rx_awaiting         (rx_awaiting),
+    .rx_oldest_index     (rx_oldest_index),
+    .rx_newest_index     (rx_newest_index),
     .rx_retire           (rx_retire),
     .rx_cancel           (rx_cancel),
     .pass_discard        (pass_discard),
@@ -324,6 +349,9 @@ module ektara_kernel_engine #(
     .rx_head_index       (rx_head_index),
     .rx_head_ready       (rx_head_ready),
     .rx_head_residue     (rx_head_residue),
+    .rx_awaiting         (rx_awaiting),
+    .rx_oldest_index     (rx_oldest_index),
+    .rx_newest_index     (rx_newest_index),
     .rx_retire           (rx_retire),
     .rx_cancel           (rx_cancel),
     .discard             (pass_discard),
@@ -399,6 +427,7 @@ module ektara_kernel_engine #(
   ektara_kernel_slice u_slice_1 (
     .clk            (slice_clk[0]),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .sweep_active   (sweep_active),
     .sweep_address  (sweep_address),
     .read_request   (slice_read_request[0]),
@@ -425,6 +454,7 @@ module ektara_kernel_engine #(
   ektara_kernel_slice u_slice_3 (
     .clk            (slice_clk[1]),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .sweep_active   (sweep_active),
     .sweep_address  (sweep_address),
     .read_request   (slice_read_request[1]),
@@ -451,6 +481,7 @@ module ektara_kernel_engine #(
   ektara_kernel_slice u_slice_5 (
     .clk            (slice_clk[2]),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .sweep_active   (sweep_active),
     .sweep_address  (sweep_address),
     .read_request   (slice_read_request[2]),

@@ -4,6 +4,7 @@
 module ektara_kernel_slice (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        sweep_active,
   input  logic [8:0]  sweep_address,
@@ -103,7 +104,7 @@ module ektara_kernel_slice (
   // ==========================================================================
   ektara_sram_coef u_coef_0 (
     .clk        (clk),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .enable     (macro_enable[0]),
     .write      (macro_write),
     .address    (macro_address),
@@ -114,7 +115,7 @@ module ektara_kernel_slice (
 
   ektara_sram_coef u_coef_1 (
     .clk        (clk),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .enable     (macro_enable[1]),
     .write      (macro_write),
     .address    (macro_address),
@@ -125,7 +126,7 @@ module ektara_kernel_slice (
 
   ektara_sram_coef u_coef_2 (
     .clk        (clk),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .enable     (macro_enable[2]),
     .write      (macro_write),
     .address    (macro_address),
@@ -136,7 +137,7 @@ module ektara_kernel_slice (
 
   ektara_sram_coef u_coef_3 (
     .clk        (clk),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .enable     (macro_enable[3]),
     .write      (macro_write),
     .address    (macro_address),
@@ -224,19 +225,23 @@ module ektara_kernel_slice (
   // ==========================================================================
   // Update arithmetic
   // ==========================================================================
-  // rnd(D, 15 + step) is formed as ((D >> (14 + step)) + 1) >> 1, and the
-  // coefficient joins that last addition at twice its weight.
+  // rnd(D, 15 + step) is formed in the shift stage as ((D >>> (14 + step)) + 1) >>> 1
+  // and added to the fetched coefficient in the next.
   logic [31:0]        held_early;
   logic [31:0]        held_late;
   logic [1:0]         issue_delay;
   logic [4:0]         shift;
-  // at the smallest shift the result still fits 20 bits
+  // |D| <= 2^31, so after a shift of at least 14 the value fits 19 bits
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [32:0] shifted_real_full;
-  logic signed [32:0] shifted_imag_full;
+  logic signed [32:0] shifted_real;
+  logic signed [32:0] shifted_imag;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [19:0] shifted_real;
-  logic signed [19:0] shifted_imag;
+  logic signed [18:0] scaled_real;
+  logic signed [18:0] scaled_imag;
+  logic signed [18:0] rounded_real;
+  logic signed [18:0] rounded_imag;
+  logic signed [15:0] held_real;
+  logic signed [15:0] held_imag;
   logic signed [19:0] sum_real;
   logic signed [19:0] sum_imag;
 
@@ -257,18 +262,22 @@ module ektara_kernel_slice (
     end
   end
 
-  assign shift             = 5'd14 + {1'b0, update_step};
-  assign shifted_real_full = combined_real >>> shift;
-  assign shifted_imag_full = combined_imag >>> shift;
+  assign shift        = 5'd14 + {1'b0, update_step};
+  assign shifted_real = combined_real >>> shift;
+  assign shifted_imag = combined_imag >>> shift;
+  assign scaled_real  = shifted_real[18:0];
+  assign scaled_imag  = shifted_imag[18:0];
 
   always_ff @(posedge clk) begin
-    shifted_real <= shifted_real_full[19:0];
-    shifted_imag <= shifted_imag_full[19:0];
+    rounded_real <= (scaled_real + 19'sd1) >>> 1;
+    rounded_imag <= (scaled_imag + 19'sd1) >>> 1;
   end
 
-  assign sum_real = (signed'({{3{held_late[31]}}, held_late[31:16], 1'b0}) + shifted_real + 20'sd1) >>> 1;
-  assign sum_imag = (signed'({{3{held_late[15]}}, held_late[15:0], 1'b0}) + shifted_imag + 20'sd1) >>> 1;
-  assign updated  = {saturate(sum_real), saturate(sum_imag)};
+  assign held_real = held_late[31:16];
+  assign held_imag = held_late[15:0];
+  assign sum_real  = 20'(held_real) + 20'(rounded_real);
+  assign sum_imag  = 20'(held_imag) + 20'(rounded_imag);
+  assign updated   = {saturate(sum_real), saturate(sum_imag)};
 
   // ==========================================================================
   // Checks

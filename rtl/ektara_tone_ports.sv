@@ -33,6 +33,11 @@ module ektara_tone_ports (
   output logic [2:0]  rx_line,
   output logic [8:0]  rx_index,
   input  logic        rx_consume,
+  input  logic        rx_admit,
+  input  logic        rx_admit_foreign,
+  output logic        rx_foreign_taken,
+  output logic        rx_held,
+  output logic [2:0]  rx_held_line,
 
   // decision errors
   input  logic        dec_err_valid,
@@ -106,15 +111,27 @@ module ektara_tone_ports (
   assign rx_take      = rx_tone_valid && rx_tone_ready;
   assign rx_full_next = (rx_full && !rx_consume) || rx_take;
 
+  // Ready rises for a beat already on the port once the sequencer admits it,
+  // so a beat that has to wait stays with its source. The source holds a
+  // beat until it is taken, so the admission still holds in the next cycle.
+  // A beat admitted while its line was not in process stays foreign.
+  logic rx_ready_foreign;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_full       <= 1'b0;
-      rx_fresh      <= 1'b0;
-      rx_tone_ready <= 1'b0;
+      rx_full          <= 1'b0;
+      rx_fresh         <= 1'b0;
+      rx_tone_ready    <= 1'b0;
+      rx_ready_foreign <= 1'b0;
+      rx_foreign_taken <= 1'b0;
     end else begin
-      rx_full       <= rx_full_next;
-      rx_fresh      <= rx_take;
-      rx_tone_ready <= enable && !rx_full_next;
+      rx_full          <= rx_full_next;
+      rx_fresh         <= rx_take;
+      rx_tone_ready    <= enable && !rx_full_next && rx_admit;
+      rx_ready_foreign <= rx_admit_foreign;
+      if (rx_take) begin
+        rx_foreign_taken <= rx_ready_foreign;
+      end
     end
   end
 
@@ -123,6 +140,17 @@ module ektara_tone_ports (
       rx_data  <= rx_tone_data;
       rx_line  <= rx_tone_line;
       rx_index <= rx_tone_index;
+    end
+  end
+
+  // beat held at the port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_held      <= 1'b0;
+      rx_held_line <= '0;
+    end else begin
+      rx_held      <= enable && rx_tone_valid && !rx_take;
+      rx_held_line <= rx_tone_line;
     end
   end
 

@@ -22,6 +22,14 @@ module ektara_tone_sequencer (
   input  logic [2:0]       rx_line,
   input  logic [8:0]       rx_index,
   output logic             rx_consume,
+  input  logic             rx_offer_valid,
+  input  logic [2:0]       rx_offer_line,
+  input  logic [8:0]       rx_offer_index,
+  output logic             rx_admit,
+  output logic             rx_admit_foreign,
+  input  logic             rx_foreign_taken,
+  input  logic             rx_held,
+  input  logic [2:0]       rx_held_line,
 
   // output buffer
   input  logic             out_room,
@@ -55,6 +63,9 @@ module ektara_tone_sequencer (
   input  logic [3:0]       rx_head_tag,
   input  logic [8:0]       rx_head_index,
   input  logic             rx_head_ready,
+  input  logic             rx_awaiting,
+  input  logic [8:0]       rx_oldest_index,
+  input  logic [8:0]       rx_newest_index,
   output logic             rx_retire,
   output logic             rx_cancel,
   output logic             pass_discard,
@@ -212,7 +223,9 @@ module ektara_tone_sequencer (
   assign tx_tone        = tx_full && tx_kind == KIND_TONE;
   assign tx_pass_line   = (pass_active || pass_start) && tx_line == fetch_line;
   assign tx_blocks_pass = tx_tone && !tx_pass_line && in_process[tx_line];
-  assign tx_drop        = enable && tx_tone && !tx_pass_line && !in_process[tx_line];
+  // A tone is dropped only in its second cycle in the register, so a line
+  // whose first sample beat came a cycle before the tone is seen in process.
+  assign tx_drop        = enable && tx_tone && !tx_fresh && !tx_pass_line && !in_process[tx_line];
   assign tx_write       = enable && tx_full && tx_kind == KIND_WRITE;
   assign window_room    = window_occupancy < 5'd16;
   assign fetch_take     = enable && tx_tone && tx_pass_line && phase_b && window_room && !pass_end;
@@ -259,8 +272,8 @@ module ektara_tone_sequencer (
   logic [FETCH_STAGES-1:0][3:0] stage_tag;
 
   assign rx_pass_line   = pass_active && rx_line == pass_line;
-  assign rx_blocks_pass = rx_full && !rx_pass_line && in_process[rx_line];
-  assign rx_foreign     = rx_full && !rx_pass_line && !in_process[rx_line];
+  assign rx_blocks_pass = rx_full && !rx_pass_line && !rx_foreign_taken && in_process[rx_line];
+  assign rx_foreign     = rx_full && !rx_pass_line && (rx_foreign_taken || !in_process[rx_line]);
   assign rx_compare     = rx_full && rx_pass_line && rx_head_valid;
   assign rx_behind      = rx_compare && rx_head_index < rx_index;
   assign rx_ahead       = rx_compare && rx_head_index > rx_index;
@@ -279,6 +292,65 @@ module ektara_tone_sequencer (
   assign out_reserve     = rx_consume || read_take;
 
   // ==========================================================================
+  // Received-tone admission
+  // ==========================================================================
+  // A beat on the port is admitted if its line is not in process, or if it
+  // is the pass line and the oldest or newest entry awaiting its received
+  // tone has an index not below the beat's, so a taken beat never waits.
+  // With no beat on the port, ready is offered only in the first cycle after
+  // the sweep, because at any other time a line may start on the next edge
+  // before lines_waiting shows it. Right after the sweep the front end is
+  // still dropping beats up to a last, so no line can start.
+  logic       enable_previous;
+  logic       sweep_ended;
+  logic       next_pass_active;
+  logic [2:0] next_pass_line;
+  logic [7:0] next_in_process;
+  logic       offer_pass_line;
+  logic       offer_answered;
+  logic       held_pass_line;
+  logic       held_blocks_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_previous <= 1'b0;
+    end else begin
+      enable_previous <= enable;
+    end
+  end
+
+  assign sweep_ended      = enable && !enable_previous;
+  assign next_pass_active = pass_start || (pass_active && !pass_end);
+  assign next_pass_line   = pass_start ? pass_start_line : pass_line;
+
+  always_comb begin
+    next_in_process = lines_waiting;
+    if (next_pass_active) begin
+      next_in_process[next_pass_line] = 1'b1;
+    end
+  end
+
+  assign offer_pass_line  = next_pass_active && rx_offer_line == next_pass_line;
+  assign offer_answered   = rx_awaiting
+                            && (rx_oldest_index >= rx_offer_index || rx_newest_index >= rx_offer_index);
+  assign rx_admit_foreign = !rx_offer_valid || !offer_pass_line;
+
+  always_comb begin
+    if (!rx_offer_valid) begin
+      rx_admit = out_room && sweep_ended && next_in_process == '0;
+    end else if (offer_pass_line) begin
+      rx_admit = out_room && offer_answered;
+    end else begin
+      rx_admit = out_room && !next_in_process[rx_offer_line];
+    end
+  end
+
+  // A beat held at the port for a line in process ends the open pass, unless
+  // a beat of the pass line is still in the register ahead of it.
+  assign held_pass_line   = pass_active && rx_held_line == pass_line;
+  assign held_blocks_pass = rx_held && !rx_full && !held_pass_line && in_process[rx_held_line];
+
+  // ==========================================================================
   // Pass end
   // ==========================================================================
   assign pass_tone_seen = pass_active
@@ -286,7 +358,7 @@ module ektara_tone_sequencer (
                               || (rx_fresh && rx_line == pass_line));
   assign timeout        = next_line_waiting && idle_count >= PASS_TIMEOUT && !pass_tone_seen;
   assign normal_end     = rx_consume && rx_pass_line && rx_index == 9'd511;
-  assign early_end      = pass_active && enable && (tx_blocks_pass || rx_blocks_pass || timeout);
+  assign early_end      = pass_active && enable && (tx_blocks_pass || rx_blocks_pass || held_blocks_pass || timeout);
   assign pass_end       = normal_end || early_end;
   assign pass_discard   = pass_end;
 

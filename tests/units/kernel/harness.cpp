@@ -46,6 +46,7 @@ class Bench {
     // start high so the first reset is seen as a falling edge
     top_->clk = 0;
     top_->rst_n = 1;
+    top_->scan_mode = 0;
     top_->enable = 0;
     top_->sweep_active = 0;
     top_->sweep_address = 0;
@@ -85,9 +86,10 @@ class Bench {
         return false;
       }
     }
-    std::fprintf(log_, "final %ld step %u clip %u freeze %u slice_clock_cycles %ld basis_reads_idle %ld\n",
+    std::fprintf(log_, "final %ld step %u clip %u freeze %u slice_clock_cycles %ld basis_reads_idle %ld "
+                 "scan_requests %ld scan_pin_enables %ld\n",
                  edge_, top_->step_value, top_->clip_value, top_->freeze_value, slice_clock_cycles_,
-                 basis_reads_idle_);
+                 basis_reads_idle_, scan_requests_, scan_pin_enables_);
     return true;
   }
 
@@ -217,6 +219,20 @@ class Bench {
       for (long cycle = 0; cycle < extra; ++cycle) Step();
       return true;
     }
+    if (command == "until_tx") {
+      long limit = edge_ + 400000;
+      while (!tx_queue_.empty()) {
+        Step();
+        if (edge_ > limit) return false;
+      }
+      return true;
+    }
+    if (command == "scan") {
+      unsigned value;
+      words >> value;
+      top_->scan_mode = value;
+      return true;
+    }
     if (command == "until_idle") {
       long limit = edge_ + 400000;
       while (top_->pass_active) {
@@ -301,6 +317,8 @@ class Bench {
     uint32_t out_data = top_->out_tone_data;
     if (top_->slice_clock_enable) ++slice_clock_cycles_;
     if (!top_->pass_active && top_->work_read_enable) ++basis_reads_idle_;
+    if (top_->scan_mode && top_->slice_macro_request) ++scan_requests_;
+    if (top_->scan_mode && top_->macro_pin_enable) ++scan_pin_enables_;
     bool pass_before = top_->pass_active;
 
     top_->clk = 1;
@@ -349,6 +367,8 @@ class Bench {
   long last_rx_edge_ = 0;
   long slice_clock_cycles_ = 0;
   long basis_reads_idle_ = 0;
+  long scan_requests_ = 0;
+  long scan_pin_enables_ = 0;
   unsigned ready_percent_ = 100;
   unsigned random_state_ = 1;
   size_t error_slot_ = 0;

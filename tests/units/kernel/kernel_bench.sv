@@ -4,6 +4,7 @@
 module kernel_bench (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        enable,
   input  logic        sweep_active,
   input  logic [8:0]  sweep_address,
@@ -47,6 +48,8 @@ module kernel_bench (
 
   output logic        slice_clock_enable,
   output logic [1:0]  work_read_enable,
+  output logic        slice_macro_request,
+  output logic        macro_pin_enable,
   output logic [3:0]  step_value,
   output logic [14:0] clip_value,
   output logic [7:0]  freeze_value
@@ -69,6 +72,16 @@ module kernel_bench (
   slice_clock_settled : assert property (@(posedge clk) disable iff (!rst_n)
     enable_latched || (u_kernel.u_slice_1.macro_enable == '0 && u_kernel.u_slice_3.macro_enable == '0
                        && u_kernel.u_slice_5.macro_enable == '0));
+
+  // macro enables asked for by the slices and seen at the macro pins
+  assign slice_macro_request = u_kernel.u_slice_1.macro_enable != '0 || u_kernel.u_slice_3.macro_enable != '0
+                               || u_kernel.u_slice_5.macro_enable != '0;
+  assign macro_pin_enable    = u_kernel.u_slice_1.u_coef_0.macro_enable || u_kernel.u_slice_1.u_coef_1.macro_enable
+                               || u_kernel.u_slice_1.u_coef_2.macro_enable || u_kernel.u_slice_1.u_coef_3.macro_enable
+                               || u_kernel.u_slice_3.u_coef_0.macro_enable || u_kernel.u_slice_3.u_coef_1.macro_enable
+                               || u_kernel.u_slice_3.u_coef_2.macro_enable || u_kernel.u_slice_3.u_coef_3.macro_enable
+                               || u_kernel.u_slice_5.u_coef_0.macro_enable || u_kernel.u_slice_5.u_coef_1.macro_enable
+                               || u_kernel.u_slice_5.u_coef_2.macro_enable || u_kernel.u_slice_5.u_coef_3.macro_enable;
 
   logic [1:0]       work_rd_en;
   logic [1:0][8:0]  work_rd_addr;
@@ -104,6 +117,7 @@ module kernel_bench (
     .clk                (clk),
     .slice_clk          ({3{gated_clk}}),
     .rst_n              (rst_n),
+    .scan_mode          (scan_mode),
     .slice_clock_enable (slice_clock_enable),
     .enable             (enable),
     .sweep_active       (sweep_active),

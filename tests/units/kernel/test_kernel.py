@@ -64,6 +64,47 @@ def bank_word(address):
     return ((address & 1) ^ ((address >> 5) & 1)), address >> 1
 
 
+# Hand-worked cases of section 5.3: (coefficient, error, basis, step, result).
+# They cover a result just below zero, a rounding tie and both saturations.
+UPDATE_CASES = [
+    ((0, 0), (-16384, 0), (16384, 0), 0, (-8192, 0)),
+    ((3, 0), (-1, 0), (16384, 0), 0, (3, 0)),
+    ((3, 0), (-2, 0), (16384, 0), 0, (2, 0)),
+    ((0, 0), (0, -3), (16384, 0), 0, (0, -1)),
+    ((0, 0), (-300, 0), (32767, 0), 8, (-1, 0)),
+    ((0, 0), (-600, 0), (32767, 0), 8, (-2, 0)),
+    ((-32768, 32767), (-32768, 0), (32767, 32767), 0, (-32768, 32767)),
+]
+
+
+def update(coefficient, error, basis, step):
+    delta = cm(error, conj(basis))
+    return (sat16(coefficient[0] + rnd(delta[0], 15 + step)), sat16(coefficient[1] + rnd(delta[1], 15 + step)))
+
+
+def check_reference(seed):
+    """Checks the arithmetic above against hand-worked cases and the reference model."""
+    failures = []
+    for coefficient, error, basis, step, result in UPDATE_CASES:
+        if update(coefficient, error, basis, step) != result:
+            failures.append(f"update {coefficient} {error} {basis} step {step}: "
+                            f"{update(coefficient, error, basis, step)}, want {result}")
+    sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
+    import ektara_model
+    draw = random.Random(seed)
+    for _ in range(20000):
+        limit = draw.choice([3, 300, 32767])
+        coefficient = (draw.randint(-32768, 32767), draw.randint(-32768, 32767))
+        error = (draw.randint(-limit - 1, limit), draw.randint(-limit - 1, limit))
+        basis = (draw.randint(-limit - 1, limit), draw.randint(-limit - 1, limit))
+        step = draw.randint(0, 15)
+        want = tuple(int(v) for v in ektara_model.update(coefficient, error, basis, step))
+        if update(coefficient, error, basis, step) != want:
+            failures.append(f"update {coefficient} {error} {basis} step {step} differs from the model")
+            break
+    return failures
+
+
 COUNTER_NAMES = [
     "ERR_MATCHED", "ERR_FROZEN", "ERR_UNMATCHED", "ENTRY_SKIPPED", "ENTRY_EXPIRED",
     "TONE_UNANSWERED", "TONE_PASSED", "TONE_DROPPED", "PASS_ENDED", "SAMPLE_FRAMING",
@@ -86,6 +127,7 @@ class Scenario:
         self.expected_reads = []
         self.image = {}
         self.passes = []
+        self.held_beats = []
 
     def command(self, text):
         self.lines.append(text)
@@ -163,8 +205,7 @@ class Scenario:
         return cancelled, bases, fetched
 
     def update_value(self, fetched, basis, error, step):
-        delta = cm(error, conj(basis))
-        return (sat16(fetched[0] + rnd(delta[0], 15 + step)), sat16(fetched[1] + rnd(delta[1], 15 + step)))
+        return update(fetched, error, basis, step)
 
     # a whole pass of well-behaved tones ---------------------------------------
 
@@ -333,6 +374,129 @@ def fault_section(scenario):
 
 
 # ----------------------------------------------------------------------------
+# Received-tone admission and the line claim
+# ----------------------------------------------------------------------------
+
+
+def end_by_timeout(scenario):
+    scenario.command("drain 4")
+    scenario.command("next_waiting 1")
+    scenario.command("until_idle")
+    scenario.command("next_waiting 0")
+    scenario.counters["PASS_ENDED"] += 1
+    scenario.counters["LINES_DONE"] += 1
+
+
+def admission_section(scenario):
+    s = scenario
+    s.load_image()
+
+    # received tones presented ahead of their transmit tones, the second one
+    # behind an entry that never gets its received tone
+    line, step = 3, 4
+    s.command("waiting 18")
+    s.command(f"pass {line} {step} 0")
+    s.command("waiting 10")
+    s.command("mark admission pass start")
+    updates = {}
+    for index, order in ((0, "normal"), (1, "rx first"), (2, "no rx"), (3, "rx first")):
+        linear, received, error = s.random_word(), s.random_word(), s.random_word()
+        cancelled, bases, fetched = s.tone(line, step, 0, index, linear, received, True, updates)
+        if order == "rx first":
+            s.command(f"rx {line} {index} {received:08x} -1")
+            s.command("wait 12")
+            s.command(f"tx 0 {line} {index} {linear:08x}")
+        else:
+            s.command(f"tx 0 {line} {index} {linear:08x}")
+            if order == "normal":
+                s.command(f"rx {line} {index} {received:08x} 1")
+        s.command("drain 2")
+        if order == "no rx":
+            s.counters["TONE_UNANSWERED"] += 1
+            continue
+        s.command(f"err {line} {index} {error:08x} 2")
+        s.expected_tones.append((0, line, index, cancelled, f"admission tone {index}"))
+        s.counters["ERR_MATCHED"] += 1
+        for kernel in range(3):
+            updates[(kernel, line, index)] = s.update_value(fetched[kernel], bases[kernel], unpack(error), step)
+    s.command("drain 20")
+    s.coefficients.update(updates)
+
+    # a received tone of line 4, in process, ends the pass of line 3 and
+    # waits at the port until the pass of line 4 starts
+    line, step = 4, 5
+    linear, received, error = s.random_word(), s.random_word(), s.random_word()
+    s.command(f"rx {line} 0 {received:08x} -1")
+    s.command("wait 20")
+    s.command("mark admission pass end")
+    s.counters["PASS_ENDED"] += 1
+    s.counters["LINES_DONE"] += 1
+    s.command(f"pass {line} {step} 0")
+    s.command("waiting 00")
+    s.command("mark held pass start")
+    cancelled, bases, fetched = s.tone(line, step, 0, 0, linear, received, True, {})
+    s.command(f"tx 0 {line} 0 {linear:08x}")
+    s.command(f"err {line} 0 {error:08x} 2")
+    s.expected_tones.append((0, line, 0, cancelled, "held tone 0"))
+    s.held_beats.append((line, 0, "held pass start"))
+    s.counters["ERR_MATCHED"] += 1
+    for kernel in range(3):
+        s.coefficients[(kernel, line, 0)] = s.update_value(fetched[kernel], bases[kernel], unpack(error), step)
+    end_by_timeout(s)
+    s.command("mark held pass end")
+    s.command("drain 10")
+
+    # a transmit tone whose line shows in lines_waiting one edge after the
+    # tone's transfer edge is kept, as after a first sample beat in the
+    # cycle before the tone
+    line, step = 5, 6
+    linear, received, error = s.random_word(), s.random_word(), s.random_word()
+    s.command(f"tx 0 {line} 7 {linear:08x}")
+    s.command("until_tx")
+    s.command("wait 1")
+    s.command(f"waiting {1 << line:02x}")
+    s.command("wait 30")
+    s.command(f"pass {line} {step} 0")
+    s.command("waiting 00")
+    s.command("next_waiting 1")
+    s.command("mark claim pass start")
+    cancelled, bases, fetched = s.tone(line, step, 0, 7, linear, received, True, {})
+    s.command(f"rx {line} 7 {received:08x} 1")
+    s.command(f"err {line} 7 {error:08x} 2")
+    s.expected_tones.append((0, line, 7, cancelled, "claimed tone 7"))
+    s.counters["ERR_MATCHED"] += 1
+    for kernel in range(3):
+        s.coefficients[(kernel, line, 7)] = s.update_value(fetched[kernel], bases[kernel], unpack(error), step)
+    end_by_timeout(s)
+    s.command("mark claim pass end")
+    s.command("drain 10")
+    s.read_line(3, tones=range(0, 4))
+    s.read_line(4, tones=range(0, 1))
+    s.read_line(5, tones=range(7, 8))
+    s.check_counters()
+
+
+def negative_section(scenario):
+    """Small updates at the reset step, many of them just below zero."""
+    s = scenario
+    s.load_image(limit=4000)
+    s.normal_pass(4, 8, 0, gap_choices=[1], limit=2000, name="negative pass 1")
+    s.normal_pass(4, 8, 0, gap_choices=[1, 2], limit=2000, name="negative pass 2")
+    s.read_line(4)
+    s.check_counters()
+
+
+def scan_section(scenario):
+    """A sweep in scan mode must leave every coefficient as it was."""
+    s = scenario
+    s.command("scan 1")
+    s.command("sweep")
+    s.command("scan 0")
+    s.command("drain 4")
+    s.read_line(2, tones=range(0, 512, 7))
+
+
+# ----------------------------------------------------------------------------
 # Whole scenario
 # ----------------------------------------------------------------------------
 
@@ -423,6 +587,10 @@ def build(seed):
     s.read_line(6, tones=range(0, 34))
     s.read_line(7, tones=range(0, 4))
 
+    admission_section(s)
+    negative_section(s)
+    scan_section(s)
+
     # counter clear
     s.write_register(0x12, 0)
     s.read_register(0x12)
@@ -500,7 +668,8 @@ def check(scenario, events):
     marks = {" ".join(e[2:]): int(e[1]) for e in events if e[0] == "mark"}
     windows = [(name, marks[f"{name} start"], marks[f"{name} end"])
                for name in ("pass1", "pass2", "pass3", "burst pass", "tie setup", "tie pass", "fault pass",
-                            "timeout pass")]
+                            "timeout pass", "admission pass", "held pass", "claim pass", "negative pass 1",
+                            "negative pass 2")]
     rx_events = [e for e in events if e[0] == "rx"]
     tx_edges = {}
     for e in events:
@@ -512,6 +681,11 @@ def check(scenario, events):
         key = (int(rx[2]), int(rx[3]))
         earlier = [sent for sent in tx_edges.get(key, []) if sent <= edge]
         gap = edge - max(earlier) if earlier and out[3] == "0" else None
+        # interface specification, section 4.1: with no entry awaiting it, a
+        # received tone waits at the port
+        if out[3] == "0" and not [sent for sent in earlier if sent < edge]:
+            failures.append(f"tone {key} cancelled, but its received tone was taken at edge {edge}, "
+                            f"not after its transmit tone")
         name = next((n for n, start, end in windows if start <= edge <= end), "outside")
         latency = int(out[2]) - edge
         entry = latencies.setdefault(name, {"largest": 0, "smallest_gap": None, "tones": 0})
@@ -522,6 +696,12 @@ def check(scenario, events):
         # out_tone_ready is held high outside pass 2
         if name != "pass2" and latency > 8:
             failures.append(f"{name}: tone {key} valid {latency} cycles after its received tone")
+
+    # received tones of a line in process wait at the port until its pass
+    for line, index, mark in scenario.held_beats:
+        edges = [int(e[1]) for e in rx_events if (int(e[2]), int(e[3])) == (line, index)]
+        if not edges or marks.get(mark) is None or min(edges) <= marks[mark]:
+            failures.append(f"received tone {(line, index)} taken at {edges}, before '{mark}' ({marks.get(mark)})")
 
     # pass lengths and tone spacing
     pass_edges = [(int(e[1]), e[2]) for e in events if e[0] == "pass"]
@@ -550,6 +730,14 @@ def check(scenario, events):
         failures.append(f"configuration outputs {final[3:8]}")
     if int(final[11]) != 0:
         failures.append(f"{final[11]} basis reads outside a pass")
+    report["scan"] = (int(final[13]), int(final[15]))
+    if int(final[13]) == 0 or int(final[15]) != 0:
+        failures.append(f"scan mode: {final[13]} cycles of macro requests, {final[15]} with an enable at the pins")
+    negative = sum(1 for (kernel, line, tone), value in scenario.coefficients.items()
+                   if line == 4 and (value[0] < 0 or value[1] < 0))
+    report["negative"] = negative
+    if negative < 100:
+        failures.append(f"only {negative} line 4 coefficients below zero; the negative section tests too little")
     report["probes"] = probe_outcomes
     return failures, report
 
@@ -576,6 +764,7 @@ def main():
         print("FAIL: harness or assertion failure")
         return 1
     failures, report = check(scenario, parse(log))
+    failures = check_reference(arguments.seed) + failures
     print(f"tones {len(scenario.expected_tones)}, reads {len(scenario.expected_reads)}")
     for name, entry in report["latency"].items():
         print(f"{name}: {entry['tones']} received tones, largest latency {entry['largest']} cycles, "
@@ -586,6 +775,8 @@ def main():
     print(f"timeout pass ended {report.get('timeout')} edges after the last tone transfer")
     print(f"final {report['final']}")
     print(f"burst probes, error edge minus read request edge: {report['probes']}")
+    print(f"scan mode: {report['scan'][0]} cycles of macro requests, {report['scan'][1]} with an enable at the pins")
+    print(f"line 4 coefficients with a part below zero: {report['negative']}")
     for failure in failures[:int(__import__("os").environ.get("SHOW", "40"))]:
         print("MISMATCH", failure)
     if failures:
