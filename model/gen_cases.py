@@ -16,6 +16,9 @@ from line_driver import LineDriver  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
+# the LANES default of the RTL, which the BUILD register reports
+DESIGN_LANES = 2
+
 SMP = 0
 TX = 1
 RX = 2
@@ -145,7 +148,7 @@ class Case:
 
     # model
 
-    def run(self, timing, lanes=4):
+    def run(self, timing, lanes=DESIGN_LANES):
         model = block.Block(lanes=lanes, timing=timing)
         for op in self.ops:
             if op[0] == "smp":

@@ -257,6 +257,7 @@ module ektara_front_end
 
   typedef enum logic [2:0] {
     LINE_IDLE,
+    LINE_PRIME_WAIT,
     LINE_PRIME,
     LINE_HEAD_WAIT,
     LINE_RUN,
@@ -328,7 +329,7 @@ module ektara_front_end
       unique case (line_state)
         LINE_IDLE: begin
           if (buffer_count != 3'd0) begin
-            line_state      <= LINE_PRIME;
+            line_state      <= LINE_PRIME_WAIT;
             line_token      <= ~line_token;
             line_start      <= 1'b1;
             line_start_line <= buffer_line[read_pointer];
@@ -339,6 +340,14 @@ module ektara_front_end
             padding         <= 1'b0;
             read_count      <= 6'd0;
             return_count    <= 5'd0;
+          end
+        end
+
+        // The tail shares its read port with the FFT's head-buffer reads, so
+        // priming waits until the previous line's first pass has read the head.
+        LINE_PRIME_WAIT: begin
+          if (head_free) begin
+            line_state <= LINE_PRIME;
           end
         end
 
