@@ -1,0 +1,71 @@
+# ============================================================================
+# common.tcl  shared loading and saving of layout stages
+# ============================================================================
+
+source $::env(FLOW_SETTINGS)
+
+proc read_kit {} {
+  global kit_tech_lef kit_cell_lef macro_lefs kit_slow_lib macro_slow_libs
+  read_lef $kit_tech_lef
+  read_lef $kit_cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_liberty $kit_slow_lib
+  foreach lib $macro_slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {folder} {
+  read_db $folder/$::design_top.odb
+}
+
+proc read_timing_setup {} {
+  global kit_rc_script dont_use_cells
+  read_sdc $::env(FLOW_SDC)
+  source $kit_rc_script
+  set_dont_use $dont_use_cells
+}
+
+proc connect_supplies {} {
+  global power_net ground_net
+  add_global_connection -net $power_net  -pin_pattern {^VDD$} -power
+  add_global_connection -net $power_net  -pin_pattern {^VDD!$}
+  add_global_connection -net $power_net  -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+  add_global_connection -net $ground_net -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# DEF first, database last: make takes the database as the stage's result.
+proc write_stage {folder} {
+  file mkdir $folder
+  write_def $folder/$::design_top.def
+  write_db $folder/$::design_top.odb.part
+  file rename -force $folder/$::design_top.odb.part $folder/$::design_top.odb
+}
+
+# Hierarchical paths of the settings use '/', the flat netlist may use '.'.
+proc find_instance {path} {
+  set block [ord::get_db_block]
+  foreach separator {/ .} {
+    set inst [$block findInst [string map [list / $separator] $path]]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "no instance $path in the netlist"
+}
+
+proc box_um {box} {
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc um {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}

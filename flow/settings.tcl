@@ -1,0 +1,121 @@
+# ============================================================================
+# settings.tcl  layout settings of ektara_ec, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set design_top             ektara_ec
+# Technology, cell LEF and cell Liberty are the flow platform's copies, which
+# sign-off reads too. The macros' views come from the kit: the platform's
+# Liberty of the 512x64 macro gives its outputs a max_capacitance of 6.4e-14 pF.
+set kit_platform           $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_root               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_tech_lef           $kit_platform/lef/sg13g2_tech.lef
+set kit_cell_lef           $kit_platform/lef/sg13g2_stdcell.lef
+set kit_slow_lib           $kit_platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_coef             RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_dual             RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_lefs             [list $kit_root/sg13g2_sram/lef/$macro_coef.lef \
+                                 $kit_root/sg13g2_sram/lef/$macro_dual.lef]
+set macro_slow_libs        [list $kit_root/sg13g2_sram/lib/${macro_coef}_slow_1p08V_125C.lib \
+                                 $kit_root/sg13g2_sram/lib/${macro_dual}_slow_1p08V_125C.lib]
+set site_name              CoreSite
+set kit_rc_script          $kit_platform/setRC.tcl
+
+# Scan flops stay out of synthesis, because the layout swaps them in.
+set dont_use_cells         {
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+set tie_high               {sg13g2_tiehi L_HI}
+set tie_low                {sg13g2_tielo L_LO}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_threads          8
+set synth_effort           medium
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_utilization       0.62
+set die_aspect             1.5
+set core_inset             25.0
+# The kit has no well-tap cells, so the tap estimate is zero.
+set tap_area_estimate      0.0
+
+# region widths along x, in um
+set tail_width             686.0
+set fft_column_width       686.0
+set slice_width            1580.0
+set spine_width            105.0
+set clock_notch            30.0
+# height of the six macro rows of the slices and their gaps
+set slice_fixed_height     1178.0
+
+set macro_halo             6.0
+set track_pitch_x          0.48
+set track_pitch_y          0.42
+set track_layers           {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+set pins_west              {tx_smp_* tx_tone_*}
+set pins_east              {rx_tone_* dec_err_* out_tone_*}
+set pins_north             {clk scan_clk rst_n scan_mode scan_en scan_in* scan_out*}
+set pin_layer_horizontal   Metal3
+set pin_layer_vertical     Metal2
+
+# instance of each macro, with its wrapper path; coefficient macros by slice
+set macro_tail             u_tail/u_macro
+set macro_fft_a            u_work_0/u_macro
+set macro_fft_b            u_work_1/u_macro
+set slice_order            {1 3 5}
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+set power_net              VDD
+set ground_net             VSS
+set rail_width             0.44
+set m5_strap_width         2.2
+set m5_strap_pitch         45.36
+set m5_macro_pitch         15.12
+set tm1_strap_width        6.0
+set tm1_strap_pitch        90.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_count       16
+set scan_twins             {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port       scan_en
+set scan_in_port           scan_in
+set scan_out_port          scan_out
+# first stage of the reset synchronizer: never the last flop of a chain
+set scan_no_chain_end      {*u_reset_sync*first_stage*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set signal_layers          Metal1-Metal5
+set clock_layers           Metal3-Metal5
+set place_density          0.70
+set place_padding          1
+set max_fanout             8
+set max_transition         0.8
+set setup_margin           0.0
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set report_path_count      5000
+set report_cross_die_um    1000.0
+# registers that take a product: slices, twiddles and the front-end powers
+set report_multiplier_ends {*product* *square* *_cosine* *_sine*}
