@@ -1,0 +1,7 @@
+// ============================================================================
+// kit.vlt  lint waivers for the kit's cell and memory models
+// ============================================================================
+`verilator_config
+
+lint_off -file "*/libs.ref/sg13g2_stdcell/verilog/*"
+lint_off -file "*/libs.ref/sg13g2_sram/verilog/*"
