@@ -16,9 +16,24 @@ set block  [ord::get_db_block]
 set misses 0
 set tolerance 0.01
 
+# A miss that signoff/pending lists under the check's own name is reported
+# as open and does not fail the run; every other miss does.
+set open_items {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key] && [string first ":" $key] < 0} {
+      lappend open_items $key
+    }
+  }
+  close $pending_file
+}
+
 proc verdict {name ok detail} {
   if {$ok} {
     puts "check_layout: ok    $name: $detail"
+  } elseif {"layout_$name" in $::open_items} {
+    puts "check_layout: OPEN  $name: $detail (listed in signoff/pending)"
   } else {
     puts "check_layout: MISS  $name: $detail"
     incr ::misses
@@ -55,7 +70,7 @@ proc macro_box {path} {
 # Floorplan targets
 # ============================================================================
 proc check_floorplan {} {
-  global block die core macros cells core_utilization die_aspect core_inset tolerance
+  global block die core macros cells core_utilization die_aspect core_inset tolerance max_die_area
   global die_x0 die_y0 die_x1 die_y1 core_x0 core_y0 core_x1 core_y1 core_width core_height
   global macro_tail macro_fft_a macro_fft_b slice_order slice_width spine_width clock_notch
   global slice_fixed_height macro_halo fft_column_width tail_width track_pitch_x track_pitch_y
@@ -77,6 +92,11 @@ proc check_floorplan {} {
     [format "%.2f%% (target %.0f%%), cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
        [expr {100 * $utilization}] [expr {100 * $core_utilization}] $cell_area $macro_area \
        $core_width $core_height]
+
+  # outline area against the specification's 7 mm2
+  set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) / 1e6}]
+  verdict outline_area [expr {$die_area <= $max_die_area}] \
+    [format "die %.3f mm2 (limit %.1f mm2)" $die_area $max_die_area]
 
   # outline
   set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]

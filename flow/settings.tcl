@@ -43,6 +43,7 @@ set synth_effort           medium
 # ----------------------------------------------------------------------------
 set core_utilization       0.62
 set die_aspect             1.5
+set max_die_area           7.0
 set core_inset             25.0
 # The kit has no well-tap cells, so the tap estimate is zero.
 set tap_area_estimate      0.0

@@ -20,9 +20,15 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ============================================================================
 
-# coefficients, 12 instances
+# coefficients, 12 instances. Liberty from the kit itself: the flow
+# platform's copy gives the outputs a max_capacitance a thousand times too
+# small (6.4e-14 pF), which no net can meet.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 # FFT working memory and tail, 3 instances
 [[macro]]
