@@ -37,11 +37,12 @@ The block runs on one clock, ``clk``, at 128 MHz. The symbol period is
    Kernel engine rate                    one tone every 2 cycles
    ===================================== ==========================================
 
-The parameter ``LANES`` sets the front-end width. It is 4 by default and 2 in
-the smaller build. Any other value stops elaboration, because a 4-sample beat
-and four polyphase branches do not divide among 3 lanes without a gearbox and
-four coefficient sets in every lane. ``LANES`` changes the cycle budget and
-never a result.
+The parameter ``LANES`` sets the front-end width, 2 or 4. The default is 2,
+because the first synthesis gave 158,952 cells at 2 lanes and 176,989 at 4,
+and 2 comes nearest the planned size (section 12). Any other value stops
+elaboration, because a 4-sample beat and four polyphase branches do not
+divide among 3 lanes without a gearbox and four coefficient sets in every
+lane. ``LANES`` changes the cycle budget and never a result.
 
 2. Number formats
 =================
@@ -327,7 +328,23 @@ cycles, is the design target; the measured figures are in the runs records.
    ============================================== ======== ========
 
 The next line may start its front end once the previous line's pass 1 has
-read the head buffer. Both builds fit the 32,000-cycle symbol period.
+read the head buffer, since priming and the head-buffer reads of pass 1 share
+the tail macro's read port. Both builds fit the 32,000-cycle symbol period.
+
+The measured figures below come from the bench's workload run (streams at
+full rate, errors after 4 cycles). The FFT takes 1,138 cycles a transform,
+38 more than the budget, because each pass adds 57 cycles of read latency,
+stagger and pipeline to its 512 cycles.
+
+.. table:: Measured cycles per symbol of 8 lines
+
+   ======== ============= =========================================
+   LANES    symbol_cycles Run
+   ======== ============= =========================================
+   2        29,840        ``signoff run --only bench``, commit 0fb09cc
+   4        23,824        bench workload at 4 lanes, before commit 0fb09cc
+   ======== ============= =========================================
+
 
 7. Configuration
 ================
@@ -394,8 +411,9 @@ absorbs the lead.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer behind a wrapper. It must stay asserted for at least 4 ``clk``
-cycles. After release the block sweeps zeros into every coefficient and tail
-word (512 cycles). No port accepts a transfer while the logic behind it is in
+cycles, which covers the synchronizer and every handshake register, all of
+which the reset clears asynchronously. After release the block sweeps zeros
+into every coefficient and tail word (512 cycles). No port accepts a transfer while the logic behind it is in
 reset or in the sweep. The interface specification gives the first transfer
 that may follow.
 
@@ -462,6 +480,30 @@ The clock enters on the north edge through a notch of about 30 um between
 FFT-A and the first coefficient macro, above the root gates at the die
 centre.
 
+The outline follows from the synthesized area. With 2.700 mm2 of cells (every
+flop counted as its scan twin, the kit needing no tap cells) and 2.253 mm2 of
+macros, 62% utilization needs a core of 7.99 mm2. At 3:2 that is 3,474.24 x
+2,298.24 um, and the die with its 25 um inset is 3,524.24 x 2,348.24 um (8.28
+mm2). Each slice channel is then (2,298.24 - 1,178)/3 = 373.4 um, drawn as
+373.56 um on the row grid. The front end is 1,073 um wide and continues into
+the west half of the FFT column. These figures come from ``make place`` at
+commit 5f8ea2e.
+
+.. table:: Placement density by region (make layout-picture, commit 5f8ea2e)
+
+   ================= ========= ========
+   Region            Cells     Density
+   ================= ========= ========
+   Front end         71,612    51.7%
+   FFT column, west  19,564    50.3%
+   FFT column, east  19,719    52.7%
+   Clock notch       1,441     34.7%
+   Slice 1 channel   19,638    47.8%
+   Slice 3 channel   22,545    53.1%
+   Slice 5 channel   18,917    53.0%
+   Spine             6,224     42.7%
+   ================= ========= ========
+
 11. Power grid
 ==============
 
@@ -474,5 +516,30 @@ at most 2% on each rail at the workload's power.
 12. Size
 ========
 
-The planned size is about 115,000 cells. The first synthesis counts cells by
-unit and sets ``LANES``. The figures are in the runs records.
+The planned size was about 115,000 cells. The first synthesis, with the unit
+modules kept apart, gave the counts below at 2 lanes (162,214 cells in all,
+21,685 of them registers). The design is 41% over the plan, and neither the
+function nor the count was adjusted to meet it.
+
+.. table:: Cells by unit at 2 lanes
+
+   ============================================ ========= ===============
+   Unit                                         Cells     Plan
+   ============================================ ========= ===============
+   Front-end lanes (2)                          54,760    80,000 (4 lanes)
+   Front-end control and sample port            4,534     with the lanes
+   FFT engine, twiddles and memory ports        53,085    15,000
+   Kernel slices (3)                            33,893    16,500
+   Kernel common part, window, configuration    15,284    8,500
+   Top, sequencer, sweep and wrappers           658       with the above
+   ============================================ ========= ===============
+
+The excess lies in multipliers and in-flight storage. The FFT handles two
+words a cycle, so 16 real 16 x 17 multipliers run at once, where the plan
+allowed for about 4. Each slice keeps the bases and coefficients of its 16
+tones in flight for the update. At 2 lanes each lane holds the constant tap
+products of two phases.
+
+The cell area of 2.39 mm2 (scan flops counted) makes the 62% outline 8.28
+mm2, above the 7 mm2 limit, which holds only up to about 1.9 mm2 of cells.
+This miss is open.

@@ -1,0 +1,29 @@
+..
+   ===========================================================================
+   runs.rst  table of Ektara-EC layout runs
+   ===========================================================================
+
+==============
+Ektara-EC runs
+==============
+
+Each row is one run of the flow on the full-size design. Hold is not timed
+before the clock tree, and overflow and DRC counts come only with routing, so
+those columns are empty for placed runs. Slack is the func mode at the slow
+corner with the long-life derates, from placement parasitics.
+
+.. table:: Runs
+
+   ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
+   Run          Commit    Stage        WNS ns   TNS ns   Hold   Overflow  DRC   Area mm2      Record
+   ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
+   place-a      (work)    detail place -1.47    not kept n/a    n/a       n/a   not kept      first_placement.rst
+   place-b      (work)    detail place -0.40    not kept n/a    n/a       n/a   not kept      first_placement.rst
+   place-3      5f8ea2e   detail place +0.078   0.000    n/a    n/a       n/a   4.95; die     first_placement.rst
+                                                                                8.28
+   ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
+
+Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
+default and before the front-end fixes, from uncommitted flow scripts, so
+their commit column is empty. They decided the flow changes recorded in
+first_placement.rst.
