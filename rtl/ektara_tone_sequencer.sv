@@ -358,7 +358,11 @@ module ektara_tone_sequencer (
                               || (rx_fresh && rx_line == pass_line));
   assign timeout        = next_line_waiting && idle_count >= PASS_TIMEOUT && !pass_tone_seen;
   assign normal_end     = rx_consume && rx_pass_line && rx_index == 9'd511;
-  assign early_end      = pass_active && enable && (tx_blocks_pass || rx_blocks_pass || held_blocks_pass || timeout);
+  // A received tone of the pass line already in the register was taken before
+  // any beat that would end the pass early, so it is answered first. Admission
+  // lets it in only with an entry that can answer it, so it never waits long.
+  assign early_end      = pass_active && enable && !(rx_full && rx_pass_line)
+                          && (tx_blocks_pass || rx_blocks_pass || held_blocks_pass || timeout);
   assign pass_end       = normal_end || early_end;
   assign pass_discard   = pass_end;
 
