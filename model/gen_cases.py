@@ -35,6 +35,9 @@ EVENT_GATE = 5
 LAG = 4
 UNUSED = 0x1FF
 
+# a counter write clears whatever its data
+CLEAR_DATA = (0x0000, 0xFFFF, 0x0001, 0x8000)
+
 TIMINGS = [
     block.Timing(slot=2, latency=4, delay=4),
     block.Timing(slot=2, latency=2, delay=1),
@@ -260,6 +263,17 @@ def configure(case, step):
     case.gate(SMP, TX)
 
 
+def clear_counters(case):
+    """At rest, reads every status counter, clears it by a write and reads it again."""
+    case.pause([TX], 200)
+    for address in block.COUNTERS:
+        case.read_register(address)
+    for number, address in enumerate(block.COUNTERS):
+        case.write(address, CLEAR_DATA[number % len(CLEAR_DATA)])
+    for address in block.COUNTERS:
+        case.read_register(address)
+
+
 # ----------------------------------------------------------------------------
 # Bench runs
 # ----------------------------------------------------------------------------
@@ -351,6 +365,7 @@ def errors():
         3: {"actions": missing_end},
     }
     line_card(case, schedule, options)
+    clear_counters(case)
     return case
 
 
@@ -380,14 +395,19 @@ def truncated():
     for extra in range(3):
         case.smp(2, 0x0001000100010001 * (extra + 1), int(extra == 2))
 
+    # lines 2 and 3 skip received tone 510 after their last transmit tone, with
+    # window positions two apart at that point
     start2 = case.starts[2]
     case.samples(schedule_beats[3], 0, arith.HEAD, line=3)
-    rx_indices = [t for t in range(arith.TONES) if t != 300]
+    rx_indices = [t for t in range(arith.TONES) if t not in (300, 510)]
     tx_indices = [t for t in range(arith.TONES) if t != 400]
     case.tones(2, schedule[2][1], start2, indices=tx_indices, rx_indices=rx_indices, extra={150: [stray]})
     case.samples(schedule_beats[3], arith.HEAD, line=3)
 
-    case.tones(3, schedule[3][1], case.starts[3])
+    rx_indices = [t for t in range(arith.TONES) if t != 510]
+    tx_indices = [t for t in range(arith.TONES) if t not in (200, 201)]
+    case.tones(3, schedule[3][1], case.starts[3], indices=tx_indices, rx_indices=rx_indices)
+    clear_counters(case)
     return case
 
 
@@ -496,6 +516,7 @@ def config():
         for tone in (3, 260):
             for selector in range(3):
                 case.read_coefficient(line, tone, selector)
+    clear_counters(case)
     return case
 
 

@@ -17,12 +17,13 @@ module ektara_tb;
   localparam int MaxPending    = 64;
   localparam int MaxReported   = 20;
   localparam int CounterCount  = 12;
-  localparam int SweepCycles   = 512;
-  localparam int ReadyDeadline = 520;
+  localparam int ReadyRise     = 516;
   localparam int LatencyLimit  = 8;
   localparam int RoundTrip     = 16;
   localparam int LateError     = 20;
   localparam int StallGapMax   = 6;
+  localparam int OutBurstMin   = 8;
+  localparam int OutBurstMax   = 24;
   localparam int ScanCycles    = 4000;
   localparam int IdleDefault   = 4000;
 
@@ -165,7 +166,6 @@ module ektara_tb;
   int  reset_release_at;
   int  released_at;
   bit  sweep_checks;
-  bit  ready_seen [4];
   bit  in_scan;
 
   // errors in flight
@@ -224,6 +224,7 @@ module ektara_tb;
   int  smp_gap;
   int  tx_gap;
   int  rx_gap;
+  int  out_hold;
 
   // values seen at the coming edge
   bit  e_rst;
@@ -720,27 +721,23 @@ module ektara_tb;
     now_out_valid = out_tone_valid;
     now_out_word  = {out_tone_kind, out_tone_line, out_tone_index, out_tone_data};
 
-    // reset and sweep: every ready and valid low
+    // reset and sweep: every ready and valid low, then every ready high on
+    // exactly the ReadyRise-th rising edge after rst_n rises
     since = cycle - released_at;
     if (!e_rst) begin
       if (now_smp_ready || now_tx_ready || now_rx_ready || now_err_ready || now_out_valid)
         fail($sformatf("ready or valid high while rst_n low (smp %b tx %b rx %b err %b out %b)",
                        now_smp_ready, now_tx_ready, now_rx_ready, now_err_ready, now_out_valid));
-    end else if (sweep_checks && since >= 1 && since <= SweepCycles) begin
+    end else if (sweep_checks && since >= 1 && since < ReadyRise) begin
       if (now_smp_ready || now_tx_ready || now_rx_ready || now_err_ready || now_out_valid)
-        fail($sformatf("ready or valid high %0d cycles after reset release, before the sweep ends (smp %b tx %b rx %b err %b out %b)",
-                       since, now_smp_ready, now_tx_ready, now_rx_ready, now_err_ready, now_out_valid));
+        fail($sformatf("ready or valid high %0d cycles after reset release, before cycle %0d (smp %b tx %b rx %b err %b out %b)",
+                       since, ReadyRise, now_smp_ready, now_tx_ready, now_rx_ready, now_err_ready, now_out_valid));
     end
-    if (e_rst && sweep_checks && since >= 1 && since <= ReadyDeadline) begin
-      ready_seen[0] |= now_smp_ready;
-      ready_seen[1] |= now_tx_ready;
-      ready_seen[2] |= now_rx_ready;
-      ready_seen[3] |= now_err_ready;
-      if (since == ReadyDeadline && !(ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3]))
-        fail($sformatf("ready not risen %0d cycles after reset release (smp %b tx %b rx %b err %b)",
-                       ReadyDeadline, ready_seen[0], ready_seen[1], ready_seen[2], ready_seen[3]));
-    end
-    if (check_err_ready && e_rst && sweep_checks && since > ReadyDeadline && !now_err_ready)
+    if (e_rst && sweep_checks && since == ReadyRise
+        && !(now_smp_ready && now_tx_ready && now_rx_ready && now_err_ready))
+      fail($sformatf("ready not risen exactly %0d cycles after reset release (smp %b tx %b rx %b err %b)",
+                     ReadyRise, now_smp_ready, now_tx_ready, now_rx_ready, now_err_ready));
+    if (check_err_ready && e_rst && sweep_checks && since > ReadyRise && !now_err_ready)
       fail("dec_err_ready low with one error per cancelled tone");
 
     // output held until taken
@@ -871,7 +868,6 @@ module ektara_tb;
       rst_n = 1'b1;
       released_at = cycle;
       sweep_checks = 1'b1;
-      foreach (ready_seen[i]) ready_seen[i] = 1'b0;
     end
 
     if (!(tx_smp_valid && !smp_fire)) begin
@@ -950,7 +946,19 @@ module ektara_tb;
       end
     end
 
-    out_tone_ready = test_name == "stalls" ? next_random()[2:0] != 3'd0 : 1'b1;
+    // Output back-pressure mixes single-cycle drops with bursts long enough
+    // to fill the output buffer, and stays well clear of the pass time-out.
+    if (test_name != "stalls") begin
+      out_tone_ready = 1'b1;
+    end else if (out_hold > 0) begin
+      out_tone_ready = 1'b0;
+      out_hold--;
+    end else if (next_random()[5:0] == 6'd0) begin
+      out_tone_ready = 1'b0;
+      out_hold = OutBurstMin - 1 + int'(next_random() % (OutBurstMax - OutBurstMin + 1));
+    end else begin
+      out_tone_ready = next_random()[2:0] != 3'd0;
+    end
 
     // what the coming rising edge sees
     e_rst       = rst_n;
@@ -1060,7 +1068,6 @@ module ektara_tb;
     released_at = -100000;
     sweep_checks = 1'b0;
     in_scan = 1'b0;
-    foreach (ready_seen[i]) ready_seen[i] = 1'b0;
     foreach (pend_used[i]) pend_used[i] = 1'b0;
     foreach (event_fired[i]) event_fired[i] = 1'b0;
     pend_next_seq = 0;
@@ -1090,6 +1097,7 @@ module ektara_tb;
     smp_gap = 0;
     tx_gap = 0;
     rx_gap = 0;
+    out_hold = 0;
     e_rst = 1'b0;
     e_smp_valid = 1'b0;
     e_smp_ready = 1'b0;
