@@ -59,7 +59,7 @@ the clock mux.
 
 ``rst_n`` may be asserted asynchronously and must stay low for at least 4
 ``clk`` cycles. Its release is synchronized inside the block. Ready outputs
-rise within 520 cycles after the release, once the post-reset sweep has
+rise 516 cycles after the release, once the post-reset sweep has
 cleared the coefficient and tail memories.
 
 Test mode is entered only while ``rst_n`` is low. For scan shift, hold

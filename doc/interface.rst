@@ -308,7 +308,9 @@ is released through a two-flop synchronizer, and the block then sweeps zeros
 into every coefficient and every tail word in 512 cycles. While ``rst_n`` is
 low, in the 2 synchronizer cycles and during the sweep, every ready output
 and every valid output is low and no port accepts a transfer. All ready
-outputs rise no later than 520 cycles after ``rst_n`` rises.
+outputs rise together on exactly the 516th rising edge of ``clk`` after
+``rst_n`` rises (2 synchronizer cycles, the 512-cycle sweep and 2 cycles of
+hand-off).
 
 The first transfer after reset may be any beat on any stream. Sample beats
 are then dropped up to and including the first beat with ``tx_smp_last`` = 1
