@@ -45,3 +45,42 @@ at commit 0fb09cc:
    figures: bench_symbol_cycles=29840 bench_rx_latency_cycles=7
 
 The ten runs take 15 s together in Verilator, including the build.
+
+Mutants
+=======
+
+Seven mutants survived that first draw. Each got a better test: every status
+counter is now cleared by a write and read back, ``out_tone_ready`` is held
+low in bursts of 8 to 24 cycles so that the output buffer fills, and every
+ready must rise on exactly the 516th edge after reset. The new truncated
+traffic then showed a design fault: when the next line's first transmit tone
+came one cycle after the pass line's tone 511, the pass ended early and tone
+511 left uncancelled. A received tone of the pass line already in the port
+register is now answered before any later beat can end the pass (commit
+001527a). The same command at that commit:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 12 s
+   PASS  coverage     3 of 3 items passed, 14 s
+   PASS  mutants      2 of 2 items passed, 273 s
+   SIGNOFF PARTIAL ektara_ec (not signed off): 5 passed
+
+Four of 30 mutants in the general draw and two in the control draw still
+survive, within the bars but each a weakness of the bench:
+
+* ``ektara_sequencer.sv:147`` (newer line's freeze snapshot when a line start
+  meets a pass start with a newer line waiting). By reasoning, not proved,
+  that meeting cannot happen, since the newer line's load needs the working
+  memory.
+* ``ektara_tone_sequencer.sv:275`` (a received beat of another line in the
+  register during a one-cycle time-out race). Reached only with an output
+  stall longer than the cases allow.
+* ``ektara_error_window.sv:139`` (index of the newest entry awaiting its
+  received tone). The truncated case skips received tones near the end of a
+  pass but does not reach the compare that uses it.
+* ``ektara_fe_lane.sv:286`` (bit 3 of a third-order partial sum). It changes a
+  decimated sample only within 8 LSB of a rounding point, and pass 1 of the
+  FFT divides that by 32.
+* ``ektara_fft.sv:120`` (``head_rd_en`` without reset) and
+  ``ektara_front_end.sv:238`` (a ready look-ahead term), control draw.
