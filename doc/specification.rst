@@ -341,8 +341,8 @@ stagger and pipeline to its 512 cycles.
    ======== ============= =========================================
    LANES    symbol_cycles Run
    ======== ============= =========================================
-   2        29,840        ``signoff run --only bench``, commit 0fb09cc
-   4        23,824        bench workload at 4 lanes, before commit 0fb09cc
+   2        29,840        ``make bench`` and ``make bench-lanes2``, commit 9b72ce2
+   4        23,816        ``make bench-lanes4``, commit 9b72ce2
    ======== ============= =========================================
 
 

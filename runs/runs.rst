@@ -21,6 +21,8 @@ corner with the long-life derates, from placement parasitics.
    place-b      (work)    detail place -0.40    not kept n/a    n/a       n/a   not kept      first_placement.rst
    place-3      5f8ea2e   detail place +0.078   0.000    n/a    n/a       n/a   4.95; die     first_placement.rst
                                                                                 8.28
+   place-4      9b72ce2   detail place +0.079   0.000    n/a    n/a       n/a   4.95; die     CI run from a clean clone
+                                                                                8.28
    ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the

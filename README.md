@@ -24,9 +24,9 @@ placement are in place; every open item stands in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Core clock, func, slow corner | 128 MHz (WNS >= 0) | WNS +0.078 ns, TNS 0 (placement parasitics, ideal clock) | `make timing-report`, runs/first_placement.rst | 5f8ea2e |
-| Throughput, 8 lines | 32,000 cycles a symbol | 29,840 (LANES = 2) | bench `test=workload` | 0fb09cc |
-| Latency, received to cancelled tone | 8 cycles | 7 | bench `test=workload` | 0fb09cc |
+| Core clock, func, slow corner | 128 MHz (WNS >= 0) | WNS +0.079 ns, TNS 0 (placement parasitics, ideal clock) | `make timing-report` in CI | 9b72ce2 |
+| Throughput, 8 lines | 32,000 cycles a symbol | 29,840 (LANES = 2), 23,816 (LANES = 4) | `make bench`, `make bench-lanes4` | 9b72ce2 |
+| Latency, received to cancelled tone | 8 cycles | 7 | `make bench` (`test=workload`) | 9b72ce2 |
 | Outline | 3:2, 62%, at most 7 mm2 | 3:2, 62.03%, **8.28 mm2 (open)** | `make check-layout` | 5f8ea2e |
 | Pin edges, layers, macro places | as planned | no miss | `make check-layout` | 5f8ea2e |
 | Scan | 16 equal chains, every flop | 16 chains of 1,355 to 1,356, 21,686 flops | `make check-layout` | 5f8ea2e |
@@ -35,7 +35,7 @@ placement are in place; every open item stands in `signoff/pending`.
 | Clock skew, insertion delay | 0.6 ns, 3.0 ns | no clock tree yet | | |
 | Idle power | 15% of full load | not measured yet | | |
 | Static IR drop | 2% a rail | not measured yet | | |
-| Sign-off | SIGNOFF PASS in both modes | lock, design, bench, coverage pass; layout checks not run | `make bench` | 0fb09cc |
+| Sign-off | SIGNOFF PASS in both modes | design, bench, coverage, mutants (26 of 30) pass; early sdc, constrained, exceptions pass on the placed DEF; layout checks not run | `make bench`, `make early` | 001527a, 9b72ce2 |
 
 ## Building and testing
 
