@@ -50,7 +50,7 @@ signoff-lock:
 	$(SIGNOFF) validate $(SIGNOFF_CONFIG)
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 bench-lanes2:
 	bash tb/run_lanes.sh 2

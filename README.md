@@ -52,7 +52,7 @@ sign-off on the placed DEF, and draws the layout.
 | --- | --- |
 | `make model-test` | reference model tests |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
-| `make bench` | `signoff run --only lock,design,bench,mutants` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make bench-lanes2`, `make bench-lanes4` | workload of each `LANES` build, with its `symbol_cycles` |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when its inputs' content changes |
 | `make check-layout` | floorplan, outline and scan targets of the placed design |
