@@ -81,3 +81,12 @@ from   = ["rst_n"]
 modes  = ["func"]
 stages = 2
 reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_reset_sync, whose output resets the rest of the block"
+
+# ============================================================================
+# Decks
+# ============================================================================
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# a release leaves them out above 10,000 cells too.
+[decks]
+extra_rules = false
