@@ -4,6 +4,10 @@
 include = "signoff/ektara_ec.limits.toml"
 design  = "design.json"
 
+# flow results; -D layout=FOLDER judges a saved copy of them
+[vars]
+layout = "build/flow"
+
 # ============================================================================
 # Modes
 # ============================================================================
@@ -39,9 +43,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # ============================================================================
 
 [files]
-synth = "build/flow/synth/ektara_ec.v"
-def   = "build/flow/final/ektara_ec.def"
-gds   = "build/flow/final/ektara_ec.gds"
+synth = "$layout/synth/ektara_ec.v"
+def   = "$layout/final/ektara_ec.def"
+gds   = "$layout/final/ektara_ec.gds"
 
 # ============================================================================
 # Power
