@@ -24,7 +24,7 @@ stage_db       = $(FLOW_BUILD)/$(1)/$(DESIGN).odb
 stage_def      = $(FLOW_BUILD)/$(1)/$(DESIGN).def
 REPORTS       := $(FLOW_BUILD)/reports
 
-.PHONY: synth floorplan place check-layout check-layout-negative layout-picture \
+.PHONY: synth floorplan place cts route gds routed-picture clock-report clock-report-negative trunk-report trunk-report-negative check-layout check-layout-negative layout-picture \
         timing-report flow-clean FORCE
 FORCE:
 
@@ -36,6 +36,7 @@ FORCE:
 settings        = $(addprefix $(FLOW_SETTINGS)\#,$(1))
 kit_settings   := $(call settings,Kit)
 layout_scripts := flow/common.tcl
+post_place_scripts := $(layout_scripts) flow/post_place.tcl
 
 inputs_synth        = $(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(kit_settings) $(call settings,Synthesis)
 inputs_floorplan    = $(SYNTH_NETLIST) flow/floorplan.tcl $(layout_scripts) $(kit_settings) \
@@ -50,6 +51,10 @@ inputs_scan_stitch  = $(call stage_def,global_place) flow/scan_stitch.tcl $(layo
                       $(call settings,Scan Power)
 inputs_detail_place = $(call stage_def,scan_stitch) flow/detail_place.tcl $(layout_scripts) $(kit_settings) \
                       $(SDC_FILE) $(call settings,Placement Power)
+inputs_cts          = $(call stage_def,detail_place) flow/cts.tcl $(post_place_scripts) $(kit_settings) \
+                      $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock)
+inputs_final        = $(call stage_def,cts) flow/route.tcl $(post_place_scripts) $(kit_settings) \
+                      $(SDC_FILE) $(call settings,Placement Power Corners Clock Routing)
 
 text_synth  = $(SYNTHESIS_VERSION)
 text_layout = $(LAYOUT_VERSION) threads=$(LAYOUT_THREADS)
@@ -79,6 +84,8 @@ stage_input_pdn          = $(FLOW_BUILD)/scan_swap
 stage_input_global_place = $(FLOW_BUILD)/pdn
 stage_input_scan_stitch  = $(FLOW_BUILD)/global_place
 stage_input_detail_place = $(FLOW_BUILD)/scan_stitch
+stage_input_cts          = $(FLOW_BUILD)/detail_place
+stage_input_final        = $(FLOW_BUILD)/cts
 
 script_floorplan    = flow/floorplan.tcl
 script_scan_swap    = flow/scan_swap.tcl
@@ -86,6 +93,8 @@ script_pdn          = flow/pdn.tcl
 script_global_place = flow/place.tcl
 script_scan_stitch  = flow/scan_stitch.tcl
 script_detail_place = flow/detail_place.tcl
+script_cts          = flow/cts.tcl
+script_final        = flow/route.tcl
 
 # Each stamp waits for the stage before it, so that it hashes the new result;
 # a stage whose inputs come out unchanged is not run again.
@@ -95,6 +104,8 @@ $(FLOW_BUILD)/pdn/inputs.sha256:          $(call stage_db,scan_swap)
 $(FLOW_BUILD)/global_place/inputs.sha256: $(call stage_db,pdn)
 $(FLOW_BUILD)/scan_stitch/inputs.sha256:  $(call stage_db,global_place)
 $(FLOW_BUILD)/detail_place/inputs.sha256: $(call stage_db,scan_stitch)
+$(FLOW_BUILD)/cts/inputs.sha256:          $(call stage_db,detail_place)
+$(FLOW_BUILD)/final/inputs.sha256:        $(call stage_db,cts)
 
 $(FLOW_BUILD)/%/$(DESIGN).odb: $(FLOW_BUILD)/%/inputs.sha256
 	@echo "layout: $* from $(stage_input_$*)"
@@ -103,6 +114,10 @@ $(FLOW_BUILD)/%/$(DESIGN).odb: $(FLOW_BUILD)/%/inputs.sha256
 floorplan: $(call stage_db,pdn)
 
 place: $(call stage_db,detail_place)
+
+cts: $(call stage_db,cts)
+
+route: $(call stage_db,final)
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -149,3 +164,70 @@ timing-report: $(call stage_db,detail_place)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Routing and GDS
+# ----------------------------------------------------------------------------
+FINAL_GDS := $(FLOW_BUILD)/final/$(DESIGN).gds
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+$(FINAL_GDS): $(call stage_db,final) flow/gds.py $(FLOW_SETTINGS)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) timeout 1200 $(PYTHON_EXE) flow/gds.py --def $(call stage_def,final) --out $@ \
+	  > $(FLOW_BUILD)/final/gds.log 2>&1 || { grep -v '^Warning: No mapping' $(FLOW_BUILD)/final/gds.log | tail -20; exit 1; }
+	@grep '^gds:' $(FLOW_BUILD)/final/gds.log
+
+gds: $(FINAL_GDS)
+
+routed-picture: $(call stage_db,final)
+	@mkdir -p $(REPORTS)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(call stage_def,final) PICTURE=$(REPORTS)/routed.png \
+	  QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init -no_splash flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1 \
+	  || { tail -20 $(REPORTS)/routed_picture.log; exit 1; }
+	@test -s $(REPORTS)/routed.png
+
+# ----------------------------------------------------------------------------
+# Clock reports of the final layout
+# ----------------------------------------------------------------------------
+FINAL_DEF := $(call stage_def,final)
+
+clock-report: $(call stage_db,final)
+	@mkdir -p $(REPORTS)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(SDC_FILE) CHECK_DEF=$(FINAL_DEF) CLOCK_REPORT=$(REPORTS)/clock.rpt \
+	  timeout 1200 $(OPENROAD) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) flow/clock_report.tcl \
+	  > $(REPORTS)/clock.log 2>&1; status=$$?; grep '^clock_report' $(REPORTS)/clock.log \
+	  || { tail -20 $(REPORTS)/clock.log; exit 1; }; exit $$status
+
+# The placement before the tree must fail with misses, not a crash.
+clock-report-negative: $(call stage_db,detail_place)
+	@mkdir -p $(REPORTS)
+	@if FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(SDC_FILE) CHECK_DEF=$(call stage_def,detail_place) \
+	     CLOCK_REPORT=$(REPORTS)/clock_negative.rpt timeout 1200 $(OPENROAD) -exit -no_init -no_splash \
+	     -threads $(LAYOUT_THREADS) flow/clock_report.tcl > $(REPORTS)/clock_negative.log 2>&1; then \
+	  echo "clock_report passed a placement without a clock tree" >&2; exit 1; \
+	elif grep -q '^clock_report: FAIL, [1-9][0-9]* misses$$' $(REPORTS)/clock_negative.log; then \
+	  grep '^clock_report: MISS' $(REPORTS)/clock_negative.log | head -5; \
+	  echo "clock_report failed the placement without a clock tree, as it must"; \
+	else \
+	  tail -20 $(REPORTS)/clock_negative.log >&2; echo "clock_report ended without a verdict" >&2; exit 1; \
+	fi
+
+trunk-report: $(call stage_db,final)
+	@mkdir -p $(REPORTS)
+	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(FINAL_DEF) TRUNK_REPORT=$(REPORTS)/trunk.rpt \
+	  timeout 600 $(OPENROAD) -exit -no_init -no_splash flow/trunk_report.tcl > $(REPORTS)/trunk.log 2>&1; \
+	  status=$$?; grep '^trunk_report' $(REPORTS)/trunk.log || { tail -20 $(REPORTS)/trunk.log; exit 1; }; exit $$status
+
+# The final layout with the trunk rule taken off every net must fail.
+trunk-report-negative: $(call stage_db,final)
+	@mkdir -p $(REPORTS)
+	sed 's/ + NONDEFAULTRULE [A-Za-z_0-9]*//' $(FINAL_DEF) > $(REPORTS)/trunk_negative.def
+	@if FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(REPORTS)/trunk_negative.def TRUNK_REPORT=$(REPORTS)/trunk_negative.rpt \
+	     timeout 600 $(OPENROAD) -exit -no_init -no_splash flow/trunk_report.tcl > $(REPORTS)/trunk_negative.log 2>&1; then \
+	  echo "trunk_report passed trunks without their rule" >&2; rm -f $(REPORTS)/trunk_negative.def; exit 1; \
+	elif grep -q '^trunk_report: FAIL, [1-9][0-9]* of [0-9]* nets miss' $(REPORTS)/trunk_negative.log; then \
+	  grep '^trunk_report' $(REPORTS)/trunk_negative.log; rm -f $(REPORTS)/trunk_negative.def; \
+	  echo "trunk_report failed the trunks without their rule, as it must"; \
+	else \
+	  tail -20 $(REPORTS)/trunk_negative.log >&2; rm -f $(REPORTS)/trunk_negative.def; \
+	  echo "trunk_report ended without a verdict" >&2; exit 1; \
+	fi

@@ -114,9 +114,59 @@ set max_transition         0.8
 set setup_margin           0.0
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+set kit_fast_lib           $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_fast_libs        [list $kit_root/sg13g2_sram/lib/${macro_coef}_fast_1p32V_m55C.lib \
+                                 $kit_root/sg13g2_sram/lib/${macro_dual}_fast_1p32V_m55C.lib]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set clock_port             clk
+set clock_mux              u_clock_mux/u_mux
+set root_gate_pattern      u_gate_*
+set trunk_layers           Metal4-Metal5
+set trunk_rule             clock_trunk
+set trunk_width_factor     2
+set trunk_spacing_factor   2
+# wire below the trunk layers allowed at each pin, for the way up from Metal1
+set trunk_pin_access_um    1.0
+# the kit's fanout limit binds the tree as well
+set cts_cluster_size       8
+set cts_max_skew           0.15
+set cts_max_sink_slew      0.15
+# lead of each macro clock pin over its capture flops, slow corner. The
+# target is set on placement estimates, and routing takes 0.1 to 0.25 ns of it
+# off again, mostly on the long early branches.
+set macro_lead_min         0.30
+set macro_lead_max         0.50
+set macro_lead_target      0.55
+set lead_buffer            sg13g2_buf_4
+set lead_levels_max        6
+set hold_margin            0.1
+set shift_sdc              constraints/shift.sdc
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode          sg13g2_antennanp
+set antenna_margin         10
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# wall-clock bound on detailed routing, in seconds
+set route_time_limit       3000
+set routed_repair_rounds   2
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 set report_path_count      5000
 set report_cross_die_um    1000.0
+# clock limits of the specification, slow corner
+set clock_skew_max         0.6
+set clock_insertion_max    3.0
+set macro_clock_slew_max   0.15
+set macro_count_expected   15
 # registers that take a product: slices, twiddles and the front-end powers
 set report_multiplier_ends {*product* *square* *_cosine* *_sine*}
