@@ -41,3 +41,5 @@ FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(SDC_FILE) FLOW_NETLIST=$(SYNTH_NETLIST
   || { grep -v '^\[INFO ODB' $(3)/stage.log | tail -20 >&2; exit 1; }; \
 echo "layout: $(notdir $(3)) $$(( $$(date +%s) - start )) s" | tee $(3)/runtime.txt
 endef
+
+include tools/eqcheck.mk
