@@ -214,17 +214,30 @@ module ektara_tone_ports (
     end
   end
 
+  // kind is a control output, so it is reset to a known value
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_kind <= '0;
+    end else begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (push_valid && write_slot == 3'(slot)) begin
+          buffer_kind[slot] <= push_kind;
+        end else if (pop && slot < DEPTH - 1) begin
+          buffer_kind[slot] <= buffer_kind[(slot + 1) % DEPTH];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (push_valid && write_slot == 3'(slot)) begin
-        buffer_kind[slot]      <= push_kind;
         buffer_line[slot]      <= push_line;
         buffer_index[slot]     <= push_index;
         buffer_data[slot]      <= push_data;
         buffer_has_entry[slot] <= push_has_entry;
         buffer_tag[slot]       <= push_tag;
       end else if (pop && slot < DEPTH - 1) begin
-        buffer_kind[slot]      <= buffer_kind[(slot + 1) % DEPTH];
         buffer_line[slot]      <= buffer_line[(slot + 1) % DEPTH];
         buffer_index[slot]     <= buffer_index[(slot + 1) % DEPTH];
         buffer_data[slot]      <= buffer_data[(slot + 1) % DEPTH];
