@@ -9,6 +9,7 @@ SIGNOFF_JOBS   ?= 8
 
 include flow/flow.mk
 include tests/cases/sdc/check.mk
+include scripts/checks.mk
 
 .PHONY: ci model-test cases cases-check unit-tests bench bench-lanes2 bench-lanes4 mutants early signoff-lock
 

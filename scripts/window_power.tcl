@@ -1,0 +1,111 @@
+# ============================================================================
+# window_power.tcl  standard-cell power of activity windows
+# ============================================================================
+
+source $::env(FLOW_SETTINGS)
+
+read_lef $kit_tech_lef
+read_lef $kit_cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+# Power is reported at the typical corner, with the kit's macro views.
+read_liberty $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach macro [list $macro_coef $macro_dual] {
+  read_liberty $kit_root/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+}
+
+read_def $::env(POWER_DEF)
+read_sdc $::env(FLOW_SDC)
+source $kit_rc_script
+estimate_parasitics -placement
+
+# The simulator's SAIF lists the nets of the flat netlist, which read_saif
+# does not take, since it matches names to pins. Each net's activity is set
+# on its driver pin instead, and loads follow from their driver.
+proc annotate_nets {saif scope} {
+  set block [ord::get_db_block]
+  set channel [open $saif]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\(DURATION (\d+)\)} $text -> duration] || ![regexp {\(TIMESCALE 1 ps\)} $text]} {
+    error "window_power: $saif has no duration in ps"
+  }
+  set seconds [expr {$duration * 1e-12}]
+  set period [[sta::find_clock clk] period]
+  set cycles [expr {$seconds / $period}]
+  puts "window_power: $saif, [format %.0f $cycles] cycles of $period s"
+  set scope_open [string first "(INSTANCE [lindex [split $scope /] end]" $text]
+  if {$scope_open < 0} {
+    error "window_power: no scope $scope in $saif"
+  }
+  set nets 0
+  set annotated 0
+  set missing {}
+  foreach {all name high toggles} [regexp -all -inline -line \
+      {^\((\S+) \(T0 \d+\) \(T1 (\d+)\) \(TX \d+\) \(TC (\d+)\)\)$} \
+      [string range $text $scope_open end]] {
+    incr nets
+    set name [regsub -all {\\(.)} $name {\1}]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      # the database keeps bus brackets of plain names escaped
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+      # an output port whose net has another name is counted at its driver
+      set bterm [$block findBTerm $name]
+      if {$bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT"} {
+        continue
+      }
+      lappend missing $name
+      continue
+    }
+    set driver [$net getFirstOutput]
+    # transitions per second, the unit that the pin activity takes
+    set activity [expr {$toggles / $seconds}]
+    set duty [expr {double($high) / $duration}]
+    if {$driver ne "NULL"} {
+      set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    } else {
+      set pin NULL
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set pin [sta::find_pin [$bterm getName]]
+        }
+      }
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      lappend missing $name
+      continue
+    }
+    sta::set_power_pin_activity $pin $activity $duty
+    incr annotated
+  }
+  puts "window_power: $saif, $nets nets, $annotated driver pins annotated, [llength $missing] not found"
+  foreach name [lrange $missing 0 19] {
+    puts "window_power: no driver for $name"
+  }
+  return [list $nets $annotated [llength $missing]]
+}
+
+# One line per window: internal, switching, leakage and total power in
+# watts, of the standard cells (sequential, combinational and clock groups)
+# and of the macros.
+set scene [sta::cmd_scene]
+foreach window $::env(POWER_WINDOWS) {
+  lassign [split $window =] name saif
+  lassign [annotate_nets $saif $::env(POWER_SCOPE)] nets annotated missing
+  report_activity_annotation
+  report_power -digits 6
+  set groups [sta::design_power $scene]
+  set cells {}
+  foreach part {0 1 2 3} {
+    lappend cells [expr {[lindex $groups [expr {4 + $part}]] + [lindex $groups [expr {8 + $part}]] \
+                         + [lindex $groups [expr {12 + $part}]]}]
+  }
+  set macros [lrange $groups 16 19]
+  puts "window_power $name cells [join $cells { }] macros [join $macros { }]"
+  puts "window_power_annotation $name nets $nets annotated $annotated missing $missing"
+}
