@@ -10,7 +10,9 @@ Ektara-EC runs
 Each row is one run of the flow on the full-size design. Hold is not timed
 before the clock tree, and overflow and DRC counts come only with routing, so
 those columns are empty for placed runs. Slack is the func mode at the slow
-corner with the long-life derates, from placement parasitics.
+corner with the long-life derates, from placement parasitics for placed runs
+and from sign-off's extraction for route-1 (hold: worst over corners and
+modes).
 
 .. table:: Runs
 
@@ -23,6 +25,8 @@ corner with the long-life derates, from placement parasitics.
                                                                                 8.28
    place-4      9b72ce2   detail place +0.079   0.000    n/a    n/a       n/a   4.95; die     CI run from a clean clone
                                                                                 8.28
+   route-1      2f9eb3f   GDS          -0.435   25.62    -0.121 none      16,086 5.17 cells;    full_signoff_1.rst
+                                                                                die 8.27
    ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
