@@ -9,33 +9,40 @@ received tones. It is one level, `ektara_ec`, on IHP SG13G2 at 128 MHz under
 a long-life timing set-up, with 15 SRAM macros. The design is one level, so
 its flat timing is the level's own.
 
-![Placed layout](doc/figures/ektara_ec_placed.png)
+![Routed layout](doc/figures/ektara_ec_routed.png)
 
-The picture shows the placed design at commit 5f8ea2e: the tail memory at
-the south-west corner, the FFT column with FFT-A (north) and FFT-B (south),
-the three kernel slices of four coefficient macros each, and the spine on
-the east edge.
+The picture shows the routed design of commit 2f9eb3f: the tail memory at the
+south-west corner, the FFT column with FFT-A (north) and FFT-B (south), the
+three kernel slices of four coefficient macros each with their channels, and
+the spine on the east edge. The placed design is in
+[doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
 
 ## Status
 
-The design is **not signed off**. It is placed, with no clock tree or routing
-yet. The RTL, the reference model, the bench and the flow through detailed
-placement are in place; every open item stands in `signoff/pending`.
+The design is **not signed off**. It has reached GDS, and one whole sign-off
+run in both modes (runs/full_signoff_1.rst) passed 25 checks, among them
+equivalence, gate-level simulation, LVS, IR drop and power, and failed drc,
+slack, clocks, electrical and record. Every open item stands in
+`signoff/pending`. The RTL is not frozen yet.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Core clock, func, slow corner | 128 MHz (WNS >= 0) | WNS +0.079 ns, TNS 0 (placement parasitics, ideal clock) | `make timing-report` in CI | 9b72ce2 |
+| Core clock, func, slow corner | 128 MHz (WNS >= 0) | placed +0.079 ns; routed **-0.435 ns** (sign-off extraction) | `make timing-report` in CI; runs/full_signoff_1.rst | 9b72ce2; 2f9eb3f |
+| Hold, both modes, all corners | >= 0 | **-0.121 ns** func fast, **-0.112 ns** shift fast | runs/full_signoff_1.rst | 2f9eb3f |
 | Throughput, 8 lines | 32,000 cycles a symbol | 29,840 (LANES = 2), 23,816 (LANES = 4) | `make bench`, `make bench-lanes4` | 9b72ce2 |
 | Latency, received to cancelled tone | 8 cycles | 7 | `make bench` (`test=workload`) | 9b72ce2 |
 | Outline | 3:2, 62%, at most 7 mm2 | 3:2, 62.03%, **8.28 mm2 (open)** | `make check-layout` | 5f8ea2e |
 | Pin edges, layers, macro places | as planned | no miss | `make check-layout` | 5f8ea2e |
-| Scan | 16 equal chains, every flop | 16 chains of 1,355 to 1,356, 21,686 flops | `make check-layout` | 5f8ea2e |
+| Scan | 16 equal chains, every flop | 16 chains of 1,355 to 1,356, 21,686 flops, shift through every chain | `make check-layout`, `make scan-shift` | 5f8ea2e, 841e006 |
 | Size | about 115,000 cells | **162,214 (open)** | runs/first_synthesis.rst | 7a8e8d6 |
-| Scan shift clock, shift mode | 50 MHz | not timed yet | | |
-| Clock skew, insertion delay | 0.6 ns, 3.0 ns | no clock tree yet | | |
-| Idle power | 15% of full load | not measured yet | | |
-| Static IR drop | 2% a rail | not measured yet | | |
-| Sign-off | SIGNOFF PASS in both modes | design, bench, coverage, mutants (26 of 30) pass; early sdc, constrained, exceptions pass on the placed DEF; layout checks not run | `make bench`, `make early` | 001527a, 9b72ce2 |
+| Clock skew over every flop | 0.6 ns | 0.405 ns (flow's extraction) | `make clock-report` | 2f9eb3f |
+| Insertion delay | 3.0 ns | **open**: 1.62 ns by the flow's report, up to 3.80 ns at port registers by sign-off | runs/full_signoff_1.rst | 2f9eb3f |
+| Macro clock lead | 0.3 to 0.5 ns | **11 of 15**; 4 at 0.292 to 0.295 ns | `make clock-report` | 2f9eb3f |
+| Clock trunks | Metal4/Metal5, 2x width and spacing | 736 nets, no miss | `make trunk-report` | 2f9eb3f |
+| Idle power | 15% of full load | 6.4% placed; **16.9% routed** | `make idle-power` | 841e006 |
+| Static IR drop | 2% a rail | pass (sign-off ir) | runs/full_signoff_1.rst | 2f9eb3f |
+| DRC | no marker | **16,086 TopVia1 spacing markers in the grid** | runs/full_signoff_1.rst | 2f9eb3f |
+| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF FAIL**, 25 checks pass | runs/full_signoff_1.rst | 2f9eb3f |
 
 ## Building and testing
 
