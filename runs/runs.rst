@@ -25,6 +25,8 @@ modes).
                                                                                 8.28
    place-4      9b72ce2   detail place +0.079   0.000    n/a    n/a       n/a   4.95; die     CI run from a clean clone
                                                                                 8.28
+   place-5      95f3668   detail place +0.061   0.000    n/a    n/a       n/a   4.95; die     CI run from a clean clone
+                                                                                8.28
    route-1      2f9eb3f   GDS          -0.435   25.62    -0.121 none      16,086 5.17 cells;    full_signoff_1.rst
                                                                                 die 8.27
    ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
