@@ -25,7 +25,19 @@ proc read_timing_setup {} {
   global kit_rc_script dont_use_cells
   read_sdc $::env(FLOW_SDC)
   source $kit_rc_script
+  set_cut_resistance
   set_dont_use $dont_use_cells
+}
+
+# The platform's script gives every cut 2 ohms, a tenth of the technology
+# LEF's values, so long nets read up to 0.2 ns fast against sign-off's
+# extraction. The LEF's values are put back.
+proc set_cut_resistance {} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+    }
+  }
 }
 
 proc connect_supplies {} {

@@ -211,6 +211,30 @@ dict for {name clock_pins} $capture {
 }
 puts "cts: $lead_count macro clock buffers"
 
+# ----------------------------------------------------------------------------
+# Root gate outputs
+# ----------------------------------------------------------------------------
+# A macro buffer can climb to a root gate's own output, and the weak gate then
+# drove its loads at 1.9 ns. A strong buffer takes all of them over, which
+# delays both branches alike and keeps the lead.
+foreach gate $root_gates {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [load_count [$output getNet]] < 2} {
+    continue
+  }
+  set net [$output getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+      lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  lappend lead_buffers [insert_buffer -buffer_cell $gate_buffer -load_pins $pins \
+                          -buffer_name [$gate getName]_drive -net_name [$gate getName]_drive_net]
+}
+estimate_parasitics -placement
+
 # Later repair would size or remove the macro clock buffers and lose the lead.
 foreach buffer $lead_buffers {
   set_dont_touch $buffer

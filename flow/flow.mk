@@ -54,7 +54,7 @@ inputs_detail_place = $(call stage_def,scan_stitch) flow/detail_place.tcl $(layo
 inputs_cts          = $(call stage_def,detail_place) flow/cts.tcl $(post_place_scripts) $(kit_settings) \
                       $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock)
 inputs_final        = $(call stage_def,cts) flow/route.tcl $(post_place_scripts) $(kit_settings) \
-                      $(SDC_FILE) $(call settings,Placement Power Corners Clock Routing)
+                      $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock Routing)
 
 text_synth  = $(SYNTHESIS_VERSION)
 text_layout = $(LAYOUT_VERSION) threads=$(LAYOUT_THREADS)

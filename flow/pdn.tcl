@@ -43,11 +43,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # The Metal5 straps form a grid of their own: in the core grid, pdngen takes
 # the gaps between them for rail channels without a strap and refuses them.
-# Rows start with a ground rail, so a pair centred on rails 2m and 2m + 1
-# lies over its own nets and clears the stacked vias of the other net.
+# Each strap is centred between two rails, because over or beside a rail its
+# TopVia1 cuts come closer than 0.42 um to those of the rail's stack. The
+# offset gives the first strap's centre above the core's bottom rail.
 set first_row  [lindex [[ord::get_db_block] getRows] 0]
 set row_height [um [[$first_row getSite] getHeight]]
-set m5_offset  [expr {6.0 * $row_height - $m5_strap_width / 2.0}]
+set m5_offset  [expr {6.5 * $row_height}]
 set m5_spacing [expr {$row_height - $m5_strap_width}]
 
 define_pdn_grid -name straps -voltage_domains CORE

@@ -57,12 +57,32 @@ foreach macro [$block getInsts] {
 }
 puts "place: [llength $capture_flops] macro capture flops held at their pins"
 
+# ----------------------------------------------------------------------------
+# Constant nets
+# ----------------------------------------------------------------------------
+# The timing-driven placer buffers the tie nets, which the timer holds
+# constant and never repairs again, so they stay out of its reach here and
+# repair_design splits them by place later.
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tie_nets [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+}
+set_dont_touch $tie_nets
+puts "place: [llength $tie_nets] tie nets held from the placer's repair"
+
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 
 foreach flop $capture_flops {
   $flop setPlacementStatus PLACED
 }
+unset_dont_touch $tie_nets
 
 estimate_parasitics -placement
 report_worst_slack -max

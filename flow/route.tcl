@@ -54,8 +54,20 @@ detailed_route -output_drc $output/drc.rpt -droute_time_limit $route_time_limit 
 # ----------------------------------------------------------------------------
 # Repair on extracted routes
 # ----------------------------------------------------------------------------
-repair_routed_timing -rounds $routed_repair_rounds -hold_margin 0.05 \
-  -extract_args [list -ext_model_file $kit_platform/rcx_patterns.rules]
+# Wire and cut resistance come from the technology LEF: with the rules
+# file's own the extraction read setup up to 1 ns better than sign-off's, and
+# the repair stopped short of it.
+set extract_args [list -lef_res -ext_model_file $kit_platform/rcx_patterns.rules]
+repair_routed_timing -rounds $routed_repair_rounds -setup_margin $routed_setup_margin \
+  -hold_margin $routed_hold_margin -extract_args $extract_args
+
+# Scan shift paths get hold repair on the routes too, because routing moves
+# them as far as the func paths. The func constraints come back afterwards.
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+repair_routed_timing -rounds 1 -hold_margin $routed_hold_margin -skip_design -extract_args $extract_args
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Fill and checks
@@ -72,7 +84,7 @@ detailed_route -check_only -output_drc $output/drc_final.rpt -verbose 1
 # ----------------------------------------------------------------------------
 # Timing on the extracted routes
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
+extract_parasitics -for_timing {*}$extract_args
 puts "route: routed timing, extracted"
 report_worst_slack -max
 report_worst_slack -min

@@ -143,6 +143,7 @@ set macro_lead_min         0.30
 set macro_lead_max         0.50
 set macro_lead_target      0.55
 set lead_buffer            sg13g2_buf_4
+set gate_buffer            sg13g2_buf_16
 set lead_levels_max        6
 set hold_margin            0.1
 set shift_sdc              constraints/shift.sdc
@@ -157,6 +158,8 @@ set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 # wall-clock bound on detailed routing, in seconds
 set route_time_limit       3000
 set routed_repair_rounds   2
+set routed_setup_margin    0.0
+set routed_hold_margin     0.1
 
 # ----------------------------------------------------------------------------
 # Reports
