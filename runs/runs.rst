@@ -29,9 +29,15 @@ modes).
                                                                                 8.28
    route-1      2f9eb3f   GDS          -0.435   25.62    -0.121 none      16,086 5.17 cells;    full_signoff_1.rst
                                                                                 die 8.27
+   route-3      (work)    GDS          -0.610   34.7     -0.199 none      0      not kept      route_fixes.rst
+   route-5      0944ce0   GDS          +0.02    0        +0.10  none      0      not kept      route_fixes.rst
    ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
 default and before the front-end fixes, from uncommitted flow scripts, so
 their commit column is empty. They decided the flow changes recorded in
 first_placement.rst.
+
+Route-3 figures are sign-off's (``--only slack,electrical``); route-5's are
+the flow's own, with the technology LEF's resistance, from the scripts of
+commit 0944ce0, which sign-off has not judged.
