@@ -41,7 +41,7 @@ slack, clocks, electrical and record. Every open item stands in
 | Clock trunks | Metal4/Metal5, 2x width and spacing | 736 nets, no miss | `make trunk-report` | 2f9eb3f |
 | Idle power | 15% of full load | 6.4% placed; **16.9% routed** | `make idle-power` | 841e006 |
 | Static IR drop | 2% a rail | pass (sign-off ir) | runs/full_signoff_1.rst | 2f9eb3f |
-| DRC | no marker | **16,086 TopVia1 spacing markers in the grid** | runs/full_signoff_1.rst | 2f9eb3f |
+| DRC | no marker | **16,086 TopVia1 spacing markers in the grid** by sign-off; router check 0 after the grid fix, not yet judged by sign-off | runs/full_signoff_1.rst, runs/route_fixes.rst | 2f9eb3f, 0944ce0 |
 | Sign-off | SIGNOFF PASS in both modes | **SIGNOFF FAIL**, 25 checks pass | runs/full_signoff_1.rst | 2f9eb3f |
 
 ## Building and testing
