@@ -201,7 +201,8 @@ module ektara_kernel_engine #(
   logic [8:0]       slice_read_address;
   logic [1:0]       slice_select_pair;
   logic             slice_select_half;
-  logic [2:0][31:0] slice_read_value;
+  logic             slice_readback_load;
+  logic [2:0][31:0] slice_readback_value;
   logic             fetch_load;
   logic [3:0]       fetch_tag;
   logic [31:0]      fetch_linear_basis;
@@ -305,7 +306,8 @@ module ektara_kernel_engine #(
     .slice_read_address  (slice_read_address),
     .slice_select_pair   (slice_select_pair),
     .slice_select_half   (slice_select_half),
-    .slice_read_value    (slice_read_value),
+    .slice_readback_load (slice_readback_load),
+    .slice_readback_value(slice_readback_value),
     .fetch_load          (fetch_load),
     .fetch_tag           (fetch_tag),
     .fetch_linear_basis  (fetch_linear_basis),
@@ -435,7 +437,8 @@ module ektara_kernel_engine #(
     .read_address   (slice_read_address),
     .select_pair    (slice_select_pair),
     .select_half    (slice_select_half),
-    .read_value     (slice_read_value[0]),
+    .readback_load  (slice_readback_load),
+    .readback_value (slice_readback_value[0]),
     .fetch_load     (fetch_load),
     .fetch_tag      (fetch_tag),
     .fetch_basis    (fetch_linear_basis),
@@ -462,7 +465,8 @@ module ektara_kernel_engine #(
     .read_address   (slice_read_address),
     .select_pair    (slice_select_pair),
     .select_half    (slice_select_half),
-    .read_value     (slice_read_value[1]),
+    .readback_load  (slice_readback_load),
+    .readback_value (slice_readback_value[1]),
     .fetch_load     (fetch_load),
     .fetch_tag      (fetch_tag),
     .fetch_basis    (basis_third),
@@ -489,7 +493,8 @@ module ektara_kernel_engine #(
     .read_address   (slice_read_address),
     .select_pair    (slice_select_pair),
     .select_half    (slice_select_half),
-    .read_value     (slice_read_value[2]),
+    .readback_load  (slice_readback_load),
+    .readback_value (slice_readback_value[2]),
     .fetch_load     (fetch_load),
     .fetch_tag      (fetch_tag),
     .fetch_basis    (basis_fifth),

@@ -15,7 +15,8 @@ module ektara_kernel_slice (
   input  logic [8:0]  read_address,
   input  logic [1:0]  select_pair,
   input  logic        select_half,
-  output logic [31:0] read_value,
+  input  logic        readback_load,
+  output logic [31:0] readback_value,
 
   // cancellation operands (F+3)
   input  logic        fetch_load,
@@ -147,9 +148,19 @@ module ektara_kernel_slice (
   );
 
   logic [63:0] captured_pair;
+  logic [31:0] read_value;
 
   assign captured_pair = captured[select_pair];
   assign read_value    = select_half ? captured_pair[63:32] : captured_pair[31:0];
+
+  // A read-back value is held here for a cycle, so that the select from the
+  // spine and the value's way to the output buffer each take a cycle of
+  // their own (the single-cycle round trip missed setup after routing).
+  always_ff @(posedge clk) begin
+    if (readback_load) begin
+      readback_value <= read_value;
+    end
+  end
 
   // ==========================================================================
   // Tones in flight

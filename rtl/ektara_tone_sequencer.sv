@@ -103,7 +103,8 @@ module ektara_tone_sequencer (
   output logic [8:0]       slice_read_address,
   output logic [1:0]       slice_select_pair,
   output logic             slice_select_half,
-  input  logic [2:0][31:0] slice_read_value,
+  output logic             slice_readback_load,
+  input  logic [2:0][31:0] slice_readback_value,
   output logic             fetch_load,
   output logic [3:0]       fetch_tag,
   output logic [31:0]      fetch_linear_basis,
@@ -483,11 +484,16 @@ module ektara_tone_sequencer (
   // ==========================================================================
   // Read-back pipeline
   // ==========================================================================
-  logic [2:0]       readback_valid;
-  logic [2:0]       readback_register;
-  logic [2:0][1:0]  readback_kernel;
-  logic [2:0][2:0]  readback_line;
-  logic [2:0][8:0]  readback_index;
+  // Stage 2 selects the capture flops in the slices, which hold the value;
+  // stage 3 picks a slice or the register value here, and stage 4 pushes it.
+  // Stage 4 lies in phase A like stage 2, so a push never meets an emit.
+  localparam int READBACK_STAGES = 5;
+
+  logic [READBACK_STAGES-1:0]       readback_valid;
+  logic [READBACK_STAGES-1:0]       readback_register;
+  logic [READBACK_STAGES-1:0][1:0]  readback_kernel;
+  logic [READBACK_STAGES-1:0][2:0]  readback_line;
+  logic [READBACK_STAGES-1:0][8:0]  readback_index;
   logic [31:0]      register_early;
   logic [31:0]      register_late;
   logic [31:0]      readback_data;
@@ -502,7 +508,7 @@ module ektara_tone_sequencer (
     if (!rst_n) begin
       readback_valid <= '0;
     end else begin
-      readback_valid <= {readback_valid[1:0], read_take};
+      readback_valid <= {readback_valid[READBACK_STAGES-2:0], read_take};
     end
   end
 
@@ -514,7 +520,7 @@ module ektara_tone_sequencer (
       readback_index[0]    <= tx_index;
       register_early       <= config_read_data;
     end
-    for (int stage = 1; stage < 3; stage++) begin
+    for (int stage = 1; stage < READBACK_STAGES; stage++) begin
       readback_register[stage] <= readback_register[stage - 1];
       readback_kernel[stage]   <= readback_kernel[stage - 1];
       readback_line[stage]     <= readback_line[stage - 1];
@@ -523,16 +529,17 @@ module ektara_tone_sequencer (
     if (readback_valid[1]) begin
       register_late <= register_early;
     end
-  end
-
-  always_comb begin
-    readback_data = '0;
-    if (readback_register[2]) begin
-      readback_data = register_late;
-    end else if (readback_kernel[2] != 2'd3) begin
-      readback_data = slice_read_value[readback_kernel[2]];
+    if (readback_valid[3]) begin
+      readback_data <= '0;
+      if (readback_register[3]) begin
+        readback_data <= register_late;
+      end else if (readback_kernel[3] != 2'd3) begin
+        readback_data <= slice_readback_value[readback_kernel[3]];
+      end
     end
   end
+
+  assign slice_readback_load = readback_valid[2];
 
   // ==========================================================================
   // Slice commands
@@ -630,7 +637,7 @@ module ektara_tone_sequencer (
   end
 
   always_comb begin
-    push_valid     = emit_valid || readback_valid[2];
+    push_valid     = emit_valid || readback_valid[4];
     push_kind      = emit_kind;
     push_line      = emit_line;
     push_index     = emit_index;
@@ -638,9 +645,9 @@ module ektara_tone_sequencer (
     push_has_entry = emit_has_entry;
     push_tag       = emit_tag;
     if (!emit_valid) begin
-      push_kind      = readback_register[2] ? KIND_REGISTER : KIND_COEFFICIENT;
-      push_line      = readback_line[2];
-      push_index     = readback_index[2];
+      push_kind      = readback_register[4] ? KIND_REGISTER : KIND_COEFFICIENT;
+      push_line      = readback_line[4];
+      push_index     = readback_index[4];
       push_data      = readback_data;
       push_has_entry = 1'b0;
     end
@@ -710,7 +717,7 @@ module ektara_tone_sequencer (
   one_basis_read : assert property (@(posedge clk) disable iff (!checks_armed)
     work_rd_en != 2'b11);
   one_push : assert property (@(posedge clk) disable iff (!checks_armed)
-    !(emit_valid && readback_valid[2]));
+    !(emit_valid && readback_valid[4]));
   pass_start_when_idle : assert property (@(posedge clk) disable iff (!checks_armed)
     !(pass_start && pass_active));
   early_fetch_in_phase_a : assert property (@(posedge clk) disable iff (!checks_armed)
