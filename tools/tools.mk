@@ -11,6 +11,7 @@ SYNTHESIS_SCRIPT  := tools/synth.tcl
 SYNTHESIS_TIMEOUT ?= 1800
 LAYOUT_THREADS    ?= 8
 LAYOUT_TIMEOUT    ?= 5400
+LAYOUT_HOOKS      := tools/layout_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -36,6 +37,7 @@ test -n "$(LAYOUT_VERSION)" || { echo "$(LAYOUT_TOOL) is not installed" >&2; exi
 mkdir -p $(3); \
 start=$$(date +%s); \
 FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(SDC_FILE) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_IN=$(2) FLOW_OUT=$(3) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   timeout $(LAYOUT_TIMEOUT) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) \
   -log $(3)/stage.log $(1) > /dev/null 2>&1 \
   || { grep -v '^\[INFO ODB' $(3)/stage.log | tail -20 >&2; exit 1; }; \
