@@ -11,13 +11,15 @@ include flow/flow.mk
 include tests/cases/sdc/check.mk
 include scripts/checks.mk
 
-.PHONY: ci model-test cases cases-check unit-tests bench bench-lanes2 bench-lanes4 mutants early signoff-lock
+.PHONY: ci model-test cases cases-check unit-tests bench bench-lanes2 bench-lanes4 mutants early signoff-lock \
+        route-gate route-gate-bad signoff signoff-run own-checks
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: signoff-lock model-test cases-check check-sdc check-sdc-bad bench bench-lanes2 bench-lanes4 \
-    place check-layout check-layout-negative early layout-picture timing-report
+ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad bench bench-lanes2 bench-lanes4 \
+    place check-layout check-layout-negative early layout-picture timing-report \
+    route route-gate equivalence
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -64,3 +66,60 @@ bench-lanes4:
 # ----------------------------------------------------------------------------
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(call stage_def,detail_place) --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------------------
+ROUTE_GATE_CASES := tests/cases/route_gate
+
+# Router DRC, unrouted nets and slack on sign-off's extraction; a miss fails
+# unless signoff/pending lists it.
+route-gate: $(call stage_db,final)
+	$(PYTHON) scripts/route_gate.py $(FLOW_BUILD)/final/stage.log $(FLOW_BUILD)/final/drc_final.rpt signoff/pending
+
+# Each bad input must fail with its reason, and the clean one must pass.
+route-gate-bad:
+	@set -e; cases=$(ROUTE_GATE_CASES); \
+	expect_fail() { \
+	  if $(PYTHON) scripts/route_gate.py $$cases/$$1 $$cases/$$2 $$cases/pending_empty > build/route_gate_bad.txt; then \
+	    cat build/route_gate_bad.txt; echo "route-gate passed $$1 with $$2, but must fail"; exit 1; \
+	  fi; \
+	  grep -q "^ROUTEGATE FAIL .*$$3" build/route_gate_bad.txt \
+	    || { cat build/route_gate_bad.txt; echo "route-gate failed $$1 for another reason"; exit 1; }; \
+	  echo "route-gate failed $$1 with $$2, as it must"; \
+	}; \
+	mkdir -p build; \
+	expect_fail unlisted_setup.log empty.rpt "setup, func slack"; \
+	expect_fail unrouted.log empty.rpt "unrouted nets"; \
+	expect_fail no_figures.log empty.rpt "expected one final slack line"; \
+	expect_fail clean.log one_violation.rpt "router DRC violations"; \
+	$(PYTHON) scripts/route_gate.py $$cases/clean.log $$cases/empty.rpt $$cases/pending_empty > build/route_gate_bad.txt \
+	  || { cat build/route_gate_bad.txt; echo "route-gate failed the clean case"; exit 1; }; \
+	echo "route-gate passed the clean case, as it must"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off of the routed layout in both modes, then the project's
+# own checks. Every check runs; the target fails if any of them fails.
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS  := check-layout clock-report trunk-report check-sdc route-gate \
+               scan-shift-final reset-x-final idle-power-final
+
+signoff-run: route gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+own-checks: route gds
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== own check: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+signoff: route gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

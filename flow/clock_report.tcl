@@ -29,10 +29,18 @@ foreach net [$block getNets] {
     break
   }
 }
+# The extraction reaches the timer only through a SPEF file; without that the
+# routed wires had no parasitics at all, and insertion read 1.62 ns where
+# sign-off reads 3.8 ns.
 if {$routed} {
+  set_extraction_cuts
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-  set parasitics extracted
+  extract_parasitics -ext_model_file $extraction_rules
+  set spef [file rootname $::env(CLOCK_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  set parasitics "extracted as sign-off extracts"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

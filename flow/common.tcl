@@ -4,6 +4,12 @@
 
 source $::env(FLOW_SETTINGS)
 
+# Steps that take the layout tool's own commands come from its hook file;
+# a stage that calls one without it stops on the unknown command.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc read_kit {} {
   global kit_tech_lef kit_cell_lef macro_lefs kit_slow_lib macro_slow_libs
   read_lef $kit_tech_lef
@@ -33,10 +39,20 @@ proc read_timing_setup {} {
 # LEF's values, so long nets read up to 0.2 ns fast against sign-off's
 # extraction. The LEF's values are put back.
 proc set_cut_resistance {} {
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
-      set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+  global cut_resistance
+  dict for {layer ohms} $cut_resistance {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
     }
+  }
+}
+
+# The extraction reads each cut's resistance from the database's technology,
+# which the estimate's values above overwrite; sign-off's are put back first.
+proc set_extraction_cuts {} {
+  global cut_resistance
+  dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
 }
 

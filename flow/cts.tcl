@@ -47,9 +47,22 @@ detailed_placement
 # Tree
 # ----------------------------------------------------------------------------
 # The trunk rule is assigned below, net by net, so the builder adds none.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -max_sink_slew $cts_max_sink_slew -apply_ndr none -no_gate_clones
+build_clock_tree $cts_cluster_size $cts_max_skew $cts_max_sink_slew $cts_buffer_distance
 set_propagated_clock [all_clocks]
+
+# The tree's first buffer stands right under the clock pin, so that the clock
+# comes straight down on Metal4; beside it, the router jogged at the pin at
+# the default width.
+set clock_pin_x [dbu $clock_x]
+foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+  set root_buffer [$iterm getInst]
+  set pin_box [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
+  lassign [$root_buffer getLocation] buffer_x buffer_y
+  set pin_offset [expr {([[lindex $pin_box 0] xMin] + [[lindex $pin_box 0] xMax]) / 2}]
+  $root_buffer setLocation [expr {$clock_pin_x - $pin_offset}] $buffer_y
+  $root_buffer setPlacementStatus PLACED
+  puts "cts: [$root_buffer getName] moved under the clock pin"
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -230,8 +243,15 @@ foreach gate $root_gates {
       lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
     }
   }
-  lappend lead_buffers [insert_buffer -buffer_cell $gate_buffer -load_pins $pins \
-                          -buffer_name [$gate getName]_drive -net_name [$gate getName]_drive_net]
+  set drive [insert_buffer -buffer_cell $gate_buffer -load_pins $pins \
+               -buffer_name [$gate getName]_drive -net_name [$gate getName]_drive_net]
+  lappend lead_buffers $drive
+  # The buffer stands beside its gate: placed at the loads, it left the weak
+  # gate a long wire, whose transition reached 0.53 ns.
+  set drive_inst [$block findInst [get_full_name $drive]]
+  lassign [$gate getLocation] gate_x gate_y
+  $drive_inst setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+  $drive_inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 
@@ -250,7 +270,7 @@ foreach item [clock_nets $clock_port] {
   lassign $item net leaf
   if {!$leaf} {
     assign_ndr -ndr $trunk_rule -net [$net getName]
-    set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+    keep_net_on_layers [$net getName] $trunk_layers
     incr trunk_count
   }
 }
@@ -264,7 +284,13 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The test ports are constant under case analysis, so their nets get their
+# buffers with the ports seen free.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -62,9 +62,9 @@ set die_width   [expr {$core_width + $inset2}]
 set die_height  [expr {$core_height + $inset2}]
 set front_end_width [expr {$core_width - $spine_width - $slice_width - $clock_notch - $fft_column_width}]
 
-# Rows and sites with the inset give a core of exactly that size and margin.
-initialize_floorplan -site $site_name -core_space $core_inset \
-  -rows [expr {round($core_height / $row_height)}] -sites [expr {round($core_width / $site_width)}]
+# The core is a whole number of rows and sites, with the inset all round.
+initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset $core_inset [expr {$core_inset + $core_width}] [expr {$core_inset + $core_height}]]
 
 set core_box [$block getCoreArea]
 set die_box  [$block getDieArea]
@@ -156,7 +156,9 @@ set die_top      [um [$die_box yMax]]
 set notch_centre [expr {$fft_x + $fft_column_width + $clock_notch / 2.0}]
 set front_end_east [expr {$core_x + $front_end_width}]
 
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $notch_centre $die_top] \
+# The clock pin is on the lower trunk layer, so that the clock leaves it on
+# the trunk layers from the start.
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $notch_centre $die_top] \
   -force_to_die_boundary
 
 set clock_ports {}

@@ -35,7 +35,7 @@ FORCE:
 # counts by the sections that the stage reads.
 settings        = $(addprefix $(FLOW_SETTINGS)\#,$(1))
 kit_settings   := $(call settings,Kit)
-layout_scripts := flow/common.tcl
+layout_scripts := flow/common.tcl $(LAYOUT_HOOKS)
 post_place_scripts := $(layout_scripts) flow/post_place.tcl
 
 inputs_synth        = $(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(kit_settings) $(call settings,Synthesis)
@@ -53,7 +53,9 @@ inputs_detail_place = $(call stage_def,scan_stitch) flow/detail_place.tcl $(layo
                       $(SDC_FILE) $(call settings,Placement Power)
 inputs_cts          = $(call stage_def,detail_place) flow/cts.tcl $(post_place_scripts) $(kit_settings) \
                       $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock)
-inputs_final        = $(call stage_def,cts) flow/route.tcl $(post_place_scripts) $(kit_settings) \
+inputs_route        = $(call stage_def,cts) flow/route.tcl $(post_place_scripts) $(kit_settings) \
+                      $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock Routing)
+inputs_final        = $(call stage_def,route) flow/eco.tcl flow/extract.tcl $(post_place_scripts) $(kit_settings) \
                       $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock Routing)
 
 text_synth  = $(SYNTHESIS_VERSION)
@@ -85,7 +87,8 @@ stage_input_global_place = $(FLOW_BUILD)/pdn
 stage_input_scan_stitch  = $(FLOW_BUILD)/global_place
 stage_input_detail_place = $(FLOW_BUILD)/scan_stitch
 stage_input_cts          = $(FLOW_BUILD)/detail_place
-stage_input_final        = $(FLOW_BUILD)/cts
+stage_input_route        = $(FLOW_BUILD)/cts
+stage_input_final        = $(FLOW_BUILD)/route
 
 script_floorplan    = flow/floorplan.tcl
 script_scan_swap    = flow/scan_swap.tcl
@@ -94,7 +97,8 @@ script_global_place = flow/place.tcl
 script_scan_stitch  = flow/scan_stitch.tcl
 script_detail_place = flow/detail_place.tcl
 script_cts          = flow/cts.tcl
-script_final        = flow/route.tcl
+script_route        = flow/route.tcl
+script_final        = flow/eco.tcl
 
 # Each stamp waits for the stage before it, so that it hashes the new result;
 # a stage whose inputs come out unchanged is not run again.
@@ -105,7 +109,8 @@ $(FLOW_BUILD)/global_place/inputs.sha256: $(call stage_db,pdn)
 $(FLOW_BUILD)/scan_stitch/inputs.sha256:  $(call stage_db,global_place)
 $(FLOW_BUILD)/detail_place/inputs.sha256: $(call stage_db,scan_stitch)
 $(FLOW_BUILD)/cts/inputs.sha256:          $(call stage_db,detail_place)
-$(FLOW_BUILD)/final/inputs.sha256:        $(call stage_db,cts)
+$(FLOW_BUILD)/route/inputs.sha256:        $(call stage_db,cts)
+$(FLOW_BUILD)/final/inputs.sha256:        $(call stage_db,route)
 
 $(FLOW_BUILD)/%/$(DESIGN).odb: $(FLOW_BUILD)/%/inputs.sha256
 	@echo "layout: $* from $(stage_input_$*)"

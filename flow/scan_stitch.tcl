@@ -29,6 +29,56 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain terminals
+# ----------------------------------------------------------------------------
+# scan_out is a port, so the last flop of each chain is a port register: it
+# must be clocked near the mean arrival of the other port registers and must
+# leave reset known. The last flops are therefore taken from the flops on
+# the ungated root clock whose reset pin is driven by the reset tree, not by
+# a tie cell, nearest to the north edge where the scan pins are. The reset
+# synchronizer's own flops are never taken.
+proc driver_master {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  return ""
+}
+
+set root_clock_net [[[find_instance $clock_mux] findITerm X] getNet]
+set candidates {}
+foreach member $flops {
+  set inst [lindex $member 0]
+  if {[[$inst findITerm CLK] getNet] ne $root_clock_net} {
+    continue
+  }
+  set reset [[$inst findITerm RESET_B] getNet]
+  if {$reset eq "NULL" || [string match sg13g2_tie* [driver_master $reset]]} {
+    continue
+  }
+  if {[string match $scan_no_chain_end [$inst getName]] || [string match *u_reset_sync* [$inst getName]]} {
+    continue
+  }
+  lappend candidates $member
+}
+if {[llength $candidates] < $scan_chain_count} {
+  error "scan_stitch: only [llength $candidates] flops can end a chain, $scan_chain_count needed"
+}
+set terminals [lrange [lsort -integer -decreasing -index 2 $candidates] 0 [expr {$scan_chain_count - 1}]]
+set terminal_names [lmap member $terminals {[lindex $member 0] getName}]
+set rest {}
+foreach member $flops {
+  if {[[lindex $member 0] getName] ni $terminal_names} {
+    lappend rest $member
+  }
+}
+set flops $rest
+# the partition below places one flop fewer in each chain
+set lengths [lmap length $lengths {expr {$length - 1}}]
+puts "scan_stitch: [llength $candidates] flops can end a chain, the $scan_chain_count nearest the north edge do"
+
+# ----------------------------------------------------------------------------
 # Partition by location
 # ----------------------------------------------------------------------------
 # Columns of equal count by x, then tiles of one chain each by y within a
@@ -78,17 +128,34 @@ for {set column 0} {$column < $columns} {incr column} {
 # ----------------------------------------------------------------------------
 # Chain ends
 # ----------------------------------------------------------------------------
-# A chain must not end on the first stage of the reset synchronizer: its
-# capture would then reach scan_out without a second flop behind it.
-set index 0
-foreach members $chains {
-  set last [lindex $members end]
-  if {[string match $scan_no_chain_end [$last getName]]} {
-    set members [lreplace $members end-1 end $last [lindex $members end-1]]
-    lset chains $index $members
-    puts "scan_stitch: chain $index would end on [$last getName], moved one place up"
+# Each chain gets the terminal nearest to its last flop, chains in turn from
+# the one whose nearest terminal is farthest, so that no chain is left with
+# a terminal across the die.
+proc distance {a b} {
+  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $inst $x $y
+}
+set open_chains {}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  lappend open_chains $index
+}
+while {[llength $open_chains]} {
+  set worst -1
+  foreach index $open_chains {
+    set tail [location [lindex $chains $index end]]
+    set nearest [lindex [lsort -integer -index 0 [lmap terminal $terminals {list [distance $tail $terminal] $terminal}]] 0]
+    if {[lindex $nearest 0] > $worst} {
+      set worst [lindex $nearest 0]
+      set pick [list $index [lindex $nearest 1]]
+    }
   }
-  incr index
+  lassign $pick index terminal
+  lset chains $index [concat [lindex $chains $index] [list [lindex $terminal 0]]]
+  set terminals [lsearch -all -inline -not -exact $terminals $terminal]
+  set open_chains [lsearch -all -inline -not -exact $open_chains $index]
 }
 
 # ----------------------------------------------------------------------------

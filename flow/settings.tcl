@@ -22,6 +22,10 @@ set macro_slow_libs        [list $kit_root/sg13g2_sram/lib/${macro_coef}_slow_1p
                                  $kit_root/sg13g2_sram/lib/${macro_dual}_slow_1p08V_125C.lib]
 set site_name              CoreSite
 set kit_rc_script          $kit_platform/setRC.tcl
+# Extraction as sign-off makes it: the kit's rules file for the wires and the
+# technology LEF's resistance for each cut, in ohms.
+set extraction_rules       $kit_platform/rcx_patterns.rules
+set cut_resistance         {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Scan flops stay out of synthesis, because the layout swaps them in.
 set dont_use_cells         {
@@ -67,6 +71,7 @@ set pins_east              {rx_tone_* dec_err_* out_tone_*}
 set pins_north             {clk scan_clk rst_n scan_mode scan_en scan_in* scan_out*}
 set pin_layer_horizontal   Metal3
 set pin_layer_vertical     Metal2
+set clock_pin_layer        Metal4
 
 # instance of each macro, with its wrapper path; coefficient macros by slice
 set macro_tail             u_tail/u_macro
@@ -136,12 +141,16 @@ set trunk_pin_access_um    1.0
 set cts_cluster_size       8
 set cts_max_skew           0.15
 set cts_max_sink_slew      0.15
+# longest wire between two cells of the tree, in um (0: the builder's own)
+set cts_buffer_distance    0
+# skew aim when the routed tree is evened out (0: it is not)
+set routed_max_skew        0
 # lead of each macro clock pin over its capture flops, slow corner. The
-# target is set on placement estimates, and routing takes 0.1 to 0.25 ns of it
-# off again, mostly on the long early branches.
+# target is set on placement estimates, which read the cuts at sign-off's
+# resistance; the middle of the range is aimed at.
 set macro_lead_min         0.30
 set macro_lead_max         0.50
-set macro_lead_target      0.55
+set macro_lead_target      0.42
 set lead_buffer            sg13g2_buf_4
 set gate_buffer            sg13g2_buf_16
 set lead_levels_max        6
@@ -160,6 +169,10 @@ set route_time_limit       3000
 set routed_repair_rounds   2
 set routed_setup_margin    0.0
 set routed_hold_margin     0.1
+# rounds of repair on sign-off's extraction after routing, and their margins
+set eco_rounds             2
+set eco_setup_margin       0.02
+set eco_hold_margin        0.05
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -134,10 +134,11 @@ foreach item [clock_nets $clock_port] {
       set off_layers [expr {$off_layers + $length}]
     }
   }
-  if {$default_width_um > $trunk_pin_access_um * [llength [$net getITerms]]} {
+  # A port pin on a trunk layer takes the same short access as a cell pin.
+  set pin_count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$default_width_um > $trunk_pin_access_um * $pin_count} {
     lappend problems [format "%.1f um at the default width" $default_width_um]
   }
-  set pin_count [llength [$net getITerms]]
   set access_limit [expr {$trunk_pin_access_um * $pin_count}]
   if {$off_layers > $access_limit} {
     lappend problems [format "%.1f um off %s, over %.1f um of pin access" $off_layers $trunk_layers $access_limit]

@@ -17,7 +17,7 @@ KIT_MACROS    = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 CHECK_RTL    ?= $(RTL_FILES)
 
 .PHONY: scan-shift scan-shift-final scan-shift-bad reset-x reset-x-placed reset-x-final reset-x-bad \
-        idle-power idle-power-bad
+        idle-power idle-power-bad idle-power-final
 
 # $(call file_list,LIST,FILES); one file a line
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(abspath $(2)) > $(1)
@@ -181,3 +181,8 @@ idle-power-bad: $(POWER_BUILD)/windows.txt
 	else \
 	  echo "idle-power ended without a verdict on the bad netlist"; exit 1; \
 	fi
+
+# The same check on the routed layout and its netlist, clock tree included.
+idle-power-final: $(call stage_db,final)
+	@$(MAKE) --no-print-directory idle-power POWER_DEF=$(call stage_def,final) POWER_NETLIST=$(FINAL_NETLIST) \
+	  POWER_BUILD=$(CHECKS_BUILD)/idle_power_final
