@@ -74,14 +74,15 @@ ROUTE_GATE_CASES := tests/cases/route_gate
 
 # Router DRC, unrouted nets and slack on sign-off's extraction; a miss fails
 # unless signoff/pending lists it.
-route-gate: $(call stage_db,final)
-	$(PYTHON) scripts/route_gate.py $(FLOW_BUILD)/final/stage.log $(FLOW_BUILD)/final/drc_final.rpt signoff/pending
+route-gate: $(call stage_db,timing)
+	$(PYTHON) scripts/route_gate.py $(FLOW_BUILD)/timing/stage.log $(FLOW_BUILD)/final/stage.log \
+	  $(FLOW_BUILD)/final/drc_final.rpt signoff/pending
 
 # Each bad input must fail with its reason, and the clean one must pass.
 route-gate-bad:
 	@set -e; cases=$(ROUTE_GATE_CASES); \
 	expect_fail() { \
-	  if $(PYTHON) scripts/route_gate.py $$cases/$$1 $$cases/$$2 $$cases/pending_empty > build/route_gate_bad.txt; then \
+	  if $(PYTHON) scripts/route_gate.py $$cases/$$1 $$cases/empty.log $$cases/$$2 $$cases/pending_empty > build/route_gate_bad.txt; then \
 	    cat build/route_gate_bad.txt; echo "route-gate passed $$1 with $$2, but must fail"; exit 1; \
 	  fi; \
 	  grep -q "^ROUTEGATE FAIL .*$$3" build/route_gate_bad.txt \
@@ -93,7 +94,7 @@ route-gate-bad:
 	expect_fail unrouted.log empty.rpt "unrouted nets"; \
 	expect_fail no_figures.log empty.rpt "expected one final slack line"; \
 	expect_fail clean.log one_violation.rpt "router DRC violations"; \
-	$(PYTHON) scripts/route_gate.py $$cases/clean.log $$cases/empty.rpt $$cases/pending_empty > build/route_gate_bad.txt \
+	$(PYTHON) scripts/route_gate.py $$cases/clean.log $$cases/empty.log $$cases/empty.rpt $$cases/pending_empty > build/route_gate_bad.txt \
 	  || { cat build/route_gate_bad.txt; echo "route-gate failed the clean case"; exit 1; }; \
 	echo "route-gate passed the clean case, as it must"
 

@@ -55,8 +55,14 @@ inputs_cts          = $(call stage_def,detail_place) flow/cts.tcl $(post_place_s
                       $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock)
 inputs_route        = $(call stage_def,cts) flow/route.tcl $(post_place_scripts) $(kit_settings) \
                       $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock Routing)
-inputs_final        = $(call stage_def,route) flow/eco.tcl flow/extract.tcl $(post_place_scripts) $(kit_settings) \
+eco_inputs          = flow/eco.tcl flow/eco_common.tcl flow/extract.tcl $(post_place_scripts) $(kit_settings) \
                       $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock Routing)
+inputs_eco_1        = $(call stage_def,route) $(eco_inputs)
+inputs_eco_2        = $(call stage_def,eco_1) $(eco_inputs)
+inputs_final        = $(call stage_def,eco_2) flow/finish.tcl $(post_place_scripts) $(kit_settings) \
+                      $(call settings,Routing)
+inputs_timing       = $(call stage_def,final) flow/final_timing.tcl flow/eco_common.tcl flow/extract.tcl \
+                      $(post_place_scripts) $(kit_settings) $(SDC_FILE) constraints/shift.sdc
 
 text_synth  = $(SYNTHESIS_VERSION)
 text_layout = $(LAYOUT_VERSION) threads=$(LAYOUT_THREADS)
@@ -88,7 +94,10 @@ stage_input_scan_stitch  = $(FLOW_BUILD)/global_place
 stage_input_detail_place = $(FLOW_BUILD)/scan_stitch
 stage_input_cts          = $(FLOW_BUILD)/detail_place
 stage_input_route        = $(FLOW_BUILD)/cts
-stage_input_final        = $(FLOW_BUILD)/route
+stage_input_eco_1        = $(FLOW_BUILD)/route
+stage_input_eco_2        = $(FLOW_BUILD)/eco_1
+stage_input_final        = $(FLOW_BUILD)/eco_2
+stage_input_timing       = $(FLOW_BUILD)/final
 
 script_floorplan    = flow/floorplan.tcl
 script_scan_swap    = flow/scan_swap.tcl
@@ -98,7 +107,10 @@ script_scan_stitch  = flow/scan_stitch.tcl
 script_detail_place = flow/detail_place.tcl
 script_cts          = flow/cts.tcl
 script_route        = flow/route.tcl
-script_final        = flow/eco.tcl
+script_eco_1        = flow/eco.tcl
+script_eco_2        = flow/eco.tcl
+script_final        = flow/finish.tcl
+script_timing       = flow/final_timing.tcl
 
 # Each stamp waits for the stage before it, so that it hashes the new result;
 # a stage whose inputs come out unchanged is not run again.
@@ -110,7 +122,10 @@ $(FLOW_BUILD)/scan_stitch/inputs.sha256:  $(call stage_db,global_place)
 $(FLOW_BUILD)/detail_place/inputs.sha256: $(call stage_db,scan_stitch)
 $(FLOW_BUILD)/cts/inputs.sha256:          $(call stage_db,detail_place)
 $(FLOW_BUILD)/route/inputs.sha256:        $(call stage_db,cts)
-$(FLOW_BUILD)/final/inputs.sha256:        $(call stage_db,route)
+$(FLOW_BUILD)/eco_1/inputs.sha256:        $(call stage_db,route)
+$(FLOW_BUILD)/eco_2/inputs.sha256:        $(call stage_db,eco_1)
+$(FLOW_BUILD)/final/inputs.sha256:        $(call stage_db,eco_2)
+$(FLOW_BUILD)/timing/inputs.sha256:       $(call stage_db,final)
 
 $(FLOW_BUILD)/%/$(DESIGN).odb: $(FLOW_BUILD)/%/inputs.sha256
 	@echo "layout: $* from $(stage_input_$*)"
@@ -122,7 +137,7 @@ place: $(call stage_db,detail_place)
 
 cts: $(call stage_db,cts)
 
-route: $(call stage_db,final)
+route: $(call stage_db,timing)
 
 # ----------------------------------------------------------------------------
 # Reports

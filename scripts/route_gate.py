@@ -2,17 +2,18 @@
 # ============================================================================
 # route_gate.py  router DRC, unrouted nets and slack of the final layout
 # ============================================================================
-# Reads the last layout stage's log and its DRC report, and fails on a router
-# DRC violation, an unrouted net or a negative slack that signoff/pending does
-# not list. A missing log, report or figure fails too.
+# Reads the logs of the final timing and of the last layout stage, and the
+# final DRC report, and fails on a router DRC violation, an unrouted net or a
+# negative slack that signoff/pending does not list. A missing log, report or
+# figure fails too.
 #
-#   route_gate.py STAGE_LOG DRC_REPORT PENDING
+#   route_gate.py TIMING_LOG FINISH_LOG DRC_REPORT PENDING
 import re
 import sys
 
-FINAL = re.compile(r"^eco: final on sign-off's extraction: setup (-?[0-9.]+) ns, "
+FINAL = re.compile(r"^final_timing: on sign-off's extraction: setup (-?[0-9.]+) ns, "
                    r"hold (-?[0-9.]+) ns, shift hold (-?[0-9.]+) ns$")
-UNROUTED = re.compile(r"^eco: unrouted nets ([0-9]+)$")
+UNROUTED = re.compile(r"^finish: unrouted nets ([0-9]+)$")
 DRC_ENTRY = re.compile(r"^\s*violation type:", re.IGNORECASE)
 
 # Each figure with the pending key prefix that may list its miss
@@ -38,12 +39,14 @@ def listed(keys, prefix):
 
 
 def main(argv):
-    if len(argv) != 3:
-        print("usage: route_gate.py STAGE_LOG DRC_REPORT PENDING", file=sys.stderr)
+    if len(argv) != 4:
+        print("usage: route_gate.py TIMING_LOG FINISH_LOG DRC_REPORT PENDING", file=sys.stderr)
         return 2
-    log_path, drc_path, pending_path = argv
+    timing_path, finish_path, drc_path, pending_path = argv
+    log_path = f"{timing_path} and {finish_path}"
     try:
-        log = open(log_path, encoding="utf-8", errors="replace").read().splitlines()
+        log = open(timing_path, encoding="utf-8", errors="replace").read().splitlines()
+        log += open(finish_path, encoding="utf-8", errors="replace").read().splitlines()
         drc = open(drc_path, encoding="utf-8", errors="replace").read().splitlines()
         keys = pending_keys(pending_path)
     except OSError as error:

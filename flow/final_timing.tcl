@@ -1,0 +1,33 @@
+# ============================================================================
+# final_timing.tcl  timing of the final layout on sign-off's extraction
+# ============================================================================
+# A session of its own: the final database, its extraction by extract.tcl,
+# one SPEF file for each corner, then setup and hold in both modes and the
+# pins over a slew or capacitance limit.
+
+source [file dirname [info script]]/post_place.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+
+read_kit_corners
+read_stage $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_timing_setup
+set_propagated_clock [all_clocks]
+set output $::env(FLOW_OUT)
+file mkdir $output
+
+source $flow_dir/eco_common.tcl
+read_extracted extracted
+lassign [slacks] setup hold shift_hold limits
+puts [format "final_timing: on sign-off's extraction: setup %.3f ns, hold %.3f ns, shift hold %.3f ns" \
+        $setup $hold $shift_hold]
+puts "final_timing: pins over a slew or capacitance limit $limits"
+report_checks -path_delay max -group_path_count 5 -corner slow
+report_checks -path_delay min -group_path_count 5 -corner fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_tns
+
+# The stage's result is the database it read, linked, so that make sees the
+# stage done.
+file delete -force $output/$::design_top.odb
+file link -hard $output/$::design_top.odb $::env(FLOW_IN)/$::design_top.odb
