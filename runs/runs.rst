@@ -31,6 +31,10 @@ modes).
                                                                                 die 8.27
    route-3      (work)    GDS          -0.610   34.7     -0.199 none      0      not kept      route_fixes.rst
    route-5      0944ce0   GDS          +0.02    0        +0.10  none      0      not kept      route_fixes.rst
+   route-5s     0944ce0   GDS          -0.777   64.18    -0.251 none      0      not kept      full_pass.rst
+   route-6      (work)    GDS          -0.424   6.775    +0.087 none      0      5.19 cells    full_pass.rst
+   route-7      (work)    GDS          -0.641   not kept +0.109 none      0      5.17 cells    full_pass.rst
+   route-8      (work)    GDS          -0.370   11.33    met    none      0      5.16 cells    full_pass.rst
    ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
@@ -41,3 +45,11 @@ first_placement.rst.
 Route-3 figures are sign-off's (``--only slack,electrical``); route-5's are
 the flow's own, with the technology LEF's resistance, from the scripts of
 commit 0944ce0, which sign-off has not judged.
+
+Route-5s is route-5's layout judged by sign-off (``--only
+slack,clocks,electrical``). Routes 6 to 8 ran from the working tree between
+commits fa14cc1 and 07f73a9, so their commit column is empty; their WNS, TNS
+and hold are sign-off's (``--only slack,...`` on a copy of the layout), except
+route-7, whose figures are the flow's own reading on sign-off's extraction and
+which sign-off did not judge. Area is the cell area of the final stage, fill
+excluded, at a die of 8.296 mm2.
