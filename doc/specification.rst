@@ -543,3 +543,15 @@ products of two phases.
 The cell area of 2.39 mm2 (scan flops counted) makes the 62% outline 8.28
 mm2, above the 7 mm2 limit, which holds only up to about 1.9 mm2 of cells.
 This miss is open.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit ``fa14cc1``, the last change that the first full
+pass called for: the read-back value is registered in each slice and in the
+sequencer, since the one-cycle round trip from the sequencer's select to the
+output buffer failed setup on the routed layout. The frozen floorplan is a
+die of 3,527.12 x 2,352.02 um (8.296 mm2), with a core of 3,477.12 x 2,302.02
+um at 61.97% utilization (``make floorplan`` with the flow of commit
+dfed767). Every later change to ``rtl/`` gives in its commit message the
+report, review finding or failing test that calls for it.

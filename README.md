@@ -23,7 +23,12 @@ The design is **not signed off**. It has reached GDS, and one whole sign-off
 run in both modes (runs/full_signoff_1.rst) passed 25 checks, among them
 equivalence, gate-level simulation, LVS, IR drop and power, and failed drc,
 slack, clocks, electrical and record. Every open item stands in
-`signoff/pending`. The RTL is not frozen yet.
+`signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit `fa14cc1`; the frozen floorplan is
+a die of 3,527.12 x 2,352.02 um (8.296 mm2) at 61.97% utilization. A later
+change to `rtl/` gives in its commit message the report, review finding or
+failing test that calls for it (specification section 13).
 
 | Target (specification) | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
