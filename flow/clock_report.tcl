@@ -38,8 +38,9 @@ if {$routed} {
   extract_parasitics -ext_model_file $extraction_rules
   set spef [file rootname $::env(CLOCK_REPORT)].spef
   write_spef $spef
-  read_spef $spef
-  file delete $spef
+  scaled_spef $spef $spef.slow [dict get $extraction_c_scale slow]
+  read_spef $spef.slow
+  file delete $spef $spef.slow
   set parasitics "extracted as sign-off extracts"
 } else {
   estimate_parasitics -placement

@@ -97,3 +97,16 @@ proc um {dbu} {
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# Copy of a SPEF file whose capacitance unit is scaled, as sign-off gives
+# its slow and fast corners their extraction with 12% more and less
+# capacitance (*C_UNIT 1.12 PF and 0.88 PF); the resistance stays.
+proc scaled_spef {from to scale} {
+  exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $from > $to
+  set handle [open $to]
+  set header [read $handle 2000]
+  close $handle
+  if {![regexp -line "^\\*C_UNIT $scale PF\$" $header]} {
+    error "scaled_spef: no '*C_UNIT 1 PF' line in the header of $from"
+  }
+}

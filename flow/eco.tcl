@@ -60,7 +60,7 @@ proc touched_nets {before} {
 set round [file tail $output]
 read_extracted extracted
 lassign [slacks] setup hold shift_hold limits
-puts [format "eco: round %s on sign-off's extraction: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d pins over limits" \
+puts [format "eco: round %s on sign-off's extraction: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d data pins over limits" \
         $round $setup $hold $shift_hold $limits]
 if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $limits == 0} {
   puts "eco: round $round has nothing to repair"

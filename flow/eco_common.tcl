@@ -6,23 +6,30 @@
 # ----------------------------------------------------------------------------
 # Sign-off's extraction
 # ----------------------------------------------------------------------------
+# The stage's input DEF is extracted, before the session changes anything,
+# and the SPEF is read before the constraints, as sign-off reads them: the
+# port delays count from the mean clock arrival, which the SDC takes when it
+# is read.
 proc read_extracted {name} {
   global output
-  set def $output/$name.def
+  set def $::env(FLOW_IN)/$::design_top.def
   set spef $output/$name.spef
-  write_def $def
   if {[catch {exec env FLOW_SETTINGS=$::env(FLOW_SETTINGS) EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
                  timeout 1800 openroad -exit -no_init -no_splash -threads 8 \
                  $::flow_dir/extract.tcl > $output/$name.log 2>@1} message]} {
     error "eco: extraction $name failed: $message"
   }
-  file delete $def
-  # Each corner reads a file of its own name: read a second time under the
-  # same name, the slow corner's annotation read 0.36 ns of setup too good.
-  file copy -force $spef $spef.fast
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef.fast
-  file delete $spef $spef.fast
+  # Each corner reads a copy of its own, with the capacitance scaled as
+  # sign-off scales it for the corner; read a second time under the same
+  # name, the slow corner's annotation read 0.36 ns of setup too good.
+  foreach {corner scale} $::extraction_c_scale {
+    scaled_spef $spef $spef.$corner $scale
+    read_spef -corner $corner $spef.$corner
+    file delete $spef.$corner
+  }
+  file delete $spef
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # Worst slack in ns; the timer gives seconds.
@@ -30,12 +37,15 @@ proc worst {kind} {
   expr {[sta::worst_slack_cmd $kind] * 1e9}
 }
 
-# Setup and hold in func, hold in shift, and the pins over a slew or
+# Setup and hold in func, hold in shift, and the data pins over a slew or
 # capacitance limit; the func constraints stay loaded.
 proc slacks {} {
   set setup [worst max]
   set hold  [worst min]
-  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  # Clock pins over the clock path's limit are counted apart: repair leaves
+  # clock nets alone, and sign-off holds them to the data limit only.
+  set clock_pins [llength [clock_slew_misses]]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] - $clock_pins}]
   read_sdc $::shift_sdc
   set_propagated_clock [all_clocks]
   set shift_hold [worst min]
@@ -54,3 +64,22 @@ proc repair_limits {} {
   set_propagated_clock [all_clocks]
 }
 
+
+# Clock pins over the clock path's slew limit, from the timer's report.
+# They are counted apart from the data pins and not repaired: a repeater on
+# a routed trunk moved its branch's arrival and cost 0.4 ns of setup.
+proc clock_slew_misses {} {
+  set file $::output/clock_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      if {$limit < $::max_transition && $pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $handle
+  return $pins
+}

@@ -124,6 +124,8 @@ set setup_margin           0.0
 set kit_fast_lib           $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_fast_libs        [list $kit_root/sg13g2_sram/lib/${macro_coef}_fast_1p32V_m55C.lib \
                                  $kit_root/sg13g2_sram/lib/${macro_dual}_fast_1p32V_m55C.lib]
+# capacitance of the extraction at each corner, as sign-off scales it
+set extraction_c_scale     {slow 1.12 fast 0.88}
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -169,10 +171,11 @@ set route_time_limit       3000
 set routed_repair_rounds   2
 set routed_setup_margin    0.0
 set routed_hold_margin     0.1
-# rounds of repair on sign-off's extraction after routing, and their margins
-set eco_rounds             2
-set eco_setup_margin       0.02
-set eco_hold_margin        0.05
+# margins of the repair rounds on sign-off's extraction after routing (one
+# stage each, eco_1 to eco_3). Rerouting what a round touched took up to
+# 0.37 ns of setup back, and a hold margin of 0.05 ns put 1,500 buffers in.
+set eco_setup_margin       0.08
+set eco_hold_margin        0.02
 
 # ----------------------------------------------------------------------------
 # Reports
