@@ -4,7 +4,6 @@
 module ektara_error_window (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
 
   // allocation
   input  logic        allocate,
@@ -258,30 +257,9 @@ module ektara_error_window (
     end
   end
 
-  // Each slot's stored fields get the clock only in the cycles that load
-  // them, through a gate of their own, so that an idle window clocks none of
-  // its 912 stored bits. Reason: the idle-power check on the routed layout
-  // read 17.1% of full-load power against the 15% limit, and the window's
-  // fields were the largest group of flops on the ungated clock.
-  logic [ENTRIES-1:0] load_entry;
-  logic [ENTRIES-1:0] load_residue;
-  logic [ENTRIES-1:0] load_error;
-  logic [ENTRIES-1:0] slot_clk;
-
-  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_slot
-    assign load_entry[slot]   = allocate && tail[3:0] == 4'(slot);
-    assign load_residue[slot] = residue_write && residue_tag == 4'(slot);
-    assign load_error[slot]   = matched_one_hot[slot] && hit_any;
-
-    ektara_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (load_entry[slot] || load_residue[slot] || load_error[slot]),
-      .test_enable (scan_mode),
-      .gated_clk   (slot_clk[slot])
-    );
-
-    always_ff @(posedge slot_clk[slot]) begin
-      if (load_entry[slot]) begin
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      if (allocate && tail[3:0] == 4'(slot)) begin
         line[slot]   <= allocate_line;
         index[slot]  <= allocate_index;
         step[slot]   <= allocate_step;
@@ -289,9 +267,9 @@ module ektara_error_window (
       end
       // A residue waits for its received tone and an error for its update,
       // never both at once, so they share one field.
-      if (load_residue[slot]) begin
+      if (residue_write && residue_tag == 4'(slot)) begin
         value[slot] <= residue;
-      end else if (load_error[slot]) begin
+      end else if (matched_one_hot[slot] && hit_any) begin
         value[slot] <= {8'd0, error_data};
       end
     end

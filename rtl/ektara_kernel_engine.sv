@@ -339,7 +339,6 @@ module ektara_kernel_engine #(
   ektara_error_window u_window (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .scan_mode           (scan_mode),
     .allocate            (window_allocate),
     .allocate_line       (allocate_line),
     .allocate_index      (allocate_index),
