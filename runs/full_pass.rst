@@ -80,3 +80,59 @@ report: skew 1.243 ns, insertion 3.506 ns, macro leads 3 of 15 in range.
 Decided: each repair round is a stage of its own that starts from its
 database (``eco_1``, ``eco_2``), fill and checks follow in ``final``, and the
 final timing is read in a session of its own (``timing``).
+
+route-9: rounds as stages (commit dfed767)
+==========================================
+
+``signoff run --only slack,clocks,electrical``: setup -0.035 ns (5
+endpoints, ``out_tone_ready`` to ``u_kernel.u_sequencer.barrier_mask``),
+hold met at every corner in both modes, slew 43 data pins at 0.80 to 0.87 ns
+at the slow corner, clocks 9 of 10 items (port skew 0.556 ns against
+0.5 ns). ``--only drc`` on the same layout: no marker (the grid fix of
+0944ce0 holds). Own checks: clock report skew 1.169 ns, insertion 3.435 ns,
+3 of 15 macro leads in range; trunk report passes on all 651 nets; idle
+power 17.1% of full load (limit 15%). On route-6's final netlist, whose
+chains end as these do, scan shift passed on all 16 chains and the
+four-state reset check passed (it had failed on 14 scan_out bits before).
+
+The flow's final reading had been setup +0.192 ns and 6 pins over limits.
+Two causes were found: the SDC was read before the SPEF, so the port delays
+counted from a mean clock arrival without wire parasitics, and sign-off
+scales the extraction's capacitance by 1.12 at the slow corner and 0.88 at
+the fast one (``*C_UNIT`` in its SPEF files).
+
+routes 10 to 12: repeaters on long trunks
+=========================================
+
+Repeaters halfway along the 6 routed trunk nets whose far pins missed the
+clock path's 0.4 ns limit moved those branches' arrivals: setup went from
+-0.03 ns to -0.47 ns after the first round and ended at -0.44 ns. Sign-off
+does not hold those pins to the clock limit, so the repeaters were dropped
+and the pins are reported apart.
+
+route-13: sign-off's reading in every round (commit a02952e)
+============================================================
+
+Three rounds. The flow's final reading: setup +0.102 ns, hold +0.076 ns,
+shift hold +0.090 ns, 3 data pins over the slew limit. ``signoff run --only
+slack,clocks,electrical``: setup +0.111 ns and hold +0.075 ns, every slack
+item passes at every corner in both modes (the stale pending rows for setup
+and hold then fail); slew 3 pins at the slow corner (1.09 ns worst);
+clocks: port skew 0.551 ns against 0.5 ns, every other item passes.
+
+route-15: clock gates on the error window's slots (RTL 8ea3c43)
+===============================================================
+
+The gates were meant to cut the idle power. Global routing ended with 15,916
+overflowed gcell edges (2,083 before), the tightest at 144% in the spine,
+setup after routing read -1.22 ns and -4.33 ns after the rounds, on chains
+of slew buffers. The RTL change was reverted (ecc4ea4).
+
+route-16: leaf buffers of late port registers one level up
+==========================================================
+
+Five leaf buffers moved one level up the tree in the first round. The latest
+port register then came later (3.19 to 3.38 ns by the flow's reading), hold
+fell to -0.29 ns and setup to -0.68 ns after the round's reroute, and to
+-1.99 ns after three rounds. The change was dropped, with a slew margin of
+15% tried in the same run.

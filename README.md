@@ -54,11 +54,16 @@ failing test that calls for it (specification section 13).
 The test command is `make ci`, which `.ci/run` calls. It checks the lock and
 the configuration, runs the reference model's tests, regenerates the bench
 cases and compares them with the committed ones, holds both SDCs to the
-long-life set-up (and shows that check failing on its bad inputs), runs the
-sign-off bench with coverage and mutants, runs the workload at both `LANES`
-values, runs the flow at full size through detailed placement, checks the
-placed design against the floorplan and scan targets, runs the early
-sign-off on the placed DEF, and draws the layout.
+long-life set-up (and shows that check failing on its bad inputs), shows the
+route gate failing on its bad inputs, runs the sign-off bench with coverage
+and mutants, runs the workload at both `LANES` values, runs the flow at full
+size through detailed placement, checks the placed design against the
+floorplan and scan targets, runs the early sign-off on the placed DEF, draws
+the layout, then runs the flow through detailed routing, repair on
+sign-off's extraction, fill and the final timing, fails on a router DRC
+violation, an unrouted net or a negative slack that `signoff/pending` does
+not list (`make route-gate`), and proves the final netlist equal to the RTL
+(`make equivalence`).
 
 | Target | What it does |
 | --- | --- |
@@ -66,12 +71,22 @@ sign-off on the placed DEF, and draws the layout.
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make bench-lanes2`, `make bench-lanes4` | workload of each `LANES` build, with its `symbol_cycles` |
-| `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when its inputs' content changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | flow stages; each reruns only when its inputs' content changes |
 | `make check-layout` | floorplan, outline and scan targets of the placed design |
 | `make early` | `signoff run --early` on the placed DEF |
+| `make route-gate` | router DRC, unrouted nets and final slack against `signoff/pending` |
+| `make equivalence` | the final netlist against the RTL |
+| `make gds`, `make routed-picture` | merged GDS and the routed picture |
+| `make signoff` | `make signoff-run` (the whole sign-off, both modes, every corner) and `make own-checks` |
+| `make own-checks` | utilization at the floorplan, skew, insertion and macro lead, clock trunks, SDC set-up, route gate, scan shift and four-state reset on the final netlist, idle power on the routed layout |
 | `make unit-tests` | unit tests of the FFT, front end, kernel engine and top |
 
-Build results go to `build/`, which may be a link to a scratch folder.
+The layout stages after placement are `cts`, `route` (global and detailed
+routing, antennas, routed repair), `eco_1` and `eco_2` (each extracts its
+input as sign-off does, repairs slew, setup and hold in both modes and
+reroutes what it touched), `final` (fill and checks) and `timing` (the final
+timing on sign-off's extraction, read in a session of its own). Build results
+go to `build/`, which may be a link to a scratch folder.
 
 ## Tools
 
