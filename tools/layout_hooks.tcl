@@ -22,6 +22,12 @@ proc even_routed_clock_tree {max_skew extract_args} {
   repair_clock_tree -max_skew $max_skew -no_timing -extract_args $extract_args
 }
 
+# Core of ROWS rows and SITES sites with INSET um of die all round, the
+# core's corner off the site grid if the inset needs it.
+proc initialize_core {site inset rows sites} {
+  initialize_floorplan -site $site -core_space $inset -rows $rows -sites $sites
+}
+
 # Holds one net to a layer range in global and detailed routing.
 proc keep_net_on_layers {net layers} {
   set_net_routing -layers $layers [get_nets $net]
