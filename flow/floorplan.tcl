@@ -62,9 +62,11 @@ set die_width   [expr {$core_width + $inset2}]
 set die_height  [expr {$core_height + $inset2}]
 set front_end_width [expr {$core_width - $spine_width - $slice_width - $clock_notch - $fft_column_width}]
 
-# The core is a whole number of rows and sites, with the inset all round.
-initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_inset $core_inset [expr {$core_inset + $core_width}] [expr {$core_inset + $core_height}]]
+# The core is a whole number of rows and sites with exactly the inset all
+# round; given as die and core areas, the core snapped to the site grid and
+# the inset came out 25.04 to 27.32 um.
+initialize_core $site_name $core_inset [expr {round($core_height / $row_height)}] \
+  [expr {round($core_width / $site_width)}]
 
 set core_box [$block getCoreArea]
 set die_box  [$block getDieArea]
