@@ -28,7 +28,9 @@ report_checks -path_delay min -group_path_count 5 -corner fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_tns
 
-# The stage's result is the database it read, linked, so that make sees the
-# stage done.
+# The stage's result is the database it read, linked, and dated now: the
+# link shares the final database's date, which is older than this stage's
+# input stamp, and make then ran the stage again on every call.
 file delete -force $output/$::design_top.odb
 file link -hard $output/$::design_top.odb $::env(FLOW_IN)/$::design_top.odb
+file mtime $output/$::design_top.odb [clock seconds]
