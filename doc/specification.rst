@@ -555,3 +555,7 @@ die of 3,527.12 x 2,352.02 um (8.296 mm2), with a core of 3,477.12 x 2,302.02
 um at 61.97% utilization (``make floorplan`` with the flow of commit
 dfed767). Every later change to ``rtl/`` gives in its commit message the
 report, review finding or failing test that calls for it.
+
+One later change was made and taken back: clock gates on the error window's
+slots (commit 8ea3c43), for the idle-power miss, congested the spine and were
+reverted in commit ecc4ea4, so ``rtl/`` equals the frozen commit.

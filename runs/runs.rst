@@ -16,26 +16,27 @@ modes).
 
 .. table:: Runs
 
-   ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
-   Run          Commit    Stage        WNS ns   TNS ns   Hold   Overflow  DRC   Area mm2      Record
-   ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
-   place-a      (work)    detail place -1.47    not kept n/a    n/a       n/a   not kept      first_placement.rst
-   place-b      (work)    detail place -0.40    not kept n/a    n/a       n/a   not kept      first_placement.rst
-   place-3      5f8ea2e   detail place +0.078   0.000    n/a    n/a       n/a   4.95; die     first_placement.rst
-                                                                                8.28
-   place-4      9b72ce2   detail place +0.079   0.000    n/a    n/a       n/a   4.95; die     CI run from a clean clone
-                                                                                8.28
-   place-5      95f3668   detail place +0.061   0.000    n/a    n/a       n/a   4.95; die     CI run from a clean clone
-                                                                                8.28
-   route-1      2f9eb3f   GDS          -0.435   25.62    -0.121 none      16,086 5.17 cells;    full_signoff_1.rst
-                                                                                die 8.27
-   route-3      (work)    GDS          -0.610   34.7     -0.199 none      0      not kept      route_fixes.rst
-   route-5      0944ce0   GDS          +0.02    0        +0.10  none      0      not kept      route_fixes.rst
-   route-5s     0944ce0   GDS          -0.777   64.18    -0.251 none      0      not kept      full_pass.rst
-   route-6      (work)    GDS          -0.424   6.775    +0.087 none      0      5.19 cells    full_pass.rst
-   route-7      (work)    GDS          -0.641   not kept +0.109 none      0      5.17 cells    full_pass.rst
-   route-8      (work)    GDS          -0.370   11.33    met    none      0      5.16 cells    full_pass.rst
-   ============ ========= ============ ======== ======== ====== ========= ===== ============= ============================
+   ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
+   Run      Commit  Stage        WNS ns TNS ns   Hold   Overflow DRC    Area mm2       Record
+   ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
+   place-a  (work)  detail place -1.47  not kept n/a    n/a      n/a    not kept       first_placement.rst
+   place-b  (work)  detail place -0.40  not kept n/a    n/a      n/a    not kept       first_placement.rst
+   place-3  5f8ea2e detail place +0.078 0.000    n/a    n/a      n/a    4.95; die 8.28 first_placement.rst
+   place-4  9b72ce2 detail place +0.079 0.000    n/a    n/a      n/a    4.95; die 8.28 CI run from a clean clone
+   place-5  95f3668 detail place +0.061 0.000    n/a    n/a      n/a    4.95; die 8.28 CI run from a clean clone
+   route-1  2f9eb3f GDS          -0.435 25.62    -0.121 none     16,086 5.17; die 8.27 full_signoff_1.rst
+   route-3  (work)  GDS          -0.610 34.7     -0.199 none     0      not kept       route_fixes.rst
+   route-5  0944ce0 GDS          +0.02  0        +0.10  none     0      not kept       route_fixes.rst
+   route-5s 0944ce0 GDS          -0.777 64.18    -0.251 none     0      not kept       full_pass.rst
+   route-6  (work)  GDS          -0.424 6.775    +0.087 not kept 0      5.19           full_pass.rst
+   route-7  (work)  GDS          -0.641 not kept +0.109 not kept 0      5.17           full_pass.rst
+   route-8  (work)  GDS          -0.370 11.33    met    not kept 0      5.16           full_pass.rst
+   route-9  dfed767 GDS          -0.035 0.097    +0.080 2,083    0      5.17           full_pass.rst
+   route-13 a02952e GDS          +0.111 0        +0.075 not kept 0      not kept       full_pass.rst
+   route-15 8ea3c43 GDS          -4.33  not kept +0.081 15,916   0      not kept       full_pass.rst
+   route-16 (work)  GDS          -1.99  not kept +0.070 not kept 0      not kept       full_pass.rst
+   route-18 bfd008d GDS          +0.082 0        +0.079 2,895    0      5.16; die 8.30 full_signoff_2.rst
+   ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
 default and before the front-end fixes, from uncommitted flow scripts, so
@@ -50,6 +51,12 @@ Route-5s is route-5's layout judged by sign-off (``--only
 slack,clocks,electrical``). Routes 6 to 8 ran from the working tree between
 commits fa14cc1 and 07f73a9, so their commit column is empty; their WNS, TNS
 and hold are sign-off's (``--only slack,...`` on a copy of the layout), except
-route-7, whose figures are the flow's own reading on sign-off's extraction and
-which sign-off did not judge. Area is the cell area of the final stage, fill
-excluded, at a die of 8.296 mm2.
+route-7, 15 and 16, whose figures are the flow's own reading on sign-off's
+extraction and which sign-off did not judge. Route-17 repeated route-13 from
+the same commit and gave the same layout, byte for byte. Route-18's figures
+are the flow's own on sign-off's extraction; the whole sign-off run on it is
+in full_signoff_2.rst. From route-6 on, overflow is the global router's
+total of gcell-edge overflow on Metal1 to Metal5 (route-9: 2,083, 0.0% of the
+die over 100%; route-18: 2,895, 0.3%); detailed routing ended with no
+violation in every run. Area is the cell area of the final stage in mm2, fill
+excluded, at a die of 8.296 mm2 from route-6 on.

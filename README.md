@@ -11,43 +11,57 @@ its flat timing is the level's own.
 
 ![Routed layout](doc/figures/ektara_ec_routed.png)
 
-The picture shows the routed design of commit 2f9eb3f: the tail memory at the
-south-west corner, the FFT column with FFT-A (north) and FFT-B (south), the
-three kernel slices of four coefficient macros each with their channels, and
-the spine on the east edge. The placed design is in
+The picture shows the routed design of commit bfd008d (route-18): the tail
+memory at the south-west corner, the FFT column with FFT-A (north) and FFT-B
+(south), the three kernel slices of four coefficient macros each with their
+channels, and the spine on the east edge. The placed design is in
 [doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
 
 ## Status
 
-The design is **not signed off**. It has reached GDS, and one whole sign-off
-run in both modes (runs/full_signoff_1.rst) passed 25 checks, among them
-equivalence, gate-level simulation, LVS, IR drop and power, and failed drc,
-slack, clocks, electrical and record. Every open item stands in
-`signoff/pending`.
+The design is **not signed off**. It has reached GDS, and the second whole
+sign-off run in both modes (runs/full_signoff_2.rst, layout of commit
+bfd008d) passed 27 checks, among them slack (setup and hold at every corner
+in both modes), drc, lvs, equivalence, gate-level simulation, IR drop and
+power; it left electrical open (one slew pin) and failed clocks only on a
+pending row that no longer failed, which was removed (the rerun of clocks is
+in runs/full_signoff_2.rst). Every open item stands in `signoff/pending`:
+the outline, the slew pin, the clock tree's skew, insertion delay and macro
+leads, one trunk net with tapers, and idle power.
 
 **RTL freeze.** The RTL is frozen at commit `fa14cc1`; the frozen floorplan is
 a die of 3,527.12 x 2,352.02 um (8.296 mm2) at 61.97% utilization. A later
 change to `rtl/` gives in its commit message the report, review finding or
-failing test that calls for it (specification section 13).
+failing test that calls for it (specification section 13). One such change,
+clock gates on the error window (8ea3c43, for idle power), was reverted in
+ecc4ea4, so `rtl/` equals `fa14cc1`.
+
+Figures below come from route-18 (commit bfd008d) unless another run is
+named; "sign-off" is the whole run of runs/full_signoff_2.rst and the own
+checks beside it.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Core clock, func, slow corner | 128 MHz (WNS >= 0) | placed +0.079 ns; routed **-0.435 ns** (sign-off extraction) | `make timing-report` in CI; runs/full_signoff_1.rst | 9b72ce2; 2f9eb3f |
-| Hold, both modes, all corners | >= 0 | **-0.121 ns** func fast, **-0.112 ns** shift fast | runs/full_signoff_1.rst | 2f9eb3f |
-| Throughput, 8 lines | 32,000 cycles a symbol | 29,840 (LANES = 2), 23,816 (LANES = 4) | `make bench`, `make bench-lanes4` | 9b72ce2 |
-| Latency, received to cancelled tone | 8 cycles | 7 | `make bench` (`test=workload`) | 9b72ce2 |
-| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 62.03%, **8.28 mm2 (open)** | `make check-layout` | 5f8ea2e |
-| Pin edges, layers, macro places | as planned | no miss | `make check-layout` | 5f8ea2e |
-| Scan | 16 equal chains, every flop | 16 chains of 1,355 to 1,356, 21,686 flops, shift through every chain | `make check-layout`, `make scan-shift` | 5f8ea2e, 841e006 |
-| Size | about 115,000 cells | **162,214 (open)** | runs/first_synthesis.rst | 7a8e8d6 |
-| Clock skew over every flop | 0.6 ns | 0.405 ns (flow's extraction) | `make clock-report` | 2f9eb3f |
-| Insertion delay | 3.0 ns | **open**: 1.62 ns by the flow's report, up to 3.80 ns at port registers by sign-off | runs/full_signoff_1.rst | 2f9eb3f |
-| Macro clock lead | 0.3 to 0.5 ns | **11 of 15**; 4 at 0.292 to 0.295 ns | `make clock-report` | 2f9eb3f |
-| Clock trunks | Metal4/Metal5, 2x width and spacing | 736 nets, no miss | `make trunk-report` | 2f9eb3f |
-| Idle power | 15% of full load | 6.4% placed; **16.9% routed** | `make idle-power` | 841e006 |
-| Static IR drop | 2% a rail | pass (sign-off ir) | runs/full_signoff_1.rst | 2f9eb3f |
-| DRC | no marker | **16,086 TopVia1 spacing markers in the grid** by sign-off; router check 0 after the grid fix, not yet judged by sign-off | runs/full_signoff_1.rst, runs/route_fixes.rst | 2f9eb3f, 0944ce0 |
-| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF FAIL**, 25 checks pass | runs/full_signoff_1.rst | 2f9eb3f |
+| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.083 ns, TNS 0 | sign-off slack | bfd008d |
+| Hold, both modes, all corners | >= 0 | +0.079 ns func fast; +0.091 ns shift fast | sign-off slack | bfd008d |
+| Port registers at the mean clock arrival | within 0.5 ns | 0.237 ns | sign-off clocks | bfd008d |
+| Throughput, 8 lines | 32,000 cycles a symbol | 29,840 (LANES = 2), 23,816 (LANES = 4) | sign-off bench, `make bench-lanes4` | bfd008d |
+| Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) | bfd008d |
+| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 61.97%, **8.296 mm2 (open)** | `make check-layout` | bfd008d |
+| Pin edges, layers, macro places, core inset | as planned | no miss | `make check-layout` | bfd008d |
+| Scan | 16 equal chains, every flop | 16 chains of 1,365 to 1,366, 21,844 flops, shift through every chain | `make scan-shift-final` | bfd008d |
+| Reset | no control output unknown | known from reset cycle 4 | `make reset-x-final` | bfd008d |
+| Size | about 115,000 cells | **162,029 (open)**, 155,087 logic | sign-off size | bfd008d |
+| Coverage | 90% of lines and branches | 95.6% and 92.4% | sign-off coverage | bfd008d |
+| Clock skew over every flop | 0.6 ns | **0.792 ns (open)**; sign-off's figure 0.747 ns | `make clock-report` | bfd008d |
+| Insertion delay | 3.0 ns | **3.240 ns (open)** | `make clock-report` | bfd008d |
+| Macro clock lead | 0.3 to 0.5 ns | **1 of 15 (open)**; 0.39 to 0.92 ns | `make clock-report` | bfd008d |
+| Clock trunks | Metal4/Metal5, 2x width and spacing | **703 of 704 nets (open)**; one with 62.6 um of tapers | `make trunk-report` | bfd008d |
+| Data slew | 0.8 ns | **1 pin at 1.385 ns (open)** | sign-off electrical | bfd008d |
+| Idle power | 15% of full load | **16.9% (open)** | `make idle-power-final` | bfd008d |
+| Static IR drop | 2% a rail | 0.12% | sign-off ir | bfd008d |
+| DRC, router | no marker, no violation | 0 and 0 | sign-off drc, routing | bfd008d |
+| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF FAIL**, 27 checks pass | runs/full_signoff_2.rst | bfd008d |
 
 ## Building and testing
 
