@@ -87,6 +87,15 @@ stages = 2
 reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_reset_sync, whose output resets the rest of the block"
 
 # ============================================================================
+# Allowed structures
+# ============================================================================
+# No [[allow]] entry: the clock mux, the clock gates and the reset
+# synchronizer's bypass are kit cells, not latches or loops, and the final
+# netlist has no constant output, unread input, undriven net or net with
+# several drivers (structure, 6 of 6 items, runs/full_signoff_2.rst). An
+# entry whose names match nothing fails, so none is written ahead.
+
+# ============================================================================
 # Decks
 # ============================================================================
 
