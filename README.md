@@ -24,8 +24,9 @@ sign-off run in both modes (runs/full_signoff_2.rst, layout of commit
 bfd008d) passed 27 checks, among them slack (setup and hold at every corner
 in both modes), drc, lvs, equivalence, gate-level simulation, IR drop and
 power; it left electrical open (one slew pin) and failed clocks only on a
-pending row that no longer failed, which was removed (the rerun of clocks is
-in runs/full_signoff_2.rst). Every open item stands in `signoff/pending`:
+pending row that no longer failed, which was removed; run again on the same
+layout, clocks passed 10 of 10 (runs/full_signoff_2.rst). CI from a clean
+clone at bfd008d passed in 24 minutes, through detailed routing and eqcheck. Every open item stands in `signoff/pending`:
 the outline, the slew pin, the clock tree's skew, insertion delay and macro
 leads, one trunk net with tapers, and idle power.
 
