@@ -26,9 +26,10 @@ in both modes), drc, lvs, equivalence, gate-level simulation, IR drop and
 power; it left electrical open (one slew pin) and failed clocks only on a
 pending row that no longer failed, which was removed; run again on the same
 layout, clocks passed 10 of 10 (runs/full_signoff_2.rst). CI from a clean
-clone at bfd008d passed in 24 minutes, through detailed routing and eqcheck. Every open item stands in `signoff/pending`:
-the outline, the slew pin, the clock tree's skew, insertion delay and macro
-leads, one trunk net with tapers, and idle power.
+clone at bfd008d passed in 24 minutes, through detailed routing and the
+equivalence check. Every open item stands in `signoff/pending`: the outline,
+the slew pin, the clock tree's skew, insertion delay and macro leads, one
+trunk net with tapers, and idle power.
 
 **RTL freeze.** The RTL is frozen at commit `fa14cc1`; the frozen floorplan is
 a die of 3,527.12 x 2,352.02 um (8.296 mm2) at 61.97% utilization. A later
