@@ -48,10 +48,14 @@ chip must budget its grid against the total.
 
 ``clk`` enters on the north edge through a notch between the FFT column and
 the first coefficient macro, directly above the root of the block's tree at
-the die centre. The chip should drive it from the north with a balanced
-branch. The block's insertion delay from the pin to its registers is at most
-3.0 ns at the slow corner; the Liberty view gives the figure for chip-level
-balancing. ``scan_clk`` enters beside it and reaches the same tree through
+the die centre; its pin is on Metal4, the lower clock trunk layer. The chip
+should drive it from the north with a balanced branch. The block's insertion
+delay from the pin to its registers is specified at 3.0 ns at most at the
+slow corner; the routed layout of commit bfd008d reaches 3.24 ns, with
+registers from 2.45 ns on (``make clock-report`` on sign-off's extraction),
+and this miss is open. Chip-level balancing should take the mean arrival at
+the port registers, 2.44 ns at the slow corner (sign-off's figure on the
+same layout). ``scan_clk`` enters beside it and reaches the same tree through
 the clock mux.
 
 4. Reset and test mode
@@ -62,9 +66,10 @@ the clock mux.
 rise 516 cycles after the release, once the post-reset sweep has
 cleared the coefficient and tail memories.
 
-Test mode is entered only while ``rst_n`` is low. For scan shift, hold
-``rst_n`` low, set ``scan_mode`` to 1, then ``scan_en`` to 1, and clock
-``scan_clk`` at up to 50 MHz. The 16 chains are of equal length. In
+Test mode is entered only while ``rst_n`` is low. For scan shift, set
+``scan_mode`` to 1 and ``scan_en`` to 1 with ``rst_n`` low, then release
+``rst_n`` and hold it high while ``scan_clk`` shifts at up to 50 MHz (the
+order that the scan shift check on the final netlist uses). The 16 chains are of equal length. In
 ``scan_mode`` the memories are disabled and the reset synchronizer is
 bypassed, so ``rst_n`` acts on the flops directly. To leave test mode, set
 ``scan_en`` and ``scan_mode`` to 0 with ``rst_n`` low, then release
