@@ -37,8 +37,9 @@ proc worst {kind} {
   expr {[sta::worst_slack_cmd $kind] * 1e9}
 }
 
-# Setup and hold in func, hold in shift, and the data pins over a slew or
-# capacitance limit; the func constraints stay loaded.
+# Setup and hold in func, hold in shift, the data pins over a slew or
+# capacitance limit and the clock pins over the clock path's slew limit; the
+# func constraints stay loaded.
 proc slacks {} {
   set setup [worst max]
   set hold  [worst min]
@@ -51,7 +52,7 @@ proc slacks {} {
   set shift_hold [worst min]
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  list $setup $hold $shift_hold $limits
+  list $setup $hold $shift_hold $limits $clock_pins
 }
 
 # The test ports are constant under either mode's case analysis, so repair

@@ -18,11 +18,11 @@ file mkdir $output
 
 source $flow_dir/eco_common.tcl
 read_extracted extracted
-lassign [slacks] setup hold shift_hold limits
+lassign [slacks] setup hold shift_hold limits clock_pins
 puts [format "final_timing: on sign-off's extraction: setup %.3f ns, hold %.3f ns, shift hold %.3f ns" \
         $setup $hold $shift_hold]
 puts "final_timing: data pins over a slew or capacitance limit $limits"
-puts "final_timing: clock pins over the clock path's slew limit [llength [clock_slew_misses]]"
+puts "final_timing: clock pins over the clock path's slew limit $clock_pins"
 report_checks -path_delay max -group_path_count 5 -corner slow
 report_checks -path_delay min -group_path_count 5 -corner fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
