@@ -78,3 +78,8 @@ max = 32000
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 8
+
+# Outline: 3:2 at 62% starting utilization, whole outline within 7 mm2 (from RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
