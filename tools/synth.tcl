@@ -40,6 +40,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Unit modules kept apart, only for the count of cells by unit
+set keep_units [expr {[info exists ::env(SYNTH_KEEP)] ? $::env(SYNTH_KEEP) : ""}]
+if {$keep_units ne ""} {
+  set_keep_hierarchy {*}$keep_units
+}
+
 read_rtl -top $design_top {*}$rtl_files
 link_design $design_top
 
@@ -57,5 +63,8 @@ write_netlist $netlist
 
 file mkdir $report_dir
 report_cell_usage -flat > $report_dir/cells.rpt
+if {$keep_units ne ""} {
+  report_cell_usage > $report_dir/cells_by_module.rpt
+}
 report_checks -path_count 5 > $report_dir/timing.rpt
 report_design_area > $report_dir/area.rpt
