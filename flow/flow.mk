@@ -85,6 +85,26 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha256
 synth: $(SYNTH_NETLIST)
 
 # ----------------------------------------------------------------------------
+# Cells by unit
+# ----------------------------------------------------------------------------
+# A second synthesis with the unit modules kept apart, only for the count;
+# the flow goes on from the flat netlist.
+UNIT_MODULES := ektara_front_end ektara_fe_lane ektara_fft ektara_kernel_engine ektara_kernel_slice \
+                ektara_config ektara_tone_ports
+UNITS_BUILD  := $(FLOW_BUILD)/units
+UNIT_LIBS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist, \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: units
+units: export SYNTH_KEEP := $(UNIT_MODULES)
+units:
+	@mkdir -p $(UNITS_BUILD)
+	@$(call run_synthesis,$(UNITS_BUILD)/$(DESIGN).v,$(UNITS_BUILD),$(UNITS_BUILD)/synth.log)
+	@$(PYTHON) scripts/count_cells.py $(UNITS_BUILD)/$(DESIGN).v $(addprefix --liberty ,$(UNIT_LIBS)) \
+	  --scan-flop sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 | tee $(UNITS_BUILD)/units.rpt
+
+# ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
 stage_input_floorplan    = $(FLOW_BUILD)/synth

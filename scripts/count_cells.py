@@ -249,7 +249,33 @@ def find_top(modules, requested):
     return tops[0]
 
 
-def attribute(modules, top):
+def read_areas(paths):
+    areas = {}
+    for path in paths:
+        try:
+            text = open(path, encoding="utf-8", errors="replace").read()
+        except OSError as error:
+            raise InputError(f"cannot read {path}: {error.strerror}")
+        # area is an attribute of the cell group itself, often after its pg_pin groups
+        token = re.compile(r"[{}]|\barea\s*:\s*([\d.eE+-]+)")
+        for header in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            depth = 1
+            for match in token.finditer(text, header.end()):
+                if match.group(0) == "{":
+                    depth += 1
+                elif match.group(0) == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                elif depth == 1:
+                    areas[header.group(1)] = float(match.group(1))
+                    break
+    if not areas:
+        raise InputError("no cell areas found in the Liberty files")
+    return areas
+
+
+def attribute(modules, top, areas=None):
     table = OrderedDict((unit, Counter()) for unit in UNITS)
     flat = not any(module["instances"] for module in modules.values())
     kept_definitions = {}
@@ -262,6 +288,14 @@ def attribute(modules, top):
         if kind in PSEUDO_CELLS:
             return
         table[unit]["cells"] += count
+        if areas is not None:
+            if kind not in areas:
+                raise InputError(f"cell {kind} has no area in the Liberty files")
+            table[unit]["area"] += count * areas[kind]
+            if MACRO.match(kind):
+                table[unit]["macro_area"] += count * areas[kind]
+            elif SEQUENTIAL.search(kind):
+                table[unit]["sequential_area"] += count * areas[kind]
         if MACRO.match(kind):
             table[unit]["macros"] += count
         elif SEQUENTIAL.search(kind):
@@ -296,23 +330,39 @@ def attribute(modules, top):
 # Output
 # ============================================================================
 
-def print_table(table, source):
+def print_table(table, source, areas=None, scan_delta=0.0):
     total = sum(row["cells"] for row in table.values())
     if total == 0:
         raise InputError("no cells counted")
     print(f"Cells by unit, from {source}")
     print()
-    print(f"{'Unit':<44} {'Cells':>9} {'Sequential':>11} {'Macros':>7} {'Share':>7}")
-    print(f"{'-' * 44} {'-' * 9} {'-' * 11} {'-' * 7} {'-' * 7}")
+    with_area = areas is not None
+    head = f"{'Unit':<44} {'Cells':>9} {'Sequential':>11} {'Macros':>7} {'Share':>7}"
+    rule = f"{'-' * 44} {'-' * 9} {'-' * 11} {'-' * 7} {'-' * 7}"
+    if with_area:
+        head += f" {'Cell um2':>11} {'Seq. um2':>11} {'Scan um2':>11}"
+        rule += f" {'-' * 11} {'-' * 11} {'-' * 11}"
+    print(head)
+    print(rule)
+
+    def line(label, row, share):
+        text = f"{label:<44} {row['cells']:>9} {row['sequential']:>11} {row['macros']:>7} {share:>6.1f}%"
+        if with_area:
+            cell_area = row["area"] - row["macro_area"]
+            scan_area = cell_area + row["sequential"] * scan_delta
+            text += f" {cell_area:>11.0f} {row['sequential_area']:>11.0f} {scan_area:>11.0f}"
+        print(text)
+
     for unit, row in table.items():
         if row["cells"] == 0 and unit in ("kernel slices, not told apart", "not attributed"):
             continue
-        share = 100.0 * row["cells"] / total
-        print(f"{unit:<44} {row['cells']:>9} {row['sequential']:>11} {row['macros']:>7} {share:>6.1f}%")
-    print(f"{'-' * 44} {'-' * 9} {'-' * 11} {'-' * 7} {'-' * 7}")
-    sequential = sum(row["sequential"] for row in table.values())
-    macros = sum(row["macros"] for row in table.values())
-    print(f"{'Total':<44} {total:>9} {sequential:>11} {macros:>7} {100.0:>6.1f}%")
+        line(unit, row, 100.0 * row["cells"] / total)
+    print(rule)
+    line("Total", sum(table.values(), Counter()), 100.0)
+    if with_area:
+        print()
+        print(f"Cell um2 leaves out the macros. Scan um2 adds {scan_delta:.3f} um2 a register for its scan twin, "
+              "as the floorplan counts it, but no tap cells.")
     if table["not attributed"]["cells"]:
         print()
         print(f"{table['not attributed']['cells']} cells carry no hierarchical name and are not attributed.")
@@ -322,6 +372,9 @@ def main():
     parser = argparse.ArgumentParser(description="Count Ektara-EC cells by unit.")
     parser.add_argument("report", help="stat-style per-module report, or a Verilog netlist")
     parser.add_argument("--top", help="top module (found from the hierarchy if omitted)")
+    parser.add_argument("--liberty", action="append", default=[], help="Liberty file for cell areas (repeatable)")
+    parser.add_argument("--scan-flop", nargs=2, metavar=("FLOP", "TWIN"),
+                        help="register cell and its scan twin, for the area at the floorplan")
     arguments = parser.parse_args()
 
     try:
@@ -342,7 +395,17 @@ def main():
         else:
             raise InputError("neither a stat-style report nor a Verilog netlist")
         top = find_top(modules, arguments.top)
-        print_table(attribute(modules, top), arguments.report)
+        areas = read_areas(arguments.liberty) if arguments.liberty else None
+        scan_delta = 0.0
+        if arguments.scan_flop:
+            if areas is None:
+                raise InputError("--scan-flop needs --liberty")
+            flop, twin = arguments.scan_flop
+            for name in (flop, twin):
+                if name not in areas:
+                    raise InputError(f"cell {name} has no area in the Liberty files")
+            scan_delta = areas[twin] - areas[flop]
+        print_table(attribute(modules, top, areas), arguments.report, areas, scan_delta)
     except InputError as error:
         print(f"count_cells: {arguments.report}: {error}", file=sys.stderr)
         return 1
