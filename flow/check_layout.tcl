@@ -427,6 +427,62 @@ proc check_placed {} {
     "$reached of [llength $scan_flops] SCE pins reached, largest fanout $worst_fanout (limit $max_fanout)"
 }
 
+# ============================================================================
+# Clock gates
+# ============================================================================
+# Scan shift must clock every flop, so each kit clock gate takes its test
+# enable from scan_mode, through buffers at most. A gate without a test
+# enable pin counts as a miss too.
+proc test_enable_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "undriven" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return "undriven"
+    }
+  }
+  return "a chain of over 32 buffers"
+}
+
+proc check_clock_gates {} {
+  global cells scan_mode_port
+  set gates 0
+  set wrong {}
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_s?lgcp} $master]} {
+      continue
+    }
+    incr gates
+    set pin [$inst findITerm SCE]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      lappend wrong "[$inst getName] ($master, no test enable)"
+      continue
+    }
+    set source [test_enable_source [$pin getNet]]
+    if {$source ne $scan_mode_port} {
+      lappend wrong "[$inst getName] (test enable from $source)"
+    }
+  }
+  verdict clock_gate_test_enable [expr {$gates > 0 && [llength $wrong] == 0}] \
+    "$gates clock gates, [llength $wrong] with the test enable elsewhere than $scan_mode_port [lrange $wrong 0 4]"
+}
+
+check_clock_gates
+
 if {$mode eq "floorplan"} {
   check_floorplan
 } elseif {$mode eq "placed"} {

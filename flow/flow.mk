@@ -175,6 +175,26 @@ check-layout: $(call stage_db,detail_place)
 	  flow/check_layout.tcl > $(REPORTS)/check_placed.log 2>&1 || { grep -v '^\[INFO ODB' $(REPORTS)/check_placed.log | tail -40; exit 1; }
 	@grep '^check_layout' $(REPORTS)/check_placed.log
 
+# A clock gate whose test enable is on scan_en must fail the gate check.
+GATE_BAD_DEF := $(REPORTS)/gate_test_enable_bad.def
+
+.PHONY: check-layout-gate-bad
+check-layout-gate-bad: $(call stage_db,pdn)
+	@mkdir -p $(REPORTS)
+	GOOD_DEF=$(call stage_def,pdn) BAD_DEF=$(GATE_BAD_DEF) $(OPENROAD_RUN) \
+	  tests/cases/check_layout/gate_test_enable.tcl > $(REPORTS)/gate_bad_write.log 2>&1 \
+	  || { tail -20 $(REPORTS)/gate_bad_write.log >&2; exit 1; }
+	@if CHECK_MODE=floorplan CHECK_DEF=$(GATE_BAD_DEF) $(OPENROAD_RUN) \
+	     flow/check_layout.tcl > $(REPORTS)/gate_bad.log 2>&1; then \
+	  echo "check_layout passed a clock gate with its test enable on scan_en" >&2; exit 1; \
+	elif grep -q '^check_layout: MISS  clock_gate_test_enable: .* 1 with the test enable elsewhere' $(REPORTS)/gate_bad.log; then \
+	  grep '^check_layout: MISS  clock_gate_test_enable' $(REPORTS)/gate_bad.log; \
+	  echo "check_layout failed the gate with its test enable on scan_en, as it must"; \
+	else \
+	  tail -20 $(REPORTS)/gate_bad.log >&2; \
+	  echo "check_layout ended without a verdict on the clock gates" >&2; exit 1; \
+	fi
+
 # The unstitched placement must fail the placed checks with misses, not a crash.
 check-layout-negative: $(call stage_db,global_place)
 	@mkdir -p $(REPORTS)

@@ -102,6 +102,7 @@ set scan_twins             {
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_enable_port       scan_en
+set scan_mode_port         scan_mode
 set scan_in_port           scan_in
 set scan_out_port          scan_out
 # first stage of the reset synchronizer: never the last flop of a chain
