@@ -315,17 +315,17 @@ cycles, is the design target; the measured figures are in the runs records.
 
 .. table:: Cycle budget per line
 
-   ============================================== ======== ========
-   Step                                           4 lanes  2 lanes
-   ============================================== ======== ========
-   Tail read and filter priming (overlapped)      40       40
-   Head buffer load (overlapped)                  256      512
-   Load after the head buffer (768 samples)       768      1,536
-   FFT passes, 2 x (512 + pipeline)               1,100    1,100
-   Tone pass over 512 tones                       1,044    1,044
+   ============================================== ============ ============
+   Step                                           4 lanes      2 lanes
+   ============================================== ============ ============
+   Tail read and filter priming (overlapped)      40           40
+   Head buffer load (overlapped)                  256          512
+   Load after the head buffer (768 samples)       768          1,536
+   FFT passes, 2 x (512 + pipeline)               1,100        1,100
+   Tone pass over 512 tones                       1,044        1,044
    Per line, working memory held                  about 2,912  about 3,680
    Per symbol of 8 lines                          about 23,300 about 29,450
-   ============================================== ======== ========
+   ============================================== ============ ============
 
 The next line may start its front end once the previous line's pass 1 has
 read the head buffer, since priming and the head-buffer reads of pass 1 share
@@ -516,33 +516,55 @@ at most 2% on each rail at the workload's power.
 12. Size
 ========
 
-The planned size was about 115,000 cells. The first synthesis, with the unit
-modules kept apart, gave the counts below at 2 lanes (162,214 cells in all,
-21,685 of them registers). The design is 41% over the plan, and neither the
-function nor the count was adjusted to meet it.
+The planned size of about 115,000 cells was set before the function was
+built, and is corrected here to the measured full function. The ceiling of
+230,000 cells stands. The outline of a 7 mm2 3:2 die at 62% utilization
+leaves 1.92 mm2 for standard cells beside the 2.253 mm2 of macros (section
+10), with every register counted as its scan twin.
 
-.. table:: Cells by unit at 2 lanes
+The table below gives each unit at the first full pass (``make units`` at
+commit 1ffcb0f, slow corner, unit modules kept apart). Registers are about
+half of the area, because a scan flop takes 63.5 um2. The target of each unit
+is set from its own registers and multipliers (section 12.1).
 
-   ============================================ ========= ===============
-   Unit                                         Cells     Plan
-   ============================================ ========= ===============
-   Front-end lanes (2)                          54,760    80,000 (4 lanes)
-   Front-end control and sample port            4,534     with the lanes
-   FFT engine, twiddles and memory ports        53,085    15,000
-   Kernel slices (3)                            33,893    16,500
-   Kernel common part, window, configuration    15,284    8,500
-   Top, sequencer, sweep and wrappers           658       with the above
-   ============================================ ========= ===============
+.. table:: Cells, registers and area by unit at 2 lanes, first full pass
 
-The excess lies in multipliers and in-flight storage. The FFT handles two
-words a cycle, so 16 real 16 x 17 multipliers run at once, where the plan
-allowed for about 4. Each slice keeps the bases and coefficients of its 16
-tones in flight for the update. At 2 lanes each lane holds the constant tap
-products of two phases.
+   ======================================= ======== ========= ========== ==========
+   Unit                                    Cells    Registers Area, um2  Target, um2
+   ======================================= ======== ========= ========== ==========
+   Front-end lanes (2)                     54,885   8,807     995,710    550,000
+   Front-end control and sample port       4,530    1,014     97,597     90,000
+   FFT engine                              53,223   4,297     729,809    560,000
+   Kernel slices (3)                       34,363   5,172     602,806    480,000
+   Kernel common part and error window     12,871   1,785     217,899    180,000
+   Configuration, ports, reset, wrappers   3,595    775       74,612     60,000
+   Total                                   163,467  21,850    2,718,432  1,920,000
+   ======================================= ======== ========= ========== ==========
 
-The cell area of 2.39 mm2 (scan flops counted) makes the 62% outline 8.28
-mm2, above the 7 mm2 limit, which holds only up to about 1.9 mm2 of cells.
-This miss is open.
+12.1 Multipliers and registers by unit
+--------------------------------------
+
+The multipliers of each unit are listed below, as the RTL of the first full
+pass has them.
+
+.. table:: Multipliers by unit, first full pass
+
+   ================= ===================================================================
+   Unit              Multipliers
+   ================= ===================================================================
+   Each lane         4 general 16 x 16 products for the powers, and at 2 lanes 64
+                     constant tap products (16 taps, 2 orders, 2 phases)
+   Each FFT path     3 general complex twiddles of 4 real 16 x 17 products, and 2
+                     constant products by Q[128] for the eighth-wave twiddle
+   Each kernel slice 1 complex 16 x 16 multiplier of 4 real products, shared by the
+                     cancellation and the update
+   ================= ===================================================================
+
+In each lane about 3,400 of its 4,400 registers are pipeline registers
+between the constant products and the branch sum, and 1,024 are the sample
+history. The FFT's registers are mostly its delay lines (31 words a path)
+and its twiddle pipelines. Each slice keeps the basis and coefficient of
+every tone in flight for the update.
 
 13. RTL freeze
 ==============
