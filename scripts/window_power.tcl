@@ -107,5 +107,28 @@ foreach window $::env(POWER_WINDOWS) {
   }
   set macros [lrange $groups 16 19]
   puts "window_power $name cells [join $cells { }] macros [join $macros { }]"
+
+  # standard-cell power by unit, from each instance's name
+  if {[info exists ::env(POWER_UNITS)]} {
+    set totals [dict create]
+    foreach cell [get_cells *] {
+      set inst_name [get_full_name $cell]
+      set unit other
+      foreach {label pattern} $::env(POWER_UNITS) {
+        if {[string match $pattern $inst_name]} {
+          set unit $label
+          break
+        }
+      }
+      if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        continue
+      }
+      lassign [sta::instance_power $cell $scene] internal switching leakage total
+      dict set totals $unit [expr {[dict exists $totals $unit] ? [dict get $totals $unit] + $total : $total}]
+    }
+    dict for {unit total} $totals {
+      puts [format "window_power_unit %s %s %.6f" $name $unit [expr {$total * 1e3}]]
+    }
+  }
   puts "window_power_annotation $name nets $nets annotated $annotated missing $missing"
 }
