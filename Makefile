@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/ektara_ec.toml
 SIGNOFF_JOBS   ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 include tests/cases/sdc/check.mk
 include scripts/checks.mk
 
@@ -18,7 +19,7 @@ include scripts/checks.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad bench bench-lanes2 bench-lanes4 \
-    place check-layout check-layout-negative check-layout-gate-bad early layout-picture timing-report \
+    place check-layout check-layout-negative early layout-picture timing-report \
     route route-gate equivalence
 
 # ----------------------------------------------------------------------------

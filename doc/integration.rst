@@ -9,8 +9,9 @@ Ektara-EC chip integration notes
 
 Ektara-EC is delivered as one hard block, ``ektara_ec``, with GDS, LEF,
 Liberty at the slow and fast corners, a netlist, SPEF and an SDC for each
-mode. This note gives what the chip must provide around it. Ports and stream
-rules are in the interface specification (Ektara-EC interface specification).
+mode (section 6). This note gives what the chip must provide around it. Ports
+and stream rules are in the interface specification (Ektara-EC interface
+specification).
 
 1. Placement and pins
 =====================
@@ -90,3 +91,151 @@ opposite sign the kernels diverge.
 At 4 lanes the block needs about 23,300 cycles for a symbol of eight lines,
 and at 2 lanes about 29,450, within the 32,000-cycle symbol period. The
 measured figures are in the runs records.
+
+6. Views
+========
+
+The views are built by ``make views`` from the final layout's database into
+``build/views``, and ``make views-commit`` copies the LEF and both Liberty
+models into ``views/``. Sign-off holds the committed copies equal to the
+ones just built (its ``rebuilt`` check), so the models must be committed
+again after every change of the layout. The table lists the views.
+
+.. table:: Views of ektara_ec
+
+   ========================== =================================================== ===========
+   File                       Contents                                            Committed
+   ========================== =================================================== ===========
+   ektara_ec.gds              the GDS that sign-off judged, cells and macros      no
+                              merged (a link to the final stage's file, held to
+                              the same checksum)
+   ektara_ec.lef              abstract: outline, pins, obstructions               yes
+   ektara_ec_slow.lib         timing model, slow corner (1.08 V, 125 C)           yes
+   ektara_ec_fast.lib         timing model, fast corner (1.32 V, cells at -40 C)  yes
+   ektara_ec.v                netlist without physical-only cells                 no
+   ektara_ec_physical.v       netlist with fill and antenna cells and the         no
+                              supply connections, for LVS
+   ektara_ec_slow.spef        extraction with capacitance x 1.12                  no
+   ektara_ec_fast.spef        extraction with capacitance x 0.88                  no
+   ektara_ec_func.sdc         func mode constraints, as the flow reads them       no
+   ektara_ec_shift.sdc        shift mode constraints, as the flow reads them      no
+   ektara_ec_trunk.rpt        clock trunk report of the same layout               no
+   ========================== =================================================== ===========
+
+The kit has no well-tap cells, so the physical-only cells are the fill cells
+and the 11 antenna diodes. Both SDC files source the sign-off tool's
+``sdc.tcl``, which sets the port delays from the mean clock arrival.
+
+6.1 How the views are built
+---------------------------
+
+The layout tool reads the final database once for the abstract and the two
+netlists. The extraction is the one that the flow's final timing uses, and
+each corner reads a copy with its capacitance scaled as sign-off scales it.
+Each Liberty model is written in a session of its own with only that corner's
+libraries and extraction loaded. With both corners in one session, the fast
+model took the slow corner's minimum period of ``clk`` (7.730 ns for 3.322 ns
+on route-18). The models' constraints are the func mode's, derived at build
+time without the ``set_driving_cell`` line, so that the drivers of the ports
+are left to the chip. A slow model written from the whole func SDC came out
+equal to this one but for its header. The script checks the abstract before
+writing it and fails on a missing property, and ``make views-lef-negative``
+shows the check failing on eight damaged copies.
+
+The layout starts at (0.44, 1.46) um and not at the origin. The LEF therefore
+gives the die's size with ``ORIGIN -0.44 -1.46``, so that its coordinates
+and the GDS's agree when the block is placed.
+
+6.2 Abstract
+------------
+
+The abstract has the die's outline, 3,527.12 x 2,352.02 um. Each signal pin
+reaches its edge of section 1 on Metal3 (west and east) or Metal2 (north),
+with ``clk`` on Metal4. Metal1 to Metal5 are obstructed over the whole
+outline. The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps, with
+no obstruction over them, and TopMetal2 holds nothing.
+
+6.3 What the timing models carry
+--------------------------------
+
+The models cover the func mode. ``scan_mode`` and ``scan_en`` are constant
+there and have no arcs, and ``scan_clk`` is no clock, so shift-mode timing
+at the chip is not covered by the views. ``scan_in`` and ``scan_out`` have
+arcs against ``clk`` only. The port budgets of the SDC are not
+part of the models. The chip meets the models' setup and hold at the pins
+with its own drivers and loads.
+
+Whether an arc carries the long-life set-up was found by writing the models
+again from the same SDC less its ``set_clock_uncertainty`` or its
+``set_timing_derate`` lines. The derates are 0.95 early on cells and nets and
+1.05 late on nets, that is 5% of on-chip variation, with 4% more late on
+every cell and macro (1.09). The uncertainties are 3% of the period for
+setup (0.234 ns) and 50 ps for hold. The following table gives what each
+kind of arc carries.
+
+.. table:: Derates and uncertainties in the timing models
+
+   ==================================== ============= ================ ==========================
+   Arc                                  Derates       Uncertainty      The chip
+   ==================================== ============= ================ ==========================
+   Setup and hold at the inputs         carried       not carried      adds its uncertainty
+   Clock to output                      not carried   not carried      derates it and adds its
+                                                                       uncertainty at the capture
+   Clock tree paths (min and max)       not carried   not carried      derates them
+   Minimum period of ``clk``            carried       setup carried    adds nothing
+   ==================================== ============= ================ ==========================
+
+The chip's own ``set_timing_derate -cell_delay`` reaches the model's delay
+arcs, so the long-life set-up at the chip derates the clock-to-output and
+tree arcs by 1.09 late, where the block's nets would need only 1.05. The
+check arcs already carry the block's derates and must not be derated again
+(no ``-cell_check`` derate on the ``ektara_ec`` cell). The figures below
+show the effect at the slow corner.
+
+.. table:: Slow-corner figures with and without the set-up (make views on route-18)
+
+   ================================= ========== ================= ===============
+   Figure                            As built   No uncertainty    No derates
+   ================================= ========== ================= ===============
+   Minimum period of clk             7.730 ns   7.496 ns          7.106 ns
+   Setup of tx_smp_valid, rise       -0.806 ns  -0.806 ns         -1.003 ns
+   Hold of tx_smp_valid, rise        1.322 ns   1.322 ns          1.080 ns
+   Clock to dec_err_ready, rise      3.153 ns   3.153 ns          3.153 ns
+   Clock tree path, latest           2.937 ns   2.937 ns          2.937 ns
+   ================================= ========== ================= ===============
+
+Setup and hold are read at the smallest input and clock slew of each table,
+and the clock arcs at the smallest load. The minimum period equals the
+period less the slow corner's setup slack (0.082 ns), as the final timing
+reports it.
+
+6.4 Build record
+----------------
+
+The views were built twice by ``make views`` from the final stage of route-18
+(commit bfd008d), with the upstream stages held by ``make -o``. Each build
+took 100 to 120 s with two jobs of four threads, of which the extraction took
+88 to 110 s. The LEF, both models, the netlists, the GDS and the trunk report
+came out byte for byte equal, and sign-off's ``rebuilt`` check passed (3 of 3
+items). The SPEF files differ between builds in their date line, and a third
+extraction of the same layout equalled the second in all other lines. The
+sizes follow.
+
+.. table:: View sizes (route-18)
+
+   ========================== ============
+   File                       Bytes
+   ========================== ============
+   ektara_ec.gds              231,247,970
+   ektara_ec.lef              139,221
+   ektara_ec_slow.lib         898,847
+   ektara_ec_fast.lib         895,132
+   ektara_ec.v                25,632,082
+   ektara_ec_physical.v       51,896,448
+   ektara_ec_slow.spef        210,933,950
+   ektara_ec_fast.spef        210,933,950
+   ========================== ============
+
+The trunk report of this layout fails on 1 of 704 trunk nets, a miss that
+is listed as open.
+

@@ -48,6 +48,24 @@ def   = "$layout/final/ektara_ec.def"
 gds   = "$layout/final/ektara_ec.gds"
 
 # ============================================================================
+# Release views
+# ============================================================================
+
+# make views-commit copies these from make views; the copies must equal what
+# make views builds from the final layout.
+[[rebuilt]]
+committed = "views/ektara_ec.lef"
+built     = "build/views/ektara_ec.lef"
+
+[[rebuilt]]
+committed = "views/ektara_ec_slow.lib"
+built     = "build/views/ektara_ec_slow.lib"
+
+[[rebuilt]]
+committed = "views/ektara_ec_fast.lib"
+built     = "build/views/ektara_ec_fast.lib"
+
+# ============================================================================
 # Power
 # ============================================================================
 
