@@ -29,7 +29,7 @@ module ektara_fft (
   localparam int TRANSFORM_WORDS = 512;
   localparam int STAGGER         = 8;
   localparam int READ_LATENCY    = 2;
-  localparam int PATH_LATENCY    = 46;
+  localparam int PATH_LATENCY    = 42;
   localparam int INPUT_LAG       = READ_LATENCY + STAGGER;
   localparam int OUTPUT_LAG      = INPUT_LAG + PATH_LATENCY;
   localparam int PASS_CYCLES     = OUTPUT_LAG + TRANSFORM_WORDS + 1;
