@@ -13,7 +13,7 @@ module ektara_config #(
   input  logic [31:0] write_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8:0]  read_address,
-  output logic [31:0] read_data,
+  output logic [15:0] read_data,
 
   input  logic        error_matched,
   input  logic        error_frozen,
@@ -151,15 +151,15 @@ module ektara_config #(
   always_comb begin
     read_data = '0;
     if (read_address == ADDRESS_STEP) begin
-      read_data = {28'd0, step_value};
+      read_data = {12'd0, step_value};
     end else if (read_address == ADDRESS_CLIP) begin
-      read_data = {17'd0, clip_value};
+      read_data = {1'd0, clip_value};
     end else if (read_address == ADDRESS_FREEZE) begin
-      read_data = {24'd0, freeze_value};
+      read_data = {8'd0, freeze_value};
     end else if (read_address == ADDRESS_BUILD) begin
-      read_data = {20'd0, BUILD_VALUE};
+      read_data = {4'd0, BUILD_VALUE};
     end else if (read_address[8:4] == ADDRESS_COUNTER[8:4] && read_address[3:0] < 4'(COUNTERS)) begin
-      read_data = {16'd0, counter[read_address[3:0]]};
+      read_data = counter[read_address[3:0]];
     end
   end
 

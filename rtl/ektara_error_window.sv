@@ -19,7 +19,7 @@ module ektara_error_window (
   output logic [3:0]  rx_head_tag,
   output logic [8:0]  rx_head_index,
   output logic        rx_head_ready,
-  output logic [39:0] rx_head_residue,
+  output logic [33:0] rx_head_residue,
   output logic        rx_awaiting,
   output logic [8:0]  rx_oldest_index,
   output logic [8:0]  rx_newest_index,
@@ -28,7 +28,7 @@ module ektara_error_window (
   input  logic        discard,
   input  logic        residue_write,
   input  logic [3:0]  residue_tag,
-  input  logic [39:0] residue,
+  input  logic [33:0] residue,
 
   // cancelled-tone transfer
   input  logic        transferred,
@@ -108,7 +108,7 @@ module ektara_error_window (
   logic [ENTRIES-1:0]       freeze;
   logic [ENTRIES-1:0][4:0]  age;
   logic [ENTRIES-1:0]       residue_ready;
-  logic [ENTRIES-1:0][39:0] value;
+  logic [ENTRIES-1:0][33:0] value;
 
   logic [4:0] head;
   logic [4:0] tail;
@@ -270,7 +270,7 @@ module ektara_error_window (
       if (residue_write && residue_tag == 4'(slot)) begin
         value[slot] <= residue;
       end else if (matched_one_hot[slot] && hit_any) begin
-        value[slot] <= {8'd0, error_data};
+        value[slot] <= {2'd0, error_data};
       end
     end
   end

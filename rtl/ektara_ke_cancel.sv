@@ -16,14 +16,14 @@ module ektara_ke_cancel (
   input  logic [31:0] received,
 
   // F+7: cancelled tone, or the residue kept for a later received tone
-  output logic [39:0] residue,
+  output logic [33:0] residue,
   output logic [31:0] cancelled,
 
   // received tone arriving after its residue
   input  logic        late_load,
   input  logic        late_pass,
   input  logic [31:0] late_received,
-  input  logic [39:0] late_residue,
+  input  logic [33:0] late_residue,
   output logic [31:0] late_cancelled
 );
 
@@ -34,6 +34,17 @@ module ektara_ke_cancel (
       return 16'h8000;
     end
     return value[15:0];
+  endfunction
+
+  // A residue is kept to 17 bits: beyond -65,536 .. 65,535 every received
+  // tone saturates alike, so sat16(Y + residue) does not change.
+  function automatic logic [16:0] limit(input logic signed [19:0] value);
+    if (value > 20'sd65535) begin
+      return 17'h0FFFF;
+    end else if (value < -20'sd65536) begin
+      return 17'h10000;
+    end
+    return value[16:0];
   endfunction
 
   // Y - rnd(P, 15) = floor((Y * 2^15 + 0x3FFF - P) / 2^15), so the rounding
@@ -65,21 +76,21 @@ module ektara_ke_cancel (
 
   assign total_real = difference_real - sum_real;
   assign total_imag = difference_imag - sum_imag;
-  assign residue    = {total_real[34:15], total_imag[34:15]};
+  assign residue    = {limit(total_real[34:15]), limit(total_imag[34:15])};
   assign cancelled  = {saturate(21'(signed'(total_real[34:15]))), saturate(21'(signed'(total_imag[34:15])))};
 
   // late path: C = sat16(Y + residue)
   logic [31:0] held_received;
-  logic [39:0] held_residue;
+  logic [33:0] held_residue;
 
   always_ff @(posedge clk) begin
     if (late_load) begin
       held_received <= late_received;
-      held_residue  <= late_pass ? 40'd0 : late_residue;
+      held_residue  <= late_pass ? 34'd0 : late_residue;
     end
   end
 
-  assign late_cancelled = {saturate(21'(signed'(held_received[31:16])) + 21'(signed'(held_residue[39:20]))),
-                           saturate(21'(signed'(held_received[15:0])) + 21'(signed'(held_residue[19:0])))};
+  assign late_cancelled = {saturate(21'(signed'(held_received[31:16])) + 21'(signed'(held_residue[33:17]))),
+                           saturate(21'(signed'(held_received[15:0])) + 21'(signed'(held_residue[16:0])))};
 
 endmodule

@@ -167,7 +167,7 @@ module ektara_kernel_engine #(
   logic [3:0]       rx_head_tag;
   logic [8:0]       rx_head_index;
   logic             rx_head_ready;
-  logic [39:0]      rx_head_residue;
+  logic [33:0]      rx_head_residue;
   logic             rx_awaiting;
   logic [8:0]       rx_oldest_index;
   logic [8:0]       rx_newest_index;
@@ -205,16 +205,17 @@ module ektara_kernel_engine #(
   logic [2:0][31:0] slice_readback_value;
   logic             fetch_load;
   logic [3:0]       fetch_tag;
-  logic [31:0]      fetch_linear_basis;
+  logic             linear_load;
+  logic [3:0]       linear_tag;
   logic             cancel_load;
   logic             cancel_inject;
-  logic [39:0]      residue;
+  logic [33:0]      residue;
   logic [31:0]      early_cancelled;
   logic [31:0]      late_cancelled;
   logic             config_write;
   logic [8:0]       config_address;
   logic [31:0]      config_data;
-  logic [31:0]      config_read_data;
+  logic [15:0]      config_read_data;
   logic             tone_passed;
   logic             tone_dropped;
   logic             pass_ended;
@@ -310,7 +311,8 @@ module ektara_kernel_engine #(
     .slice_readback_value(slice_readback_value),
     .fetch_load          (fetch_load),
     .fetch_tag           (fetch_tag),
-    .fetch_linear_basis  (fetch_linear_basis),
+    .linear_load         (linear_load),
+    .linear_tag          (linear_tag),
     .slice_clock_enable  (slice_clock_enable),
     .cancel_load         (cancel_load),
     .cancel_inject       (cancel_inject),
@@ -426,88 +428,101 @@ module ektara_kernel_engine #(
   // ==========================================================================
   // Kernel slices
   // ==========================================================================
-  ektara_kernel_slice u_slice_1 (
-    .clk            (slice_clk[0]),
-    .rst_n          (rst_n),
-    .scan_mode      (scan_mode),
-    .sweep_active   (sweep_active),
-    .sweep_address  (sweep_address),
-    .read_request   (slice_read_request[0]),
-    .read_pair      (slice_read_pair),
-    .read_address   (slice_read_address),
-    .select_pair    (slice_select_pair),
-    .select_half    (slice_select_half),
-    .readback_load  (slice_readback_load),
-    .readback_value (slice_readback_value[0]),
-    .fetch_load     (fetch_load),
-    .fetch_tag      (fetch_tag),
-    .fetch_basis    (fetch_linear_basis),
-    .cancel_real    (cancel_real[0]),
-    .cancel_imag    (cancel_imag[0]),
-    .update_issue   (update_issue),
-    .update_tag     (update_tag),
-    .update_error   (update_error),
-    .update_step    (update_shift_step),
-    .update_write   (update_write),
-    .update_pair    (update_pair),
-    .update_half    (update_half),
-    .update_address (update_address)
+  // The linear basis is stored when its tone is taken, the others when the
+  // basis split forms them.
+  ektara_kernel_slice #(
+    .STORED_BASIS (1'b1)
+  ) u_slice_1 (
+    .clk             (slice_clk[0]),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .sweep_active    (sweep_active),
+    .sweep_address   (sweep_address),
+    .read_request    (slice_read_request[0]),
+    .read_pair       (slice_read_pair),
+    .read_address    (slice_read_address),
+    .select_pair     (slice_select_pair),
+    .select_half     (slice_select_half),
+    .readback_load   (slice_readback_load),
+    .readback_value  (slice_readback_value[0]),
+    .basis_load      (linear_load),
+    .basis_tag       (linear_tag),
+    .basis_value     (tx_data),
+    .fetch_load      (fetch_load),
+    .fetch_tag       (fetch_tag),
+    .fetch_basis     (32'd0),
+    .cancel_real     (cancel_real[0]),
+    .cancel_imag     (cancel_imag[0]),
+    .update_issue    (update_issue),
+    .update_tag      (update_tag),
+    .update_error    (update_error),
+    .update_step     (update_shift_step),
+    .update_write    (update_write),
+    .update_pair     (update_pair),
+    .update_half     (update_half),
+    .update_address  (update_address)
   );
 
   ektara_kernel_slice u_slice_3 (
-    .clk            (slice_clk[1]),
-    .rst_n          (rst_n),
-    .scan_mode      (scan_mode),
-    .sweep_active   (sweep_active),
-    .sweep_address  (sweep_address),
-    .read_request   (slice_read_request[1]),
-    .read_pair      (slice_read_pair),
-    .read_address   (slice_read_address),
-    .select_pair    (slice_select_pair),
-    .select_half    (slice_select_half),
-    .readback_load  (slice_readback_load),
-    .readback_value (slice_readback_value[1]),
-    .fetch_load     (fetch_load),
-    .fetch_tag      (fetch_tag),
-    .fetch_basis    (basis_third),
-    .cancel_real    (cancel_real[1]),
-    .cancel_imag    (cancel_imag[1]),
-    .update_issue   (update_issue),
-    .update_tag     (update_tag),
-    .update_error   (update_error),
-    .update_step    (update_shift_step),
-    .update_write   (update_write),
-    .update_pair    (update_pair),
-    .update_half    (update_half),
-    .update_address (update_address)
+    .clk             (slice_clk[1]),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .sweep_active    (sweep_active),
+    .sweep_address   (sweep_address),
+    .read_request    (slice_read_request[1]),
+    .read_pair       (slice_read_pair),
+    .read_address    (slice_read_address),
+    .select_pair     (slice_select_pair),
+    .select_half     (slice_select_half),
+    .readback_load   (slice_readback_load),
+    .readback_value  (slice_readback_value[1]),
+    .basis_load      (fetch_load),
+    .basis_tag       (fetch_tag),
+    .basis_value     (basis_third),
+    .fetch_load      (fetch_load),
+    .fetch_tag       (fetch_tag),
+    .fetch_basis     (basis_third),
+    .cancel_real     (cancel_real[1]),
+    .cancel_imag     (cancel_imag[1]),
+    .update_issue    (update_issue),
+    .update_tag      (update_tag),
+    .update_error    (update_error),
+    .update_step     (update_shift_step),
+    .update_write    (update_write),
+    .update_pair     (update_pair),
+    .update_half     (update_half),
+    .update_address  (update_address)
   );
 
   ektara_kernel_slice u_slice_5 (
-    .clk            (slice_clk[2]),
-    .rst_n          (rst_n),
-    .scan_mode      (scan_mode),
-    .sweep_active   (sweep_active),
-    .sweep_address  (sweep_address),
-    .read_request   (slice_read_request[2]),
-    .read_pair      (slice_read_pair),
-    .read_address   (slice_read_address),
-    .select_pair    (slice_select_pair),
-    .select_half    (slice_select_half),
-    .readback_load  (slice_readback_load),
-    .readback_value (slice_readback_value[2]),
-    .fetch_load     (fetch_load),
-    .fetch_tag      (fetch_tag),
-    .fetch_basis    (basis_fifth),
-    .cancel_real    (cancel_real[2]),
-    .cancel_imag    (cancel_imag[2]),
-    .update_issue   (update_issue),
-    .update_tag     (update_tag),
-    .update_error   (update_error),
-    .update_step    (update_shift_step),
-    .update_write   (update_write),
-    .update_pair    (update_pair),
-    .update_half    (update_half),
-    .update_address (update_address)
+    .clk             (slice_clk[2]),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .sweep_active    (sweep_active),
+    .sweep_address   (sweep_address),
+    .read_request    (slice_read_request[2]),
+    .read_pair       (slice_read_pair),
+    .read_address    (slice_read_address),
+    .select_pair     (slice_select_pair),
+    .select_half     (slice_select_half),
+    .readback_load   (slice_readback_load),
+    .readback_value  (slice_readback_value[2]),
+    .basis_load      (fetch_load),
+    .basis_tag       (fetch_tag),
+    .basis_value     (basis_fifth),
+    .fetch_load      (fetch_load),
+    .fetch_tag       (fetch_tag),
+    .fetch_basis     (basis_fifth),
+    .cancel_real     (cancel_real[2]),
+    .cancel_imag     (cancel_imag[2]),
+    .update_issue    (update_issue),
+    .update_tag      (update_tag),
+    .update_error    (update_error),
+    .update_step     (update_shift_step),
+    .update_write    (update_write),
+    .update_pair     (update_pair),
+    .update_half     (update_half),
+    .update_address  (update_address)
   );
 
   // ==========================================================================

@@ -1,7 +1,10 @@
 // ============================================================================
 // ektara_kernel_slice.sv  one kernel's coefficients, multiplier and update
 // ============================================================================
-module ektara_kernel_slice (
+module ektara_kernel_slice #(
+  // 1: the fetch takes its basis from the store, written at basis_load
+  parameter bit STORED_BASIS = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
@@ -18,10 +21,18 @@ module ektara_kernel_slice (
   input  logic        readback_load,
   output logic [31:0] readback_value,
 
+  // basis store
+  input  logic        basis_load,
+  input  logic [3:0]  basis_tag,
+  input  logic [31:0] basis_value,
+
   // cancellation operands (F+3)
   input  logic        fetch_load,
   input  logic [3:0]  fetch_tag,
+  // not read by a slice that stores its basis
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] fetch_basis,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [32:0] cancel_real,
   output logic [32:0] cancel_imag,
 
@@ -171,7 +182,9 @@ module ektara_kernel_slice (
   always_ff @(posedge clk) begin
     if (fetch_load) begin
       entry_coefficient[fetch_tag] <= read_value;
-      entry_basis[fetch_tag]       <= fetch_basis;
+    end
+    if (basis_load) begin
+      entry_basis[basis_tag] <= basis_value;
     end
   end
 
@@ -180,6 +193,7 @@ module ektara_kernel_slice (
   // ==========================================================================
   // cm(H, B) for a fetch and cm(e, conj(B)) for an update share the four
   // products and differ only in the signs of the combining sums.
+  logic [31:0]        fetch_y;
   logic [31:0]        operand_x;
   logic [31:0]        operand_y;
   logic               operand_update;
@@ -195,10 +209,16 @@ module ektara_kernel_slice (
   logic signed [32:0] combined_real;
   logic signed [32:0] combined_imag;
 
+  if (STORED_BASIS) begin : g_stored_basis
+    assign fetch_y = entry_basis[fetch_tag];
+  end else begin : g_direct_basis
+    assign fetch_y = fetch_basis;
+  end
+
   always_ff @(posedge clk) begin
     if (fetch_load) begin
       operand_x      <= read_value;
-      operand_y      <= fetch_basis;
+      operand_y      <= fetch_y;
       operand_update <= 1'b0;
     end else if (update_issue) begin
       operand_x      <= update_error;
@@ -237,10 +257,12 @@ module ektara_kernel_slice (
   // Update arithmetic
   // ==========================================================================
   // rnd(D, 15 + step) is formed in the shift stage as ((D >>> (14 + step)) + 1) >>> 1
-  // and added to the fetched coefficient in the next.
-  logic [31:0]        held_early;
-  logic [31:0]        held_late;
-  logic [1:0]         issue_delay;
+  // and added to the fetched coefficient in the next. The coefficient is read
+  // from the store in U+2; its entry is not taken again before U+4.
+  logic [2:0]         issue_delay;
+  logic [3:0]         issue_tag;
+  logic [3:0]         held_tag;
+  logic [31:0]        held;
   logic [4:0]         shift;
   // |D| <= 2^31, so after a shift of at least 14 the value fits 19 bits
   /* verilator lint_off UNUSEDSIGNAL */
@@ -260,16 +282,19 @@ module ektara_kernel_slice (
     if (!rst_n) begin
       issue_delay <= '0;
     end else begin
-      issue_delay <= {issue_delay[0], update_issue};
+      issue_delay <= {issue_delay[1:0], update_issue};
     end
   end
 
   always_ff @(posedge clk) begin
     if (update_issue) begin
-      held_early <= entry_coefficient[update_tag];
+      issue_tag <= update_tag;
     end
     if (issue_delay[1]) begin
-      held_late <= held_early;
+      held_tag <= issue_tag;
+    end
+    if (issue_delay[2]) begin
+      held <= entry_coefficient[held_tag];
     end
   end
 
@@ -284,8 +309,8 @@ module ektara_kernel_slice (
     rounded_imag <= (scaled_imag + 19'sd1) >>> 1;
   end
 
-  assign held_real = held_late[31:16];
-  assign held_imag = held_late[15:0];
+  assign held_real = held[31:16];
+  assign held_imag = held[15:0];
   assign sum_real  = 20'(held_real) + 20'(rounded_real);
   assign sum_imag  = 20'(held_imag) + 20'(rounded_imag);
   assign updated   = {saturate(sum_real), saturate(sum_imag)};

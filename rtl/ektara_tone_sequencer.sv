@@ -107,7 +107,8 @@ module ektara_tone_sequencer (
   input  logic [2:0][31:0] slice_readback_value,
   output logic             fetch_load,
   output logic [3:0]       fetch_tag,
-  output logic [31:0]      fetch_linear_basis,
+  output logic             linear_load,
+  output logic [3:0]       linear_tag,
   output logic             slice_clock_enable,
 
   // cancellation
@@ -120,7 +121,7 @@ module ektara_tone_sequencer (
   output logic             config_write,
   output logic [8:0]       config_address,
   output logic [31:0]      config_data,
-  input  logic [31:0]      config_read_data,
+  input  logic [15:0]      config_read_data,
 
   // events
   output logic             tone_passed,
@@ -403,8 +404,6 @@ module ektara_tone_sequencer (
   logic [FETCH_STAGES-1:0] bank_second;
   logic [FETCH_STAGES-1:0][2:0] stage_line;
   logic [8:0]  second_word;
-  logic [31:0] linear_early;
-  logic [31:0] linear_late;
   logic        stage_consumed;
 
   assign bin_first  = {1'b0, tx_index};
@@ -431,16 +430,12 @@ module ektara_tone_sequencer (
       bank_first[0]  <= bin_first[5] ^ bin_first[0];
       bank_second[0] <= bin_second[5] ^ bin_second[0];
       second_word    <= {bin_second[4:0], bin_second[9:6]};
-      linear_early   <= tx_data;
     end
     for (int stage = 1; stage < FETCH_STAGES; stage++) begin
       stage_tag[stage]   <= stage_tag[stage - 1];
       stage_line[stage]  <= stage_line[stage - 1];
       bank_first[stage]  <= bank_first[stage - 1];
       bank_second[stage] <= bank_second[stage - 1];
-    end
-    if (stage_valid[1]) begin
-      linear_late <= linear_early;
     end
   end
 
@@ -472,9 +467,13 @@ module ektara_tone_sequencer (
   assign split_bank_first  = bank_first[2];
   assign split_bank_second = bank_second[3];
 
-  assign fetch_load         = stage_valid[3];
-  assign fetch_tag          = stage_tag[3];
-  assign fetch_linear_basis = linear_late;
+  assign fetch_load = stage_valid[3];
+  assign fetch_tag  = stage_tag[3];
+
+  // The transmit tone stays in its port register in F, so the linear basis
+  // is stored from there.
+  assign linear_load = stage_valid[0];
+  assign linear_tag  = stage_tag[0];
 
   assign cancel_load   = stage_valid[6];
   assign cancel_inject = rx_cancel_early;
@@ -494,8 +493,8 @@ module ektara_tone_sequencer (
   logic [READBACK_STAGES-1:0][1:0]  readback_kernel;
   logic [READBACK_STAGES-1:0][2:0]  readback_line;
   logic [READBACK_STAGES-1:0][8:0]  readback_index;
-  logic [31:0]      register_early;
-  logic [31:0]      register_late;
+  logic [15:0]      register_early;
+  logic [15:0]      register_late;
   logic [31:0]      readback_data;
   logic             coefficient_take;
 
@@ -532,7 +531,7 @@ module ektara_tone_sequencer (
     if (readback_valid[3]) begin
       readback_data <= '0;
       if (readback_register[3]) begin
-        readback_data <= register_late;
+        readback_data <= {16'd0, register_late};
       end else if (readback_kernel[3] != 2'd3) begin
         readback_data <= slice_readback_value[readback_kernel[3]];
       end
