@@ -280,6 +280,8 @@ module ektara_ec_smoke_tb;
   bit        fft_fell;
   bit        previous_head_busy;
   bit        previous_memory_busy;
+  bit        previous_body_waiting;
+  bit        previous_work_free;
 
   always @(negedge clk) begin
     automatic logic [7:0] expected_waiting;
@@ -309,8 +311,10 @@ module ektara_ec_smoke_tb;
       end else if (!previous_memory_busy && !dut.load_done && !previous_load_done) begin
         check(CHECK_WORK_FREE, dut.work_free, "work_free low with the memory idle");
       end
-      if (dut.body_waiting) begin
-        check(CHECK_WORK_FREE, !dut.work_free, "body waits with work_free high");
+      // The body opens in the cycle that it sees work_free, so only a wait
+      // that goes on after such a cycle is a fault.
+      if (dut.body_waiting && previous_body_waiting && previous_work_free) begin
+        check(CHECK_WORK_FREE, 1'b0, "body still waits a cycle after work_free was high");
       end
 
       // pass start
@@ -374,6 +378,8 @@ module ektara_ec_smoke_tb;
       previous_fft_start   = dut.fft_start;
       previous_head_busy   = dut.fft_head_busy;
       previous_memory_busy = memory_busy;
+      previous_body_waiting = dut.body_waiting;
+      previous_work_free   = dut.work_free;
     end
   end
 
