@@ -22,14 +22,14 @@ module ektara_fe_lane
   output logic                               out_valid,
   output logic                               out_prime,
   output logic                               out_phase,
-  output logic signed [BRANCH_SUM_WIDTH-1:0] out_sum_third,
-  output logic signed [BRANCH_SUM_WIDTH-1:0] out_sum_fifth
+  output logic [1:0][BRANCH_SUM_WIDTH+1:0]   out_third,
+  output logic [1:0][BRANCH_SUM_WIDTH+1:0]   out_fifth
 );
 
   localparam int BANKS  = (LANES == 2) ? 2 : 1;
   localparam int TAPS   = 16;
-  localparam int STAGES = 13;
-  localparam int WIDTH  = BRANCH_SUM_WIDTH;
+  localparam int STAGES = 6;
+  localparam int WIDTH  = BRANCH_SUM_WIDTH + 2;
 
   localparam logic signed [31:0] HALF = 32'sd16384;
 
@@ -88,25 +88,21 @@ module ektara_fe_lane
 
   logic signed [15:0] clipped_2;
   logic signed [15:0] clipped_3;
-  logic signed [15:0] clipped_4;
-  logic signed [15:0] clipped_5;
-  logic signed [31:0] square;
   logic signed [15:0] power_2;
-  logic signed [31:0] product_3;
-  logic signed [31:0] product_4;
   logic signed [15:0] power_3;
   logic signed [15:0] power_4;
   logic signed [15:0] power_3_delayed;
-  logic signed [31:0] product_5;
+  logic signed [15:0] power_5;
   logic signed [31:0] rounded_2;
   logic signed [31:0] rounded_3;
   logic signed [31:0] rounded_4;
   logic signed [31:0] rounded_5;
 
-  assign rounded_2 = (square + HALF) >>> 15;
-  assign rounded_3 = (product_3 + HALF) >>> 15;
-  assign rounded_4 = (product_4 + HALF) >>> 15;
-  assign rounded_5 = (product_5 + HALF) >>> 15;
+  // each product is rounded in the cycle that forms it
+  assign rounded_2 = (clipped * clipped + HALF) >>> 15;
+  assign rounded_3 = (power_2 * clipped_2 + HALF) >>> 15;
+  assign rounded_4 = (power_2 * power_2 + HALF) >>> 15;
+  assign rounded_5 = (power_4 * clipped_3 + HALF) >>> 15;
 
   // powers stay below 2^15 in magnitude
   logic unused_rounded_bits;
@@ -117,26 +113,17 @@ module ektara_fe_lane
     // clip (stage 1)
     clipped   <= clip_result;
 
-    // xc * xc (stage 2)
-    square    <= clipped * clipped;
+    // x2 (stage 2)
+    power_2   <= rounded_2[15:0];
     clipped_2 <= clipped;
 
-    // x2 (stage 3)
-    power_2   <= rounded_2[15:0];
-    clipped_3 <= clipped_2;
-
-    // x2 * xc and x2 * x2 (stage 4)
-    product_3 <= power_2 * clipped_3;
-    product_4 <= power_2 * power_2;
-    clipped_4 <= clipped_3;
-
-    // x3 and x4 (stage 5)
+    // x3 and x4 (stage 3)
     power_3   <= rounded_3[15:0];
     power_4   <= rounded_4[15:0];
-    clipped_5 <= clipped_4;
+    clipped_3 <= clipped_2;
 
-    // x4 * xc (stage 6)
-    product_5       <= power_4 * clipped_5;
+    // x5 (stage 4)
+    power_5         <= rounded_5[15:0];
     power_3_delayed <= power_3;
   end
 
@@ -144,147 +131,188 @@ module ektara_fe_lane
   // Branch histories
   // ==========================================================================
 
-  // bank b holds phase LANE + 2b, newest sample at tap 0 (stage 7)
-  logic signed [15:0] history_third [BANKS][TAPS];
-  logic signed [15:0] history_fifth [BANKS][TAPS];
+  // order 0 is x3 and order 1 is x5; bank 0 holds phase LANE and bank 1
+  // phase 3 - LANE, newest sample at tap 0 (stage 5)
+  logic signed [15:0] history [2][BANKS][TAPS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic shift;
 
-    assign shift = stage_valid[6] & (stage_phase[6] == bank[0]);
+    assign shift = stage_valid[4] & (stage_phase[4] == bank[0]);
 
     always_ff @(posedge clk) begin
       if (shift) begin
-        history_third[bank][0] <= power_3_delayed;
-        history_fifth[bank][0] <= rounded_5[15:0];
+        history[0][bank][0] <= power_3_delayed;
+        history[1][bank][0] <= power_5;
         for (int tap = 1; tap < TAPS; tap++) begin
-          history_third[bank][tap] <= history_third[bank][tap-1];
-          history_fifth[bank][tap] <= history_fifth[bank][tap-1];
+          history[0][bank][tap] <= history[0][bank][tap-1];
+          history[1][bank][tap] <= history[1][bank][tap-1];
         end
       end
     end
   end
 
   // ==========================================================================
-  // Tap products
+  // Branch sums
   // ==========================================================================
 
-  // each constant product is built as two halves of its signed digits
-  // (stage 8), which are then added (stage 9)
-  logic signed [WIDTH-1:0] part_third [TAPS][2];
-  logic signed [WIDTH-1:0] part_fifth [TAPS][2];
-  logic signed [WIDTH-1:0] tap_third [TAPS];
-  logic signed [WIDTH-1:0] tap_fifth [TAPS];
+  // count of the canonical signed digits of value below position, or of
+  // the negative ones only
+  function automatic int digit_count(input int value, input int position, input bit negative_only);
+    int rest;
+    int digit;
+    int count;
+    rest  = value;
+    count = 0;
+    for (int index = 0; index < position; index++) begin
+      digit = 0;
+      if (rest % 2 != 0) begin
+        digit = 2 - (rest & 3);
+        rest  = rest - digit;
+      end
+      if (digit < 0 || (digit > 0 && !negative_only)) begin
+        count++;
+      end
+      rest = rest >>> 1;
+    end
+    return count;
+  endfunction
 
-  // zero low bits and sign copies of a part are not stored
-  function automatic int low_zeros(input logic signed [15:0] first, input logic signed [15:0] second);
-    logic [15:0] merged;
-    merged = first | second;
-    for (int position = 0; position < 16; position++) begin
-      if (merged[position]) begin
-        return position;
+  // canonical signed digit of value at position, -1, 0 or +1
+  function automatic int signed_digit(input int value, input int position);
+    int below;
+    below = digit_count(value, position, 1'b0);
+    if (digit_count(value, position + 1, 1'b0) == below) begin
+      return 0;
+    end else if (digit_count(value, position + 1, 1'b1) > digit_count(value, position, 1'b1)) begin
+      return -1;
+    end else begin
+      return 1;
+    end
+  endfunction
+
+  // Tap j of bank 0 has h[4j + 3 - LANE], and by the symmetry of h tap
+  // 15 - j of bank 1 has the same coefficient, so one set of constant
+  // products serves both banks.
+  function automatic int tap_coefficient(input int tap);
+    return int'(coefficient(4 * tap + 3 - LANE));
+  endfunction
+
+  // rows ahead of the digit at tap and position
+  function automatic int digits_below(input int tap, input int position);
+    int count;
+    count = digit_count(tap_coefficient(tap), position, 1'b0);
+    for (int index = 0; index < tap; index++) begin
+      count += digit_count(tap_coefficient(index), 16, 1'b0);
+    end
+    return count;
+  endfunction
+
+  // constant row of the tree, modulo 2^WIDTH
+  function automatic logic [WIDTH-1:0] correction();
+    logic [WIDTH-1:0] total;
+    int               digit;
+    total = '0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      for (int position = 0; position < 16; position++) begin
+        digit = signed_digit(tap_coefficient(tap), position);
+        if (digit != 0) begin
+          total = total - (WIDTH'(1) << (position + 15));
+        end
+        if (digit < 0) begin
+          total = total + (WIDTH'(1) << position);
+        end
       end
     end
-    return 0;
+    return total;
   endfunction
 
-  function automatic int magnitude_bits(input logic signed [15:0] first, input logic signed [15:0] second,
-                                        input int shift);
-    int largest;
-    int bits;
-    largest = (first < 0) ? -int'(first) : int'(first);
-    if (second < 0 && -int'(second) > largest) begin
-      largest = -int'(second);
-    end else if (int'(second) > largest) begin
-      largest = int'(second);
+  function automatic int rows_at(input int level);
+    int count;
+    count = digits_below(TAPS - 1, 16) + 1;
+    for (int step = 0; step < level; step++) begin
+      count = 2 * (count / 3) + count % 3;
     end
-    largest = largest >> shift;
-    bits = 0;
-    while ((1 << bits) <= largest) begin
-      bits++;
-    end
-    return bits;
+    return count;
   endfunction
 
-  for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
-    for (genvar part = 0; part < 2; part++) begin : g_part
-      localparam logic signed [15:0] COEFFICIENT_LOW  = coefficient_part(4 * tap + 3 - LANE, part);
-      localparam logic signed [15:0] COEFFICIENT_HIGH = (BANKS == 2) ? coefficient_part(4 * tap + 1 - LANE, part)
-                                                                     : COEFFICIENT_LOW;
-      localparam int SHIFT = low_zeros(COEFFICIENT_LOW, COEFFICIENT_HIGH);
-      localparam int KEPT  = 16 + magnitude_bits(COEFFICIENT_LOW, COEFFICIENT_HIGH, SHIFT);
+  function automatic int level_count();
+    int level;
+    level = 0;
+    while (rows_at(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
 
-      logic signed [31:0]     low_third;
-      logic signed [31:0]     low_fifth;
-      logic signed [KEPT-1:0] kept_third;
-      logic signed [KEPT-1:0] kept_fifth;
+  localparam int               LEVELS     = level_count();
+  localparam logic [WIDTH-1:0] CORRECTION = correction();
 
-      assign low_third = history_third[0][tap] * COEFFICIENT_LOW;
-      assign low_fifth = history_fifth[0][tap] * COEFFICIENT_LOW;
+  // Each digit adds its operand shifted, or for a negative digit the shifted
+  // operand with its magnitude bits inverted. The sign bit is inverted on a
+  // positive digit and kept on a negative one, which leaves every row 16 bits
+  // wide, and the last row holds the constant that restores the sign
+  // extensions and the +1 of each negation. The rows are added in a
+  // carry-save tree modulo 2^WIDTH, which holds the sum of all four
+  // branches, and the front end adds the two rows that are left (stage 6).
+  for (genvar order = 0; order < 2; order++) begin : g_order
+    logic signed [15:0] operand [TAPS];
 
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_operand
       if (BANKS == 2) begin : g_two_banks
-        logic signed [31:0] high_third;
-        logic signed [31:0] high_fifth;
-
-        assign high_third = history_third[BANKS-1][tap] * COEFFICIENT_HIGH;
-        assign high_fifth = history_fifth[BANKS-1][tap] * COEFFICIENT_HIGH;
-
-        logic unused_product_bits;
-
-        assign unused_product_bits = ^{low_third, low_fifth, high_third, high_fifth};
-
-        always_ff @(posedge clk) begin
-          kept_third <= stage_phase[7] ? high_third[SHIFT +: KEPT] : low_third[SHIFT +: KEPT];
-          kept_fifth <= stage_phase[7] ? high_fifth[SHIFT +: KEPT] : low_fifth[SHIFT +: KEPT];
-        end
+        assign operand[tap] = stage_phase[5] ? history[order][1][TAPS-1-tap] : history[order][0][tap];
       end else begin : g_one_bank
-        logic unused_product_bits;
+        assign operand[tap] = history[order][0][tap];
+      end
+    end
 
-        assign unused_product_bits = ^{low_third, low_fifth};
+    for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_at(level);
 
-        always_ff @(posedge clk) begin
-          kept_third <= low_third[SHIFT +: KEPT];
-          kept_fifth <= low_fifth[SHIFT +: KEPT];
+      logic [WIDTH-1:0] rows [COUNT];
+
+      if (level == 0) begin : g_digits
+        for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
+          for (genvar position = 0; position < 16; position++) begin : g_position
+            localparam int DIGIT = signed_digit(tap_coefficient(tap), position);
+            localparam int ROW   = digits_below(tap, position);
+
+            if (DIGIT > 0) begin : g_plus
+              assign rows[ROW] = WIDTH'({~operand[tap][15], operand[tap][14:0]}) << position;
+            end else if (DIGIT < 0) begin : g_minus
+              assign rows[ROW] = WIDTH'({operand[tap][15], ~operand[tap][14:0]}) << position;
+            end
+          end
+        end
+
+        assign rows[COUNT-1] = CORRECTION;
+      end else begin : g_compress
+        localparam int PREVIOUS = rows_at(level - 1);
+        localparam int GROUPS   = PREVIOUS / 3;
+
+        for (genvar group = 0; group < GROUPS; group++) begin : g_group
+          logic [WIDTH-1:0] first;
+          logic [WIDTH-1:0] second;
+          logic [WIDTH-1:0] third;
+
+          assign first  = g_level[level-1].rows[3*group];
+          assign second = g_level[level-1].rows[3*group+1];
+          assign third  = g_level[level-1].rows[3*group+2];
+
+          assign rows[2*group]   = first ^ second ^ third;
+          assign rows[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+
+        for (genvar rest = 3 * GROUPS; rest < PREVIOUS; rest++) begin : g_rest
+          assign rows[rest-GROUPS] = g_level[level-1].rows[rest];
         end
       end
-
-      assign part_third[tap][part] = WIDTH'(kept_third) <<< SHIFT;
-      assign part_fifth[tap][part] = WIDTH'(kept_fifth) <<< SHIFT;
-    end
-
-    always_ff @(posedge clk) begin
-      tap_third[tap] <= part_third[tap][0] + part_third[tap][1];
-      tap_fifth[tap] <= part_fifth[tap][0] + part_fifth[tap][1];
     end
   end
-
-  // ==========================================================================
-  // Adder tree
-  // ==========================================================================
-
-  // one addition per stage (stages 10 to 13)
-  logic signed [WIDTH-1:0] pair_third [8];
-  logic signed [WIDTH-1:0] pair_fifth [8];
-  logic signed [WIDTH-1:0] quad_third [4];
-  logic signed [WIDTH-1:0] quad_fifth [4];
-  logic signed [WIDTH-1:0] octet_third [2];
-  logic signed [WIDTH-1:0] octet_fifth [2];
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 8; index++) begin
-      pair_third[index] <= tap_third[2*index] + tap_third[2*index+1];
-      pair_fifth[index] <= tap_fifth[2*index] + tap_fifth[2*index+1];
-    end
-    for (int index = 0; index < 4; index++) begin
-      quad_third[index] <= pair_third[2*index] + pair_third[2*index+1];
-      quad_fifth[index] <= pair_fifth[2*index] + pair_fifth[2*index+1];
-    end
-    for (int index = 0; index < 2; index++) begin
-      octet_third[index] <= quad_third[2*index] + quad_third[2*index+1];
-      octet_fifth[index] <= quad_fifth[2*index] + quad_fifth[2*index+1];
-    end
-    out_sum_third <= octet_third[0] + octet_third[1];
-    out_sum_fifth <= octet_fifth[0] + octet_fifth[1];
+    out_third <= {g_order[0].g_level[LEVELS].rows[1], g_order[0].g_level[LEVELS].rows[0]};
+    out_fifth <= {g_order[1].g_level[LEVELS].rows[1], g_order[1].g_level[LEVELS].rows[0]};
   end
 
 endmodule

@@ -49,7 +49,7 @@ module ektara_front_end
   end
 
   localparam int DEPTH       = 4;
-  localparam int LANE_WIDTH  = BRANCH_SUM_WIDTH;
+  localparam int WIDTH       = BRANCH_SUM_WIDTH + 2;
 
   localparam logic [9:0] LAST_BEAT  = 10'd1023;
   localparam logic [9:0] FIRST_SAVE = 10'd1008;
@@ -478,7 +478,8 @@ module ektara_front_end
   end else begin : g_feed_two
     logic [31:0] upper_half;
 
-    // phases 0 and 1 first, then 2 and 3
+    // Phases 0 and 1 go first, then phases 3 and 2 with the halves swapped,
+    // so that lane 0 serves phases 0 and 3 and lane 1 phases 1 and 2.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         feed_valid <= 1'b0;
@@ -501,7 +502,7 @@ module ektara_front_end
         end
       end else if (slot_busy) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          feed_sample[lane] <= upper_half[16*lane +: 16];
+          feed_sample[lane] <= upper_half[16*(LANES-1-lane) +: 16];
         end
       end
     end
@@ -516,8 +517,8 @@ module ektara_front_end
   logic [LANES-1:0]               lane_prime;
   logic [LANES-1:0]               lane_phase;
   logic signed [15:0]             lane_clipped [LANES];
-  logic signed [LANE_WIDTH-1:0]   lane_third [LANES];
-  logic signed [LANE_WIDTH-1:0]   lane_fifth [LANES];
+  logic [1:0][WIDTH-1:0]          lane_third [LANES];
+  logic [1:0][WIDTH-1:0]          lane_fifth [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ektara_fe_lane #(
@@ -537,8 +538,8 @@ module ektara_front_end
       .out_valid     (lane_valid[lane]),
       .out_prime     (lane_prime[lane]),
       .out_phase     (lane_phase[lane]),
-      .out_sum_third (lane_third[lane]),
-      .out_sum_fifth (lane_fifth[lane])
+      .out_third     (lane_third[lane]),
+      .out_fifth     (lane_fifth[lane])
     );
   end
 
@@ -549,51 +550,61 @@ module ektara_front_end
   // Branch sums
   // ==========================================================================
 
-  logic               pair_valid;
-  logic signed [31:0] pair_third [2];
-  logic signed [31:0] pair_fifth [2];
+  // Each lane hands over its branch sums as two carry-save rows, which are
+  // added modulo 2^WIDTH with the rounding half, so the write path needs no
+  // adder of its own.
+  logic                    total_valid;
+  logic signed [WIDTH-1:0] total_third;
+  logic signed [WIDTH-1:0] total_fifth;
+  logic [WIDTH-1:0]        rows_third;
+  logic [WIDTH-1:0]        rows_fifth;
+
+  always_comb begin
+    rows_third = '0;
+    rows_fifth = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rows_third = rows_third + lane_third[lane][0] + lane_third[lane][1];
+      rows_fifth = rows_fifth + lane_fifth[lane][0] + lane_fifth[lane][1];
+    end
+  end
 
   if (LANES == 4) begin : g_sum_four
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pair_valid <= 1'b0;
+        total_valid <= 1'b0;
       end else begin
-        pair_valid <= lane_valid[0] & ~lane_prime[0];
+        total_valid <= lane_valid[0] & ~lane_prime[0];
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        pair_third[pair] <= 32'(lane_third[2*pair]) + 32'(lane_third[2*pair+1]);
-        pair_fifth[pair] <= 32'(lane_fifth[2*pair]) + 32'(lane_fifth[2*pair+1]);
-      end
+      total_third <= WIDTH'(HALF) + signed'(rows_third);
+      total_fifth <= WIDTH'(HALF) + signed'(rows_fifth);
     end
 
     logic unused_lane_tags;
 
     assign unused_lane_tags = ^{lane_valid[3:1], lane_prime[3:1], lane_phase};
   end else begin : g_sum_two
-    logic signed [LANE_WIDTH-1:0] first_third [LANES];
-    logic signed [LANE_WIDTH-1:0] first_fifth [LANES];
+    logic signed [WIDTH-1:0] carried_third;
+    logic signed [WIDTH-1:0] carried_fifth;
 
-    // each lane adds its phase q + 2 branch to its phase q branch
+    // the second cycle of a beat always follows the first, so its branches
+    // are added to the sum of the first cycle
+    assign carried_third = lane_phase[0] ? total_third : WIDTH'(HALF);
+    assign carried_fifth = lane_phase[0] ? total_fifth : WIDTH'(HALF);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pair_valid <= 1'b0;
+        total_valid <= 1'b0;
       end else begin
-        pair_valid <= lane_valid[0] & ~lane_prime[0] & lane_phase[0];
+        total_valid <= lane_valid[0] & ~lane_prime[0] & lane_phase[0];
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_valid[0] && !lane_phase[0]) begin
-          first_third[lane] <= lane_third[lane];
-          first_fifth[lane] <= lane_fifth[lane];
-        end
-        pair_third[lane] <= 32'(first_third[lane]) + 32'(lane_third[lane]);
-        pair_fifth[lane] <= 32'(first_fifth[lane]) + 32'(lane_fifth[lane]);
-      end
+      total_third <= carried_third + signed'(rows_third);
+      total_fifth <= carried_fifth + signed'(rows_fifth);
     end
 
     logic unused_lane_tags;
@@ -601,38 +612,9 @@ module ektara_front_end
     assign unused_lane_tags = ^{lane_valid[1], lane_prime[1], lane_phase[1]};
   end
 
-  logic               total_valid;
-  logic signed [31:0] total_third;
-  logic signed [31:0] total_fifth;
-  logic               round_valid;
-  logic signed [16:0] round_third;
-  logic signed [16:0] round_fifth;
-  logic signed [31:0] biased_third;
-  logic signed [31:0] biased_fifth;
+  logic unused_total_bits;
 
-  assign biased_third = (total_third + HALF) >>> 15;
-  assign biased_fifth = (total_fifth + HALF) >>> 15;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total_valid <= 1'b0;
-      round_valid <= 1'b0;
-    end else begin
-      total_valid <= pair_valid;
-      round_valid <= total_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    total_third <= pair_third[0] + pair_third[1];
-    total_fifth <= pair_fifth[0] + pair_fifth[1];
-    round_third <= biased_third[16:0];
-    round_fifth <= biased_fifth[16:0];
-  end
-
-  logic unused_biased_bits;
-
-  assign unused_biased_bits = ^{biased_third[31:17], biased_fifth[31:17]};
+  assign unused_total_bits = ^{total_third[14:0], total_fifth[14:0]};
 
   function automatic logic [15:0] saturate(input logic signed [16:0] value);
     if (value > 17'sd32767) begin
@@ -683,8 +665,19 @@ module ektara_front_end
     assign save_write = save_capture | second_pending;
     assign save_word  = second_pending ? second_word : {lane_clipped[1], lane_clipped[0]};
   end else begin : g_save_two
+    logic save_swapped;
+
+    // the second word of a beat comes from swapped lanes
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        save_swapped <= 1'b0;
+      end else begin
+        save_swapped <= feed_phase;
+      end
+    end
+
     assign save_write = save_capture;
-    assign save_word  = {lane_clipped[1], lane_clipped[0]};
+    assign save_word  = save_swapped ? {lane_clipped[0], lane_clipped[1]} : {lane_clipped[1], lane_clipped[0]};
   end
 
   // ==========================================================================
@@ -699,10 +692,10 @@ module ektara_front_end
   logic [31:0] sample_word;
 
   always_comb begin
-    head_write  = round_valid & (write_count[9:8] == 2'd0);
-    body_write  = round_valid & (write_count[9:8] != 2'd0);
+    head_write  = total_valid & (write_count[9:8] == 2'd0);
+    body_write  = total_valid & (write_count[9:8] != 2'd0);
     body_bank   = write_count[0] ^ write_count[5];
-    sample_word = {saturate(round_third), saturate(round_fifth)};
+    sample_word = {saturate(total_third[WIDTH-1:15]), saturate(total_fifth[WIDTH-1:15])};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -728,7 +721,7 @@ module ektara_front_end
         write_done  <= 1'b0;
         save_done   <= 1'b0;
       end else begin
-        if (round_valid) begin
+        if (total_valid) begin
           write_count <= write_count + 11'd1;
           if (write_count == 11'd1023) begin
             write_done <= 1'b1;
