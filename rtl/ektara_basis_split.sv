@@ -3,6 +3,7 @@
 // ============================================================================
 module ektara_basis_split (
   input  logic             clk,
+  input  logic             scan_mode,
   input  logic             capture_first,
   input  logic             bank_first,
   input  logic             bank_second,
@@ -31,7 +32,16 @@ module ektara_basis_split (
   logic signed [17:0] d;
 
   // Z(t) is held for a cycle, Z(N - t) is used straight from its capture flop
-  always_ff @(posedge clk) begin
+  logic first_clk;
+
+  ektara_clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (capture_first),
+    .test_enable (scan_mode),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (capture_first) begin
       first_word <= work_rd_data[bank_first];
     end

@@ -6,6 +6,7 @@ module ektara_config #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        write_enable,
   input  logic [8:0]  write_address,
@@ -56,6 +57,8 @@ module ektara_config #(
   localparam int SAMPLE_FRAMING  = 9;
   localparam int SAMPLE_DROPPED  = 10;
   localparam int LINES_DONE      = 11;
+  localparam int GROUPS          = 3;
+  localparam int GROUP_SIZE      = COUNTERS / GROUPS;
 
   function automatic logic [4:0] count_ones(input logic [15:0] value);
     logic [4:0] total;
@@ -73,7 +76,26 @@ module ektara_config #(
   // ==========================================================================
   // Settings
   // ==========================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Settings, events and each group of four counters take the clock through
+  // a gate of their own only when they change, since they hold still in an
+  // idle line card. Each gate is also open in reset, so that a simulation
+  // that starts in reset, and sees no edge on rst_n, still loads the reset
+  // values.
+  logic settings_write;
+  logic settings_clk;
+
+  assign settings_write = write_enable
+                          && (write_address == ADDRESS_STEP || write_address == ADDRESS_CLIP
+                              || write_address == ADDRESS_FREEZE);
+
+  ektara_clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (settings_write || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_value   <= 4'd8;
       clip_value   <= 15'h7FFF;
@@ -92,29 +114,62 @@ module ektara_config #(
   end
 
   // ==========================================================================
-  // Counters
+  // Events
   // ==========================================================================
   // Events arrive registered from their units and are registered once more
   // here, so the population counts stay out of the matching paths.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [8:0] event_inputs;
+  logic [8:0] event_flags;
+  logic [4:0] skipped_count;
+  logic [4:0] expired_count;
+  logic [4:0] unanswered_count;
+  logic       events_change;
+  logic       events_clk;
+
+  assign event_inputs = {line_done, sample_dropped, framing_fault, pass_ended, tone_dropped, tone_passed,
+                         error_unmatched, error_frozen, error_matched};
+
+  assign events_change = event_inputs != '0 || entries_skipped != '0 || entries_expired != '0
+                         || tones_unanswered != '0 || event_flags != '0 || skipped_count != '0
+                         || expired_count != '0 || unanswered_count != '0;
+
+  ektara_clock_gate u_gate_events (
+    .clk         (clk),
+    .enable      (events_change || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (events_clk)
+  );
+
+  always_ff @(posedge events_clk or negedge rst_n) begin
     if (!rst_n) begin
-      increment <= '0;
+      event_flags      <= '0;
+      skipped_count    <= '0;
+      expired_count    <= '0;
+      unanswered_count <= '0;
     end else begin
-      increment[ERR_MATCHED]     <= {4'd0, error_matched};
-      increment[ERR_FROZEN]      <= {4'd0, error_frozen};
-      increment[ERR_UNMATCHED]   <= {4'd0, error_unmatched};
-      increment[ENTRY_SKIPPED]   <= count_ones(entries_skipped);
-      increment[ENTRY_EXPIRED]   <= count_ones(entries_expired);
-      increment[TONE_UNANSWERED] <= tones_unanswered;
-      increment[TONE_PASSED]     <= {4'd0, tone_passed};
-      increment[TONE_DROPPED]    <= {4'd0, tone_dropped};
-      increment[PASS_ENDED]      <= {4'd0, pass_ended};
-      increment[SAMPLE_FRAMING]  <= {4'd0, framing_fault};
-      increment[SAMPLE_DROPPED]  <= {4'd0, sample_dropped};
-      increment[LINES_DONE]      <= {4'd0, line_done};
+      event_flags      <= event_inputs;
+      skipped_count    <= count_ones(entries_skipped);
+      expired_count    <= count_ones(entries_expired);
+      unanswered_count <= tones_unanswered;
     end
   end
 
+  assign increment[ERR_MATCHED]     = {4'd0, event_flags[0]};
+  assign increment[ERR_FROZEN]      = {4'd0, event_flags[1]};
+  assign increment[ERR_UNMATCHED]   = {4'd0, event_flags[2]};
+  assign increment[ENTRY_SKIPPED]   = skipped_count;
+  assign increment[ENTRY_EXPIRED]   = expired_count;
+  assign increment[TONE_UNANSWERED] = unanswered_count;
+  assign increment[TONE_PASSED]     = {4'd0, event_flags[3]};
+  assign increment[TONE_DROPPED]    = {4'd0, event_flags[4]};
+  assign increment[PASS_ENDED]      = {4'd0, event_flags[5]};
+  assign increment[SAMPLE_FRAMING]  = {4'd0, event_flags[6]};
+  assign increment[SAMPLE_DROPPED]  = {4'd0, event_flags[7]};
+  assign increment[LINES_DONE]      = {4'd0, event_flags[8]};
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
   always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
       clear[index] = write_enable && (write_address == ADDRESS_COUNTER + 9'(index));
@@ -129,20 +184,43 @@ module ektara_config #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter <= '0;
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (clear[index]) begin
-          counter[index] <= '0;
-        end else if (sum[index][16]) begin
-          counter[index] <= 16'hFFFF;
-        end else begin
-          counter[index] <= sum[index][15:0];
+  for (genvar group = 0; group < GROUPS; group++) begin : g_counter_group
+    logic                         group_change;
+    logic                         group_clk;
+    logic [GROUP_SIZE-1:0][15:0]  group_counter;
+
+    always_comb begin
+      group_change = 1'b0;
+      for (int member = 0; member < GROUP_SIZE; member++) begin
+        group_change = group_change || clear[group * GROUP_SIZE + member]
+                       || increment[group * GROUP_SIZE + member] != '0;
+      end
+    end
+
+    ektara_clock_gate u_gate_counters (
+      .clk         (clk),
+      .enable      (group_change || !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_counter <= '0;
+      end else begin
+        for (int member = 0; member < GROUP_SIZE; member++) begin
+          if (clear[group * GROUP_SIZE + member]) begin
+            group_counter[member] <= '0;
+          end else if (sum[group * GROUP_SIZE + member][16]) begin
+            group_counter[member] <= 16'hFFFF;
+          end else begin
+            group_counter[member] <= sum[group * GROUP_SIZE + member][15:0];
+          end
         end
       end
     end
+
+    assign counter[group * GROUP_SIZE +: GROUP_SIZE] = group_counter;
   end
 
   // ==========================================================================

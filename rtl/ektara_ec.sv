@@ -109,6 +109,7 @@ module ektara_ec #(
   logic             body_waiting;
   logic             body_active;
   logic             load_done;
+  logic             load_zero;
   logic             framing_fault;
   logic             sample_dropped;
   logic             fe_tail_rd_en;
@@ -134,13 +135,14 @@ module ektara_ec #(
   logic [1:0][31:0] fft_work_wr_data;
 
   // kernel engine
-  logic             slice_clock_enable;
+  logic [2:0]       slice_clock_enable;
   logic [1:0]       kernel_work_rd_en;
   logic [1:0][8:0]  kernel_work_rd_addr;
   logic             pass_start;
   logic [2:0]       pass_start_line;
   logic [3:0]       pass_start_step;
   logic             pass_start_freeze;
+  logic             pass_start_zero;
   logic             pass_active;
   logic [7:0]       lines_waiting;
   logic             next_line_waiting;
@@ -204,21 +206,21 @@ module ektara_ec #(
 
   ektara_clock_gate u_gate_slice_1 (
     .clk         (root_clk),
-    .enable      (slice_clock_enable),
+    .enable      (slice_clock_enable[0]),
     .test_enable (scan_mode),
     .gated_clk   (slice_clk[0])
   );
 
   ektara_clock_gate u_gate_slice_3 (
     .clk         (root_clk),
-    .enable      (slice_clock_enable),
+    .enable      (slice_clock_enable[1]),
     .test_enable (scan_mode),
     .gated_clk   (slice_clk[1])
   );
 
   ektara_clock_gate u_gate_slice_5 (
     .clk         (root_clk),
-    .enable      (slice_clock_enable),
+    .enable      (slice_clock_enable[2]),
     .test_enable (scan_mode),
     .gated_clk   (slice_clk[2])
   );
@@ -248,6 +250,7 @@ module ektara_ec #(
     .step_value        (step_value),
     .freeze_value      (freeze_value),
     .load_done         (load_done),
+    .load_zero         (load_zero),
     .body_waiting      (body_waiting),
     .head_free         (head_free),
     .work_free         (work_free),
@@ -258,10 +261,14 @@ module ektara_ec #(
     .pass_start_line   (pass_start_line),
     .pass_start_step   (pass_start_step),
     .pass_start_freeze (pass_start_freeze),
+    .pass_start_zero   (pass_start_zero),
     .pass_active       (pass_active),
     .lines_waiting     (lines_waiting),
     .next_line_waiting (next_line_waiting)
   );
+
+  // The front end does not flag zero lines yet, so every line is transformed.
+  assign load_zero = 1'b0;
 
   // ==========================================================================
   // Units
@@ -365,6 +372,7 @@ module ektara_ec #(
     .pass_start_line    (pass_start_line),
     .pass_start_step    (pass_start_step),
     .pass_start_freeze  (pass_start_freeze),
+    .pass_start_zero    (pass_start_zero),
     .pass_active        (pass_active),
     .lines_waiting      (lines_waiting),
     .next_line_waiting  (next_line_waiting),

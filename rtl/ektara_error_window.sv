@@ -4,6 +4,7 @@
 module ektara_error_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // allocation
   input  logic        allocate,
@@ -30,6 +31,11 @@ module ektara_error_window (
   input  logic [3:0]  residue_tag,
   input  logic [33:0] residue,
 
+  // zero bits of the bases, by kernel
+  input  logic        zero_write,
+  input  logic [3:0]  zero_tag,
+  input  logic [2:0]  zero_value,
+
   // cancelled-tone transfer
   input  logic        transferred,
   input  logic [3:0]  transferred_tag,
@@ -51,6 +57,8 @@ module ektara_error_window (
   output logic [2:0]  update_line,
   output logic [8:0]  update_index,
   output logic [3:0]  update_step,
+  output logic [2:0]  update_zero,
+  output logic [2:0]  pending_nonzero,
 
   // events
   output logic        error_matched,
@@ -109,6 +117,7 @@ module ektara_error_window (
   logic [ENTRIES-1:0][4:0]  age;
   logic [ENTRIES-1:0]       residue_ready;
   logic [ENTRIES-1:0][33:0] value;
+  logic [ENTRIES-1:0][2:0]  zero;
 
   logic [4:0] head;
   logic [4:0] tail;
@@ -257,22 +266,70 @@ module ektara_error_window (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The stored fields of each pair of slots take the clock through a gate
+  // of their own only in the cycles that load them, since most cycles load
+  // none. A pair shares a gate to keep the count of gates in the spine low.
+  logic [ENTRIES-1:0] load_entry;
+  logic [ENTRIES-1:0] load_zero;
+  logic [ENTRIES-1:0] load_residue;
+  logic [ENTRIES-1:0] load_error;
+
+  always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      if (allocate && tail[3:0] == 4'(slot)) begin
-        line[slot]   <= allocate_line;
-        index[slot]  <= allocate_index;
-        step[slot]   <= allocate_step;
-        freeze[slot] <= allocate_freeze;
-      end
-      // A residue waits for its received tone and an error for its update,
-      // never both at once, so they share one field.
-      if (residue_write && residue_tag == 4'(slot)) begin
-        value[slot] <= residue;
-      end else if (matched_one_hot[slot] && hit_any) begin
-        value[slot] <= {2'd0, error_data};
+      load_entry[slot]   = allocate && tail[3:0] == 4'(slot);
+      load_zero[slot]    = zero_write && zero_tag == 4'(slot);
+      load_residue[slot] = residue_write && residue_tag == 4'(slot);
+      load_error[slot]   = matched_one_hot[slot] && hit_any;
+    end
+  end
+
+  for (genvar pair = 0; pair < ENTRIES / 2; pair++) begin : g_pair
+    logic             pair_load;
+    logic             pair_clk;
+    logic [1:0][2:0]  pair_line;
+    logic [1:0][8:0]  pair_index;
+    logic [1:0][3:0]  pair_step;
+    logic [1:0]       pair_freeze;
+    logic [1:0][2:0]  pair_zero;
+    logic [1:0][33:0] pair_value;
+
+    assign pair_load = (load_entry[2 * pair +: 2] | load_zero[2 * pair +: 2] | load_residue[2 * pair +: 2]
+                        | load_error[2 * pair +: 2]) != '0;
+
+    ektara_clock_gate u_gate_pair (
+      .clk         (clk),
+      .enable      (pair_load),
+      .test_enable (scan_mode),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      for (int member = 0; member < 2; member++) begin
+        if (load_entry[2 * pair + member]) begin
+          pair_line[member]   <= allocate_line;
+          pair_index[member]  <= allocate_index;
+          pair_step[member]   <= allocate_step;
+          pair_freeze[member] <= allocate_freeze;
+        end
+        if (load_zero[2 * pair + member]) begin
+          pair_zero[member] <= zero_value;
+        end
+        // A residue waits for its received tone and an error for its update,
+        // never both at once, so they share one field.
+        if (load_residue[2 * pair + member]) begin
+          pair_value[member] <= residue;
+        end else if (load_error[2 * pair + member]) begin
+          pair_value[member] <= {2'd0, error_data};
+        end
       end
     end
+
+    assign line[2 * pair +: 2]   = pair_line;
+    assign index[2 * pair +: 2]  = pair_index;
+    assign step[2 * pair +: 2]   = pair_step;
+    assign freeze[2 * pair +: 2] = pair_freeze;
+    assign zero[2 * pair +: 2]   = pair_zero;
+    assign value[2 * pair +: 2]  = pair_value;
   end
 
   // ==========================================================================
@@ -310,6 +367,15 @@ module ektara_error_window (
   assign update_line  = line[update_tag];
   assign update_index = index[update_tag];
   assign update_step  = step[update_tag];
+  assign update_zero  = zero[update_tag];
+
+  // entries awaiting an update that writes each kernel
+  always_comb begin
+    pending_nonzero = '0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      pending_nonzero = pending_nonzero | ({3{update_pending[slot]}} & ~zero[slot]);
+    end
+  end
 
   // ==========================================================================
   // Events

@@ -3,6 +3,7 @@
 // ============================================================================
 module ektara_ke_cancel (
   input  logic        clk,
+  input  logic        scan_mode,
 
   // F+6: products of the three kernels, received tone if already here
   input  logic        load,
@@ -65,7 +66,17 @@ module ektara_ke_cancel (
   assign offset_real = inject ? 35'(signed'({received[31:16], 15'h3FFF})) : 35'sh3FFF;
   assign offset_imag = inject ? 35'(signed'({received[15:0], 15'h3FFF})) : 35'sh3FFF;
 
-  always_ff @(posedge clk) begin
+  // Both register banks take a gated clock, loaded once a tone slot at most.
+  logic sum_clk;
+
+  ektara_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_mode),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (load) begin
       difference_real <= offset_real - 35'(signed'(linear_real));
       difference_imag <= offset_imag - 35'(signed'(linear_imag));
@@ -83,7 +94,16 @@ module ektara_ke_cancel (
   logic [31:0] held_received;
   logic [33:0] held_residue;
 
-  always_ff @(posedge clk) begin
+  logic late_clk;
+
+  ektara_clock_gate u_gate_late (
+    .clk         (clk),
+    .enable      (late_load),
+    .test_enable (scan_mode),
+    .gated_clk   (late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
     if (late_load) begin
       held_received <= late_received;
       held_residue  <= late_pass ? 34'd0 : late_residue;

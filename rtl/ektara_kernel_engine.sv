@@ -8,7 +8,7 @@ module ektara_kernel_engine #(
   input  logic [2:0]       slice_clk,
   input  logic             rst_n,
   input  logic             scan_mode,
-  output logic             slice_clock_enable,
+  output logic [2:0]       slice_clock_enable,
   input  logic             enable,
   input  logic             sweep_active,
   input  logic [8:0]       sweep_address,
@@ -44,6 +44,7 @@ module ektara_kernel_engine #(
   input  logic [2:0]       pass_start_line,
   input  logic [3:0]       pass_start_step,
   input  logic             pass_start_freeze,
+  input  logic             pass_start_zero,
   output logic             pass_active,
   input  logic [7:0]       lines_waiting,
   input  logic             next_line_waiting,
@@ -183,13 +184,16 @@ module ektara_kernel_engine #(
   logic [2:0]       update_line;
   logic [8:0]       update_index;
   logic [3:0]       update_step;
+  logic [2:0]       update_zero;
+  logic [2:0]       pending_nonzero;
   logic [31:0]      update_error;
   logic [15:0]      update_pending;
   logic [15:0]      update_pending_next;
   logic [15:0]      update_allow;
   logic             update_issue;
+  logic [2:0]       slice_update_issue;
   logic [3:0]       update_shift_step;
-  logic             update_write;
+  logic [2:0]       slice_update_write;
   logic [1:0]       update_pair;
   logic             update_half;
   logic [8:0]       update_address;
@@ -203,10 +207,14 @@ module ektara_kernel_engine #(
   logic             slice_select_half;
   logic             slice_readback_load;
   logic [2:0][31:0] slice_readback_value;
-  logic             fetch_load;
+  logic [2:0]       slice_fetch_load;
   logic [3:0]       fetch_tag;
   logic             linear_load;
   logic [3:0]       linear_tag;
+  logic             zero_write;
+  logic [3:0]       zero_tag;
+  logic [2:0]       zero_value;
+  logic [2:0]       slice_basis_zero;
   logic             cancel_load;
   logic             cancel_inject;
   logic [33:0]      residue;
@@ -224,6 +232,7 @@ module ektara_kernel_engine #(
   ektara_tone_sequencer u_sequencer (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_mode           (scan_mode),
     .enable              (enable),
     .sweep_active        (sweep_active),
     .tx_full             (tx_full),
@@ -259,6 +268,7 @@ module ektara_kernel_engine #(
     .pass_start_line     (pass_start_line),
     .pass_start_step     (pass_start_step),
     .pass_start_freeze   (pass_start_freeze),
+    .pass_start_zero     (pass_start_zero),
     .pass_active         (pass_active),
     .lines_waiting       (lines_waiting),
     .next_line_waiting   (next_line_waiting),
@@ -288,12 +298,15 @@ module ektara_kernel_engine #(
     .update_line         (update_line),
     .update_index        (update_index),
     .update_step         (update_step),
+    .update_zero         (update_zero),
+    .pending_nonzero     (pending_nonzero),
     .update_pending      (update_pending),
     .update_pending_next (update_pending_next),
     .update_allow        (update_allow),
     .update_issue        (update_issue),
+    .slice_update_issue  (slice_update_issue),
     .update_shift_step   (update_shift_step),
-    .update_write        (update_write),
+    .slice_update_write  (slice_update_write),
     .update_pair         (update_pair),
     .update_half         (update_half),
     .update_address      (update_address),
@@ -309,10 +322,14 @@ module ektara_kernel_engine #(
     .slice_select_half   (slice_select_half),
     .slice_readback_load (slice_readback_load),
     .slice_readback_value(slice_readback_value),
-    .fetch_load          (fetch_load),
+    .slice_fetch_load    (slice_fetch_load),
     .fetch_tag           (fetch_tag),
     .linear_load         (linear_load),
     .linear_tag          (linear_tag),
+    .zero_write          (zero_write),
+    .zero_tag            (zero_tag),
+    .zero_value          (zero_value),
+    .slice_basis_zero    (slice_basis_zero),
     .slice_clock_enable  (slice_clock_enable),
     .cancel_load         (cancel_load),
     .cancel_inject       (cancel_inject),
@@ -341,6 +358,7 @@ module ektara_kernel_engine #(
   ektara_error_window u_window (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_mode           (scan_mode),
     .allocate            (window_allocate),
     .allocate_line       (allocate_line),
     .allocate_index      (allocate_index),
@@ -362,6 +380,9 @@ module ektara_kernel_engine #(
     .residue_write       (residue_write),
     .residue_tag         (residue_tag),
     .residue             (residue),
+    .zero_write          (zero_write),
+    .zero_tag            (zero_tag),
+    .zero_value          (zero_value),
     .transferred         (transferred),
     .transferred_tag     (transferred_tag),
     .error_valid         (error_valid),
@@ -378,6 +399,8 @@ module ektara_kernel_engine #(
     .update_line         (update_line),
     .update_index        (update_index),
     .update_step         (update_step),
+    .update_zero         (update_zero),
+    .pending_nonzero     (pending_nonzero),
     .error_matched       (error_matched),
     .error_frozen        (error_frozen),
     .error_unmatched     (error_unmatched),
@@ -394,6 +417,7 @@ module ektara_kernel_engine #(
 
   ektara_basis_split u_basis_split (
     .clk           (clk),
+    .scan_mode     (scan_mode),
     .capture_first (split_capture),
     .bank_first    (split_bank_first),
     .bank_second   (split_bank_second),
@@ -407,6 +431,7 @@ module ektara_kernel_engine #(
 
   ektara_ke_cancel u_cancel (
     .clk            (clk),
+    .scan_mode      (scan_mode),
     .load           (cancel_load),
     .linear_real    (cancel_real[0]),
     .linear_imag    (cancel_imag[0]),
@@ -448,16 +473,17 @@ module ektara_kernel_engine #(
     .basis_load      (linear_load),
     .basis_tag       (linear_tag),
     .basis_value     (tx_data),
-    .fetch_load      (fetch_load),
+    .fetch_load      (slice_fetch_load[0]),
     .fetch_tag       (fetch_tag),
     .fetch_basis     (32'd0),
     .cancel_real     (cancel_real[0]),
     .cancel_imag     (cancel_imag[0]),
-    .update_issue    (update_issue),
+    .basis_zero      (slice_basis_zero[0]),
+    .update_issue    (slice_update_issue[0]),
     .update_tag      (update_tag),
     .update_error    (update_error),
     .update_step     (update_shift_step),
-    .update_write    (update_write),
+    .update_write    (slice_update_write[0]),
     .update_pair     (update_pair),
     .update_half     (update_half),
     .update_address  (update_address)
@@ -476,19 +502,20 @@ module ektara_kernel_engine #(
     .select_half     (slice_select_half),
     .readback_load   (slice_readback_load),
     .readback_value  (slice_readback_value[1]),
-    .basis_load      (fetch_load),
+    .basis_load      (slice_fetch_load[1]),
     .basis_tag       (fetch_tag),
     .basis_value     (basis_third),
-    .fetch_load      (fetch_load),
+    .fetch_load      (slice_fetch_load[1]),
     .fetch_tag       (fetch_tag),
     .fetch_basis     (basis_third),
     .cancel_real     (cancel_real[1]),
     .cancel_imag     (cancel_imag[1]),
-    .update_issue    (update_issue),
+    .basis_zero      (slice_basis_zero[1]),
+    .update_issue    (slice_update_issue[1]),
     .update_tag      (update_tag),
     .update_error    (update_error),
     .update_step     (update_shift_step),
-    .update_write    (update_write),
+    .update_write    (slice_update_write[1]),
     .update_pair     (update_pair),
     .update_half     (update_half),
     .update_address  (update_address)
@@ -507,19 +534,20 @@ module ektara_kernel_engine #(
     .select_half     (slice_select_half),
     .readback_load   (slice_readback_load),
     .readback_value  (slice_readback_value[2]),
-    .basis_load      (fetch_load),
+    .basis_load      (slice_fetch_load[2]),
     .basis_tag       (fetch_tag),
     .basis_value     (basis_fifth),
-    .fetch_load      (fetch_load),
+    .fetch_load      (slice_fetch_load[2]),
     .fetch_tag       (fetch_tag),
     .fetch_basis     (basis_fifth),
     .cancel_real     (cancel_real[2]),
     .cancel_imag     (cancel_imag[2]),
-    .update_issue    (update_issue),
+    .basis_zero      (slice_basis_zero[2]),
+    .update_issue    (slice_update_issue[2]),
     .update_tag      (update_tag),
     .update_error    (update_error),
     .update_step     (update_shift_step),
-    .update_write    (update_write),
+    .update_write    (slice_update_write[2]),
     .update_pair     (update_pair),
     .update_half     (update_half),
     .update_address  (update_address)
@@ -533,6 +561,7 @@ module ektara_kernel_engine #(
   ) u_config (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_mode        (scan_mode),
     .write_enable     (config_write),
     .write_address    (config_address),
     .write_data       (config_data),

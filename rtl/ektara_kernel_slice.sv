@@ -35,6 +35,7 @@ module ektara_kernel_slice #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [32:0] cancel_real,
   output logic [32:0] cancel_imag,
+  output logic        basis_zero,
 
   // updates
   input  logic        update_issue,
@@ -206,6 +207,8 @@ module ektara_kernel_slice #(
   logic signed [31:0] product_ri;
   logic signed [31:0] product_ir;
   logic               product_update;
+  logic               operand_live;
+  logic               product_live;
   logic signed [32:0] combined_real;
   logic signed [32:0] combined_imag;
 
@@ -227,6 +230,9 @@ module ektara_kernel_slice #(
     end
   end
 
+  // for the zero bit of the fetched basis, read in F+4
+  assign basis_zero = operand_y == '0;
+
   assign x_real = operand_x[31:16];
   assign x_imag = operand_x[15:0];
   assign y_real = operand_y[31:16];
@@ -240,8 +246,23 @@ module ektara_kernel_slice #(
     product_update <= operand_update;
   end
 
+  // The clock runs one cycle past every product, which clears it, so a
+  // slice that was closed for a fetch holds zero here and adds nothing to C.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_live <= 1'b0;
+      product_live <= 1'b0;
+    end else begin
+      operand_live <= fetch_load || update_issue;
+      product_live <= operand_live;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (product_update) begin
+    if (!product_live) begin
+      combined_real <= '0;
+      combined_imag <= '0;
+    end else if (product_update) begin
       combined_real <= 33'(product_rr) + 33'(product_ii);
       combined_imag <= 33'(product_ir) - 33'(product_ri);
     end else begin

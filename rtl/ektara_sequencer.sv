@@ -1,7 +1,11 @@
 // ============================================================================
 // ektara_sequencer.sv  line hand-offs from front end to tone pass
 // ============================================================================
-module ektara_sequencer (
+module ektara_sequencer #(
+  // cycles that fft_busy and fft_head_busy stay high after fft_start
+  parameter int FFT_CYCLES      = 1130,
+  parameter int FFT_HEAD_CYCLES = 496
+) (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -12,6 +16,7 @@ module ektara_sequencer (
   input  logic [3:0] step_value,
   input  logic [7:0] freeze_value,
   input  logic       load_done,
+  input  logic       load_zero,
   input  logic       body_waiting,
   output logic       head_free,
   output logic       work_free,
@@ -24,6 +29,7 @@ module ektara_sequencer (
   output logic [2:0] pass_start_line,
   output logic [3:0] pass_start_step,
   output logic       pass_start_freeze,
+  output logic       pass_start_zero,
   input  logic       pass_active,
   output logic [7:0] lines_waiting,
   output logic       next_line_waiting
@@ -39,17 +45,21 @@ module ektara_sequencer (
 
   memory_state_t memory_state;
 
-  logic       older_valid;
-  logic [2:0] older_line;
-  logic [3:0] older_step;
-  logic       older_freeze;
-  logic       newer_valid;
-  logic [2:0] newer_line;
-  logic [3:0] newer_step;
-  logic       newer_freeze;
-  logic       start_freeze;
-  logic       head_unread;
-  logic       fft_taken;
+  logic        older_valid;
+  logic [2:0]  older_line;
+  logic [3:0]  older_step;
+  logic        older_freeze;
+  logic        newer_valid;
+  logic [2:0]  newer_line;
+  logic [3:0]  newer_step;
+  logic        newer_freeze;
+  logic        start_freeze;
+  logic        head_unread;
+  logic        fft_taken;
+  logic        line_zero;
+  logic [10:0] fft_count;
+  logic        fft_running;
+  logic        fft_head_running;
 
   // working memory owner
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,7 +76,7 @@ module ektara_sequencer (
           memory_state <= MEMORY_FFT;
         end
         MEMORY_FFT: begin
-          if (!fft_busy) begin
+          if (!fft_running) begin
             memory_state <= MEMORY_PASS_START;
           end
         end
@@ -85,7 +95,45 @@ module ektara_sequencer (
     end
   end
 
-  assign fft_start  = (memory_state == MEMORY_FFT_START);
+  // --------------------------------------------------------------------------
+  // Zero lines
+  // --------------------------------------------------------------------------
+  // A line whose samples were all zero gets no fft_start, so the FFT's root
+  // gate stays closed. A count on this ungated clock stands in for the FFT's
+  // busy and head_busy, so the line's pass starts in the cycle it would have
+  // after a full transform. The count runs for every line, and the
+  // assertion below holds it to the FFT for the lines that do transform.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_zero <= 1'b0;
+    end else if (memory_state == MEMORY_IDLE && load_done) begin
+      line_zero <= load_zero;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fft_count <= 11'd0;
+    end else if (memory_state == MEMORY_FFT_START) begin
+      fft_count <= 11'd0;
+    end else if (memory_state == MEMORY_FFT) begin
+      fft_count <= fft_count + 11'd1;
+    end
+  end
+
+  assign fft_running      = line_zero ? fft_count < 11'(FFT_CYCLES) : fft_busy;
+  assign fft_head_running = line_zero ? fft_count < 11'(FFT_HEAD_CYCLES) : fft_head_busy;
+
+  always_ff @(posedge clk) begin
+    if (memory_state == MEMORY_FFT && !line_zero) begin
+      assert (fft_busy == (fft_count < 11'(FFT_CYCLES)));
+      assert (fft_head_busy == (fft_count < 11'(FFT_HEAD_CYCLES)));
+    end
+  end
+
+  assign fft_start       = (memory_state == MEMORY_FFT_START) && !line_zero;
+  assign pass_start_zero = line_zero;
+
   assign pass_start = (memory_state == MEMORY_PASS_START);
   assign fft_taken  = (memory_state == MEMORY_FFT)
                     | (memory_state == MEMORY_PASS_START)
@@ -101,7 +149,7 @@ module ektara_sequencer (
       head_unread <= 1'b0;
     end else if (load_done) begin
       head_unread <= 1'b1;
-    end else if (fft_taken && !fft_head_busy) begin
+    end else if (fft_taken && !fft_head_running) begin
       head_unread <= 1'b0;
     end
   end

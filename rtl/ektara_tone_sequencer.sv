@@ -4,6 +4,7 @@
 module ektara_tone_sequencer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic             enable,
   input  logic             sweep_active,
 
@@ -47,6 +48,7 @@ module ektara_tone_sequencer (
   input  logic [2:0]       pass_start_line,
   input  logic [3:0]       pass_start_step,
   input  logic             pass_start_freeze,
+  input  logic             pass_start_zero,
   output logic             pass_active,
   input  logic [7:0]       lines_waiting,
   input  logic             next_line_waiting,
@@ -80,12 +82,15 @@ module ektara_tone_sequencer (
   input  logic [2:0]       update_line,
   input  logic [8:0]       update_index,
   input  logic [3:0]       update_step,
+  input  logic [2:0]       update_zero,
+  input  logic [2:0]       pending_nonzero,
   input  logic [15:0]      update_pending,
   input  logic [15:0]      update_pending_next,
   output logic [15:0]      update_allow,
   output logic             update_issue,
+  output logic [2:0]       slice_update_issue,
   output logic [3:0]       update_shift_step,
-  output logic             update_write,
+  output logic [2:0]       slice_update_write,
   output logic [1:0]       update_pair,
   output logic             update_half,
   output logic [8:0]       update_address,
@@ -105,11 +110,15 @@ module ektara_tone_sequencer (
   output logic             slice_select_half,
   output logic             slice_readback_load,
   input  logic [2:0][31:0] slice_readback_value,
-  output logic             fetch_load,
+  output logic [2:0]       slice_fetch_load,
   output logic [3:0]       fetch_tag,
   output logic             linear_load,
   output logic [3:0]       linear_tag,
-  output logic             slice_clock_enable,
+  output logic             zero_write,
+  output logic [3:0]       zero_tag,
+  output logic [2:0]       zero_value,
+  input  logic [2:0]       slice_basis_zero,
+  output logic [2:0]       slice_clock_enable,
 
   // cancellation
   output logic             cancel_load,
@@ -142,9 +151,11 @@ module ektara_tone_sequencer (
   logic [2:0] pass_line;
   logic [3:0] pass_step;
   logic       pass_freeze;
+  logic       pass_zero;
   logic [2:0] fetch_line;
   logic [3:0] fetch_step;
   logic       fetch_freeze;
+  logic       fetch_zero;
   logic       tx_fetch_line;
 
   // ==========================================================================
@@ -192,6 +203,7 @@ module ektara_tone_sequencer (
   assign fetch_line    = pass_start ? pass_start_line : pass_line;
   assign fetch_step    = pass_start ? pass_start_step : pass_step;
   assign fetch_freeze  = pass_start ? pass_start_freeze : pass_freeze;
+  assign fetch_zero    = pass_start ? pass_start_zero : pass_zero;
   assign tx_fetch_line = tx_full && tx_kind == KIND_TONE && (pass_active || pass_start)
                          && tx_line == fetch_line;
 
@@ -374,6 +386,7 @@ module ektara_tone_sequencer (
       pass_line   <= '0;
       pass_step   <= '0;
       pass_freeze <= 1'b0;
+      pass_zero   <= 1'b0;
       idle_count  <= '0;
     end else begin
       if (pass_start) begin
@@ -381,6 +394,7 @@ module ektara_tone_sequencer (
         pass_line   <= pass_start_line;
         pass_step   <= pass_start_step;
         pass_freeze <= pass_start_freeze;
+        pass_zero   <= pass_start_zero;
       end else if (pass_end) begin
         pass_active <= 1'b0;
       end
@@ -403,8 +417,15 @@ module ektara_tone_sequencer (
   logic [FETCH_STAGES-1:0] bank_first;
   logic [FETCH_STAGES-1:0] bank_second;
   logic [FETCH_STAGES-1:0][2:0] stage_line;
+  logic [FETCH_STAGES-1:0][2:0] stage_open;
+  logic [2:0]  fetch_open;
   logic [8:0]  second_word;
   logic        stage_consumed;
+
+  // A slice takes part in a fetch only with a basis that may be nonzero:
+  // slice 1 with a nonzero transmit tone, slices 3 and 5 outside a line
+  // whose samples were all zero. X3 and X5 are known too late to decide.
+  assign fetch_open = {!fetch_zero, !fetch_zero, tx_data != '0};
 
   assign bin_first  = {1'b0, tx_index};
   assign bin_second = 10'd0 - bin_first;
@@ -423,10 +444,22 @@ module ektara_tone_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data of the fetch, read-back and update pipelines move only while
+  // a request is in flight, so each takes a gated clock.
+  logic fetch_clk;
+
+  ektara_clock_gate u_gate_fetch (
+    .clk         (clk),
+    .enable      (fetch_take || stage_valid != '0),
+    .test_enable (scan_mode),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (fetch_take) begin
       stage_tag[0]   <= window_tail_tag;
       stage_line[0]  <= fetch_line;
+      stage_open[0]  <= fetch_open;
       bank_first[0]  <= bin_first[5] ^ bin_first[0];
       bank_second[0] <= bin_second[5] ^ bin_second[0];
       second_word    <= {bin_second[4:0], bin_second[9:6]};
@@ -434,6 +467,7 @@ module ektara_tone_sequencer (
     for (int stage = 1; stage < FETCH_STAGES; stage++) begin
       stage_tag[stage]   <= stage_tag[stage - 1];
       stage_line[stage]  <= stage_line[stage - 1];
+      stage_open[stage]  <= stage_open[stage - 1];
       bank_first[stage]  <= bank_first[stage - 1];
       bank_second[stage] <= bank_second[stage - 1];
     end
@@ -453,27 +487,33 @@ module ektara_tone_sequencer (
     end else begin
       work_rd_en   <= '0;
       work_rd_addr <= '0;
-      if (fetch_take) begin
+      // the working memory is not read for a zero line
+      if (fetch_take && !fetch_zero) begin
         work_rd_en[bin_first[5] ^ bin_first[0]]   <= 1'b1;
         work_rd_addr[bin_first[5] ^ bin_first[0]] <= {bin_first[4:0], bin_first[9:6]};
-      end else if (stage_valid[0] && !pass_end) begin
+      end else if (stage_valid[0] && stage_open[0][1] && !pass_end) begin
         work_rd_en[bank_second[0]]   <= 1'b1;
         work_rd_addr[bank_second[0]] <= second_word;
       end
     end
   end
 
-  assign split_capture     = stage_valid[2];
+  assign split_capture     = stage_valid[2] && stage_open[2][1];
   assign split_bank_first  = bank_first[2];
   assign split_bank_second = bank_second[3];
 
-  assign fetch_load = stage_valid[3];
-  assign fetch_tag  = stage_tag[3];
+  assign slice_fetch_load = stage_valid[3] ? stage_open[3] : 3'b000;
+  assign fetch_tag        = stage_tag[3];
 
   // The transmit tone stays in its port register in F, so the linear basis
   // is stored from there.
-  assign linear_load = stage_valid[0];
+  assign linear_load = stage_valid[0] && stage_open[0][0];
   assign linear_tag  = stage_tag[0];
+
+  // one zero bit per kernel, once the slices hold the bases (F+4)
+  assign zero_write = stage_valid[4];
+  assign zero_tag   = stage_tag[4];
+  assign zero_value = ~stage_open[4] | slice_basis_zero;
 
   assign cancel_load   = stage_valid[6];
   assign cancel_inject = rx_cancel_early;
@@ -511,7 +551,16 @@ module ektara_tone_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic readback_clk;
+
+  ektara_clock_gate u_gate_readback (
+    .clk         (clk),
+    .enable      (read_take || readback_valid[3:0] != '0),
+    .test_enable (scan_mode),
+    .gated_clk   (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk) begin
     if (read_take) begin
       readback_register[0] <= tx_kind == KIND_REGISTER;
       readback_kernel[0]   <= tx_data[1:0];
@@ -547,7 +596,7 @@ module ektara_tone_sequencer (
     slice_read_request = '0;
     slice_read_pair    = fetch_line[2:1];
     if (fetch_take) begin
-      slice_read_request = 3'b111;
+      slice_read_request = fetch_open;
     end else if (coefficient_take && tx_data[1:0] != 2'd3) begin
       slice_read_request = 3'(1) << tx_data[1:0];
       slice_read_pair    = tx_line[2:1];
@@ -568,9 +617,15 @@ module ektara_tone_sequencer (
   logic [3:0] update_step_early;
   logic [2:0] update_line_late;
   logic [8:0] update_index_late;
+  logic [2:0] update_zero_early;
+  logic [2:0] update_zero_late;
+  logic       update_write;
 
   assign update_issue = enable && update_ready && phase_a
                         && (!barrier_active || barrier_mask[update_tag]);
+
+  // a kernel whose basis was zero keeps its coefficient, so it is not written
+  assign slice_update_issue = update_issue ? ~update_zero : 3'b000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -580,20 +635,32 @@ module ektara_tone_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic update_clk;
+
+  ektara_clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (update_issue || update_stage_valid[1]),
+    .test_enable (scan_mode),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     if (update_issue) begin
       update_line_early  <= update_line;
       update_index_early <= update_index;
       update_step_early  <= update_step;
+      update_zero_early  <= update_zero;
     end
     if (update_stage_valid[1]) begin
       update_line_late  <= update_line_early;
       update_index_late <= update_index_early;
       update_shift_step <= update_step_early;
+      update_zero_late  <= update_zero_early;
     end
   end
 
-  assign update_write   = update_stage_valid[3];
+  assign update_write       = update_stage_valid[3];
+  assign slice_update_write = update_write ? ~update_zero_late : 3'b000;
 
   assign engine_idle = stage_valid == '0 && readback_valid == '0 && update_stage_valid == '0
                        && !update_ready && update_pending == '0 && !emit_valid;
@@ -670,21 +737,47 @@ module ektara_tone_sequencer (
   end
 
   // ==========================================================================
-  // Slice clock
+  // Slice clocks
   // ==========================================================================
-  // Every term is a flop, and the trailing cycle lets the macro enables fall
-  // before the clock stops.
-  logic slice_activity;
-  logic slice_trail;
-  logic sweep_trail;
+  // Each slice runs from the cycle a request could be taken until its
+  // pipeline is empty: fetch from F-1 to F+6 (F+6 clears its product),
+  // read-back from the take to the capture, update from the pending entry
+  // to the write. Every term is a flop, and the trailing cycle lets the
+  // macro enables fall before the clock stops.
+  logic [2:0] tone_waiting;
+  logic [2:0] read_waiting;
+  logic [2:0] fetch_busy;
+  logic [2:0] readback_busy;
+  logic [2:0] update_busy;
+  logic [2:0] slice_activity;
+  logic [2:0] slice_trail;
+  logic       sweep_trail;
 
-  assign slice_activity = sweep_active || sweep_trail || tx_full || stage_valid != '0
-                          || readback_valid != '0 || update_stage_valid != '0
-                          || update_pending != '0;
+  always_comb begin
+    for (int kernel = 0; kernel < 3; kernel++) begin
+      tone_waiting[kernel]  = tx_full && tx_kind == KIND_TONE && fetch_open[kernel];
+      read_waiting[kernel]  = tx_full && tx_kind == KIND_COEFFICIENT && tx_data[1:0] == 2'(kernel);
+      fetch_busy[kernel]    = 1'b0;
+      readback_busy[kernel] = 1'b0;
+      for (int stage = 0; stage < FETCH_STAGES - 1; stage++) begin
+        fetch_busy[kernel] = fetch_busy[kernel] || (stage_valid[stage] && stage_open[stage][kernel]);
+      end
+      for (int stage = 0; stage < 4; stage++) begin
+        readback_busy[kernel] = readback_busy[kernel]
+                                || (readback_valid[stage] && !readback_register[stage]
+                                    && readback_kernel[stage] == 2'(kernel));
+      end
+      update_busy[kernel] = ((update_stage_valid[0] || update_stage_valid[1]) && !update_zero_early[kernel])
+                            || ((update_stage_valid[2] || update_stage_valid[3]) && !update_zero_late[kernel]);
+    end
+  end
+
+  assign slice_activity = {3{sweep_active || sweep_trail}} | tone_waiting | read_waiting | fetch_busy
+                          | readback_busy | update_busy | pending_nonzero;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slice_trail <= 1'b0;
+      slice_trail <= '0;
       sweep_trail <= 1'b0;
     end else begin
       slice_trail <= slice_activity;
@@ -692,7 +785,7 @@ module ektara_tone_sequencer (
     end
   end
 
-  assign slice_clock_enable = slice_activity || slice_trail;
+  assign slice_clock_enable = slice_activity | slice_trail;
 
   // ==========================================================================
   // Checks

@@ -2,7 +2,8 @@
 # ============================================================================
 # run_fft_test.py  FFT unit test against the reference model
 # ============================================================================
-"""Build the FFT testbench, run the transform cases and compare every word.
+"""Build the FFT testbench, run the transform cases and compare every word,
+then run the sequencer bench, which hands zero and transformed lines to the FFT.
 
 Exit status: 0 when every check passed, 1 on a mismatch or a failed check,
 2 when the test could not run.
@@ -30,6 +31,7 @@ RTL_FILES = [
     "ektara_fft_path.sv",
     "ektara_fft.sv",
 ]
+SEQUENCER_FILES = ["ektara_sequencer.sv"]
 SRAM_FILES = [
     "RM_IHPSG13_2P_512x32_c2_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
@@ -52,7 +54,15 @@ MUTANTS = {
     "no_stagger": ("ektara_fft.sv",
                    "localparam int STAGGER         = 8;",
                    "localparam int STAGGER         = 1;"),
+    # caught by the sequencer bench and its assertion
+    "short_fft_stand_in": ("ektara_sequencer.sv",
+                           "parameter int FFT_CYCLES      = 1130,",
+                           "parameter int FFT_CYCLES      = 1129,"),
+    "zero_line_starts_fft": ("ektara_sequencer.sv",
+                             "assign fft_start       = (memory_state == MEMORY_FFT_START) && !line_zero;",
+                             "assign fft_start       = (memory_state == MEMORY_FFT_START);"),
 }
+SEQUENCER_PASS = "sequencer bench: 6 lines, 0 failed checks"
 
 
 # ============================================================================
@@ -140,10 +150,43 @@ def build(rtl_dir, build_dir, sram_dir):
     return object_dir / "fft_sim"
 
 
+def build_sequencer(rtl_dir, build_dir, sram_dir):
+    object_dir = build_dir / "sequencer_obj"
+    command = [
+        "verilator", "--binary", "--timing", "-j", "4", "--assert",
+        "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
+        "--top-module", "sequencer_tb", "-Mdir", str(object_dir), "-o", "sequencer_sim",
+        *[str(rtl_dir / name) for name in SEQUENCER_FILES + RTL_FILES],
+        str(ROOT / "rtl" / "ektara_sram_dual.sv"),
+        *[str(sram_dir / name) for name in SRAM_FILES],
+        str(HERE / "sequencer_tb.sv"),
+    ]
+    result = run(command, stdout=subprocess.DEVNULL)
+    if result.returncode != 0:
+        return None
+    return object_dir / "sequencer_sim"
+
+
+def run_sequencer(binary):
+    try:
+        result = run([str(binary)], timeout=SIMULATION_TIMEOUT, capture_output=True, text=True)
+    except subprocess.TimeoutExpired:
+        print("sequencer bench timed out")
+        return False
+    lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
+    print("\n".join(lines))
+    if result.returncode != 0 or SEQUENCER_PASS not in lines:
+        print(f"sequencer bench failed with status {result.returncode}")
+        return False
+    return True
+
+
 def lint():
     command = ["verilator", "--lint-only", "-Wall", "--top-module", "ektara_fft",
                *[str(ROOT / "rtl" / name) for name in RTL_FILES]]
-    return run(command).returncode == 0
+    sequencer = ["verilator", "--lint-only", "-Wall", "--top-module", "ektara_sequencer",
+                 *[str(ROOT / "rtl" / name) for name in SEQUENCER_FILES]]
+    return run(command).returncode == 0 and run(sequencer).returncode == 0
 
 
 def simulate(binary, build_dir, case_list, idle_gaps):
@@ -263,7 +306,7 @@ def main():
         build_dir = build_dir / f"mutant_{arguments.mutant}"
         rtl_dir = build_dir / "rtl"
         rtl_dir.mkdir(parents=True, exist_ok=True)
-        for name in RTL_FILES:
+        for name in RTL_FILES + SEQUENCER_FILES:
             shutil.copy(ROOT / "rtl" / name, rtl_dir / name)
         file_name, old, new = MUTANTS[arguments.mutant]
         text = (rtl_dir / file_name).read_text()
@@ -289,6 +332,13 @@ def main():
         return 1
     transforms, idle_faults = outcome
     failures += compare(case_list, transforms, idle_faults, arguments.corrupt_expected)
+
+    sequencer = build_sequencer(rtl_dir, build_dir, sram_dir)
+    if sequencer is None:
+        print("sequencer bench build failed")
+        return 2
+    if not run_sequencer(sequencer):
+        failures += 1
 
     print(f"{len(case_list)} transforms, {failures} failed checks")
     return 1 if failures else 0

@@ -61,6 +61,7 @@ class Bench {
     top_->pass_start_line = 0;
     top_->pass_start_step = 0;
     top_->pass_start_freeze = 0;
+    top_->pass_start_zero = 0;
     top_->lines_waiting = 0;
     top_->next_line_waiting = 0;
     top_->framing_fault = 0;
@@ -140,14 +141,17 @@ class Bench {
       return true;
     }
     if (command == "pass") {
-      unsigned line, step, freeze;
+      unsigned line, step, freeze, zero = 0;
       words >> line >> step >> freeze;
+      if (!(words >> zero)) zero = 0;
       top_->pass_start = 1;
       top_->pass_start_line = line;
       top_->pass_start_step = step;
       top_->pass_start_freeze = freeze;
+      top_->pass_start_zero = zero;
       Step();
       top_->pass_start = 0;
+      top_->pass_start_zero = 0;
       return true;
     }
     if (command == "tx") {
@@ -245,6 +249,7 @@ class Bench {
       std::string rest;
       std::getline(words, rest);
       std::fprintf(log_, "mark %ld%s\n", edge_, rest.c_str());
+      std::fprintf(log_, "slices %ld %ld %ld %ld\n", edge_, slice_cycles_[0], slice_cycles_[1], slice_cycles_[2]);
       return true;
     }
     std::fprintf(stderr, "harness: unknown command %s\n", command.c_str());
@@ -316,6 +321,9 @@ class Bench {
     unsigned out_index = top_->out_tone_index;
     uint32_t out_data = top_->out_tone_data;
     if (top_->slice_clock_enable) ++slice_clock_cycles_;
+    for (int slice = 0; slice < 3; ++slice) {
+      if ((top_->slice_clock_enable >> slice) & 1) ++slice_cycles_[slice];
+    }
     if (!top_->pass_active && top_->work_read_enable) ++basis_reads_idle_;
     if (top_->scan_mode && top_->slice_macro_request) ++scan_requests_;
     if (top_->scan_mode && top_->macro_pin_enable) ++scan_pin_enables_;
@@ -366,6 +374,7 @@ class Bench {
   long visible_edge_ = -1;
   long last_rx_edge_ = 0;
   long slice_clock_cycles_ = 0;
+  long slice_cycles_[3] = {0, 0, 0};
   long basis_reads_idle_ = 0;
   long scan_requests_ = 0;
   long scan_pin_enables_ = 0;

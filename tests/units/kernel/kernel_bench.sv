@@ -40,13 +40,14 @@ module kernel_bench (
   input  logic [2:0]  pass_start_line,
   input  logic [3:0]  pass_start_step,
   input  logic        pass_start_freeze,
+  input  logic        pass_start_zero,
   output logic        pass_active,
   input  logic [7:0]  lines_waiting,
   input  logic        next_line_waiting,
   input  logic        framing_fault,
   input  logic        sample_dropped,
 
-  output logic        slice_clock_enable,
+  output logic [2:0]  slice_clock_enable,
   output logic [1:0]  work_read_enable,
   output logic        slice_macro_request,
   output logic        macro_pin_enable,
@@ -55,23 +56,31 @@ module kernel_bench (
   output logic [7:0]  freeze_value
 );
 
-  // slice clock gate, latch transparent while the clock is low
-  logic enable_latched;
-  logic gated_clk;
+  // slice clock gates, latch transparent while the clock is low
+  logic [2:0] enable_latched;
+  logic [2:0] gated_clk;
 
   always_latch begin
     if (!clk) begin
-      enable_latched = slice_clock_enable;
+      enable_latched = slice_clock_enable | {3{scan_mode}};
     end
   end
 
-  assign gated_clk = clk & enable_latched;
+  assign gated_clk = {3{clk}} & enable_latched;
 
   // A slice clock edge may be skipped only when no macro access is pending,
   // otherwise the access would slip to whenever the clock runs again.
   slice_clock_settled : assert property (@(posedge clk) disable iff (!rst_n)
-    enable_latched || (u_kernel.u_slice_1.macro_enable == '0 && u_kernel.u_slice_3.macro_enable == '0
-                       && u_kernel.u_slice_5.macro_enable == '0));
+    (enable_latched[0] || u_kernel.u_slice_1.macro_enable == '0)
+    && (enable_latched[1] || u_kernel.u_slice_3.macro_enable == '0)
+    && (enable_latched[2] || u_kernel.u_slice_5.macro_enable == '0));
+
+  // A closed slice holds a zero product, so it adds nothing to a cancelled tone.
+  closed_slice_adds_nothing : assert property (@(posedge clk) disable iff (!rst_n)
+    !u_kernel.cancel_load
+    || ((enable_latched[0] || u_kernel.cancel_real[0] == '0 && u_kernel.cancel_imag[0] == '0)
+        && (enable_latched[1] || u_kernel.cancel_real[1] == '0 && u_kernel.cancel_imag[1] == '0)
+        && (enable_latched[2] || u_kernel.cancel_real[2] == '0 && u_kernel.cancel_imag[2] == '0)));
 
   // macro enables asked for by the slices and seen at the macro pins
   assign slice_macro_request = u_kernel.u_slice_1.macro_enable != '0 || u_kernel.u_slice_3.macro_enable != '0
@@ -115,7 +124,7 @@ module kernel_bench (
     .LANES (4)
   ) u_kernel (
     .clk                (clk),
-    .slice_clk          ({3{gated_clk}}),
+    .slice_clk          (gated_clk),
     .rst_n              (rst_n),
     .scan_mode          (scan_mode),
     .slice_clock_enable (slice_clock_enable),
@@ -151,6 +160,7 @@ module kernel_bench (
     .pass_start_line    (pass_start_line),
     .pass_start_step    (pass_start_step),
     .pass_start_freeze  (pass_start_freeze),
+    .pass_start_zero    (pass_start_zero),
     .pass_active        (pass_active),
     .lines_waiting      (lines_waiting),
     .next_line_waiting  (next_line_waiting),

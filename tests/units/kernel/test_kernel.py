@@ -128,6 +128,8 @@ class Scenario:
         self.image = {}
         self.passes = []
         self.held_beats = []
+        self.clock_probes = []
+        self.pass_tones = {}
 
     def command(self, text):
         self.lines.append(text)
@@ -178,13 +180,18 @@ class Scenario:
 
     # working memory ---------------------------------------------------------
 
-    def load_image(self, limit=32767, zero=False):
+    def load_image(self, limit=32767, zero=False, bins=None):
         self.image = {k: 0 if zero else self.random_word(limit) for k in range(1024)}
+        if bins is not None:
+            self.image = {k: self.random_word(limit) if k in bins else 0 for k in range(1024)}
         for k, word in self.image.items():
             bank, word_address = bank_word(bin_address(k))
             self.command(f"mem {bank} {word_address} {word:08x}")
 
-    def bases(self, tone, linear):
+    def bases(self, tone, linear, zero_line=False):
+        # a line whose samples were all zero has X3 = X5 = 0, whatever the memory holds
+        if zero_line:
+            return [unpack(linear), (0, 0), (0, 0)]
         z_first = unpack(self.image[tone])
         z_second = unpack(self.image[(1024 - tone) % 1024])
         third, fifth = split(z_first, z_second)
@@ -192,8 +199,8 @@ class Scenario:
 
     # one tone ---------------------------------------------------------------
 
-    def tone(self, line, step, freeze, index, linear, received, updated, pending):
-        bases = self.bases(index, linear)
+    def tone(self, line, step, freeze, index, linear, received, updated, pending, zero_line=False):
+        bases = self.bases(index, linear, zero_line)
         fetched = [self.coefficient(kernel, line, index) for kernel in range(3)]
         estimate = [0, 0]
         for kernel in range(3):
@@ -210,9 +217,9 @@ class Scenario:
     # a whole pass of well-behaved tones ---------------------------------------
 
     def normal_pass(self, line, step, freeze, gap_choices, error_delay=16, limit=32767,
-                    readbacks=None, name="pass", values=None, delays=None):
+                    readbacks=None, name="pass", values=None, delays=None, zero_line=False):
         self.command(f"waiting {1 << line:02x}")
-        self.command(f"pass {line} {step} {freeze}")
+        self.command(f"pass {line} {step} {freeze} {int(zero_line)}")
         self.command("waiting 00")
         self.command(f"mark {name} start")
         updates = {}
@@ -225,12 +232,14 @@ class Scenario:
                 received = self.random_word(limit)
                 error = self.random_word(limit)
             gap = gap_choices(index) if callable(gap_choices) else self.random.choice(gap_choices)
-            cancelled, bases, fetched = self.tone(line, step, freeze, index, linear, received, True, updates)
+            cancelled, bases, fetched = self.tone(line, step, freeze, index, linear, received, True, updates,
+                                                  zero_line)
             self.command(f"tx 0 {line} {index} {linear:08x}")
             self.command(f"rx {line} {index} {received:08x} {gap}")
             delay = delays(index) if delays else error_delay
             self.command(f"err {line} {index} {error:08x} {delay}")
             self.expected_tones.append((0, line, index, cancelled, f"{name} tone {index}"))
+            self.pass_tones.setdefault(name, []).append((received, cancelled))
             if freeze:
                 self.counters["ERR_FROZEN"] += 1
             else:
@@ -497,6 +506,53 @@ def scan_section(scenario):
 
 
 # ----------------------------------------------------------------------------
+# Zero bases and slice clocks
+# ----------------------------------------------------------------------------
+
+
+def zero_section(scenario):
+    """Zero bases: a line flagged zero, isolated nonzero tones, read-backs."""
+    s = scenario
+
+    # A line flagged zero, unfrozen, with zero transmit tones. The working
+    # memory holds another line's bins, which must not reach the bases: every
+    # cancelled tone equals its received tone, no slice clock runs, and the
+    # coefficients of line 2 (adapted by passes 1 and 2) stay as they were.
+    s.load_image()
+    s.normal_pass(2, 3, 0, gap_choices=[1, 2], name="zero pass", zero_line=True,
+                  values=lambda index: (0, s.random_word(), s.random_word()))
+    s.clock_probes.append(("zero pass", (0, 1, 2), 0))
+    assert all(received == cancelled for received, cancelled in s.pass_tones["zero pass"])
+    s.read_line(2)
+    s.check_counters()
+
+    # a read-back of the zero line in mid-pass, and of kernel selector 3
+    readbacks = {100: [(0, 2, 50, "before"), (1, 2, 60, "before"), (2, 2, 70, "before")],
+                 300: [(0, 2, 250, "before")]}
+    s.normal_pass(2, 3, 0, gap_choices=[1], name="zero readback pass", zero_line=True, readbacks=readbacks,
+                  values=lambda index: (0, s.random_word(), s.random_word()))
+    s.read_coefficient(3, 2, 9)
+    s.read_line(2, tones=range(0, 512, 9))
+    s.check_counters()
+
+    # Isolated nonzero tones on an unfrozen line that is not flagged: a zero
+    # memory but for bins 100 and 724 (X3 and X5 of tones 100 and 300), and
+    # zero transmit tones but for tones 5, 200, 300 and 511. Slice 1 runs only
+    # around its nonzero tones.
+    linear_tones = (5, 200, 300, 511)
+    s.load_image(bins=(100, 724))
+
+    def isolated_values(index):
+        linear = s.random_word() if index in linear_tones else 0
+        return linear, s.random_word(), s.random_word()
+
+    s.normal_pass(6, 0, 0, gap_choices=[1, 2], name="isolated pass", values=isolated_values)
+    s.clock_probes.append(("isolated pass", (0,), 24 * len(linear_tones)))
+    s.read_line(6)
+    s.check_counters()
+
+
+# ----------------------------------------------------------------------------
 # Whole scenario
 # ----------------------------------------------------------------------------
 
@@ -589,6 +645,7 @@ def build(seed):
 
     admission_section(s)
     negative_section(s)
+    zero_section(s)
     scan_section(s)
 
     # counter clear
@@ -669,7 +726,7 @@ def check(scenario, events):
     windows = [(name, marks[f"{name} start"], marks[f"{name} end"])
                for name in ("pass1", "pass2", "pass3", "burst pass", "tie setup", "tie pass", "fault pass",
                             "timeout pass", "admission pass", "held pass", "claim pass", "negative pass 1",
-                            "negative pass 2")]
+                            "negative pass 2", "zero pass", "zero readback pass", "isolated pass")]
     rx_events = [e for e in events if e[0] == "rx"]
     tx_edges = {}
     for e in events:
@@ -724,6 +781,24 @@ def check(scenario, events):
     else:
         failures.append("timeout pass not observed")
 
+    # slice clock cycles inside a pass, by slice, against a bound
+    slice_counts = {}
+    for e in events:
+        if e[0] == "slices":
+            slice_counts[int(e[1])] = [int(value) for value in e[2:5]]
+    report["clock_probes"] = []
+    for name, slices, bound in scenario.clock_probes:
+        start, end = marks.get(f"{name} start"), marks.get(f"{name} end")
+        if start is None or end is None or start not in slice_counts or end not in slice_counts:
+            failures.append(f"clock probe {name}: no slice counts at its marks")
+            continue
+        for slice_index in slices:
+            cycles = slice_counts[end][slice_index] - slice_counts[start][slice_index]
+            report["clock_probes"].append((name, slice_index, cycles, bound))
+            if cycles > bound:
+                failures.append(f"clock probe {name}: slice {2 * slice_index + 1} clocked {cycles} cycles, "
+                                f"bound {bound}")
+
     final = [e for e in events if e[0] == "final"][0]
     report["final"] = " ".join(final[1:])
     if (int(final[3]), int(final[5]), int(final[7])) != (5, 0x1234, 0x10):
@@ -777,6 +852,8 @@ def main():
     print(f"burst probes, error edge minus read request edge: {report['probes']}")
     print(f"scan mode: {report['scan'][0]} cycles of macro requests, {report['scan'][1]} with an enable at the pins")
     print(f"line 4 coefficients with a part below zero: {report['negative']}")
+    for name, slice_index, cycles, bound in report["clock_probes"]:
+        print(f"{name}: slice {2 * slice_index + 1} clock enabled {cycles} cycles (bound {bound})")
     for failure in failures[:int(__import__("os").environ.get("SHOW", "40"))]:
         print("MISMATCH", failure)
     if failures:
