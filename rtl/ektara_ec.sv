@@ -97,7 +97,7 @@ module ektara_ec #(
   logic        units_enable;
 
   // front end
-  logic             lane_clock_enable;
+  logic [LANES-1:0] lane_clock_enable;
   logic [14:0]      clip_value;
   logic             head_free;
   logic             work_free;
@@ -169,14 +169,14 @@ module ektara_ec #(
 
   ektara_clock_gate u_gate_lane_0 (
     .clk         (root_clk),
-    .enable      (lane_clock_enable),
+    .enable      (lane_clock_enable[0]),
     .test_enable (scan_mode),
     .gated_clk   (lane_clk[0])
   );
 
   ektara_clock_gate u_gate_lane_1 (
     .clk         (root_clk),
-    .enable      (lane_clock_enable),
+    .enable      (lane_clock_enable[1]),
     .test_enable (scan_mode),
     .gated_clk   (lane_clk[1])
   );
@@ -184,14 +184,14 @@ module ektara_ec #(
   if (LANES == 4) begin : g_upper_lanes
     ektara_clock_gate u_gate_lane_2 (
       .clk         (root_clk),
-      .enable      (lane_clock_enable),
+      .enable      (lane_clock_enable[2]),
       .test_enable (scan_mode),
       .gated_clk   (lane_clk[2])
     );
 
     ektara_clock_gate u_gate_lane_3 (
       .clk         (root_clk),
-      .enable      (lane_clock_enable),
+      .enable      (lane_clock_enable[3]),
       .test_enable (scan_mode),
       .gated_clk   (lane_clk[3])
     );
@@ -267,9 +267,6 @@ module ektara_ec #(
     .next_line_waiting (next_line_waiting)
   );
 
-  // The front end does not flag zero lines yet, so every line is transformed.
-  assign load_zero = 1'b0;
-
   // ==========================================================================
   // Units
   // ==========================================================================
@@ -280,6 +277,7 @@ module ektara_ec #(
     .clk               (root_clk),
     .lane_clk          (lane_clk),
     .rst_n             (core_rst_n),
+    .scan_mode         (scan_mode),
     .lane_clock_enable (lane_clock_enable),
     .enable            (units_enable),
     .tx_smp_valid      (tx_smp_valid),
@@ -298,6 +296,7 @@ module ektara_ec #(
     .body_waiting      (body_waiting),
     .body_active       (body_active),
     .load_done         (load_done),
+    .load_zero         (load_zero),
     .framing_fault     (framing_fault),
     .sample_dropped    (sample_dropped),
     .tail_rd_en        (fe_tail_rd_en),

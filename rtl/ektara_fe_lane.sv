@@ -8,56 +8,28 @@ module ektara_fe_lane
   parameter int LANE  = 0
 ) (
   input  logic                               clk,
-  input  logic                               rst_n,
-  output logic                               busy,
 
-  input  logic                               in_valid,
   input  logic                               in_prime,
-  input  logic                               in_phase,
   input  logic signed [15:0]                 in_sample,
   input  logic [14:0]                        clip_value,
   input  logic signed [15:0]                 clip_negative,
+  input  logic [1:0]                         shift,
+  input  logic                               select,
 
   output logic signed [15:0]                 clipped,
-  output logic                               out_valid,
-  output logic                               out_prime,
-  output logic                               out_phase,
   output logic [1:0][BRANCH_SUM_WIDTH+1:0]   out_third,
   output logic [1:0][BRANCH_SUM_WIDTH+1:0]   out_fifth
 );
 
-  localparam int BANKS  = (LANES == 2) ? 2 : 1;
-  localparam int TAPS   = 16;
-  localparam int STAGES = 6;
-  localparam int WIDTH  = BRANCH_SUM_WIDTH + 2;
+  localparam int BANKS = (LANES == 2) ? 2 : 1;
+  localparam int TAPS  = 16;
+  localparam int WIDTH = BRANCH_SUM_WIDTH + 2;
 
   localparam logic signed [31:0] HALF = 32'sd16384;
 
-  // ==========================================================================
-  // Tags
-  // ==========================================================================
-
-  // stage s holds the tags of the sample in flight at that stage
-  logic [STAGES:1] stage_valid;
-  logic [STAGES:1] stage_prime;
-  logic [STAGES:1] stage_phase;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-      stage_prime <= '0;
-      stage_phase <= '0;
-    end else begin
-      stage_valid <= {stage_valid[STAGES-1:1], in_valid};
-      stage_prime <= {stage_prime[STAGES-1:1], in_prime};
-      stage_phase <= {stage_phase[STAGES-1:1], in_phase};
-    end
-  end
-
-  assign busy      = |stage_valid;
-  assign out_valid = stage_valid[STAGES];
-  assign out_prime = stage_prime[STAGES];
-  assign out_phase = stage_phase[STAGES];
+  // The tags of the samples in flight are kept in the front end on the
+  // ungated clock, which asserts shift for a sample in stage 4 of the bank
+  // and select for a bank 1 sample in stage 5.
 
   // ==========================================================================
   // Clip and powers
@@ -136,12 +108,8 @@ module ektara_fe_lane
   logic signed [15:0] history [2][BANKS][TAPS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic shift;
-
-    assign shift = stage_valid[4] & (stage_phase[4] == bank[0]);
-
     always_ff @(posedge clk) begin
-      if (shift) begin
+      if (shift[bank]) begin
         history[0][bank][0] <= power_3_delayed;
         history[1][bank][0] <= power_5;
         for (int tap = 1; tap < TAPS; tap++) begin
@@ -150,6 +118,12 @@ module ektara_fe_lane
         end
       end
     end
+  end
+
+  if (BANKS == 1) begin : g_one_shift
+    logic unused_bank_controls;
+
+    assign unused_bank_controls = shift[1] ^ select;
   end
 
   // ==========================================================================
@@ -260,7 +234,7 @@ module ektara_fe_lane
 
     for (genvar tap = 0; tap < TAPS; tap++) begin : g_operand
       if (BANKS == 2) begin : g_two_banks
-        assign operand[tap] = stage_phase[5] ? history[order][1][TAPS-1-tap] : history[order][0][tap];
+        assign operand[tap] = select ? history[order][1][TAPS-1-tap] : history[order][0][tap];
       end else begin : g_one_bank
         assign operand[tap] = history[order][0][tap];
       end

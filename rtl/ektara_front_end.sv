@@ -9,7 +9,8 @@ module ektara_front_end
   input  logic                  clk,
   input  logic [LANES-1:0]      lane_clk,
   input  logic                  rst_n,
-  output logic                  lane_clock_enable,
+  input  logic                  scan_mode,
+  output logic [LANES-1:0]      lane_clock_enable,
   input  logic                  enable,
 
   input  logic                  tx_smp_valid,
@@ -29,6 +30,7 @@ module ektara_front_end
   output logic                  body_waiting,
   output logic                  body_active,
   output logic                  load_done,
+  output logic                  load_zero,
   output logic                  framing_fault,
   output logic                  sample_dropped,
 
@@ -173,7 +175,7 @@ module ektara_front_end
 
   logic [63:0]      buffer_data [DEPTH];
   logic [2:0]       buffer_line [DEPTH];
-  logic [DEPTH-1:0] buffer_end;
+  logic             buffer_end [DEPTH];
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [2:0]       buffer_count;
@@ -195,12 +197,30 @@ module ektara_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_kept) begin
-      buffer_data[write_pointer] <= port_data;
-      buffer_line[write_pointer] <= port_line;
-      buffer_end[write_pointer]  <= beat_end;
+  // Each register bank that holds its value in idle has a clock gate of its
+  // own and loads whenever the gate opens. One gate serves each entry.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_data;
+    logic [2:0]  entry_line;
+    logic        entry_end;
+
+    ektara_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (beat_kept & (write_pointer == 2'(entry))),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= port_data;
+      entry_line <= port_line;
+      entry_end  <= beat_end;
     end
+
+    assign buffer_data[entry] = entry_data;
+    assign buffer_line[entry] = entry_line;
+    assign buffer_end[entry]  = entry_end;
   end
 
   // ==========================================================================
@@ -410,11 +430,18 @@ module ektara_front_end
   assign body_waiting = (line_state == LINE_RUN) & need_body & ~body_open;
 
   // the clip level is sampled with the line's other settings
-  always_ff @(posedge clk) begin
-    if (line_start) begin
-      clip_level    <= clip_value;
-      clip_negative <= 16'd0 - {1'b0, clip_value};
-    end
+  logic clip_clk;
+
+  ektara_clock_gate u_gate_clip (
+    .clk         (clk),
+    .enable      (line_start),
+    .test_enable (scan_mode),
+    .gated_clk   (clip_clk)
+  );
+
+  always_ff @(posedge clip_clk) begin
+    clip_level    <= clip_value;
+    clip_negative <= 16'd0 - {1'b0, clip_value};
   end
 
   // ==========================================================================
@@ -435,21 +462,40 @@ module ektara_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_pipe[1] && !return_count[0]) begin
-      prime_hold <= tail_rd_data;
-    end
+  logic prime_clk;
+
+  ektara_clock_gate u_gate_prime (
+    .clk         (clk),
+    .enable      (return_pipe[1] & ~return_count[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (prime_clk)
+  );
+
+  always_ff @(posedge prime_clk) begin
+    prime_hold <= tail_rd_data;
   end
 
   // ==========================================================================
   // Lane feed
   // ==========================================================================
 
+  // A clipped sample is zero when its input is zero or, outside priming, when
+  // the clip level is zero.
+  logic [3:0] issue_zero;
+
+  always_comb begin
+    for (int sample = 0; sample < 4; sample++) begin
+      issue_zero[sample] = (issue_data[16*sample +: 16] == 16'd0) | (~issue_prime & (clip_level == 15'd0));
+    end
+  end
+
   logic                      feed_valid;
   logic                      feed_prime;
   logic                      feed_phase;
   logic                      feed_save;
   logic signed [15:0]        feed_sample [LANES];
+  logic                      next_valid;
+  logic [LANES-1:0]          next_zero;
 
   if (LANES == 4) begin : g_feed_four
     // one beat a cycle, but every other cycle from the first saved beat
@@ -464,19 +510,29 @@ module ektara_front_end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (issue_valid) begin
-        feed_prime <= issue_prime;
-        feed_save  <= issue_save;
-        for (int lane = 0; lane < LANES; lane++) begin
-          feed_sample[lane] <= issue_data[16*lane +: 16];
-        end
+    logic feed_clk;
+
+    ektara_clock_gate u_gate_feed (
+      .clk         (clk),
+      .enable      (issue_valid),
+      .test_enable (scan_mode),
+      .gated_clk   (feed_clk)
+    );
+
+    always_ff @(posedge feed_clk) begin
+      feed_prime <= issue_prime;
+      feed_save  <= issue_save;
+      for (int lane = 0; lane < LANES; lane++) begin
+        feed_sample[lane] <= issue_data[16*lane +: 16];
       end
     end
 
     assign feed_phase = 1'b0;
+    assign next_valid = issue_valid;
+    assign next_zero  = issue_zero;
   end else begin : g_feed_two
     logic [31:0] upper_half;
+    logic [1:0]  upper_zero;
 
     // Phases 0 and 1 go first, then phases 3 and 2 with the halves swapped,
     // so that lane 0 serves phases 0 and 3 and lane 1 phases 1 and 2.
@@ -492,19 +548,128 @@ module ektara_front_end
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic feed_clk;
+
+    ektara_clock_gate u_gate_feed (
+      .clk         (clk),
+      .enable      (issue_valid | slot_busy),
+      .test_enable (scan_mode),
+      .gated_clk   (feed_clk)
+    );
+
+    always_ff @(posedge feed_clk) begin
       if (issue_valid) begin
         feed_prime <= issue_prime;
         feed_save  <= issue_save;
         upper_half <= issue_data[63:32];
+        upper_zero <= issue_zero[3:2];
         for (int lane = 0; lane < LANES; lane++) begin
           feed_sample[lane] <= issue_data[16*lane +: 16];
         end
-      end else if (slot_busy) begin
+      end else begin
         for (int lane = 0; lane < LANES; lane++) begin
           feed_sample[lane] <= upper_half[16*(LANES-1-lane) +: 16];
         end
       end
+    end
+
+    assign next_valid = issue_valid | slot_busy;
+    assign next_zero  = issue_valid ? issue_zero[1:0] : {upper_zero[0], upper_zero[1]};
+  end
+
+  // ==========================================================================
+  // Lane activity
+  // ==========================================================================
+
+  // A lane's history is zero once it has taken QUIET zero samples in a row,
+  // 16 for each bank. From then on a zero sample is not clocked through the
+  // lane, its tag marks it idle and its branch sums and clipped value are
+  // taken as zero. The count starts at zero after reset, since the history
+  // flops have no reset, and priming samples count like any other.
+  localparam int QUIET = (LANES == 2) ? 32 : 16;
+
+  logic [LANES-1:0] next_active;
+  logic [LANES-1:0] feed_active;
+  logic [5:0]       quiet_count [LANES];
+  logic             line_zero;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_active[lane] = next_valid & ~(next_zero[lane] & (quiet_count[lane] == 6'(QUIET)));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_active <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        quiet_count[lane] <= 6'd0;
+      end
+    end else begin
+      feed_active <= next_active;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (next_valid && !next_zero[lane]) begin
+          quiet_count[lane] <= 6'd0;
+        end else if (next_valid && quiet_count[lane] != 6'(QUIET)) begin
+          quiet_count[lane] <= quiet_count[lane] + 6'd1;
+        end
+      end
+    end
+  end
+
+  // load_zero: every primed and clipped sample of the line was zero
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_zero <= 1'b0;
+    end else if (line_state == LINE_IDLE && buffer_count != 3'd0) begin
+      line_zero <= 1'b1;
+    end else if (next_valid && next_zero != '1) begin
+      line_zero <= 1'b0;
+    end
+  end
+
+  assign load_zero = line_zero;
+
+  // ==========================================================================
+  // Tags
+  // ==========================================================================
+
+  // stage s holds the tags of the samples in stage s of the lanes
+  localparam int STAGES = 6;
+
+  logic [STAGES:1]  stage_valid;
+  logic [STAGES:1]  stage_prime;
+  logic [STAGES:1]  stage_phase;
+  logic [LANES-1:0] stage_active [1:STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_prime <= '0;
+      stage_phase <= '0;
+      for (int stage = 1; stage <= STAGES; stage++) begin
+        stage_active[stage] <= '0;
+      end
+    end else begin
+      stage_valid <= {stage_valid[STAGES-1:1], feed_valid};
+      stage_prime <= {stage_prime[STAGES-1:1], feed_prime};
+      stage_phase <= {stage_phase[STAGES-1:1], feed_phase};
+      stage_active[1] <= feed_active;
+      for (int stage = 2; stage <= STAGES; stage++) begin
+        stage_active[stage] <= stage_active[stage-1];
+      end
+    end
+  end
+
+  // A lane's clock runs from the cycle its sample is fed until the sample's
+  // branch sums are registered, 6 cycles. The enable is a register, so the
+  // root gate at the die centre sees no logic after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_clock_enable <= '0;
+    end else begin
+      lane_clock_enable <= next_active | feed_active | stage_active[1] | stage_active[2] | stage_active[3]
+                           | stage_active[4];
     end
   end
 
@@ -512,39 +677,32 @@ module ektara_front_end
   // Lanes
   // ==========================================================================
 
-  logic [LANES-1:0]               lane_busy;
-  logic [LANES-1:0]               lane_valid;
-  logic [LANES-1:0]               lane_prime;
-  logic [LANES-1:0]               lane_phase;
   logic signed [15:0]             lane_clipped [LANES];
   logic [1:0][WIDTH-1:0]          lane_third [LANES];
   logic [1:0][WIDTH-1:0]          lane_fifth [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [1:0] shift;
+
+    assign shift[0] = stage_active[4][lane] & ~stage_phase[4];
+    assign shift[1] = stage_active[4][lane] & stage_phase[4];
+
     ektara_fe_lane #(
       .LANES (LANES),
       .LANE  (lane)
     ) u_lane (
       .clk           (lane_clk[lane]),
-      .rst_n         (rst_n),
-      .busy          (lane_busy[lane]),
-      .in_valid      (feed_valid),
       .in_prime      (feed_prime),
-      .in_phase      (feed_phase),
       .in_sample     (feed_sample[lane]),
       .clip_value    (clip_level),
       .clip_negative (clip_negative),
+      .shift         (shift),
+      .select        (stage_phase[5]),
       .clipped       (lane_clipped[lane]),
-      .out_valid     (lane_valid[lane]),
-      .out_prime     (lane_prime[lane]),
-      .out_phase     (lane_phase[lane]),
       .out_third     (lane_third[lane]),
       .out_fifth     (lane_fifth[lane])
     );
   end
-
-  // the lanes run from the cycle a sample is fed until their tags are clear
-  assign lane_clock_enable = feed_valid | (|lane_busy);
 
   // ==========================================================================
   // Branch sums
@@ -552,19 +710,29 @@ module ektara_front_end
 
   // Each lane hands over its branch sums as two carry-save rows, which are
   // added modulo 2^WIDTH with the rounding half, so the write path needs no
-  // adder of its own.
+  // adder of its own. An idle lane adds zero.
   logic                    total_valid;
   logic signed [WIDTH-1:0] total_third;
   logic signed [WIDTH-1:0] total_fifth;
   logic [WIDTH-1:0]        rows_third;
   logic [WIDTH-1:0]        rows_fifth;
+  logic                    total_clk;
+
+  ektara_clock_gate u_gate_total (
+    .clk         (clk),
+    .enable      (stage_valid[STAGES] & ~stage_prime[STAGES]),
+    .test_enable (scan_mode),
+    .gated_clk   (total_clk)
+  );
 
   always_comb begin
     rows_third = '0;
     rows_fifth = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      rows_third = rows_third + lane_third[lane][0] + lane_third[lane][1];
-      rows_fifth = rows_fifth + lane_fifth[lane][0] + lane_fifth[lane][1];
+      if (stage_active[STAGES][lane]) begin
+        rows_third = rows_third + lane_third[lane][0] + lane_third[lane][1];
+        rows_fifth = rows_fifth + lane_fifth[lane][0] + lane_fifth[lane][1];
+      end
     end
   end
 
@@ -573,43 +741,39 @@ module ektara_front_end
       if (!rst_n) begin
         total_valid <= 1'b0;
       end else begin
-        total_valid <= lane_valid[0] & ~lane_prime[0];
+        total_valid <= stage_valid[STAGES] & ~stage_prime[STAGES];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge total_clk) begin
       total_third <= WIDTH'(HALF) + signed'(rows_third);
       total_fifth <= WIDTH'(HALF) + signed'(rows_fifth);
     end
 
-    logic unused_lane_tags;
+    logic unused_phase;
 
-    assign unused_lane_tags = ^{lane_valid[3:1], lane_prime[3:1], lane_phase};
+    assign unused_phase = stage_phase[STAGES];
   end else begin : g_sum_two
     logic signed [WIDTH-1:0] carried_third;
     logic signed [WIDTH-1:0] carried_fifth;
 
     // the second cycle of a beat always follows the first, so its branches
     // are added to the sum of the first cycle
-    assign carried_third = lane_phase[0] ? total_third : WIDTH'(HALF);
-    assign carried_fifth = lane_phase[0] ? total_fifth : WIDTH'(HALF);
+    assign carried_third = stage_phase[STAGES] ? total_third : WIDTH'(HALF);
+    assign carried_fifth = stage_phase[STAGES] ? total_fifth : WIDTH'(HALF);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         total_valid <= 1'b0;
       end else begin
-        total_valid <= lane_valid[0] & ~lane_prime[0] & lane_phase[0];
+        total_valid <= stage_valid[STAGES] & ~stage_prime[STAGES] & stage_phase[STAGES];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge total_clk) begin
       total_third <= carried_third + signed'(rows_third);
       total_fifth <= carried_fifth + signed'(rows_fifth);
     end
-
-    logic unused_lane_tags;
-
-    assign unused_lane_tags = ^{lane_valid[1], lane_prime[1], lane_phase[1]};
   end
 
   logic unused_total_bits;
@@ -643,6 +807,15 @@ module ektara_front_end
     end
   end
 
+  // an idle lane did not clock its clipped sample, which is zero
+  logic signed [15:0] saved_sample [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      saved_sample[lane] = stage_active[1][lane] ? lane_clipped[lane] : 16'sd0;
+    end
+  end
+
   if (LANES == 4) begin : g_save_four
     logic        second_pending;
     logic [31:0] second_word;
@@ -658,26 +831,16 @@ module ektara_front_end
 
     always_ff @(posedge clk) begin
       if (save_capture) begin
-        second_word <= {lane_clipped[3], lane_clipped[2]};
+        second_word <= {saved_sample[3], saved_sample[2]};
       end
     end
 
     assign save_write = save_capture | second_pending;
-    assign save_word  = second_pending ? second_word : {lane_clipped[1], lane_clipped[0]};
+    assign save_word  = second_pending ? second_word : {saved_sample[1], saved_sample[0]};
   end else begin : g_save_two
-    logic save_swapped;
-
     // the second word of a beat comes from swapped lanes
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        save_swapped <= 1'b0;
-      end else begin
-        save_swapped <= feed_phase;
-      end
-    end
-
     assign save_write = save_capture;
-    assign save_word  = save_swapped ? {lane_clipped[0], lane_clipped[1]} : {lane_clipped[1], lane_clipped[0]};
+    assign save_word  = stage_phase[1] ? {saved_sample[0], saved_sample[1]} : {saved_sample[1], saved_sample[0]};
   end
 
   // ==========================================================================
@@ -738,18 +901,44 @@ module ektara_front_end
   end
 
   // head writes and tail saves are a line apart, so they never meet
-  always_ff @(posedge clk) begin
+  logic tail_clk;
+
+  ektara_clock_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (save_write | head_write),
+    .test_enable (scan_mode),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
     if (save_write) begin
       tail_wr_addr <= {1'b0, line_number, save_count[4:0]};
       tail_wr_data <= save_word;
-    end else if (head_write) begin
+    end else begin
       tail_wr_addr <= {1'b1, write_count[7:0]};
       tail_wr_data <= sample_word;
     end
-    if (body_write) begin
-      work_wr_addr[body_bank] <= write_count[9:1];
-      work_wr_data[body_bank] <= sample_word;
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_work
+    logic        work_clk;
+    logic [8:0]  work_addr;
+    logic [31:0] work_data;
+
+    ektara_clock_gate u_gate_work (
+      .clk         (clk),
+      .enable      (body_write & (body_bank == bank[0])),
+      .test_enable (scan_mode),
+      .gated_clk   (work_clk)
+    );
+
+    always_ff @(posedge work_clk) begin
+      work_addr <= write_count[9:1];
+      work_data <= sample_word;
     end
+
+    assign work_wr_addr[bank] = work_addr;
+    assign work_wr_data[bank] = work_data;
   end
 
 endmodule

@@ -28,6 +28,8 @@ COEFFICIENTS = HALF_TABLE + HALF_TABLE[::-1]
 
 LINE_BEATS = 1024
 LINE_SAMPLES = 4 * LINE_BEATS
+# samples of each beat in the order that each lane takes them
+LANE_ORDER = {4: [[0], [1], [2], [3]], 2: [[0, 3], [1, 2]]}
 TAIL_SAMPLES = 64
 OUTPUTS = 1024
 LINES = 8
@@ -114,12 +116,30 @@ def frame(beats):
     return lines, faults, dropped, placement
 
 
-def process(lines, clips):
+def lane_activity(lanes, counts, samples):
+    """Samples that each lane clocks through; a zero sample is skipped once
+    the lane has taken 16 zero samples a bank in a row."""
+    quiet = 64 // lanes
+    active = [0] * lanes
+    for beat in range(len(samples) // 4):
+        for lane, order in enumerate(LANE_ORDER[lanes]):
+            for position in order:
+                zero = samples[4 * beat + position] == 0
+                if not (zero and counts[lane] == quiet):
+                    active[lane] += 1
+                counts[lane] = min(counts[lane] + 1, quiet) if zero else 0
+    return active
+
+
+def process(lines, clips, lanes):
     tails = [[0] * TAIL_SAMPLES for _ in range(LINES)]
+    counts = [0] * lanes
     results = []
     for number, (line, level) in enumerate(zip(lines, clips)):
         clipped = [clip(sample, level) for sample in line["samples"]]
         history = tails[line["line"]]
+        load_zero = not any(history) and not any(clipped)
+        active = lane_activity(lanes, counts, history + clipped)
         sequence_third = []
         sequence_fifth = []
         for value in history + clipped:
@@ -132,7 +152,7 @@ def process(lines, clips):
         saved = [word(clipped[-TAIL_SAMPLES + 2 * index + 1], clipped[-TAIL_SAMPLES + 2 * index])
                  for index in range(TAIL_SAMPLES // 2)]
         results.append({"instance": number, "line": line["line"], "clip": level,
-                        "outputs": outputs, "tail": saved})
+                        "outputs": outputs, "tail": saved, "load_zero": load_zero, "active": active})
     return results
 
 
@@ -197,7 +217,22 @@ SATURATION_TARGETS = [32766, 32767, 32768, 40000, -32767, -32768, -32769, -40000
 SATURATION_SPACING = 20
 
 
+def sparse_samples(generator, level, count):
+    """Runs of 10 to 60 beats, each with its own set of zero positions."""
+    samples = []
+    while len(samples) < count:
+        zeros = [generator.random() < 0.5 for _ in range(4)]
+        for _ in range(4 * generator.randint(10, 60)):
+            position = len(samples) % 4
+            samples.append(0 if zeros[position] else draw_sample(generator, "mixed", level))
+    return samples[:count]
+
+
 def line_samples(generator, kind, level, count):
+    if kind == "zero":
+        return [0] * count
+    if kind == "sparse":
+        return sparse_samples(generator, level, count)
     if kind != "saturation":
         return [draw_sample(generator, kind, level) for _ in range(count)]
 
@@ -276,7 +311,7 @@ def busy_windows(case, generator, count):
     return windows
 
 
-def write_files(case, stimulus_path, expected_path, corrupt):
+def write_files(case, stimulus_path, expected_path, corrupt, lanes):
     beats, clips, generator = build(case)
     lines, faults, dropped, placement = frame(beats)
     if len(lines) != len(clips):
@@ -284,7 +319,7 @@ def write_files(case, stimulus_path, expected_path, corrupt):
     # every case must carry -32768 in a kept line
     if not any(sample == -32768 for line in lines for sample in line["samples"]):
         raise ValueError("case has no -32768 sample in a kept line")
-    results = process(lines, clips)
+    results = process(lines, clips, lanes)
     windows = busy_windows(case, generator, len(results))
 
     with open(stimulus_path, "w") as stream:
@@ -308,6 +343,8 @@ def write_files(case, stimulus_path, expected_path, corrupt):
             stream.write(f"line {result['instance']} {result['line']}\n")
             stream.write(" ".join(f"{value:08x}" for value in result["outputs"]) + "\n")
             stream.write(" ".join(f"{value:08x}" for value in result["tail"]) + "\n")
+            stream.write(f"gating {int(result['load_zero'])} " + " ".join(str(count) for count in result["active"])
+                         + "\n")
     return len(results), faults, dropped
 
 
@@ -318,11 +355,12 @@ def main():
     parser.add_argument("expected", type=pathlib.Path)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one bit of one expected sample")
+    parser.add_argument("--lanes", type=int, choices=sorted(LANE_ORDER), default=4)
     arguments = parser.parse_args()
 
     case = json.loads(arguments.case.read_text())
     count, faults, dropped = write_files(case, arguments.stimulus, arguments.expected,
-                                         arguments.corrupt)
+                                         arguments.corrupt, arguments.lanes)
     print(f"{arguments.case.stem}: {count} lines, {faults} framing faults, {dropped} dropped beats")
     return 0
 

@@ -24,6 +24,8 @@ constexpr int kTailWords = 32;
 constexpr int kPrimeReads = 32;
 constexpr long kStallLimit = 50000;
 constexpr int kReportLimit = 12;
+// a lane's clock runs at most this many cycles for each sample it takes
+constexpr long kClockWindow = 6;
 
 struct Beat {
   int gap;
@@ -45,6 +47,8 @@ struct Expected {
   int line;
   std::vector<uint32_t> outputs;
   std::vector<uint32_t> tail;
+  int load_zero;
+  std::vector<long> active;
 };
 
 struct Observed {
@@ -56,6 +60,8 @@ struct Observed {
   bool head_done = false;
   long start_cycle = 0;
   long done_cycle = 0;
+  int load_zero = -1;
+  std::vector<long> lane_on = std::vector<long>(FE_LANES, 0);
 };
 
 // ============================================================================
@@ -123,6 +129,15 @@ bool read_expected(const char* path, long& faults, long& dropped, std::vector<Ex
     if (!read_words(stream, lines[instance].outputs, kOutputs) ||
         !read_words(stream, lines[instance].tail, kTailWords)) {
       return false;
+    }
+    if (!(stream >> keyword >> lines[instance].load_zero) || keyword != "gating") {
+      return false;
+    }
+    lines[instance].active.resize(FE_LANES);
+    for (long& count : lines[instance].active) {
+      if (!(stream >> count)) {
+        return false;
+      }
     }
   }
   return true;
@@ -331,6 +346,7 @@ void Bench::observe() {
       fail("load_done without a line");
     } else {
       observed_[finished_].done_cycle = cycle_;
+      observed_[finished_].load_zero = top_->load_zero;
       finish_line(finished_);
       head_busy_until_ = cycle_ + 1 + schedule_[finished_].head_busy;
       work_busy_until_ = cycle_ + 1 + schedule_[finished_].work_busy;
@@ -350,6 +366,19 @@ void Bench::finish_line(int instance) {
   const Observed& seen = observed_[instance];
   const Expected& want = expected_[instance];
   int reported = 0;
+  if (seen.load_zero != want.load_zero) {
+    fail("line " + std::to_string(instance) + ": load_zero " + std::to_string(seen.load_zero) + ", expected " +
+         std::to_string(want.load_zero));
+  }
+  // a lane clocks each sample it takes, and no zero sample behind a zero history
+  for (int lane = 0; lane < FE_LANES; lane++) {
+    const long on = seen.lane_on[lane];
+    const long active = want.active[lane];
+    if (on < active || on > kClockWindow * active) {
+      fail("line " + std::to_string(instance) + ": lane " + std::to_string(lane) + " clock on " +
+           std::to_string(on) + " cycles for " + std::to_string(active) + " samples that need it");
+    }
+  }
   if (seen.reads != kPrimeReads) {
     fail("line " + std::to_string(instance) + ": " + std::to_string(seen.reads) + " tail reads");
   }
@@ -406,6 +435,7 @@ void Bench::finish_line(int instance) {
 // inputs of this cycle
 void Bench::drive() {
   top_->rst_n = in_reset_ ? 0 : 1;
+  top_->scan_mode = 0;
   top_->enable = enable_ ? 1 : 0;
 
   top_->head_free = head_free_ ? 1 : 0;
@@ -488,13 +518,22 @@ void Bench::edge() {
 
   waiting_with_work_free_ = top_->body_waiting && work_free_;
 
-  // the root gate's latch closes at the rising edge
-  const bool gate = top_->lane_clock_enable;
-  if (gate) {
+  // each lane's root gate latches its enable at the rising edge
+  const unsigned gates = top_->lane_clock_enable & ((1u << FE_LANES) - 1);
+  if (gates != 0) {
     gate_cycles_++;
+    if (in_reset_) {
+      // the enable register is cleared by the first edge in reset
+    } else if (started_ == finished_ || started_ > static_cast<int>(schedule_.size())) {
+      fail("lane clock enabled outside a line");
+    } else {
+      for (int lane = 0; lane < FE_LANES; lane++) {
+        observed_[started_ - 1].lane_on[lane] += (gates >> lane) & 1;
+      }
+    }
   }
   top_->clk = 1;
-  top_->lane_clk = gate ? ((1u << FE_LANES) - 1) : 0;
+  top_->lane_clk = gates;
   top_->eval();
 }
 
@@ -542,6 +581,7 @@ int Bench::run(long expected_faults, long expected_dropped) {
   top_->clk = 0;
   top_->lane_clk = 0;
   top_->rst_n = 0;
+  top_->scan_mode = 0;
   top_->eval();
 
   // reset, then the sweep with enable low
