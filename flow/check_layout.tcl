@@ -431,12 +431,16 @@ proc check_placed {} {
 # Clock gates
 # ============================================================================
 # Scan shift must clock every flop, so each kit clock gate takes its test
-# enable from scan_mode, through buffers at most. A gate without a test
-# enable pin counts as a miss too.
+# enable from scan_mode, through buffers and an even number of inverters at
+# most. A gate without a test enable pin counts as a miss too.
 proc test_enable_source {net} {
+  set inversions 0
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
+        if {$inversions % 2} {
+          return "[$bterm getName] inverted"
+        }
         return [$bterm getName]
       }
     }
@@ -446,8 +450,14 @@ proc test_enable_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
-      return [expr {$driver eq "" ? "undriven" : [$driver getName]}]
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_inv} $master]} {
+      incr inversions
+    } elseif {![regexp {^sg13g2_buf} $master]} {
+      return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
     if {$net eq "NULL"} {
