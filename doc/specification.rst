@@ -123,8 +123,14 @@ are symmetric, ``h[k] = h[63 - k]``. The table gives ``h[0]`` to ``h[31]``.
 In hardware the filter is four polyphase branches of 16 taps. Branch ``r``
 holds ``h[4j + r]`` for ``j`` = 0 to 15 and is fed by samples of phase ``p =
 3 - r``. At 4 lanes, lane ``p`` takes sample ``4b + p`` of each beat and owns
-the branch of that phase for both orders. At 2 lanes a beat takes 2 cycles
-and lane ``q`` serves phases ``q`` and ``q + 2`` in turn. The branch sums are
+the branch of that phase for both orders. At 2 lanes a beat takes 2 cycles,
+lane 0 serves phases 0 and 3 and lane 1 phases 1 and 2. Branch ``3 - r``
+holds branch ``r`` in reverse tap order (``h[4j + 3 - r] = h[4(15 - j) +
+r]``), so each lane has one set of 16 constant products for each order and
+applies its second phase's history in reverse order. The two sample halves
+swap in the second cycle of a beat, and again in the second tail word that
+the beat writes, so the tail map is the same at both widths. Each branch's
+constant products are summed in one carry-save tree, and the branch sums are
 added exactly across lanes before the single rounding above.
 
 3.4 Tail and head buffer
@@ -332,8 +338,8 @@ read the head buffer, since priming and the head-buffer reads of pass 1 share
 the tail macro's read port. Both builds fit the 32,000-cycle symbol period.
 
 The measured figures below come from the bench's workload run (streams at
-full rate, errors after 4 cycles). The FFT takes 1,138 cycles a transform,
-38 more than the budget, because each pass adds 57 cycles of read latency,
+full rate, errors after 4 cycles). The FFT takes 1,130 cycles a transform,
+30 more than the budget, because each pass adds 53 cycles of read latency,
 stagger and pipeline to its 512 cycles.
 
 .. table:: Measured cycles per symbol of 8 lines
@@ -341,8 +347,8 @@ stagger and pipeline to its 512 cycles.
    ======== ============= =========================================
    LANES    symbol_cycles Run
    ======== ============= =========================================
-   2        29,840        ``make bench`` and ``make bench-lanes2``, commit 9b72ce2
-   4        23,816        ``make bench-lanes4``, commit 9b72ce2
+   2        29,704        ``make bench`` and ``make bench-lanes2``, commit 8129ddd
+   4        23,680        ``make bench-lanes4``, commit 8129ddd
    ======== ============= =========================================
 
 
@@ -376,8 +382,8 @@ A clock mux behind a wrapper selects ``scan_clk`` while ``scan_mode`` is 1,
 so each mode has one clock. ``scan_mode`` changes only while ``rst_n`` is
 asserted. Root clock gates (kit ICG ``sg13g2_slgcp_1`` behind a wrapper, test
 enable on ``scan_mode``) gate each lane, the FFT and each kernel slice, and
-open only while that unit has work. Synthesis adds enable-based gates below
-them.
+open only while that unit has work on nonzero data (section 8.5). Bank gates
+of the same wrapper stand below them. Synthesis infers no clock gates.
 
 8.2 Timing set-up
 -----------------
@@ -428,6 +434,46 @@ to ``scan_out[15:0]``, inserted after the floorplan and stitched by location
 after global placement. ``scan_en`` gets a buffer tree. No chain ends on a
 synchronizer's first stage. The RTL declares the scan ports and drives
 ``scan_out`` low until the chains are stitched.
+
+8.5 Clock gating
+----------------
+
+Quiet lines keep their symbol timing, so in idle every line sends zero
+transmit samples and zero transmit tones at the normal rate while its
+received tones and errors keep arriving. The gates follow the data at three
+points, and every cancelled tone of a zero line equals its received tone bit
+for bit.
+
+* Lanes, beat by beat. A lane's gate opens for a sample that is nonzero or
+  while its history is not known to be zero. A per-lane count marks the
+  history zero after 16 zero samples of each phase that it serves, priming
+  samples included, and starts at "not zero" after reset. A zero sample
+  behind a zero history is not clocked, and its branch sums and tail word
+  are taken as zero. The lanes' valid, prime and phase tags run on the
+  ungated clock. A lane whose history is not known to be zero at a line start
+  is primed in full, which overwrites its history.
+* FFT, per line. A line whose clipped samples and primed tail were all zero
+  is flagged at its last beat (``load_zero``). Its FFT is not started, and a
+  counter on the ungated clock stands in for the transform, so that its tone
+  pass and the next line's head buffer come free in exactly the cycles they
+  would after a full transform. For a flagged line the kernel engine reads
+  nothing from the working memory, whose addresses 0 to 255 still hold
+  another line's bins.
+* Slices, per tone slot. Slice 1 opens for a fetch with a nonzero ``X1``;
+  slices 3 and 5 open for every fetch of a line that is not flagged, since
+  ``X3`` and ``X5`` are known only after the macro read. Each slice also opens
+  for an update of a matched, unfrozen entry whose basis for that kernel is
+  nonzero, for a coefficient read-back and for the reset sweep, each over its
+  pipeline depth. Each window entry holds a zero bit for each kernel, and a
+  closed slice's product is masked to zero at the input of its product
+  register.
+
+Registers that hold their value while lines send zero symbols stand behind
+bank gates: the front end's sample buffer, feed, priming, clip, branch total,
+tail and working-memory write registers (11 gates), and the kernel engine's
+configuration, event flags, counters, window entry pairs, sequencer data,
+cancellation sums, late-path registers and basis-split word (19 gates). In
+shift mode every gate is open.
 
 9. Memories
 ===========
