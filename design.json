@@ -39,7 +39,7 @@
     "data": [
       "tests/cases/workload", "tests/cases/roundtrip", "tests/cases/readback", "tests/cases/errors",
       "tests/cases/truncated", "tests/cases/reset", "tests/cases/config", "tests/cases/stalls",
-      "tests/cases/scan"
+      "tests/cases/scan", "tests/cases/zeros", "tests/cases/idle_reset"
     ],
     "seconds": 40,
     "plusargs": [
@@ -52,7 +52,9 @@
       "+test=config",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=scan"
+      "+test=scan",
+      "+test=zeros",
+      "+test=idle_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ektara_block as block  # noqa: E402
 import ektara_model as arith  # noqa: E402
-from line_driver import LineDriver  # noqa: E402
+from line_driver import LineDriver, qam_points  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -31,6 +31,16 @@ EVENT_RESET_TX = 2
 EVENT_IDLE_START = 3
 EVENT_IDLE_END = 4
 EVENT_GATE = 5
+EVENT_MARK = 6
+
+# figure windows that event 6 marks
+MARK_LOAD_START = 0
+MARK_LOAD_END = 1
+MARK_IDLE_START = 2
+MARK_IDLE_END = 3
+
+# cycles after a line's last output by which its errors have all been taken
+ERROR_SETTLE = 32
 
 LAG = 4
 UNUSED = 0x1FF
@@ -48,6 +58,44 @@ TIMINGS = [
 
 
 # ----------------------------------------------------------------------------
+# Zero-line check
+# ----------------------------------------------------------------------------
+
+
+def zero_line(record):
+    """True when a line's clipped samples and its primed tail are all zero."""
+    samples = arith.clip(np.asarray(record.samples, dtype=np.int64), record.clip)
+    return not np.any(samples) and not np.any(record.tail)
+
+
+class CheckedBlock(block.Block):
+    """The block model with the zero-line rule asserted on every cancelled tone.
+
+    A tone with X1 = 0 on a zero line has X3 = X5 = 0 as well, so its
+    cancelled tone must equal its received tone bit for bit.
+    """
+
+    def __init__(self, *args, **kwargs):
+        self.zero_tones = 0
+        super().__init__(*args, **kwargs)
+
+    def transmit_tone(self, line, index, data):
+        newest = self.window[-1] if self.window else None
+        super().transmit_tone(line, index, data)
+        if self.window and self.window[-1] is not newest:
+            self.window[-1].zero_line = data == 0 and zero_line(self.find(line))
+
+    def cancel(self, entry, data, action, decision):
+        super().cancel(entry, data, action, decision)
+        if getattr(entry, "zero_line", False):
+            kind, line, index, value = self.outputs[-1]
+            if kind != block.OUT_CANCELLED or value != data:
+                raise AssertionError(f"zero line {line}, tone {index}: cancelled {value:08X}, "
+                                     f"received {data:08X}")
+            self.zero_tones += 1
+
+
+# ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
 
@@ -61,6 +109,7 @@ class Case:
         self.events = []
         self.starts = []
         self.unchecked = set()
+        self.zero_tones = 0
 
     # streams
 
@@ -109,6 +158,10 @@ class Case:
         self.events.append((EVENT_IDLE_START, 0, self.counts[TX]))
         self.events.append((EVENT_IDLE_END, cycles, self.counts[TX]))
 
+    def mark(self, window, lines, delay=0):
+        """A figure window edge, `delay` cycles after the last output of `lines` lines."""
+        self.events.append((EVENT_MARK, (window << 26) | delay, lines * arith.TONES))
+
     # line-level helpers
 
     def dummy_last(self):
@@ -152,7 +205,7 @@ class Case:
     # model
 
     def run(self, timing, lanes=DESIGN_LANES):
-        model = block.Block(lanes=lanes, timing=timing)
+        model = CheckedBlock(lanes=lanes, timing=timing)
         for op in self.ops:
             if op[0] == "smp":
                 model.sample(*op[1:])
@@ -181,7 +234,19 @@ class Case:
             for address in block.COUNTERS:
                 if other.counters[address] != first.counters[address]:
                     self.unchecked.add(address)
+        if first.zero_tones != self.zero_tones:
+            raise RuntimeError(f"{self.name}: {first.zero_tones} tones of zero lines cancelled, "
+                               f"the case expects {self.zero_tones}")
+        self.check_marks(first)
         return first
+
+    def check_marks(self, model):
+        """Every mark must fall on a line's last output."""
+        for event, _, position in self.events:
+            if event != EVENT_MARK:
+                continue
+            if not 0 < position <= len(model.outputs) or model.outputs[position - 1][2] != arith.TONES - 1:
+                raise RuntimeError(f"{self.name}: mark at output {position} is not a line end")
 
     # files
 
@@ -242,9 +307,10 @@ def save(folder, name, words, digits):
 def line_card(case, schedule, tone_options=None):
     """Normal line card order for a list of (line, symbol data) slots."""
     tone_options = tone_options or {}
+    first = len(case.starts)
     case.samples(schedule[0][1]["beats"], line=schedule[0][0])
     for slot, (line, sym) in enumerate(schedule):
-        start = case.starts[slot]
+        start = case.starts[first + slot]
         following = schedule[slot + 1] if slot + 1 < len(schedule) else None
         if following is not None:
             case.samples(following[1]["beats"], 0, arith.HEAD, line=following[0])
@@ -255,6 +321,26 @@ def line_card(case, schedule, tone_options=None):
 
 def symbols(case, lines, count, **options):
     return [(line, case.driver.symbol(line, **options)) for _ in range(count) for line in lines]
+
+
+def zero_symbol(case, line, tones=()):
+    """Zero samples, and X1 = 0 on every tone but `tones`."""
+    x1 = (np.zeros(arith.TONES, dtype=np.int64), np.zeros(arith.TONES, dtype=np.int64))
+    if tones:
+        re, im = qam_points(case.driver.rng, len(tones), case.driver.tone_amplitude)
+        x1[0][list(tones)] = re
+        x1[1][list(tones)] = im
+    return case.driver.symbol(line, x1=x1, samples=np.zeros(arith.SAMPLES, dtype=np.int64))
+
+
+def rest(case):
+    """Lets every tone and error of the last pass settle before reads."""
+    case.pause([TX], 200)
+
+
+def resume(case):
+    """The next line starts only after the reads and writes before it."""
+    case.gate(SMP, TX)
 
 
 def configure(case, step):
@@ -282,8 +368,22 @@ def clear_counters(case):
 def workload():
     case = Case("workload", seed=101)
     configure(case, step=1)
-    line_card(case, symbols(case, range(arith.LINES), 3))
-    case.write(block.FREEZE, 0xFF)
+    normal = symbols(case, range(arith.LINES), 3)
+    zero = [(line, zero_symbol(case, line)) for _ in range(2) for line in range(arith.LINES)]
+
+    # Every line after line 0's first zero symbol starts frozen.
+    def freeze(c):
+        c.gate(TX, SMP, c.starts[-1] + 1)
+        c.write(block.FREEZE, 0xFF)
+
+    line_card(case, normal + zero, {len(normal) - 1: {"extra": {arith.TONES - 1: [freeze]}}})
+
+    # load: symbols 2 and 3; idle: the second zero symbol, once every tail is zero
+    case.mark(MARK_LOAD_START, arith.LINES)
+    case.mark(MARK_LOAD_END, len(normal))
+    case.mark(MARK_IDLE_START, len(normal) + arith.LINES, ERROR_SETTLE)
+    case.mark(MARK_IDLE_END, len(normal) + len(zero), ERROR_SETTLE)
+    case.zero_tones = arith.LINES * arith.TONES
     case.idle(4000)
     return case
 
@@ -551,7 +651,85 @@ def scan():
     return case
 
 
-BENCH_RUNS = [workload, roundtrip, readback, errors, truncated, reset, config, stalls, scan]
+def zeros():
+    case = Case("zeros", seed=1010)
+    configure(case, step=1)
+    isolated = (100, 300)
+
+    # line 3 from normal symbols to zero ones and back; line 5 zero but for two tones
+    schedule = [
+        (3, case.driver.symbol(3)),
+        (5, zero_symbol(case, 5, isolated)),
+        (3, zero_symbol(case, 3)),
+        (5, zero_symbol(case, 5, isolated)),
+        (3, zero_symbol(case, 3)),
+        (3, case.driver.symbol(3)),
+    ]
+    line_card(case, schedule)
+    rest(case)
+    for tone in isolated:
+        for selector in range(3):
+            case.read_coefficient(5, tone, selector)
+    for tone in (99, 101, 105, 110, 299, 301):
+        case.read_coefficient(5, tone, 0)
+    for tone in (2, 100, 257, 511):
+        for selector in range(3):
+            case.read_coefficient(3, tone, selector)
+
+    # line 3 frozen through a zero symbol from its normal tail and a zero one
+    case.write(block.FREEZE, 0x08)
+    case.read_register(block.FREEZE)
+    resume(case)
+    line_card(case, [(3, zero_symbol(case, 3)), (3, zero_symbol(case, 3))])
+    rest(case)
+    for tone in (2, 100, 257, 511):
+        for selector in range(3):
+            case.read_coefficient(3, tone, selector)
+    case.zero_tones = 2 * arith.TONES + 2 * (arith.TONES - len(isolated))
+    return case
+
+
+def idle_reset():
+    case = Case("idle_reset", seed=1111)
+    configure(case, step=2)
+    line_card(case, symbols(case, (1, 2), 1))
+    rest(case)
+    case.write(block.FREEZE, 0xFF)
+    resume(case)
+
+    # zero symbols of lines 1 and 2; reset 200 tones into line 1's second one,
+    # with line 2's next symbol part way into the head buffer
+    zero = [(line, zero_symbol(case, line)) for line in (1, 2, 1, 2)]
+    line_card(case, zero[:3], {2: {"indices": range(200)}})
+    line2 = zero[3][1]
+    case.samples(line2["beats"], 0, 128, line=2)
+    case.gate(TX, RX)
+    case.gate(TX, SMP)
+    case.pause([TX], 40)
+    case.write(UNUSED, 0)
+    case.reset(TX)
+    case.read_register(block.FREEZE)
+    case.read_register(block.STEP)
+    case.write(block.STEP, 2)
+
+    # the rest of line 2's symbol is dropped up to its last beat
+    resume(case)
+    case.samples(line2["beats"], 128, line=2)
+    for line in range(arith.LINES):
+        case.driver.tails[line][:] = 0
+
+    # normal traffic from swept tails and zero coefficients
+    line_card(case, symbols(case, (1, 2), 1))
+    rest(case)
+    for line in (1, 2):
+        for tone in (0, 150, 199, 200, 511):
+            for selector in range(3):
+                case.read_coefficient(line, tone, selector)
+    case.zero_tones = 200
+    return case
+
+
+BENCH_RUNS = [workload, roundtrip, readback, errors, truncated, reset, config, stalls, scan, zeros, idle_reset]
 
 
 def main(arguments):
@@ -569,7 +747,7 @@ def main(arguments):
         unchecked = ", ".join(f"0x{a:03X}" for a in sorted(case.unchecked)) or "none"
         print(f"{case.name:10s} smp {case.counts[SMP]:6d}  tx {case.counts[TX]:6d}  rx {case.counts[RX]:6d}"
               f"  out {len(model.outputs):6d}  reads {len(model.reads):3d}  lines {model.lines_processed:3d}"
-              f"  unchecked counters {unchecked}")
+              f"  zero-line tones {model.zero_tones:5d}  unchecked counters {unchecked}")
 
 
 if __name__ == "__main__":

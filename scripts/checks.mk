@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  scan shift, reset X and idle power checks
+# checks.mk  scan shift, reset X, idle power and idle gate checks
 # ============================================================================
 # Included from the Makefile after flow/flow.mk, whose stage names it uses.
 
@@ -17,7 +17,7 @@ KIT_MACROS    = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 CHECK_RTL    ?= $(RTL_FILES)
 
 .PHONY: scan-shift scan-shift-final scan-shift-bad reset-x reset-x-placed reset-x-final reset-x-bad \
-        idle-power idle-power-bad idle-power-final
+        idle-power idle-power-bad idle-power-final idle-gates
 
 # $(call file_list,LIST,FILES); one file a line
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(abspath $(2)) > $(1)
@@ -122,12 +122,18 @@ reset-x-bad:
 # Idle power
 # ----------------------------------------------------------------------------
 # The workload runs on the placed netlist once whole, for its verdict and
-# its windows, then once for the activity of each window.
+# its windows, then once for the activity of each window: load (full load),
+# idle (zero symbols on every frozen line) and quiet (no traffic).
 POWER_DEF     ?= $(call stage_def,detail_place)
 POWER_NETLIST ?= $(PLACED_NETLIST)
 POWER_CASES   := tests/cases/idle_power
 POWER_RUN     := +test=workload +period_ns=7.8125
 POWER_BUILD   := $(CHECKS_BUILD)/idle_power
+POWER_WINDOWS := load idle quiet
+
+# The quiet run simulates the whole workload, 1.2 ms, with activity on. It
+# took 2,394 s on the routed netlist of 1ffcb0f, beside other jobs.
+idle-power idle-power-bad: ACTIVITY_TIMEOUT := 5400
 
 # $(call workload_windows,NETLIST,RUN_FOLDER); leaves RUN_FOLDER/windows.txt
 define workload_windows
@@ -139,7 +145,7 @@ $(PYTHON) scripts/idle_power.py windows $(2)/workload.log > $(2)/windows.txt.par
 endef
 
 # $(call window_power,NETLIST,RUN_FOLDER,WINDOWS); leaves RUN_FOLDER/power.rpt.
-# Both windows simulate side by side, so the two runs take 8 threads.
+# The three windows simulate side by side, so the runs take 12 threads.
 define window_power
 $(call file_list,$(2)/files.f,$(KIT_CELLS) $(KIT_MACROS) $(1) tb/ektara_tb.sv); \
 while read window from to; do \
@@ -147,7 +153,7 @@ while read window from to; do \
   ( $(call run_activity,$(2)/files.f,ektara_tb,$(2)/$$window.log,$(2)/$$window.saif,ektara_tb.dut,$$from,$$to,$(POWER_RUN)) ) & \
 done < $(3); \
 wait; \
-for window in load idle; do \
+for window in $(POWER_WINDOWS); do \
   grep -Eq '^simulation exit [01] ' $(2)/$$window.log \
     || { echo "idle-power: $$window run did not end at its window"; tail -5 $(2)/$$window.log; exit 1; }; \
   $(PYTHON) scripts/idle_power.py saif $(2)/$$window.saif $$(grep "^$$window " $(3)) || exit 1; \
@@ -156,11 +162,11 @@ for window in load idle; do \
     timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/window_power.tcl \
     > $(2)/power_$$window.log 2>&1 || { tail -20 $(2)/power_$$window.log; exit 1; }; \
 done; \
-$(PYTHON) scripts/idle_power.py judge $(2)/power_load.log $(2)/power_idle.log > $(2)/power.rpt; \
+$(PYTHON) scripts/idle_power.py judge $(addprefix $(2)/power_,$(addsuffix .log,$(POWER_WINDOWS))) > $(2)/power.rpt; \
 status=$$?; cat $(2)/power.rpt; exit $$status
 endef
 
-$(POWER_BUILD)/windows.txt: $(POWER_NETLIST) tb/ektara_tb.sv
+$(POWER_BUILD)/windows.txt: $(POWER_NETLIST) tb/ektara_tb.sv tests/cases/workload/events.hex
 	@mkdir -p $(@D)
 	@$(call workload_windows,$(POWER_NETLIST),$(@D))
 
@@ -169,7 +175,7 @@ idle-power: $(POWER_BUILD)/windows.txt
 
 # The bad netlist runs in the good run's windows, since its bench may fail,
 # and its power is taken on the good layout's parasitics. It must fail on
-# the limit, not on a missing or broken report.
+# the idle window's limit, not on a missing or broken report.
 idle-power-bad: $(POWER_BUILD)/windows.txt
 	@mkdir -p $(CHECKS_BUILD)/idle_power_bad
 	@$(PYTHON) scripts/tie_cell_pins.py $(POWER_NETLIST) $(POWER_CASES)/gates_open.txt \
@@ -186,3 +192,19 @@ idle-power-bad: $(POWER_BUILD)/windows.txt
 idle-power-final: $(call stage_db,final)
 	@$(MAKE) --no-print-directory idle-power POWER_DEF=$(call stage_def,final) POWER_NETLIST=$(FINAL_NETLIST) \
 	  POWER_BUILD=$(CHECKS_BUILD)/idle_power_final
+
+# ----------------------------------------------------------------------------
+# Idle gates
+# ----------------------------------------------------------------------------
+# The workload on the RTL with tb/idle_gate_probe.sv bound into the top.
+# Every root gate's enable must stay low through the idle and quiet windows.
+# The RTL of 1ffcb0f, whose gates follow work and not data, fails it with
+# u_gate_lane_0 open in cycle 120,470, the first of the idle window.
+IDLE_GATES_BUILD := $(CHECKS_BUILD)/idle_gates
+
+idle-gates:
+	@$(call file_list,$(IDLE_GATES_BUILD)/files.f,$(KIT_CELLS) $(KIT_MACROS) $(CHECK_RTL) tb/ektara_tb.sv tb/idle_gate_probe.sv)
+	@echo "idle-gates: workload on the RTL"
+	@$(call run_simulation,$(IDLE_GATES_BUILD)/files.f,ektara_tb,$(IDLE_GATES_BUILD)/workload.log,$(POWER_RUN))
+	@$(PYTHON) scripts/sim_verdict.py $(IDLE_GATES_BUILD)/workload.log IDLEGATES
+	@grep '^IDLEGATES PASS' $(IDLE_GATES_BUILD)/workload.log

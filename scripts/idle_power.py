@@ -4,17 +4,20 @@
 # ============================================================================
 """Windows of the workload run, and the verdict on their power.
 
-'windows LOG' prints the load and idle windows in ps from the FIGURE lines of
-a passing workload run. 'saif FILE WINDOW FROM TO' checks that an activity
-file covers exactly its window. 'judge LOG...' reads the window_power lines
-of the power reports and holds the idle window's standard-cell power to the
-limit.
+'windows LOG' prints the load, idle and quiet windows in ps from the FIGURE
+lines of a passing workload run. The idle window holds the second zero
+symbol of every frozen line, the quiet one no traffic at all. 'saif FILE
+WINDOW FROM TO' checks that an activity file covers exactly its window.
+'judge LOG...' reads the window_power lines of the power reports and holds
+the standard-cell power of the idle and the quiet window each to the limit.
 """
 import argparse
 import re
 import sys
 
-FIGURES = ("load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns")
+WINDOWS = ("load", "idle", "quiet")
+IDLE_WINDOWS = ("idle", "quiet")
+FIGURES = tuple(f"{window}_{edge}_ns" for window in WINDOWS for edge in ("start", "end"))
 LIMIT = 0.15
 PERIOD_PS = 7813
 
@@ -29,7 +32,7 @@ def windows(log):
         sys.exit(f"idle-power: {log} has no FIGURE {', '.join(missing)}")
     if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
         sys.exit(f"idle-power: the workload run in {log} did not pass")
-    for window in ("load", "idle"):
+    for window in WINDOWS:
         start, end = figures[f"{window}_start_ns"], figures[f"{window}_end_ns"]
         if end <= start:
             sys.exit(f"idle-power: {window} window {start} to {end} ns is empty")
@@ -77,7 +80,7 @@ def judge(logs, limit):
                 cells = [float(value) for value in match.group(2).split()]
                 macros = [float(value) for value in match.group(3).split()]
                 power[match.group(1)] = (cells, macros)
-    for window in ("load", "idle"):
+    for window in WINDOWS:
         if window not in power or window not in annotation:
             sys.exit(f"idle-power: no power of the {window} window")
         nets, annotated, missing = annotation[window]
@@ -90,15 +93,18 @@ def judge(logs, limit):
 
     print(f"{'window':8} {'internal mW':>12} {'switching mW':>13} {'leakage mW':>11} "
           f"{'cells mW':>9} {'macros mW':>10}")
-    for window in ("load", "idle"):
+    for window in WINDOWS:
         cells, macros = power[window]
         print(f"{window:8} {cells[0] * 1e3:12.3f} {cells[1] * 1e3:13.3f} {cells[2] * 1e3:11.3f} "
               f"{cells[3] * 1e3:9.3f} {macros[3] * 1e3:10.3f}")
-    ratio = power["idle"][0][3] / load_total
-    verdict = "PASS" if ratio <= limit else "FAIL"
-    print(f"IDLEPOWER {verdict} idle standard-cell power is {ratio * 100:.1f}% of full load "
-          f"(limit {limit * 100:.0f}%)")
-    return 0 if verdict == "PASS" else 1
+    status = 0
+    for window in IDLE_WINDOWS:
+        ratio = power[window][0][3] / load_total
+        verdict = "PASS" if ratio <= limit else "FAIL"
+        print(f"IDLEPOWER {verdict} {window} standard-cell power is {ratio * 100:.1f}% of full load "
+              f"(limit {limit * 100:.0f}%)")
+        status |= verdict != "PASS"
+    return status
 
 
 def main():

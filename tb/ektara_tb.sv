@@ -13,7 +13,6 @@ module ektara_tb;
   localparam int MaxOutputs    = 32768;
   localparam int MaxReads      = 4096;
   localparam int MaxEvents     = 1024;
-  localparam int MaxLineEnds   = 512;
   localparam int MaxPending    = 64;
   localparam int MaxReported   = 20;
   localparam int CounterCount  = 12;
@@ -25,7 +24,7 @@ module ektara_tb;
   localparam int OutBurstMin   = 8;
   localparam int OutBurstMax   = 24;
   localparam int ScanCycles    = 4000;
-  localparam int IdleDefault   = 4000;
+  localparam int QuietDefault  = 4000;
 
   // ==========================================================================
   // Ports
@@ -198,11 +197,11 @@ module ektara_tb;
   int  max_latency;
   int  last_tx_fire;
 
-  // idle window and end of run
+  // quiet window and end of run
   bit  quiesce;
-  bit  idle_active;
-  int  idle_end_at;
-  int  idle_length;
+  bit  quiet_window;
+  int  quiet_end_at;
+  int  quiet_length;
   int  phase;
   int  counter_ptr;
   int  counter_out_ptr;
@@ -211,10 +210,17 @@ module ektara_tb;
   int  cycle_limit;
   bit  check_err_ready;
 
-  // figures
+  // figure windows marked by events.hex
+  localparam int MarkLoadStart = 0;
+  localparam int MarkLoadEnd   = 1;
+  localparam int MarkIdleStart = 2;
+  localparam int MarkIdleEnd   = 3;
   int  line_end_count;
-  int  line_end_cycle [MaxLineEnds];
-  real line_end_ns    [MaxLineEnds];
+  int  mark_due   [MaxEvents];
+  int  mark_cycle [4];
+  int  mark_lines [4];
+  bit  mark_seen  [4];
+  bit  idle_window;
 
   // scan shift clock
   bit  scan_clock_on;
@@ -516,11 +522,7 @@ module ektara_tb;
             || (out_ptr >= warmup && word[31:0] != expected[31:0]))
           fail($sformatf("out %0d (rx beat %0d): expected %s, seen %s",
                          out_ptr, beat, word_text(expected), word_text(word)));
-        if (word[40:32] == 9'd511 && line_end_count < MaxLineEnds) begin
-          line_end_cycle[line_end_count] = cycle;
-          line_end_ns[line_end_count] = $realtime;
-          line_end_count++;
-        end
+        if (word[40:32] == 9'd511) line_end_count++;
       end
       out_ptr++;
       if (word[45:44] == 2'd0 && dec_mem[beat][35:32] != 4'd6) answer_tone(beat, word[31:0]);
@@ -655,21 +657,27 @@ module ektara_tb;
           start_reset(argument);
         end
       end else if (code == 3) begin
-        if (tx_ptr >= position && !quiesce && !idle_active) begin
+        if (tx_ptr >= position && !quiesce && !quiet_window) begin
           event_fired[e] = 1'b1;
           quiesce = 1'b1;
-          idle_length = argument;
+          quiet_length = argument;
           for (int k = e + 1; k < event_count; k++) begin
             if (!event_fired[k] && events_mem[k][63:60] == 4'd4) begin
-              if (idle_length == 0) idle_length = int'(events_mem[k][59:32]);
+              if (quiet_length == 0) quiet_length = int'(events_mem[k][59:32]);
               event_fired[k] = 1'b1;
               break;
             end
           end
-          if (idle_length == 0) idle_length = IdleDefault;
+          if (quiet_length == 0) quiet_length = QuietDefault;
         end
       end else if (code == 4 || code == 5) begin
         event_fired[e] = 1'b1;
+      end else if (code == 6) begin
+        if (mark_due[e] < 0 && out_ptr >= position) mark_due[e] = cycle + int'(events_mem[e][57:32]);
+        if (mark_due[e] >= 0 && cycle >= mark_due[e]) begin
+          event_fired[e] = 1'b1;
+          take_mark(int'(events_mem[e][59:58]));
+        end
       end else begin
         fail($sformatf("events.hex: unknown event %0d", code));
         event_fired[e] = 1'b1;
@@ -677,11 +685,34 @@ module ektara_tb;
     end
   endtask
 
+  // Marks never hold the end of the streams, and finish_case checks them.
   function automatic bit events_done();
     for (int e = 0; e < event_count; e++)
-      if (!event_fired[e]) return 1'b0;
+      if (!event_fired[e] && events_mem[e][63:60] != 4'd6) return 1'b0;
     return 1'b1;
   endfunction
+
+  function automatic string mark_figure(input int window);
+    case (window)
+      MarkLoadStart: return "load_start_ns";
+      MarkLoadEnd:   return "load_end_ns";
+      MarkIdleStart: return "idle_start_ns";
+      default:       return "idle_end_ns";
+    endcase
+  endfunction
+
+  task automatic take_mark(input int window);
+    if (mark_seen[window]) begin
+      fail($sformatf("events.hex: %s marked twice", mark_figure(window)));
+      return;
+    end
+    mark_seen[window] = 1'b1;
+    mark_cycle[window] = cycle;
+    mark_lines[window] = line_end_count;
+    $display("FIGURE %s %0d", mark_figure(window), longint'($realtime));
+    if (window == MarkIdleStart) idle_window = 1'b1;
+    if (window == MarkIdleEnd) idle_window = 1'b0;
+  endtask
 
   // --------------------------------------------------------------------------
   // One cycle, run at the falling edge
@@ -808,27 +839,27 @@ module ektara_tb;
       end
     end
 
-    // events, idle window and end of run
+    // events, quiet window and end of run
     apply_events();
 
-    if (quiesce && !idle_active) begin
+    if (quiesce && !quiet_window) begin
       if (!tx_tone_valid && !rx_tone_valid && !errors_busy() && rx_out_ptr == rxlog_count
           && cycle - last_progress >= 64) begin
-        idle_active = 1'b1;
-        idle_end_at = cycle + idle_length;
-        if (test_name == "workload") $display("FIGURE idle_start_ns %0d", longint'($realtime));
+        quiet_window = 1'b1;
+        quiet_end_at = cycle + quiet_length;
+        if (test_name == "workload") $display("FIGURE quiet_start_ns %0d", longint'($realtime));
       end
-    end else if (idle_active && cycle >= idle_end_at) begin
-      idle_active = 1'b0;
+    end else if (quiet_window && cycle >= quiet_end_at) begin
+      quiet_window = 1'b0;
       quiesce = 1'b0;
       last_progress = cycle;
-      if (test_name == "workload") $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      if (test_name == "workload") $display("FIGURE quiet_end_ns %0d", longint'($realtime));
     end
 
     case (phase)
       PhaseRun: begin
         if (rst_n && smp_ptr == smp_count && tx_ptr == tx_count && rx_ptr == rx_count
-            && !input_stream_busy() && !errors_busy() && events_done() && !quiesce && !idle_active) begin
+            && !input_stream_busy() && !errors_busy() && events_done() && !quiesce && !quiet_window) begin
           phase = PhaseSettle;
           phase_timer = cycle;
         end
@@ -854,7 +885,7 @@ module ektara_tb;
       end
     endcase
 
-    if (cycle - last_progress > 20000 && !idle_active && !finished) begin
+    if (cycle - last_progress > 20000 && !quiet_window && !finished) begin
       report_state("watchdog: no transfer for 20000 cycles");
       finish_run();
     end
@@ -874,7 +905,7 @@ module ektara_tb;
       tx_smp_valid = 1'b0;
       if (smp_gap > 0) begin
         smp_gap--;
-      end else if (smp_may_go(smp_ptr) && !quiesce && !idle_active && phase == PhaseRun) begin
+      end else if (smp_may_go(smp_ptr) && !quiesce && !quiet_window && phase == PhaseRun) begin
         if (stall_draw()) begin
           smp_gap = int'(next_random() % StallGapMax);
         end else begin
@@ -898,7 +929,7 @@ module ektara_tb;
         end
       end else if (tx_gap > 0) begin
         tx_gap--;
-      end else if (tx_may_go(tx_ptr) && !quiesce && !idle_active) begin
+      end else if (tx_may_go(tx_ptr) && !quiesce && !quiet_window) begin
         if (stall_draw()) begin
           tx_gap = int'(next_random() % StallGapMax);
         end else begin
@@ -915,7 +946,7 @@ module ektara_tb;
       rx_tone_valid = 1'b0;
       if (rx_gap > 0) begin
         rx_gap--;
-      end else if (rx_may_go(rx_ptr) && !idle_active && phase == PhaseRun) begin
+      end else if (rx_may_go(rx_ptr) && !quiet_window && phase == PhaseRun) begin
         if (stall_draw()) begin
           rx_gap = int'(next_random() % StallGapMax);
         end else begin
@@ -979,22 +1010,23 @@ module ektara_tb;
   // End of a case
   // --------------------------------------------------------------------------
   task automatic finish_case();
-    int  ends;
-    int  symbol_cycles;
-    int  first;
-    ends = line_end_count;
+    int lines;
+    int symbol_cycles;
     if (out_ptr != out_count || reads_ptr != reads_count)
       report_state("outputs missing at the end of the run");
+    for (int e = 0; e < event_count; e++)
+      if (events_mem[e][63:60] == 4'd6 && !event_fired[e])
+        fail($sformatf("events.hex: %s never reached", mark_figure(int'(events_mem[e][59:58]))));
     if (test_name == "workload") begin
-      if (ends < 2) begin
-        fail($sformatf("workload: %0d line ends seen, symbol_cycles cannot be measured", ends));
+      lines = mark_lines[MarkLoadEnd] - mark_lines[MarkLoadStart];
+      if (!mark_seen[MarkLoadStart] || !mark_seen[MarkLoadEnd] || lines < 1) begin
+        fail("workload: no load window of whole lines, symbol_cycles cannot be measured");
       end else begin
-        first = ends >= 9 ? 7 : 0;
-        symbol_cycles = (line_end_cycle[ends - 1] - line_end_cycle[first]) * 8 / (ends - 1 - first);
+        symbol_cycles = (mark_cycle[MarkLoadEnd] - mark_cycle[MarkLoadStart]) * 8 / lines;
         $display("FIGURE symbol_cycles %0d", symbol_cycles);
-        $display("FIGURE load_start_ns %0d", longint'(line_end_ns[first]));
-        $display("FIGURE load_end_ns %0d", longint'(line_end_ns[ends - 1]));
       end
+      if (!mark_seen[MarkIdleStart] || !mark_seen[MarkIdleEnd])
+        fail("workload: no idle window marked");
       if (max_latency < 0) fail("workload: no cancelled tone latency measured");
       else $display("FIGURE rx_latency_cycles %0d", max_latency);
     end
@@ -1085,15 +1117,20 @@ module ektara_tb;
     max_latency = -1;
     last_tx_fire = -10;
     quiesce = 1'b0;
-    idle_active = 1'b0;
-    idle_end_at = 0;
-    idle_length = 0;
+    quiet_window = 1'b0;
+    quiet_end_at = 0;
+    quiet_length = 0;
     phase = PhaseRun;
     counter_ptr = 0;
     counter_out_ptr = 0;
     phase_timer = 0;
     last_progress = 0;
     line_end_count = 0;
+    foreach (mark_due[i]) mark_due[i] = -1;
+    foreach (mark_seen[i]) mark_seen[i] = 1'b0;
+    foreach (mark_cycle[i]) mark_cycle[i] = 0;
+    foreach (mark_lines[i]) mark_lines[i] = 0;
+    idle_window = 1'b0;
     smp_gap = 0;
     tx_gap = 0;
     rx_gap = 0;

@@ -33,7 +33,7 @@ verilator --binary --timing -Wno-fatal -j "$threads" --top-module ektara_tb -DFU
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-  "${sources[@]}" "$work/ektara_ec.sv" "$root"/tb/*.sv > "$work/build.log" 2>&1 || {
+  "${sources[@]}" "$work/ektara_ec.sv" "$root/tb/ektara_tb.sv" > "$work/build.log" 2>&1 || {
   tail -20 "$work/build.log" >&2
   echo "BENCH FAIL lanes$lanes build"
   exit 1
