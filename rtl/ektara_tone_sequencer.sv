@@ -755,7 +755,7 @@ module ektara_tone_sequencer (
 
   always_comb begin
     for (int kernel = 0; kernel < 3; kernel++) begin
-      tone_waiting[kernel]  = tx_full && tx_kind == KIND_TONE && fetch_open[kernel];
+      tone_waiting[kernel]  = tx_full && tx_kind == KIND_TONE && tx_pass_line && fetch_open[kernel];
       read_waiting[kernel]  = tx_full && tx_kind == KIND_COEFFICIENT && tx_data[1:0] == 2'(kernel);
       fetch_busy[kernel]    = 1'b0;
       readback_busy[kernel] = 1'b0;
