@@ -208,7 +208,7 @@ module ektara_kernel_engine #(
   logic             slice_readback_load;
   logic [2:0][31:0] slice_readback_value;
   logic [2:0]       slice_fetch_load;
-  logic [3:0]       fetch_tag;
+  logic [2:0][3:0]  fetch_tag;
   logic             linear_load;
   logic [3:0]       linear_tag;
   logic             zero_write;
@@ -474,7 +474,7 @@ module ektara_kernel_engine #(
     .basis_tag       (linear_tag),
     .basis_value     (tx_data),
     .fetch_load      (slice_fetch_load[0]),
-    .fetch_tag       (fetch_tag),
+    .fetch_tag       (fetch_tag[0]),
     .fetch_basis     (32'd0),
     .cancel_real     (cancel_real[0]),
     .cancel_imag     (cancel_imag[0]),
@@ -503,10 +503,10 @@ module ektara_kernel_engine #(
     .readback_load   (slice_readback_load),
     .readback_value  (slice_readback_value[1]),
     .basis_load      (slice_fetch_load[1]),
-    .basis_tag       (fetch_tag),
+    .basis_tag       (fetch_tag[1]),
     .basis_value     (basis_third),
     .fetch_load      (slice_fetch_load[1]),
-    .fetch_tag       (fetch_tag),
+    .fetch_tag       (fetch_tag[1]),
     .fetch_basis     (basis_third),
     .cancel_real     (cancel_real[1]),
     .cancel_imag     (cancel_imag[1]),
@@ -535,10 +535,10 @@ module ektara_kernel_engine #(
     .readback_load   (slice_readback_load),
     .readback_value  (slice_readback_value[2]),
     .basis_load      (slice_fetch_load[2]),
-    .basis_tag       (fetch_tag),
+    .basis_tag       (fetch_tag[2]),
     .basis_value     (basis_fifth),
     .fetch_load      (slice_fetch_load[2]),
-    .fetch_tag       (fetch_tag),
+    .fetch_tag       (fetch_tag[2]),
     .fetch_basis     (basis_fifth),
     .cancel_real     (cancel_real[2]),
     .cancel_imag     (cancel_imag[2]),

@@ -111,7 +111,7 @@ module ektara_tone_sequencer (
   output logic             slice_readback_load,
   input  logic [2:0][31:0] slice_readback_value,
   output logic [2:0]       slice_fetch_load,
-  output logic [3:0]       fetch_tag,
+  output logic [2:0][3:0]  fetch_tag,
   output logic             linear_load,
   output logic [3:0]       linear_tag,
   output logic             zero_write,
@@ -502,8 +502,23 @@ module ektara_tone_sequencer (
   assign split_bank_first  = bank_first[2];
   assign split_bank_second = bank_second[3];
 
-  assign slice_fetch_load = stage_valid[3] ? stage_open[3] : 3'b000;
-  assign fetch_tag        = stage_tag[3];
+  // Each slice gets its own registered copy of the F+3 load and tag, so
+  // that a flop can stand near each slice's 16-entry store; read from the
+  // shared stage registers, the load crossed the die through 3 ns of
+  // buffers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_fetch_load <= 3'b000;
+    end else begin
+      slice_fetch_load <= (stage_valid[2] && !pass_end) ? stage_open[2] : 3'b000;
+    end
+  end
+
+  always_ff @(posedge fetch_clk) begin
+    for (int kernel = 0; kernel < 3; kernel++) begin
+      fetch_tag[kernel] <= stage_tag[2];
+    end
+  end
 
   // The transmit tone stays in its port register in F, so the linear basis
   // is stored from there.
