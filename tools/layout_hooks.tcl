@@ -6,14 +6,18 @@
 
 # Clock tree: the kit's fanout limit binds the leaves, and the skew bound
 # keeps the builder from spending skew on timing. No gate is cloned, so that
-# each root gate stays one instance.
-proc build_clock_tree {cluster_size max_skew max_sink_slew buffer_distance} {
-  set distance {}
+# each root gate stays one instance. Given nets, the builder works below
+# them only and keeps what stands above.
+proc build_clock_tree {cluster_size max_skew max_sink_slew buffer_distance {clock_nets {}}} {
+  set options {}
   if {$buffer_distance > 0} {
-    set distance [list -distance_between_buffers $buffer_distance]
+    lappend options -distance_between_buffers $buffer_distance
+  }
+  if {[llength $clock_nets]} {
+    lappend options -clk_nets $clock_nets
   }
   clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew \
-    -max_sink_slew $max_sink_slew {*}$distance -apply_ndr none -no_gate_clones
+    -max_sink_slew $max_sink_slew {*}$options -apply_ndr none -no_gate_clones
 }
 
 # Evens out the routed clock tree against its extraction, rerouting what it
