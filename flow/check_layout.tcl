@@ -72,9 +72,11 @@ proc macro_box {path} {
 proc check_floorplan {} {
   global block die core macros cells core_utilization die_aspect core_inset tolerance max_die_area
   global die_x0 die_y0 die_x1 die_y1 core_x0 core_y0 core_x1 core_y1 core_width core_height
-  global macro_tail macro_fft_a macro_fft_b slice_order slice_width spine_width clock_notch
+  global macro_tail macro_fft_a macro_fft_b slice_order spine_width clock_notch macro_coef
   global slice_fixed_height macro_halo fft_column_width tail_width track_pitch_x track_pitch_y
-  global pins_west pins_east pins_north signal_layers tap_area_estimate
+  global pins_west pins_east pins_north signal_layers tap_area_estimate slice_trunk_gap
+  set coef_width  [um [[[ord::get_db] findMaster $macro_coef] getWidth]]
+  set slice_width [expr {2.0 * $coef_width + $slice_trunk_gap}]
 
   # utilization: cells, taps and macros over the core
   set cell_area 0.0
@@ -168,6 +170,29 @@ proc check_floorplan {} {
       [format "channel %.2f um (target %.2f), rows %.2f..%.2f, x %.2f..%.2f" \
          $channel $channel_target $ly0 $uy1 $ux0 $ex1]
     set previous_bottom $ly0
+  }
+
+  # trunk gap: each slice's columns stand the gap apart, with rows in it
+  # wide enough for the largest clock buffer
+  set buffer_width [um [[[ord::get_db] findMaster $::gate_buffer] getWidth]]
+  foreach kernel $slice_order {
+    lassign [macro_box u_kernel/u_slice_$kernel/u_coef_0/u_macro] - uy0 ux1 uy1
+    lassign [macro_box u_kernel/u_slice_$kernel/u_coef_1/u_macro] ex0
+    lassign [macro_box u_kernel/u_slice_$kernel/u_coef_2/u_macro] - ly0 lx1 ly1
+    lassign [macro_box u_kernel/u_slice_$kernel/u_coef_3/u_macro] fx0
+    set gap [expr {min($ex0 - $ux1, $fx0 - $lx1)}]
+    set row_width 0.0
+    foreach row [$block getRows] {
+      lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+      if {$ry0 >= $uy0 && $ry1 <= $uy1} {
+        set inside [expr {min($rx1, $ex0) - max($rx0, $ux1)}]
+        set row_width [expr {max($row_width, $inside)}]
+      }
+    }
+    verdict trunk_gap_$kernel [expr {$gap >= $slice_trunk_gap - $track_pitch_x - $tolerance \
+                                     && $row_width >= $buffer_width}] \
+      [format "%.2f um between the columns (target %.2f), rows %.2f um wide beside the upper macros (buffer %.2f um)" \
+         $gap $slice_trunk_gap $row_width $buffer_width]
   }
 
   # keep-out: no row within the halo of a macro

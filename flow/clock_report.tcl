@@ -3,23 +3,53 @@
 # ============================================================================
 
 source [file dirname [info script]]/post_place.tcl
+source [file dirname [info script]]/extract.tcl
 
-read_lef $kit_tech_lef
-read_lef $kit_cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-read_liberty $kit_slow_lib
-foreach lib $macro_slow_libs {
-  read_liberty $lib
+
+proc latency {iterm} {
+  get_property [sta_pin $iterm] arrival_max_rise
 }
+
+# Worst slack into each macro's inputs, setup and hold, both corners, in the
+# mode whose constraints are loaded. A pin that no path reaches gives none.
+proc macro_input_slacks {macros} {
+  set result {}
+  foreach macro $macros {
+    set setup 1e30
+    set hold 1e30
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [is_sink $iterm] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      foreach {kind property} {setup slack_max hold slack_min} {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value] && abs($value) < 1e20} {
+          set $kind [expr {min([set $kind], $value)}]
+        }
+      }
+    }
+    dict set result [$macro getName] [list $setup $hold]
+  }
+  return $result
+}
+
+# Both corners are read for the macro input slacks; clock arrivals are the
+# late ones, which the slow corner gives.
+read_kit_corners
 read_def $::env(CHECK_DEF)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $kit_rc_script
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
 
 # Routed layouts are extracted; a placement gets the estimate.
 set routed 0
@@ -31,30 +61,51 @@ foreach net [$block getNets] {
 }
 # The extraction reaches the timer only through a SPEF file; without that the
 # routed wires had no parasitics at all, and insertion read 1.62 ns where
-# sign-off reads 3.8 ns.
+# sign-off reads 3.8 ns. Each corner reads its own copy, with the capacitance
+# that sign-off gives the corner.
+set spef [file rootname $::env(CLOCK_REPORT)].spef
+set child [info exists ::env(MACRO_SLACK_OUT)]
 if {$routed} {
-  set_extraction_cuts
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $extraction_rules
-  set spef [file rootname $::env(CLOCK_REPORT)].spef
-  write_spef $spef
-  scaled_spef $spef $spef.slow [dict get $extraction_c_scale slow]
-  read_spef $spef.slow
-  file delete $spef $spef.slow
+  if {!$child} {
+    extract_as_signoff $spef
+    foreach {corner scale} $extraction_c_scale {
+      scaled_spef $spef $spef.$corner $scale
+    }
+    file delete $spef
+  }
+  foreach {corner scale} $extraction_c_scale {
+    read_spef -corner $corner $spef.$corner
+  }
   set parasitics "extracted as sign-off extracts"
 } else {
+  set_cut_resistance
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+set ::clock_tree_built 1
+
+# The shift mode's slacks come from a session of their own, on the same
+# extraction: OpenROAD can't take the shift constraints over the func ones.
+if {$child} {
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  set handle [open $::env(MACRO_SLACK_OUT).part w]
+  dict for {name values} [macro_input_slacks $macros] {
+    puts $handle "$name $values"
+  }
+  close $handle
+  file rename -force $::env(MACRO_SLACK_OUT).part $::env(MACRO_SLACK_OUT)
+  exit 0
+}
+set shift_out [file rootname $::env(CLOCK_REPORT)].shift_slack
+file delete -force $shift_out
+set shift_log [file rootname $::env(CLOCK_REPORT)].shift.log
+set shift_pid [exec env MACRO_SLACK_OUT=$shift_out timeout 1200 openroad -exit -no_init -no_splash -threads 4 \
+                 [info script] > $shift_log 2>@1 &]
+
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
-
-proc sta_pin {iterm} {
-  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-proc latency {iterm} {
-  get_property [sta_pin $iterm] arrival_max_rise
-}
 
 # ----------------------------------------------------------------------------
 # Every sink
@@ -93,14 +144,8 @@ foreach item [clock_nets $clock_port] {
 # ----------------------------------------------------------------------------
 # Macro lead over the capture flops
 # ----------------------------------------------------------------------------
-set misses {}
-set lead_lines {}
-set macro_count 0
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  incr macro_count
+set macro_rows {}
+foreach macro $macros {
   set macro_latency -1e9
   set macro_slew 0.0
   foreach iterm [$macro getITerms] {
@@ -121,23 +166,88 @@ foreach macro [$block getInsts] {
       }
     }
   }
+  dict set macro_rows [$macro getName] [list $macro_latency $macro_slew $leads]
+}
+
+set slacks_func [macro_input_slacks $macros]
+
+# The shift session's figures, or none if it failed.
+set waited 0
+while {![file exists $shift_out] && $waited < 1200} {
+  if {[catch {exec ps -o stat= -p $shift_pid} state] || [string match Z* $state]} {
+    break
+  }
+  after 5000
+  incr waited 5
+}
+set slacks_shift {}
+if {[file exists $shift_out]} {
+  set handle [open $shift_out]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line name setup hold
+    dict set slacks_shift $name [list $setup $hold]
+  }
+  close $handle
+  file delete $shift_out
+}
+if {$routed} {
+  foreach {corner scale} $extraction_c_scale {
+    file delete $spef.$corner
+  }
+}
+
+proc slack_text {value} {
+  if {$value > 1e20} {
+    return -
+  }
+  format %.3f $value
+}
+
+set misses {}
+set lead_lines {}
+foreach macro $macros {
   set name [$macro getName]
+  lassign [dict get $macro_rows $name] macro_latency macro_slew leads
+  lassign [dict get $slacks_func $name] setup_func hold_func
+  if {[dict exists $slacks_shift $name]} {
+    lassign [dict get $slacks_shift $name] setup_shift hold_shift
+  } else {
+    lappend misses "$name: no shift-mode slack read (see [file tail $shift_log])"
+    set setup_shift 1e30
+    set hold_shift 1e30
+  }
+  set setup [expr {min($setup_func, $setup_shift)}]
+  set hold  [expr {min($hold_func, $hold_shift)}]
   if {![llength $leads] || $macro_latency < -1e8} {
     lappend misses "$name: no clock pin or capture flop found"
     continue
   }
   set least [tcl::mathfunc::min {*}$leads]
   set most  [tcl::mathfunc::max {*}$leads]
-  lappend lead_lines [format "%-40s %8.3f %8.3f %8.3f %6d %8.3f" $name $macro_latency $least $most [llength $leads] $macro_slew]
-  if {$least < $macro_lead_min || $most > $macro_lead_max} {
-    lappend misses [format "%s: lead %.3f to %.3f ns, outside %.2f to %.2f" $name $least $most $macro_lead_min $macro_lead_max]
+  lappend lead_lines [format "%-40s %8.3f %8.3f %8.3f %6d %8.3f %8s %8s" $name $macro_latency $least $most \
+                        [llength $leads] $macro_slew [slack_text $setup] [slack_text $hold]]
+  if {$least < $macro_lead_min} {
+    lappend misses [format "%s: lead %.3f ns, under %.2f" $name $least $macro_lead_min]
+  }
+  # A lead above the usual range stands only where the macro's inputs meet
+  # setup and hold in both modes at both corners.
+  if {$most > $macro_lead_max} {
+    if {$setup > 1e20 || $hold > 1e20} {
+      lappend misses [format "%s: lead up to %.3f ns, over %.2f, and no timed path into its inputs" \
+                        $name $most $macro_lead_max]
+    } elseif {min($setup, $hold) < $macro_input_slack_min} {
+      lappend misses [format "%s: lead up to %.3f ns, over %.2f, with input slack %.3f ns (setup %.3f, hold %.3f) under %.3f" \
+                        $name $most $macro_lead_max [expr {min($setup, $hold)}] $setup $hold $macro_input_slack_min]
+    }
   }
   if {$macro_slew > $macro_clock_slew_max} {
     lappend misses [format "%s: clock pin transition %.3f ns, over %.3f" $name $macro_slew $macro_clock_slew_max]
   }
 }
 puts $report ""
-puts $report [format "%-40s %8s %8s %8s %6s %8s" macro "latency" "lead min" "lead max" flops "slew ns"]
+puts $report "input slack: worst into the macro's inputs over func and shift, slow and fast corners"
+puts $report [format "%-40s %8s %8s %8s %6s %8s %8s %8s" macro "latency" "lead min" "lead max" flops "slew ns" \
+                "setup" "hold"]
 foreach line $lead_lines {
   puts $report $line
 }
@@ -146,6 +256,7 @@ close $report
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+set macro_count [llength $macros]
 if {![llength $flop_latencies]} {
   puts "clock_report: FAIL, no flop sink found on $clock_port"
   exit 1
@@ -164,6 +275,8 @@ puts "clock_report: $sink_count sinks, [llength $flop_latencies] flops, $macro_c
 puts [format "clock_report: flop latency %.3f to %.3f ns, skew %.3f ns (limit %.2f)" \
         [tcl::mathfunc::min {*}$flop_latencies] [tcl::mathfunc::max {*}$flop_latencies] $skew $clock_skew_max]
 puts [format "clock_report: insertion %.3f ns at %s (limit %.2f)" $insertion $worst_sink $clock_insertion_max]
+puts [format "clock_report: %-40s %8s %8s %8s %6s %8s %8s %8s" macro "latency" "lead min" "lead max" flops "slew" \
+        "setup" "hold"]
 foreach line $lead_lines {
   puts "clock_report: lead $line"
 }

@@ -51,6 +51,13 @@ foreach library [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
+# The slice stack is two coefficient macros wide, with the clock trunk gap
+# between its columns.
+set coef_master [$db findMaster $macro_coef]
+set coef_width  [um [$coef_master getWidth]]
+set coef_height [um [$coef_master getHeight]]
+set slice_width [expr {2.0 * $coef_width + $slice_trunk_gap}]
+
 # The macro columns set a least width; below it the die grows and the
 # utilization falls short, which check_layout reports.
 set least_width [expr {$tail_width + $fft_column_width + $clock_notch + $slice_width + $spine_width}]
@@ -96,11 +103,8 @@ make_tracks TopMetal2
 # Macros
 # ----------------------------------------------------------------------------
 set dual_master [$db findMaster $macro_dual]
-set coef_master [$db findMaster $macro_coef]
 set dual_width  [um [$dual_master getWidth]]
 set dual_height [um [$dual_master getHeight]]
-set coef_width  [um [$coef_master getWidth]]
-set coef_height [um [$coef_master getHeight]]
 
 # R0 keeps the pins on the south edge, MX turns them north.
 proc put_macro {path x y orientation} {
@@ -121,13 +125,14 @@ put_macro $macro_fft_b $fft_x $core_y MX
 
 # Kernel slices, north to south. Each has two macros on top facing down into
 # its channel and two below facing up; four equal gaps take the rest of the
-# fixed height.
+# fixed height. The east column starts a trunk gap after the west one.
 set slice_x        [expr {$fft_x + $fft_column_width + $clock_notch}]
-set slice_east_x   [expr {$slice_x + $slice_width - $coef_width}]
+set slice_east_x   [expr {$slice_x + $coef_width + $slice_trunk_gap}]
 set slice_channel  [expr {($core_height - $slice_fixed_height) / 3.0}]
 set slice_gap      [expr {($slice_fixed_height - 6.0 * $coef_height) / 4.0}]
 set slice_pitch    [expr {2.0 * $coef_height + $slice_channel + $slice_gap}]
-puts [format "floorplan: slice channel %.2f um, gap %.2f um" $slice_channel $slice_gap]
+puts [format "floorplan: slice channel %.2f um, gap %.2f um, trunk gap %.2f um at x %.2f" \
+        $slice_channel $slice_gap $slice_trunk_gap [expr {$slice_x + $coef_width}]]
 
 set index 0
 foreach kernel $slice_order {

@@ -55,9 +55,11 @@ set tap_area_estimate      0.0
 # region widths along x, in um
 set tail_width             686.0
 set fft_column_width       686.0
-set slice_width            1580.0
 set spine_width            105.0
 set clock_notch            30.0
+# Between the two macro columns of the slice stack: the vertical clock trunk
+# on Metal4 and its buffers, in 18 um of rows inside the two halos.
+set slice_trunk_gap        30.0
 # height of the six macro rows of the slices and their gaps
 set slice_fixed_height     1178.0
 
@@ -150,13 +152,24 @@ set cts_buffer_distance    0
 set routed_max_skew        0
 # lead of each macro clock pin over its capture flops, slow corner. The
 # target is set on placement estimates, which read the cuts at sign-off's
-# resistance; the middle of the range is aimed at.
+# resistance. A lead above the maximum stands where setup and hold into the
+# macro's inputs are met (macro_input_slack_min).
 set macro_lead_min         0.30
 set macro_lead_max         0.50
 set macro_lead_target      0.42
 set lead_buffer            sg13g2_buf_4
 set gate_buffer            sg13g2_buf_16
 set lead_levels_max        6
+# planned top of the tree: a subtree's sinks go to taps by region (west of
+# the slice stack, east of it, each band between its macro rows), and the
+# widest group is halved while it spans more than the tap span, up to the
+# fanout limit; trunk buffers stand at each bend and at most the trunk
+# distance apart
+set tap_span_max           900.0
+set trunk_buffer_distance  800.0
+# early subtrees are delayed at their tap, buffer by buffer, to the latest
+set balance_tolerance      0.05
+set balance_levels_max     16
 set hold_margin            0.1
 set shift_sdc              constraints/shift.sdc
 
@@ -187,6 +200,9 @@ set report_cross_die_um    1000.0
 set clock_skew_max         0.6
 set clock_insertion_max    3.0
 set macro_clock_slew_max   0.15
+# least slack into a macro's inputs, both modes and corners, for a lead
+# above macro_lead_max
+set macro_input_slack_min  0.0
 set macro_count_expected   15
 # registers that take a product: slices, twiddles and the front-end powers
 set report_multiplier_ends {*product* *square* *_cosine* *_sine*}
