@@ -146,25 +146,17 @@ module ektara_fft_twiddle #(
     // Constant products, sums and rounding
     // ------------------------------------------------------------------------
     // Multiples of 128 need only Q[128] = C = S on the pre-added operands. The
-    // odd multiples of 64 take four fixed products by Q[192] and Q[64].
+    // odd multiples of 64 take fixed products by Q[192] and Q[64].
     localparam bit SIXTEENTHS = EXPONENT_STEP == 64;
 
-    localparam logic signed [17:0] COSINE_16 = 18'sd30273;
-    localparam logic signed [17:0] SINE_16   = 18'sd12539;
-    localparam logic signed [17:0] EIGHTH    = 18'sd23170;
+    localparam logic signed [17:0] EIGHTH = 18'sd23170;
 
     logic [1:0]         eighth_class;
     logic signed [17:0] first;
     logic signed [17:0] second;
     logic               eighth;
-    logic signed [17:0] first_eighth;
-    logic signed [17:0] second_eighth;
-    logic signed [17:0] first_unit;
-    logic signed [17:0] second_unit;
     logic signed [33:0] real_sum;
     logic signed [33:0] imag_sum;
-    logic signed [33:0] sixteenth_real;
-    logic signed [33:0] sixteenth_imag;
     logic               unused_bits;
 
     // exponent / 64 modulo 4, of which the step 128 form needs only bit 1
@@ -184,34 +176,45 @@ module ektara_fft_twiddle #(
     assign unused_bits = ^component_sum;
     assign eighth      = eighth_class == 2'd2;
 
-    assign first_eighth  = eighth ? first : 18'sd0;
-    assign second_eighth = eighth ? second : 18'sd0;
-
     if (SIXTEENTHS) begin : g_sixteenths
+
+      // The products are sums of signed digits:
+      //   Q[192] = 30,273 = 2^15 - 2^11 - 2^9 + 2^6 + 1
+      //   Q[64]  = 12,539 = 2^14 - 2^12 + 2^8 - 2^2 - 1
+      //   Q[128] = 23,170 = 2^14 + 2^13 - 2^11 + 2^9 + 2^7 + 2^1
+      // Digits 15, 11 and 9 are shared between classes, which are exclusive.
       logic               sixteenth;
       logic               negate_imag;
-      logic signed [17:0] first_sixteenth;
-      logic signed [17:0] second_sixteenth;
+      logic signed [17:0] first_signed;
+      logic signed [17:0] second_signed;
 
       assign sixteenth   = eighth_class[0];
       assign negate_imag = eighth_class == 2'd3;
 
-      assign first_unit       = eighth || sixteenth ? 18'sd0 : first;
-      assign second_unit      = eighth || sixteenth ? 18'sd0 : second;
-      assign first_sixteenth  = sixteenth ? first : 18'sd0;
-      assign second_sixteenth = sixteenth ? second : 18'sd0;
-      assign sixteenth_real   = 34'(first_sixteenth * COSINE_16) + 34'(second_sixteenth * SINE_16);
-      assign sixteenth_imag   = negate_imag ? 34'(first_sixteenth * SINE_16) - 34'(second_sixteenth * COSINE_16)
-                                            : 34'(second_sixteenth * COSINE_16) - 34'(first_sixteenth * SINE_16);
-    end else begin : g_eighths_only
-      assign first_unit     = eighth ? 18'sd0 : first;
-      assign second_unit    = eighth ? 18'sd0 : second;
-      assign sixteenth_real = 34'sd0;
-      assign sixteenth_imag = 34'sd0;
-    end
+      assign first_signed  = negate_imag ? -first : first;
+      assign second_signed = negate_imag ? -second : second;
 
-    assign real_sum = sixteenth_real + 34'(first_eighth * EIGHTH) + (34'(first_unit) <<< 15);
-    assign imag_sum = sixteenth_imag + 34'(second_eighth * EIGHTH) + (34'(second_unit) <<< 15);
+      assign real_sum = major_digits(first, first, -first, sixteenth, eighth)
+                        + minor_digits(sixteenth ? second : 18'sd0);
+      assign imag_sum = major_digits(second_signed, second, -second_signed, sixteenth, eighth)
+                        - minor_digits(sixteenth ? first_signed : 18'sd0);
+
+    end else begin : g_eighths_only
+
+      logic signed [17:0] first_eighth;
+      logic signed [17:0] second_eighth;
+      logic signed [17:0] first_unit;
+      logic signed [17:0] second_unit;
+
+      assign first_eighth  = eighth ? first : 18'sd0;
+      assign second_eighth = eighth ? second : 18'sd0;
+      assign first_unit    = eighth ? 18'sd0 : first;
+      assign second_unit   = eighth ? 18'sd0 : second;
+
+      assign real_sum = 34'(first_eighth * EIGHTH) + (34'(first_unit) <<< 15);
+      assign imag_sum = 34'(second_eighth * EIGHTH) + (34'(second_unit) <<< 15);
+
+    end
 
     // Saturated before the register, so the next stage's butterfly starts
     // from a flop.
@@ -226,6 +229,34 @@ module ektara_fft_twiddle #(
     assign data_out = {real_out, imag_out};
 
   end
+
+  // major * Q[192] in a sixteenth, other * Q[128] in an eighth, other * 2^15
+  // otherwise
+  function automatic logic signed [33:0] major_digits(input logic signed [17:0] major,
+                                                      input logic signed [17:0] other,
+                                                      input logic signed [17:0] major_negated,
+                                                      input logic               sixteenth,
+                                                      input logic               eighth);
+    logic signed [33:0] cosine;
+    logic signed [33:0] diagonal;
+    logic signed [33:0] shared_15;
+    logic signed [33:0] shared_11;
+    logic signed [33:0] shared_9;
+    cosine    = sixteenth ? 34'(major) : 34'sd0;
+    diagonal  = eighth ? 34'(other) : 34'sd0;
+    shared_15 = sixteenth ? 34'(major) : eighth ? 34'sd0 : 34'(other);
+    shared_11 = sixteenth ? 34'(major) : diagonal;
+    shared_9  = sixteenth ? 34'(major_negated) : diagonal;
+    return (shared_15 <<< 15) + (diagonal <<< 14) + (diagonal <<< 13) - (shared_11 <<< 11) + (shared_9 <<< 9)
+           + (diagonal <<< 7) + (cosine <<< 6) + (diagonal <<< 1) + cosine;
+  endfunction
+
+  // value * Q[64]
+  function automatic logic signed [33:0] minor_digits(input logic signed [17:0] value);
+    logic signed [33:0] wide;
+    wide = 34'(value);
+    return (wide <<< 14) - (wide <<< 12) + (wide <<< 8) - (wide <<< 2) - wide;
+  endfunction
 
   function automatic logic [15:0] saturate(input logic signed [16:0] value);
     if (value > 17'sd32767) begin
