@@ -55,11 +55,16 @@ set tap_area_estimate      0.0
 # region widths along x, in um
 set tail_width             686.0
 set fft_column_width       686.0
-set spine_width            105.0
+# The spine takes the kernel's common part, window and ports beside the
+# east edge. At 105 um they spread into the slice channels, which then
+# overflowed at global route (12,265 tracks on the 7.1 mm2 die).
+set spine_width            170.0
 set clock_notch            30.0
 # Between the two macro columns of the slice stack: the vertical clock trunk
-# on Metal4 and its buffers, in 18 um of rows inside the two halos.
-set slice_trunk_gap        30.0
+# on Metal4 and its buffers, and the only vertical signal path across the
+# macro rows besides the spine, since the macros block Metal2 to Metal4. At
+# 30 um it overflowed at global route (about 700 tracks a 200 um tile).
+set slice_trunk_gap        60.0
 # height of the six macro rows of the slices and their gaps
 set slice_fixed_height     1178.0
 
@@ -176,7 +181,9 @@ set shift_sdc              constraints/shift.sdc
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 keep room for pin access; at 0.65 and 0.5 the vertical
+# paths between the slice rows had too few tracks (9,425 overflowed).
+set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode          sg13g2_antennanp
 set antenna_margin         10
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

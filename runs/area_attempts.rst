@@ -1,0 +1,82 @@
+..
+   ===========================================================================
+   area_attempts.rst  cell area for the 7 mm2 outline, three attempts
+   ===========================================================================
+
+====================================
+Cell area for the 7 mm2 outline
+====================================
+
+The frozen floorplan of the first full pass was a die of 8.296 mm2, against
+the specification's 7 mm2. A 3:2 die of 7 mm2 at 62% leaves 1.92 mm2 for
+cells beside the macros, with scan flops counted, and the design had 2.72
+mm2. Each attempt below is a whole-design synthesis with every measure that
+was justified by then, measured by unit with ``make units`` (unit modules
+kept apart, "Scan um2" column) and at the floorplan with ``make floorplan``
+and ``make check-layout`` (flat netlist). Every attempt stayed bit-exact: the
+bench's 14 runs (16 from bede2b7 on), the unit tests and the 4-lane workload
+passed at each commit named.
+
+1. Measures
+===========
+
+Attempt 1 (commits 628087a, 091c6ec, bbcceb4):
+
+* FFT. The general twiddles in the exact three-product form, the span-8 and
+  span-4 twiddles as constant products, and -j folded into the span-2 stage.
+* Kernel engine. The update reads the old coefficient once from the slice's
+  store, slice 1 keeps ``X1`` in one place, and the residue and register
+  read-back carry only the bits they use. The three-product form in the
+  slices was tried and dropped, since its products were slower than the
+  unit's worst path in every synthesis seed tried.
+* Front end. Mirror-phase pairing at 2 lanes, products rounded in the cycle
+  that forms them, each branch's 16 constant products in one carry-save
+  tree, and both lanes' rows summed in one accumulator. This removed 6,200 of
+  the lanes' 8,800 registers.
+
+Attempt 2 (commit c3454df) adds the clock gating for idle (f5c4591,
+8129ddd, 4c3e34b), which costs area, the per-slice fetch copies (2137d91),
+and the span-8 twiddle's constant products with shared signed digits. A
+select in front of the coefficient macros' read capture (half the capture
+flops) was tried and dropped, because it took the macro read path from
++0.35 ns to +0.05 to +0.09 ns at synthesis, below the worst macro read path.
+
+Attempt 3 is recorded in section 3.
+
+2. Figures
+==========
+
+Cells, registers and area by unit at each attempt are listed below.
+
+.. table:: Area by unit, um2 with scan flops (make units)
+
+   ======================================= =========== =========== ===========
+   Unit                                    First pass  Attempt 1   Attempt 2
+   ======================================= =========== =========== ===========
+   Front-end lanes (2)                     995,710     454,731     452,724
+   Front-end control and sample port       97,597      82,201      78,819
+   FFT engine                              729,809     589,472     568,433
+   Kernel slices (3)                       602,806     596,063     599,938
+   Kernel common part and error window     217,899     200,690     206,756
+   Configuration, ports, reset, wrappers   74,612      74,579      73,073
+   Total                                   2,718,432   1,997,736   1,979,743
+   Cells                                   163,467     129,190     127,108
+   Registers                               21,850      14,482      14,606
+   ======================================= =========== =========== ===========
+
+The floorplan figures of each attempt follow.
+
+.. table:: Floorplan (make floorplan, make check-layout)
+
+   ============ ========= =========== ===================== ========== ===========
+   Attempt      Commit    Cells, um2  Die, um               Die, mm2   Utilization
+   ============ ========= =========== ===================== ========== ===========
+   First pass   4c4d030   2,706,987   3,527.12 x 2,352.02   8.296      61.97%
+   Attempt 1    bbcceb4   1,980,024   3,263.12 x 2,174.36   7.095      62.02%
+   Attempt 2    c3454df   1,969,228   3,258.80 x 2,170.58   7.074      62.05%
+   ============ ========= =========== ===================== ========== ===========
+
+Whole-design synthesis moves each unit by about 3,000 um2 between runs of
+unchanged RTL, so differences below that are not significant. The slices
+came down least: their 16-entry stores of basis and coefficient are what the
+update needs, and the window holds no copy of them.
