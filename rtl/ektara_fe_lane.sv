@@ -8,6 +8,7 @@ module ektara_fe_lane
   parameter int LANE  = 0
 ) (
   input  logic                               clk,
+  input  logic                               scan_mode,
 
   input  logic                               in_prime,
   input  logic signed [15:0]                 in_sample,
@@ -103,19 +104,27 @@ module ektara_fe_lane
   // Branch histories
   // ==========================================================================
 
-  // order 0 is x3 and order 1 is x5; bank 0 holds phase LANE and bank 1
-  // phase 3 - LANE, newest sample at tap 0 (stage 5)
-  logic signed [15:0] history [2][BANKS][TAPS];
-
+  // Order 0 is x3 and order 1 is x5. Bank 0 holds phase LANE and bank 1
+  // phase 3 - LANE, newest sample at tap 0 (stage 5). Each bank is clocked
+  // only when it shifts, through its own gate below the lane's root gate, so
+  // its flops need no hold mux. The root gate is open whenever shift is high.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    always_ff @(posedge clk) begin
-      if (shift[bank]) begin
-        history[0][bank][0] <= power_3_delayed;
-        history[1][bank][0] <= power_5;
-        for (int tap = 1; tap < TAPS; tap++) begin
-          history[0][bank][tap] <= history[0][bank][tap-1];
-          history[1][bank][tap] <= history[1][bank][tap-1];
-        end
+    logic               history_clk;
+    logic signed [15:0] history [2][TAPS];
+
+    ektara_clock_gate u_gate_history (
+      .clk         (clk),
+      .enable      (shift[bank]),
+      .test_enable (scan_mode),
+      .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+      history[0][0] <= power_3_delayed;
+      history[1][0] <= power_5;
+      for (int tap = 1; tap < TAPS; tap++) begin
+        history[0][tap] <= history[0][tap-1];
+        history[1][tap] <= history[1][tap-1];
       end
     end
   end
@@ -234,9 +243,9 @@ module ektara_fe_lane
 
     for (genvar tap = 0; tap < TAPS; tap++) begin : g_operand
       if (BANKS == 2) begin : g_two_banks
-        assign operand[tap] = select ? history[order][1][TAPS-1-tap] : history[order][0][tap];
+        assign operand[tap] = select ? g_bank[1].history[order][TAPS-1-tap] : g_bank[0].history[order][tap];
       end else begin : g_one_bank
-        assign operand[tap] = history[order][0][tap];
+        assign operand[tap] = g_bank[0].history[order][tap];
       end
     end
 

@@ -692,6 +692,7 @@ module ektara_front_end
       .LANE  (lane)
     ) u_lane (
       .clk           (lane_clk[lane]),
+      .scan_mode     (scan_mode),
       .in_prime      (feed_prime),
       .in_sample     (feed_sample[lane]),
       .clip_value    (clip_level),
