@@ -204,7 +204,7 @@ module ektara_kernel_engine #(
   logic [1:0]       slice_read_pair;
   logic [8:0]       slice_read_address;
   logic [1:0]       slice_select_pair;
-  logic             slice_select_half;
+  logic             slice_read_half;
   logic             slice_readback_load;
   logic [2:0][31:0] slice_readback_value;
   logic [2:0]       slice_fetch_load;
@@ -319,7 +319,7 @@ module ektara_kernel_engine #(
     .slice_read_pair     (slice_read_pair),
     .slice_read_address  (slice_read_address),
     .slice_select_pair   (slice_select_pair),
-    .slice_select_half   (slice_select_half),
+    .slice_read_half     (slice_read_half),
     .slice_readback_load (slice_readback_load),
     .slice_readback_value(slice_readback_value),
     .slice_fetch_load    (slice_fetch_load),
@@ -465,9 +465,9 @@ module ektara_kernel_engine #(
     .sweep_address   (sweep_address),
     .read_request    (slice_read_request[0]),
     .read_pair       (slice_read_pair),
+    .read_half       (slice_read_half),
     .read_address    (slice_read_address),
     .select_pair     (slice_select_pair),
-    .select_half     (slice_select_half),
     .readback_load   (slice_readback_load),
     .readback_value  (slice_readback_value[0]),
     .basis_load      (linear_load),
@@ -497,9 +497,9 @@ module ektara_kernel_engine #(
     .sweep_address   (sweep_address),
     .read_request    (slice_read_request[1]),
     .read_pair       (slice_read_pair),
+    .read_half       (slice_read_half),
     .read_address    (slice_read_address),
     .select_pair     (slice_select_pair),
-    .select_half     (slice_select_half),
     .readback_load   (slice_readback_load),
     .readback_value  (slice_readback_value[1]),
     .basis_load      (slice_fetch_load[1]),
@@ -529,9 +529,9 @@ module ektara_kernel_engine #(
     .sweep_address   (sweep_address),
     .read_request    (slice_read_request[2]),
     .read_pair       (slice_read_pair),
+    .read_half       (slice_read_half),
     .read_address    (slice_read_address),
     .select_pair     (slice_select_pair),
-    .select_half     (slice_select_half),
     .readback_load   (slice_readback_load),
     .readback_value  (slice_readback_value[2]),
     .basis_load      (slice_fetch_load[2]),

@@ -15,9 +15,9 @@ module ektara_kernel_slice #(
   // macro reads (phase A)
   input  logic        read_request,
   input  logic [1:0]  read_pair,
+  input  logic        read_half,
   input  logic [8:0]  read_address,
   input  logic [1:0]  select_pair,
-  input  logic        select_half,
   input  logic        readback_load,
   output logic [31:0] readback_value,
 
@@ -68,7 +68,8 @@ module ektara_kernel_slice #(
   logic [31:0]      macro_data;
   logic             mask_low;
   logic             mask_high;
-  logic [3:0][63:0] captured;
+  logic [3:0]       macro_half;
+  logic [3:0][31:0] captured;
   logic [31:0]      updated;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,6 +113,15 @@ module ektara_kernel_slice #(
     end
   end
 
+  // half select per macro, loaded with the read
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 4; pair++) begin
+      if (read_request && read_pair == 2'(pair)) begin
+        macro_half[pair] <= read_half;
+      end
+    end
+  end
+
   // ==========================================================================
   // Coefficient macros, one per line pair
   // ==========================================================================
@@ -123,6 +133,7 @@ module ektara_kernel_slice #(
     .address    (macro_address),
     .write_data ({macro_data, macro_data}),
     .write_mask ({{32{mask_high}}, {32{mask_low}}}),
+    .read_half  (macro_half[0]),
     .read_data  (captured[0])
   );
 
@@ -134,6 +145,7 @@ module ektara_kernel_slice #(
     .address    (macro_address),
     .write_data ({macro_data, macro_data}),
     .write_mask ({{32{mask_high}}, {32{mask_low}}}),
+    .read_half  (macro_half[1]),
     .read_data  (captured[1])
   );
 
@@ -145,6 +157,7 @@ module ektara_kernel_slice #(
     .address    (macro_address),
     .write_data ({macro_data, macro_data}),
     .write_mask ({{32{mask_high}}, {32{mask_low}}}),
+    .read_half  (macro_half[2]),
     .read_data  (captured[2])
   );
 
@@ -156,14 +169,13 @@ module ektara_kernel_slice #(
     .address    (macro_address),
     .write_data ({macro_data, macro_data}),
     .write_mask ({{32{mask_high}}, {32{mask_low}}}),
+    .read_half  (macro_half[3]),
     .read_data  (captured[3])
   );
 
-  logic [63:0] captured_pair;
   logic [31:0] read_value;
 
-  assign captured_pair = captured[select_pair];
-  assign read_value    = select_half ? captured_pair[63:32] : captured_pair[31:0];
+  assign read_value = captured[select_pair];
 
   // A read-back value is held here for a cycle, so that the select from the
   // spine and the value's way to the output buffer each take a cycle of
@@ -351,6 +363,9 @@ module ektara_kernel_slice #(
 
   one_macro_access : assert property (@(posedge clk) disable iff (!checks_armed)
     32'(sweep_active) + 32'(read_request) + 32'(update_write) <= 1);
+  // a macro's half select is held from its read to the capture
+  reads_two_apart : assert property (@(posedge clk) disable iff (!checks_armed)
+    read_request |=> !read_request);
   one_operand_load : assert property (@(posedge clk) disable iff (!checks_armed)
     !(fetch_load && update_issue));
 

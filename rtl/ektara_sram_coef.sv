@@ -9,7 +9,8 @@ module ektara_sram_coef (
   input  logic [8:0]  address,
   input  logic [63:0] write_data,
   input  logic [63:0] write_mask,
-  output logic [63:0] read_data
+  input  logic        read_half,
+  output logic [31:0] read_data
 );
 
   logic        macro_enable;
@@ -41,9 +42,23 @@ module ektara_sram_coef (
     .A_BIST_BM    (64'd0)
   );
 
-  // capture flop at the macro pins
+  // Only the read line's half is captured. The select is a kit mux cell, so
+  // that synthesis cannot split it into two gates on the macro read path,
+  // and read_half must come straight from a flop loaded with the read.
+  logic [31:0] selected_half;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_half
+    sg13g2_mux2_1 u_select (
+      .A0 (macro_read_data[bit_index]),
+      .A1 (macro_read_data[bit_index + 32]),
+      .S  (read_half),
+      .X  (selected_half[bit_index])
+    );
+  end
+
+  // capture flop behind the select
   always_ff @(posedge clk) begin
-    read_data <= macro_read_data;
+    read_data <= selected_half;
   end
 
 endmodule

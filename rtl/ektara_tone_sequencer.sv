@@ -105,9 +105,9 @@ module ektara_tone_sequencer (
   // slices
   output logic [2:0]       slice_read_request,
   output logic [1:0]       slice_read_pair,
+  output logic             slice_read_half,
   output logic [8:0]       slice_read_address,
   output logic [1:0]       slice_select_pair,
-  output logic             slice_select_half,
   output logic             slice_readback_load,
   input  logic [2:0][31:0] slice_readback_value,
   output logic [2:0]       slice_fetch_load,
@@ -610,17 +610,18 @@ module ektara_tone_sequencer (
   always_comb begin
     slice_read_request = '0;
     slice_read_pair    = fetch_line[2:1];
+    slice_read_half    = fetch_line[0];
     if (fetch_take) begin
       slice_read_request = fetch_open;
     end else if (coefficient_take && tx_data[1:0] != 2'd3) begin
       slice_read_request = 3'(1) << tx_data[1:0];
       slice_read_pair    = tx_line[2:1];
+      slice_read_half    = tx_line[0];
     end
   end
 
   assign slice_read_address = tx_index;
   assign slice_select_pair  = readback_valid[2] ? readback_line[2][2:1] : stage_line[3][2:1];
-  assign slice_select_half  = readback_valid[2] ? readback_line[2][0] : stage_line[3][0];
 
   // ==========================================================================
   // Updates
