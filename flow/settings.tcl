@@ -40,7 +40,8 @@ set tie_low                {sg13g2_tielo L_LO}
 # Synthesis
 # ----------------------------------------------------------------------------
 set synth_threads          8
-set synth_effort           medium
+# high gave 0.75% less cell area than medium at the same timing
+set synth_effort           high
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -57,8 +58,10 @@ set tail_width             686.0
 set fft_column_width       686.0
 # The spine takes the kernel's common part, window and ports beside the
 # east edge. At 105 um they spread into the slice channels, which then
-# overflowed at global route (12,265 tracks on the 7.1 mm2 die).
-set spine_width            170.0
+# overflowed at global route (12,265 tracks on the 7.1 mm2 die). With the
+# trunk gap the macro columns set the least core width, and at 170 um it
+# held the die above 7 mm2.
+set spine_width            140.0
 set clock_notch            30.0
 # Between the two macro columns of the slice stack: the vertical clock trunk
 # on Metal4 and its buffers, and the only vertical signal path across the
