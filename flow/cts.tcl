@@ -600,11 +600,26 @@ estimate_parasitics -placement
 # Every tap's latest flop is brought to the latest of all by buffers in
 # series in front of the tap buffer, at the top of its subtree; the leaves
 # keep the builder's balance.
+# A tap is balanced on its own flops: those behind a bank gate come later by
+# the gate's delay, and counted with the tap they held it early, which left
+# the tap's other flops up to 0.9 ns before the rest.
 proc flop_sinks {net} {
   set flops {}
-  foreach iterm [sinks_below $net] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      lappend flops $iterm
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_sink $iterm]} {
+        if {![[$inst getMaster] isBlock]} {
+          lappend flops $iterm
+        }
+      } elseif {![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
     }
   }
   return $flops
@@ -676,6 +691,7 @@ proc balance_taps {pass} {
     puts [format "cts: pass %d balance %-40s %2d buffers, latest flop %6.3f ns (aim %6.3f)" \
             $pass [$tap getName] $added $late $latest]
   }
+  set ::balance_aim $latest
 }
 
 set flop_tap {}
@@ -854,6 +870,122 @@ puts "cts: $lead_count macro clock buffers"
 
 # The macro buffers left the head nets, whose taps then came earlier.
 balance_taps 2
+lappend top_cells {*}$balance_buffers
+
+# ----------------------------------------------------------------------------
+# Bank gates
+# ----------------------------------------------------------------------------
+# A bank gate's flops come after the rest by the gate's own delay, so the
+# gate's clock pin climbs the tree, one buffer at a time, until its flops
+# meet the aim of the balance. A net at the fanout limit is passed over, and
+# a buffer left driving nothing is taken out.
+proc gated_latest {gate} {
+  set arrivals [flop_arrivals [[$gate findITerm GCLK] getNet]]
+  if {![llength $arrivals]} {
+    return -1e9
+  }
+  tcl::mathfunc::max {*}$arrivals
+}
+
+# Nets a bank gate's clock pin may take, from its own up through the
+# builder's buffers and inverter pairs to its tap and on up the tap's trunk;
+# a net behind an odd number of inverters carries the clock inverted and is
+# left out.
+proc gate_climb_nets {gate} {
+  set nets {}
+  set inverted 0
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {!$inverted} {
+      lappend nets $net
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[dict exists $::tap_head [$inst getName]] && !$inverted} {
+      lappend nets {*}[lrange [trunk_nets $inst [dict get $::tap_head [$inst getName]]] 1 end]
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $nets
+}
+
+set gate_buffers {}
+foreach gate $bank_gates {
+  set clock_pin [$gate findITerm CLK]
+  set late [gated_latest $gate]
+  set start $late
+  set steps 0
+  set padding 0
+  if {$late > $balance_aim + $balance_tolerance} {
+    set candidates [lrange [gate_climb_nets $gate] 1 end]
+    set feed [insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [$gate getName]/CLK] \
+                -buffer_name bank_clock -net_name bank_clock_net]
+    set feed [$block findInst [get_full_name $feed]]
+    lappend gate_buffers $feed
+    set home [[$feed findITerm A] getNet]
+    set best_net $home
+    set best_late $late
+    foreach net $candidates {
+      if {[load_count $net] >= $max_fanout} {
+        continue
+      }
+      feed_from $feed $net
+      estimate_parasitics -placement
+      set late [gated_latest $gate]
+      incr steps
+      # the latest net that still meets the aim, else the earliest tried
+      if {$late <= $balance_aim + $balance_tolerance || $late < $best_late} {
+        set best_net $net
+        set best_late $late
+      }
+      if {$late <= $balance_aim + $balance_tolerance} {
+        break
+      }
+    }
+    if {[$feed findITerm A] ne "NULL" && [[$feed findITerm A] getNet] ne $best_net} {
+      feed_from $feed $best_net
+      estimate_parasitics -placement
+    }
+    set late [gated_latest $gate]
+    # a net far up the trunk leads too far, so buffers in series take it back
+    lassign [$feed getLocation] feed_x feed_y
+    set head $feed
+    while {$late < $balance_aim - $balance_tolerance && $padding < $balance_levels_max} {
+      set previous $head
+      set head [insert_buffer -buffer_cell $lead_buffer -load_pins [get_pins [$head getName]/A] \
+                  -buffer_name bank_clock_pad -net_name bank_clock_pad_net]
+      set head [$block findInst [get_full_name $head]]
+      place_cell $head [um $feed_x] [expr {[um $feed_y] + ($padding + 1) * $row_height}]
+      estimate_parasitics -placement
+      set was $late
+      set late [gated_latest $gate]
+      if {$late - $balance_aim > $balance_aim - $was} {
+        remove_buffer $head
+        estimate_parasitics -placement
+        set late $was
+        break
+      }
+      lappend gate_buffers $head
+      incr padding
+    }
+  }
+  puts [format "cts: bank gate %-50s %d nets tried, %d in series, latest flop %6.3f -> %6.3f ns (aim %6.3f)" \
+          [$gate getName] $steps $padding $start $late $balance_aim]
+}
+lappend top_cells {*}$gate_buffers
+
+# The gates' moves changed the loads of the trunks.
+balance_taps 3
 lappend top_cells {*}$balance_buffers
 
 # Later repair would size or remove the top, balance and lead buffers.
