@@ -407,9 +407,12 @@ The long-life set-up adds margin to the kit's corners.
 The macros' read access at the slow corner is 6.42 to 6.69 ns (1P 512 x 64)
 and 6.56 to 6.72 ns (2P 512 x 32). With the 9% late derate the 2P read takes
 7.15 to 7.33 ns of a 7.58 ns budget. Every macro output is therefore captured
-by a flop at its pin with no logic in between, each macro's clock pin leads
-its capture flops by 0.3 to 0.5 ns, and macro clock pins see at most 0.15 ns
-of transition. The macro inputs have negative setup (-0.6 to -0.9 ns), which
+by a flop at its pin. A 2P macro's capture has no logic in between, and a
+coefficient macro's has one 2:1 mux cell, which selects the line's half of
+the word (0.19 ns at the slow corner). Each macro's clock pin leads its
+capture flops by at least 0.3 ns, and by more than 0.5 ns only where setup
+and hold into that macro pass in both modes at both corners. Macro clock
+pins see at most 0.15 ns of transition. The macro inputs have negative setup (-0.6 to -0.9 ns), which
 absorbs the lead.
 
 8.3 Reset
@@ -470,7 +473,8 @@ for bit.
 
 Registers that hold their value while lines send zero symbols stand behind
 bank gates: the front end's sample buffer, feed, priming, clip, branch total,
-tail and working-memory write registers (11 gates), and the kernel engine's
+tail and working-memory write registers (11 gates), each lane's history
+banks (4 gates at 2 lanes), and the kernel engine's
 configuration, event flags, counters, window entry pairs, sequencer data,
 cancellation sums, late-path registers and basis-split word (19 gates). In
 shift mode every gate is open.
