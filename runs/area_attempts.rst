@@ -41,7 +41,20 @@ select in front of the coefficient macros' read capture (half the capture
 flops) was tried and dropped, because it took the macro read path from
 +0.35 ns to +0.05 to +0.09 ns at synthesis, below the worst macro read path.
 
-Attempt 3 is recorded in section 3.
+Attempt 3 (commits ee6ece3, a8fc0a6, fdc68f3) adds two measures and a
+synthesis setting, and its floorplan narrows the spine.
+
+* Lanes. Each phase bank of a lane's sample history has a clock gate on its
+  shift tag, so its 512 flops lose their hold muxes (about 20,700 um2 a
+  lane).
+* Slices. Each coefficient macro's read is selected to the line's 32 bits by
+  one kit 2:1 mux cell in front of the capture flop, with the half held in a
+  flop from the request, so the capture registers halve. The mux costs the
+  macro read path 0.19 ns at synthesis, which the macros' clock lead covers.
+* Synthesis at high effort, 0.75% less area than medium on the same RTL.
+* A spine of 140 um instead of 170 um: with the 60 um trunk gap, the macro
+  columns set the least core width, and at 170 um they held the die at
+  7.045 mm2 whatever the cell area.
 
 2. Figures
 ==========
@@ -50,19 +63,19 @@ Cells, registers and area by unit at each attempt are listed below.
 
 .. table:: Area by unit, um2 with scan flops (make units)
 
-   ======================================= =========== =========== ===========
-   Unit                                    First pass  Attempt 1   Attempt 2
-   ======================================= =========== =========== ===========
-   Front-end lanes (2)                     995,710     454,731     452,724
-   Front-end control and sample port       97,597      82,201      78,819
-   FFT engine                              729,809     589,472     568,433
-   Kernel slices (3)                       602,806     596,063     599,938
-   Kernel common part and error window     217,899     200,690     206,756
-   Configuration, ports, reset, wrappers   74,612      74,579      73,073
-   Total                                   2,718,432   1,997,736   1,979,743
-   Cells                                   163,467     129,190     127,108
-   Registers                               21,850      14,482      14,606
-   ======================================= =========== =========== ===========
+   ======================================= =========== =========== =========== ===========
+   Unit                                    First pass  Attempt 1   Attempt 2   Attempt 3
+   ======================================= =========== =========== =========== ===========
+   Front-end lanes (2)                     995,710     454,731     452,724     409,210
+   Front-end control and sample port       97,597      82,201      78,819      77,889
+   FFT engine                              729,809     589,472     568,433     557,805
+   Kernel slices (3)                       602,806     596,063     599,938     574,951
+   Kernel common part and error window     217,899     200,690     206,756     203,211
+   Configuration, ports, reset, wrappers   74,612      74,579      73,073      73,360
+   Total                                   2,718,432   1,997,736   1,979,743   1,896,426
+   Cells                                   163,467     129,190     127,108     118,967
+   Registers                               21,850      14,482      14,606      14,234
+   ======================================= =========== =========== =========== ===========
 
 The floorplan figures of each attempt follow.
 
@@ -74,7 +87,12 @@ The floorplan figures of each attempt follow.
    First pass   4c4d030   2,706,987   3,527.12 x 2,352.02   8.296      61.97%
    Attempt 1    bbcceb4   1,980,024   3,263.12 x 2,174.36   7.095      62.02%
    Attempt 2    c3454df   1,969,228   3,258.80 x 2,170.58   7.074      62.05%
+   Attempt 3    1fb7a62   1,897,398   3,231.44 x 2,155.46   6.965      61.96%
    ============ ========= =========== ===================== ========== ===========
+
+Attempt 3 meets the outline: 1.897 mm2 of cells against 1.92 mm2, and a die
+of 6.965 mm2. Attempt 3's unit figures are from ``make units`` at commit
+1fb7a62 (1,896,426 um2).
 
 Whole-design synthesis moves each unit by about 3,000 um2 between runs of
 unchanged RTL, so differences below that are not significant. The slices
