@@ -149,7 +149,7 @@ and the GDS's agree when the block is placed.
 6.2 Abstract
 ------------
 
-The abstract has the die's outline, 3,527.12 x 2,352.02 um. Each signal pin
+The abstract has the die's outline, 3,231.44 x 2,155.46 um. Each signal pin
 reaches its edge of section 1 on Metal3 (west and east) or Metal2 (north),
 with ``clk`` on Metal4. Metal1 to Metal5 are obstructed over the whole
 outline. The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps, with

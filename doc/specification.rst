@@ -519,40 +519,33 @@ width ``W`` and height ``H``.
    Tail memory    x 0 to 686 um, south edge, MX                tail and head buffer
    FFT column     686 um wide, east of the front end           FFT-A north (R0), FFT-B south (MX), engine and
                                                                basis split in the east half
-   Kernel slices  1,580 um wide, east of the FFT column        kernels 1, 3 and 5, north to south; two macros
+   Kernel slices  1,629 um wide, east of the FFT column        kernels 1, 3 and 5, north to south; two macros
                                                                on top (R0), a channel of (H - 1,178)/3 um, two
-                                                               macros below (MX)
-   Spine          east 105 um                                  kernel common part; receive, error and output
+                                                               macros below (MX); a 60 um trunk gap between
+                                                               the two macro columns
+   Spine          east 140 um                                  kernel common part; receive, error and output
                                                                ports on the east edge
    ============== ============================================ ============================================
 
 The clock enters on the north edge through a notch of about 30 um between
-FFT-A and the first coefficient macro, above the root gates at the die
-centre.
+FFT-A and the first coefficient macro. The root buffer stands under the pin,
+and the root gates stand below it at mid height, so every trunk below them
+stops when its gate closes. Each gate's sinks are grouped to taps by region,
+and the trunks to the taps run on Metal5 along the channels and on Metal4
+only where no macro lies across them: in the trunk gap, the notch or a
+column of taps. The macros block Metal2 to Metal4, so the trunk gap and the
+spine are also the only vertical signal paths across the macro rows; at a
+30 um gap and a 105 um spine global routing overflowed. Each bank gate is
+fed by a buffer of its own from its tap's trunk, so that its flops meet the
+other flops' latency.
 
-The outline follows from the synthesized area. With 2.700 mm2 of cells (every
-flop counted as its scan twin, the kit needing no tap cells) and 2.253 mm2 of
-macros, 62% utilization needs a core of 7.99 mm2. At 3:2 that is 3,474.24 x
-2,298.24 um, and the die with its 25 um inset is 3,524.24 x 2,348.24 um (8.28
-mm2). Each slice channel is then (2,298.24 - 1,178)/3 = 373.4 um, drawn as
-373.56 um on the row grid. The front end is 1,073 um wide and continues into
-the west half of the FFT column. These figures come from ``make place`` at
-commit 5f8ea2e.
-
-.. table:: Placement density by region (make layout-picture, commit 5f8ea2e)
-
-   ================= ========= ========
-   Region            Cells     Density
-   ================= ========= ========
-   Front end         71,612    51.7%
-   FFT column, west  19,564    50.3%
-   FFT column, east  19,719    52.7%
-   Clock notch       1,441     34.7%
-   Slice 1 channel   19,638    47.8%
-   Slice 3 channel   22,545    53.1%
-   Slice 5 channel   18,917    53.0%
-   Spine             6,224     42.7%
-   ================= ========= ========
+The outline follows from the synthesized area. With 1.897 mm2 of cells
+(every flop counted as its scan twin, the kit needing no tap cells) and
+2.253 mm2 of macros, 62% utilization needs a core of 6.69 mm2. At 3:2 that
+is 3,181.44 x 2,105.46 um, and the die with its 25 um inset is 3,231.44 x
+2,155.46 um (6.965 mm2), at 61.96%. Each slice channel is then (2,105.46 -
+1,178)/3 = 309.15 um, and the front end is 696.48 um wide and continues into
+the west half of the FFT column (``make floorplan`` at commit 1fb7a62).
 
 11. Power grid
 ==============
@@ -619,15 +612,15 @@ every tone in flight for the update.
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit ``fa14cc1``, the last change that the first full
-pass called for: the read-back value is registered in each slice and in the
-sequencer, since the one-cycle round trip from the sequencer's select to the
-output buffer failed setup on the routed layout. The frozen floorplan is a
-die of 3,527.12 x 2,352.02 um (8.296 mm2), with a core of 3,477.12 x 2,302.02
-um at 61.97% utilization (``make floorplan`` with the flow of commit
-dfed767). Every later change to ``rtl/`` gives in its commit message the
-report, review finding or failing test that calls for it.
+The RTL is frozen at commit ``a8fc0a6``, the last change that the closure
+called for: the coefficient macros' read capture of the used half, the third
+area attempt's last measure. The frozen floorplan is a die of 3,231.44 x
+2,155.46 um (6.965 mm2), with a core of 3,181.44 x 2,105.46 um at 61.96%
+utilization (``make floorplan`` at commit 1fb7a62). Every later change to
+``rtl/`` gives in its commit message the report, review finding or failing
+test that calls for it.
 
-One later change was made and taken back: clock gates on the error window's
-slots (commit 8ea3c43), for the idle-power miss, congested the spine and were
-reverted in commit ecc4ea4, so ``rtl/`` equals the frozen commit.
+The first freeze, at commit ``fa14cc1`` with a die of 8.296 mm2, was lifted
+for the outline and for idle power with quiet lines. The changes since then,
+and the report behind each, are in the commit log from 628087a to a8fc0a6,
+and the area of each attempt is recorded in runs/area_attempts.rst.
