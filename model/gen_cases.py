@@ -455,13 +455,17 @@ def errors():
     missing_run[511] = block.ACT_LATE
     missing_end = dict.fromkeys(range(502, 512), block.ACT_OMIT)
 
-    def pause_after_run(c):
+    def pause_received(c):
         c.pause([RX], 40)
 
+    # Received tone 300 is skipped after a pause in which every earlier error
+    # settles, so its entry's retirement is the only event in those cycles.
     schedule = symbols(case, (0, 1), 2)
     options = {
         0: {"actions": faults},
-        1: {"actions": missing_run, "extra": {210 + LAG: [pause_after_run]}},
+        1: {"actions": missing_run, "extra": {210 + LAG: [pause_received]}},
+        2: {"rx_indices": [t for t in range(arith.TONES) if t != 300],
+            "extra": {301 + LAG: [pause_received]}},
         3: {"actions": missing_end},
     }
     line_card(case, schedule, options)
@@ -481,15 +485,22 @@ def truncated():
         c.tx(block.KIND_TONE, 7, 33, 0x12345678)
         c.rx(7, 34, 0x0ABC0DEF)
 
+    # Line 0 stops at transmit tone 252 without its received tone. Received
+    # tone 253 then arrives ahead of line 1's first tone, which ends the pass,
+    # and must not be taken while no entry can answer it.
+    def after_pass(c):
+        c.rx(0, 253, schedule[0][1]["rx"][253])
+
     case.samples(schedule_beats[0], line=0)
     start0 = case.starts[0]
     case.samples(schedule_beats[1], 0, arith.HEAD, last_at=700, line=1)
-    case.tones(0, schedule[0][1], start0, indices=range(256))
+    case.tones(0, schedule[0][1], start0, indices=range(253), rx_indices=range(252))
     case.samples(schedule_beats[1], arith.HEAD, 701, last_at=700, line=1)
+    case.pause([TX], 40)
 
     start1 = case.starts[1]
     case.samples(schedule_beats[2], 0, arith.HEAD, last_at=-1, line=2)
-    case.tones(1, schedule[1][1], start1, indices=range(511))
+    case.tones(1, schedule[1][1], start1, indices=range(511), extra={0: [after_pass]})
     case.pause([TX, RX], 200)
     case.samples(schedule_beats[2], arith.HEAD, last_at=-1, line=2)
     for extra in range(3):

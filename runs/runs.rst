@@ -36,6 +36,10 @@ modes).
    route-15 8ea3c43 GDS          -4.33  not kept +0.081 15,916   0      not kept       full_pass.rst
    route-16 (work)  GDS          -1.99  not kept +0.070 not kept 0      not kept       full_pass.rst
    route-18 bfd008d GDS          +0.082 0        +0.079 2,895    0      5.16; die 8.30 full_signoff_2.rst
+   route-19 4c3e34b GDS          -3.304 -493.9   +0.085 12,265   0      die 7.095      closure.rst
+   route-20 (work)  eco_2        -1.828 not kept +0.101 9,425    n/a    die 7.09       closure.rst
+   route-21 cd5da92 GDS          +0.006 0        +0.089 1,342    0      die 7.074      closure.rst
+   route-22 1fb7a62 GDS          +0.054 0        +0.067 9,002    0      die 6.965      closure.rst
    ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the

@@ -11,59 +11,50 @@ its flat timing is the level's own.
 
 ![Routed layout](doc/figures/ektara_ec_routed.png)
 
-The picture shows the routed design of commit bfd008d (route-18): the tail
-memory at the south-west corner, the FFT column with FFT-A (north) and FFT-B
-(south), the three kernel slices of four coefficient macros each with their
-channels, and the spine on the east edge. The placed design is in
-[doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
+The picture shows the routed design of commit bfd008d (route-18, the first
+full pass on an 8.296 mm2 die); the present layout, route-22, has the same
+regions on a 6.965 mm2 die with a 60 um trunk gap between the slice stack's
+macro columns and a 140 um spine (specification section 10).
 
 ## Status
 
-The design is **not signed off**. It has reached GDS, and the second whole
-sign-off run in both modes (runs/full_signoff_2.rst, layout of commit
-bfd008d) passed 27 checks, among them slack (setup and hold at every corner
-in both modes), drc, lvs, equivalence, gate-level simulation, IR drop and
-power; it left electrical open (one slew pin) and failed clocks only on a
-pending row that no longer failed, which was removed; run again on the same
-layout, clocks passed 10 of 10 (runs/full_signoff_2.rst). CI from a clean
-clone at bfd008d passed in 24 minutes, through detailed routing and the
-equivalence check. Every open item stands in `signoff/pending`: the outline,
-the slew pin, the clock tree's skew, insertion delay and macro leads, one
-trunk net with tapers, and idle power.
+The design is **not signed off**. The whole sign-off run on route-22 (commit
+1fb7a62, both modes at slow, typical and fast, runs/closure.rst) gave
+SIGNOFF FAIL with 26 checks passing, slack, clocks, drc, lvs, equivalence,
+gate-level simulation, IR drop and power among them. It failed on mutants
+(25 of 30 caught, 26 needed), on two Metal1 spacing markers of its router
+check, and on two pending rows that nothing failed under any more (the slew
+pin and the die area), which were then removed. Every open item stands in
+`signoff/pending` with its figure.
 
-**RTL freeze.** The RTL is frozen at commit `fa14cc1`; the frozen floorplan is
-a die of 3,527.12 x 2,352.02 um (8.296 mm2) at 61.97% utilization. A later
-change to `rtl/` gives in its commit message the report, review finding or
-failing test that calls for it (specification section 13). One such change,
-clock gates on the error window (8ea3c43, for idle power), was reverted in
-ecc4ea4, so `rtl/` equals `fa14cc1`.
+**RTL freeze.** The RTL is frozen at commit `a8fc0a6` (specification section
+13); the frozen floorplan is a die of 3,231.44 x 2,155.46 um (6.965 mm2) at
+61.96% utilization. The cell area came down from 2.718 to 1.896 mm2 in three
+attempts (runs/area_attempts.rst).
 
-Figures below come from route-18 (commit bfd008d) unless another run is
-named; "sign-off" is the whole run of runs/full_signoff_2.rst and the own
-checks beside it.
+Figures below come from route-22 (commit 1fb7a62) unless another run is
+named.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.083 ns, TNS 0 | sign-off slack | bfd008d |
-| Hold, both modes, all corners | >= 0 | +0.079 ns func fast; +0.091 ns shift fast | sign-off slack | bfd008d |
-| Port registers at the mean clock arrival | within 0.5 ns | 0.237 ns | sign-off clocks | bfd008d |
-| Throughput, 8 lines | 32,000 cycles a symbol | 29,840 (LANES = 2), 23,816 (LANES = 4) | sign-off bench, `make bench-lanes4` | bfd008d |
-| Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) | bfd008d |
-| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 61.97%, **8.296 mm2 (open)** | `make check-layout` | bfd008d |
-| Pin edges, layers, macro places, core inset | as planned | no miss | `make check-layout` | bfd008d |
-| Scan | 16 equal chains, every flop | 16 chains of 1,365 to 1,366, 21,844 flops, shift through every chain | `make scan-shift-final` | bfd008d |
-| Reset | no control output unknown | known from reset cycle 4 | `make reset-x-final` | bfd008d |
-| Size | about 115,000 cells | **162,029 (open)**, 155,087 logic | sign-off size | bfd008d |
-| Coverage | 90% of lines and branches | 95.6% and 92.4% | sign-off coverage | bfd008d |
-| Clock skew over every flop | 0.6 ns | **0.792 ns (open)**; sign-off's figure 0.747 ns | `make clock-report` | bfd008d |
-| Insertion delay | 3.0 ns | **3.240 ns (open)** | `make clock-report` | bfd008d |
-| Macro clock lead | 0.3 to 0.5 ns | **1 of 15 (open)**; 0.39 to 0.92 ns | `make clock-report` | bfd008d |
-| Clock trunks | Metal4/Metal5, 2x width and spacing | **703 of 704 nets (open)**; one with 62.6 um of tapers | `make trunk-report` | bfd008d |
-| Data slew | 0.8 ns | **1 pin at 1.385 ns (open)** | sign-off electrical | bfd008d |
-| Idle power | 15% of full load | **16.9% (open)** | `make idle-power-final` | bfd008d |
-| Static IR drop | 2% a rail | 0.12% | sign-off ir | bfd008d |
-| DRC, router | no marker, no violation | 0 and 0 | sign-off drc, routing | bfd008d |
-| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF FAIL**, 27 checks pass | runs/full_signoff_2.rst | bfd008d |
+| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.054 ns, TNS 0 | `make route-gate`; sign-off slack passes | 1fb7a62 |
+| Hold, both modes, all corners | >= 0 | +0.067 ns func; +0.092 ns shift | `make route-gate`; sign-off slack passes | 1fb7a62 |
+| Port registers at the mean clock arrival | within 0.5 ns | met | sign-off clocks | 1fb7a62 |
+| Throughput, 8 lines | 32,000 cycles a symbol | 29,704 (LANES = 2), 23,680 (LANES = 4) | sign-off bench, `make bench-lanes4` | 8129ddd |
+| Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) | 1fb7a62 |
+| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 61.96%, 6.965 mm2 | `make check-layout`, sign-off goals | 1fb7a62 |
+| Cell area at the floorplan | 1.92 mm2 | 1.897 mm2 (14,234 registers) | `make floorplan`, `make units` | 1fb7a62 |
+| Scan | 16 equal chains, every flop | 16 chains, 14,194 flops, shift through every chain | `make scan-shift-final` | 1fb7a62 |
+| Reset | no control output unknown | known from reset cycle 4 | `make reset-x-final` | 1fb7a62 |
+| Clock skew over every flop | 0.6 ns | **0.627 ns (open)** | `make clock-report` | 1fb7a62 |
+| Insertion delay | 3.0 ns | 2.843 ns | `make clock-report` | 1fb7a62 |
+| Macro clock lead | at least 0.3 ns | 0.614 to 0.712 ns on the 3 two-port macros; **12 coefficient macros not measured (open)** | `make clock-report` | 1fb7a62 |
+| Clock trunks | Metal4/Metal5, 2x width and spacing | **960 of 965 nets (open)** | `make trunk-report` | 1fb7a62 |
+| Idle power, zero symbols | 15% of full load | **20.4% (open)**; root gates closed (`make idle-gates`) | `make idle-power-final` | 1fb7a62 |
+| Idle power, no traffic | 15% of full load | 14.4% | `make idle-power-final` | 1fb7a62 |
+| Mutants | 26 of 30 | 27 of 30 with the directed errors and truncated traffic (25 of 30 in the whole run before it) | `signoff run --only mutants` | 1fb7a62 and the cases of the next commit |
+| Router check | no violation | **2 Metal1 markers (open)**; DRC deck 0 | sign-off routing, drc | 1fb7a62 |
+| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF FAIL**, 26 checks pass | runs/closure.rst | 1fb7a62 |
 
 ## Building and testing
 
@@ -94,7 +85,9 @@ not list (`make route-gate`), and proves the final netlist equal to the RTL
 | `make equivalence` | the final netlist against the RTL |
 | `make gds`, `make routed-picture` | merged GDS and the routed picture |
 | `make signoff` | `make signoff-run` (the whole sign-off, both modes, every corner) and `make own-checks` |
-| `make own-checks` | utilization at the floorplan, skew, insertion and macro lead, clock trunks, SDC set-up, route gate, scan shift and four-state reset on the final netlist, idle power on the routed layout |
+| `make own-checks` | utilization at the floorplan, skew, insertion and macro lead, clock trunks, SDC set-up, route gate, scan shift and four-state reset on the final netlist, idle power in both windows on the routed layout, root gates closed in idle |
+| `make units` | cells, registers and area by unit |
+| `make views` | release views: GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC, trunk report |
 | `make unit-tests` | unit tests of the FFT, front end, kernel engine and top |
 
 The layout stages after placement are `cts`, `route` (global and detailed
