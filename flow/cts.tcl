@@ -65,17 +65,18 @@ proc output_net {inst} {
   return NULL
 }
 
-# Sinks below a net, through buffers and clock gates.
-proc sinks_below {net} {
+# Sinks below a net, through buffers and, unless told otherwise, clock gates.
+proc sinks_below {net {through_gates 1}} {
   set sinks {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
       if {[is_sink $iterm]} {
         lappend sinks $iterm
-      } elseif {![[[$iterm getInst] getMaster] isBlock]} {
-        set next [output_net [$iterm getInst]]
+      } elseif {![[$inst getMaster] isBlock] && ($through_gates || ![is_clock_gate $inst])} {
+        set next [output_net $inst]
         if {$next ne "NULL"} {
           lappend queue $next
         }
@@ -605,21 +606,9 @@ estimate_parasitics -placement
 # the tap's other flops up to 0.9 ns before the rest.
 proc flop_sinks {net} {
   set flops {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [input_loads $net] {
-      set inst [$iterm getInst]
-      if {[is_sink $iterm]} {
-        if {![[$inst getMaster] isBlock]} {
-          lappend flops $iterm
-        }
-      } elseif {![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
-        set next [output_net $inst]
-        if {$next ne "NULL"} {
-          lappend queue $next
-        }
-      }
+  foreach iterm [sinks_below $net 0] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend flops $iterm
     }
   }
   return $flops
