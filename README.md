@@ -11,10 +11,12 @@ its flat timing is the level's own.
 
 ![Routed layout](doc/figures/ektara_ec_routed.png)
 
-The picture shows the routed design of commit bfd008d (route-18, the first
-full pass on an 8.296 mm2 die); the present layout, route-22, has the same
-regions on a 6.965 mm2 die with a 60 um trunk gap between the slice stack's
-macro columns and a 140 um spine (specification section 10).
+The picture shows the routed design of commit 1fb7a62 (route-22, 6.965 mm2):
+the tail memory at the south-west corner, the FFT column with FFT-A (north)
+and FFT-B (south), the three kernel slices of four coefficient macros each
+with their channels and the 60 um trunk gap between the two macro columns,
+and the 140 um spine on the east edge. The placed design is in
+[doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
 
 ## Status
 
@@ -52,7 +54,7 @@ named.
 | Clock trunks | Metal4/Metal5, 2x width and spacing | **960 of 965 nets (open)** | `make trunk-report` | 1fb7a62 |
 | Idle power, zero symbols | 15% of full load | **20.4% (open)**; root gates closed (`make idle-gates`) | `make idle-power-final` | 1fb7a62 |
 | Idle power, no traffic | 15% of full load | 14.4% | `make idle-power-final` | 1fb7a62 |
-| Mutants | 26 of 30 | 27 of 30 with the directed errors and truncated traffic (25 of 30 in the whole run before it) | `signoff run --only mutants` | 1fb7a62 and the cases of the next commit |
+| Mutants | 26 of 30 | 27 of 30 with the directed errors and truncated traffic (25 of 30 in the whole run before it) | `signoff run --only mutants` on the cases of 1937919 | 1937919 |
 | Router check | no violation | **2 Metal1 markers (open)**; DRC deck 0 | sign-off routing, drc | 1fb7a62 |
 | Sign-off | SIGNOFF PASS in both modes | **SIGNOFF FAIL**, 26 checks pass | runs/closure.rst | 1fb7a62 |
 
