@@ -3,8 +3,8 @@
 # ============================================================================
 
 EQCHECK_TOOL    := eqcheck
-EQCHECK_THREADS ?= 8
-EQCHECK_WALL    ?= 3000
+EQCHECK_THREADS ?= 12
+EQCHECK_WALL    ?= 7200
 # eqcheck refuses paths through symbolic links, and build is one
 EQCHECK_DIR      = $(realpath $(FLOW_BUILD)/..)/eqcheck
 FINAL_NETLIST   := $(FLOW_BUILD)/final/$(DESIGN).v
