@@ -20,7 +20,7 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad bench bench-lanes2 bench-lanes4 \
     place check-layout check-layout-negative check-layout-gate-bad early layout-picture timing-report \
-    route route-gate equivalence
+    route route-gate equivalence equivalence-bad
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
