@@ -144,6 +144,35 @@ foreach item [clock_nets $clock_port] {
 # ----------------------------------------------------------------------------
 # Macro lead over the capture flops
 # ----------------------------------------------------------------------------
+# Flops whose D pin a macro output reaches through up to depth logic cells,
+# since a read capture can have a buffer or a 2:1 mux ahead of its flop
+proc capture_flops {net depth} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend flops $inst
+      }
+      continue
+    }
+    if {$depth > 0} {
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+          lappend flops {*}[capture_flops [$next getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
 set macro_rows {}
 foreach macro $macros {
   set macro_latency -1e9
@@ -160,10 +189,8 @@ foreach macro $macros {
     if {![$output isOutputSignal] || $net eq "NULL"} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
-        lappend leads [expr {[latency [[$iterm getInst] findITerm CLK]] - $macro_latency}]
-      }
+    foreach flop [capture_flops $net 3] {
+      lappend leads [expr {[latency [$flop findITerm CLK]] - $macro_latency}]
     }
   }
   dict set macro_rows [$macro getName] [list $macro_latency $macro_slew $leads]
