@@ -876,6 +876,30 @@ proc gated_latest {gate} {
   tcl::mathfunc::max {*}$arrivals
 }
 
+# Trunk nets of the other taps of the same subtree, nearest driver first.
+# Where the own trunk's nets are at the fanout limit, a gate near the root
+# otherwise keeps the long wire to its own tap.
+proc sibling_trunk_nets {gate own_tap head} {
+  lassign [$gate getLocation] gate_x gate_y
+  set rows {}
+  set seen {}
+  dict for {name tap_head_inst} $::tap_head {
+    if {$tap_head_inst ne $head || $name eq [$own_tap getName]} {
+      continue
+    }
+    foreach net [trunk_nets [[ord::get_db_block] findInst $name] $head] {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      lassign [[$driver getInst] getLocation] x y
+      lappend rows [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $net]
+    }
+  }
+  lmap row [lrange [lsort -integer -index 0 $rows] 0 5] {lindex $row 1}
+}
+
 # Nets a bank gate's clock pin may take, from its own up through the
 # builder's buffers and inverter pairs to its tap and on up the tap's trunk;
 # a net behind an odd number of inverters carries the clock inverted and is
@@ -894,7 +918,9 @@ proc gate_climb_nets {gate} {
     }
     set inst [$driver getInst]
     if {[dict exists $::tap_head [$inst getName]] && !$inverted} {
-      lappend nets {*}[lrange [trunk_nets $inst [dict get $::tap_head [$inst getName]]] 1 end]
+      set head [dict get $::tap_head [$inst getName]]
+      lappend nets {*}[lrange [trunk_nets $inst $head] 1 end]
+      lappend nets {*}[sibling_trunk_nets $gate $inst $head]
       break
     }
     set master [[$inst getMaster] getName]
