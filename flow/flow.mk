@@ -60,7 +60,9 @@ eco_inputs          = flow/eco.tcl flow/eco_common.tcl flow/extract.tcl $(post_p
 inputs_eco_1        = $(call stage_def,route) $(eco_inputs)
 inputs_eco_2        = $(call stage_def,eco_1) $(eco_inputs)
 inputs_eco_3        = $(call stage_def,eco_2) $(eco_inputs)
-inputs_final        = $(call stage_def,eco_3) flow/finish.tcl $(post_place_scripts) $(kit_settings) \
+inputs_reroute      = $(call stage_def,eco_3) flow/reroute.tcl $(post_place_scripts) $(kit_settings) \
+                      $(call settings,Routing Reroute)
+inputs_final        = $(call stage_def,reroute) flow/finish.tcl $(post_place_scripts) $(kit_settings) \
                       $(call settings,Routing)
 inputs_timing       = $(call stage_def,final) flow/final_timing.tcl flow/eco_common.tcl flow/extract.tcl \
                       $(post_place_scripts) $(kit_settings) $(SDC_FILE) constraints/shift.sdc
@@ -118,7 +120,8 @@ stage_input_route        = $(FLOW_BUILD)/cts
 stage_input_eco_1        = $(FLOW_BUILD)/route
 stage_input_eco_2        = $(FLOW_BUILD)/eco_1
 stage_input_eco_3        = $(FLOW_BUILD)/eco_2
-stage_input_final        = $(FLOW_BUILD)/eco_3
+stage_input_reroute      = $(FLOW_BUILD)/eco_3
+stage_input_final        = $(FLOW_BUILD)/reroute
 stage_input_timing       = $(FLOW_BUILD)/final
 
 script_floorplan    = flow/floorplan.tcl
@@ -132,6 +135,7 @@ script_route        = flow/route.tcl
 script_eco_1        = flow/eco.tcl
 script_eco_2        = flow/eco.tcl
 script_eco_3        = flow/eco.tcl
+script_reroute      = flow/reroute.tcl
 script_final        = flow/finish.tcl
 script_timing       = flow/final_timing.tcl
 
@@ -148,7 +152,8 @@ $(FLOW_BUILD)/route/inputs.sha256:        $(call stage_db,cts)
 $(FLOW_BUILD)/eco_1/inputs.sha256:        $(call stage_db,route)
 $(FLOW_BUILD)/eco_2/inputs.sha256:        $(call stage_db,eco_1)
 $(FLOW_BUILD)/eco_3/inputs.sha256:        $(call stage_db,eco_2)
-$(FLOW_BUILD)/final/inputs.sha256:        $(call stage_db,eco_3)
+$(FLOW_BUILD)/reroute/inputs.sha256:      $(call stage_db,eco_3)
+$(FLOW_BUILD)/final/inputs.sha256:        $(call stage_db,reroute)
 $(FLOW_BUILD)/timing/inputs.sha256:       $(call stage_db,final)
 
 $(FLOW_BUILD)/%/$(DESIGN).odb: $(FLOW_BUILD)/%/inputs.sha256

@@ -202,6 +202,20 @@ set eco_setup_margin       0.08
 set eco_hold_margin        0.02
 
 # ----------------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------------
+# Nets that sign-off's router check marks on the routed layout and the flow's
+# own check passes. Their wires are removed and routed again after the last
+# repair round, after the listed cells move by the given x and y in um and
+# take the given orientation. On route-22 sign-off marked two Metal1 spacing
+# faults of net _049785_ between the Y pin of _154192_ and the router's patch
+# beside it. Routed again in place, the net came back byte for byte, and
+# moved two sites to the left the fault moved with it, so the cell is
+# mirrored instead and its pins are reached from the other side.
+set reroute_nets           {_049785_}
+set reroute_moves          {_154192_ 0.0 0.0 MY}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 set report_path_count      5000
