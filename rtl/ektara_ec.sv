@@ -232,6 +232,7 @@ module ektara_ec #(
   ektara_sweep u_sweep (
     .clk          (root_clk),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .active       (sweep_active),
     .address      (sweep_address),
     .tail_wr_en   (sweep_tail_wr_en),

@@ -240,29 +240,13 @@ module ektara_error_window (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= '0;
-      head          <= '0;
-      tail          <= '0;
-      rx_pointer    <= '0;
-      residue_ready <= '0;
-      age           <= '0;
+      head       <= '0;
+      tail       <= '0;
+      rx_pointer <= '0;
     end else begin
-      state      <= state_next;
       head       <= head + 5'(release_head);
       tail       <= tail_next;
       rx_pointer <= rx_pointer_next;
-      for (int slot = 0; slot < ENTRIES; slot++) begin
-        if (allocate && tail[3:0] == 4'(slot)) begin
-          residue_ready[slot] <= 1'b0;
-        end else if (residue_write && residue_tag == 4'(slot)) begin
-          residue_ready[slot] <= 1'b1;
-        end
-        if (transferred && transferred_tag == 4'(slot)) begin
-          age[slot] <= '0;
-        end else if (waiting_error[slot] && age[slot] != EXPIRY_AGE) begin
-          age[slot] <= age[slot] + 5'd1;
-        end
-      end
     end
   end
 
@@ -273,6 +257,7 @@ module ektara_error_window (
   logic [ENTRIES-1:0] load_zero;
   logic [ENTRIES-1:0] load_residue;
   logic [ENTRIES-1:0] load_error;
+  logic [ENTRIES-1:0] slot_event;
 
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
@@ -283,24 +268,58 @@ module ektara_error_window (
     end
   end
 
+  // Every change of a slot's state, age or residue flag has one of these
+  // causes. Skips, expiry, matches and ageing all need the slot to wait for
+  // its error, so that state stands for them. Gates of reset flops are also
+  // open in reset, so that a simulation starting in reset loads the reset values.
+  always_comb begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      slot_event[slot] = load_entry[slot] || load_residue[slot] || waiting_error[slot] || discard
+                         || (release_head && head[3:0] == 4'(slot))
+                         || ((rx_retire || rx_cancel) && rx_pointer[3:0] == 4'(slot))
+                         || (transferred && transferred_tag == 4'(slot))
+                         || (update_issue && update_tag == 4'(slot));
+    end
+  end
+
   for (genvar pair = 0; pair < ENTRIES / 2; pair++) begin : g_pair
     logic             pair_load;
     logic             pair_clk;
+    logic             value_load;
+    logic             value_clk;
+    logic             status_clk;
     logic [1:0][2:0]  pair_line;
     logic [1:0][8:0]  pair_index;
     logic [1:0][3:0]  pair_step;
     logic [1:0]       pair_freeze;
     logic [1:0][2:0]  pair_zero;
     logic [1:0][33:0] pair_value;
+    logic [1:0][2:0]  pair_state;
+    logic [1:0][4:0]  pair_age;
+    logic [1:0]       pair_residue_ready;
 
-    assign pair_load = (load_entry[2 * pair +: 2] | load_zero[2 * pair +: 2] | load_residue[2 * pair +: 2]
-                        | load_error[2 * pair +: 2]) != '0;
+    assign pair_load  = (load_entry[2 * pair +: 2] | load_zero[2 * pair +: 2]) != '0;
+    assign value_load = (load_residue[2 * pair +: 2] | load_error[2 * pair +: 2]) != '0;
 
     ektara_clock_gate u_gate_pair (
       .clk         (clk),
       .enable      (pair_load),
       .test_enable (scan_mode),
       .gated_clk   (pair_clk)
+    );
+
+    ektara_clock_gate u_gate_value (
+      .clk         (clk),
+      .enable      (value_load),
+      .test_enable (scan_mode),
+      .gated_clk   (value_clk)
+    );
+
+    ektara_clock_gate u_gate_status (
+      .clk         (clk),
+      .enable      (slot_event[2 * pair +: 2] != '0 || !rst_n),
+      .test_enable (scan_mode),
+      .gated_clk   (status_clk)
     );
 
     always_ff @(posedge pair_clk) begin
@@ -314,8 +333,13 @@ module ektara_error_window (
         if (load_zero[2 * pair + member]) begin
           pair_zero[member] <= zero_value;
         end
-        // A residue waits for its received tone and an error for its update,
-        // never both at once, so they share one field.
+      end
+    end
+
+    // A residue waits for its received tone and an error for its update,
+    // never both at once, so they share one field.
+    always_ff @(posedge value_clk) begin
+      for (int member = 0; member < 2; member++) begin
         if (load_residue[2 * pair + member]) begin
           pair_value[member] <= residue;
         end else if (load_error[2 * pair + member]) begin
@@ -323,6 +347,32 @@ module ektara_error_window (
         end
       end
     end
+
+    always_ff @(posedge status_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pair_state         <= '0;
+        pair_age           <= '0;
+        pair_residue_ready <= '0;
+      end else begin
+        pair_state <= state_next[2 * pair +: 2];
+        for (int member = 0; member < 2; member++) begin
+          if (load_entry[2 * pair + member]) begin
+            pair_residue_ready[member] <= 1'b0;
+          end else if (load_residue[2 * pair + member]) begin
+            pair_residue_ready[member] <= 1'b1;
+          end
+          if (transferred && transferred_tag == 4'(2 * pair + member)) begin
+            pair_age[member] <= '0;
+          end else if (waiting_error[2 * pair + member] && pair_age[member] != EXPIRY_AGE) begin
+            pair_age[member] <= pair_age[member] + 5'd1;
+          end
+        end
+      end
+    end
+
+    assign state[2 * pair +: 2]         = pair_state;
+    assign age[2 * pair +: 2]           = pair_age;
+    assign residue_ready[2 * pair +: 2] = pair_residue_ready;
 
     assign line[2 * pair +: 2]   = pair_line;
     assign index[2 * pair +: 2]  = pair_index;
@@ -382,19 +432,55 @@ module ektara_error_window (
   // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_matched    <= 1'b0;
-      error_frozen     <= 1'b0;
-      error_unmatched  <= 1'b0;
-      entries_skipped  <= '0;
-      entries_expired  <= '0;
       tones_unanswered <= '0;
     end else begin
-      error_matched    <= hit_any && !matched_frozen;
-      error_frozen     <= hit_any && matched_frozen;
-      error_unmatched  <= error_valid && !hit_any;
-      entries_skipped  <= skipped;
-      entries_expired  <= expired;
       tones_unanswered <= 5'(rx_retire) + discard_count;
+    end
+  end
+
+  // The match flags are all zero in a cycle with no error and no entry at
+  // its expiry age, and they hold zero from the cycle after it.
+  logic [15:0] at_expiry;
+  logic        event_load;
+  logic        event_held;
+  logic        event_clk;
+
+  always_comb begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      at_expiry[slot] = waiting_error[slot] && age[slot] == EXPIRY_AGE;
+    end
+  end
+
+  assign event_load = error_valid || at_expiry != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_held <= 1'b0;
+    end else begin
+      event_held <= event_load;
+    end
+  end
+
+  ektara_clock_gate u_gate_event (
+    .clk         (clk),
+    .enable      (event_load || event_held || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_matched   <= 1'b0;
+      error_frozen    <= 1'b0;
+      error_unmatched <= 1'b0;
+      entries_skipped <= '0;
+      entries_expired <= '0;
+    end else begin
+      error_matched   <= hit_any && !matched_frozen;
+      error_frozen    <= hit_any && matched_frozen;
+      error_unmatched <= error_valid && !hit_any;
+      entries_skipped <= skipped;
+      entries_expired <= expired;
     end
   end
 

@@ -77,10 +77,25 @@ module ektara_front_end
 
   always_ff @(posedge clk) begin
     if (tx_smp_ready) begin
-      port_data <= tx_smp_data;
       port_line <= tx_smp_line;
       port_last <= tx_smp_last;
     end
+  end
+
+  // The data register is read only behind port_valid, so it loads only with
+  // a beat. An enable that compared the port with the register never opened
+  // in a four-state simulation, which starts the register at x.
+  logic port_clk;
+
+  ektara_clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (tx_smp_valid && tx_smp_ready),
+    .test_enable (scan_mode),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= tx_smp_data;
   end
 
   // ==========================================================================
@@ -126,17 +141,34 @@ module ektara_front_end
   // after reset, beats are dropped up to and including the first last
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_drop     <= 1'b1;
-      frame_index    <= 10'd0;
-      frame_token    <= 1'b0;
       sample_dropped <= 1'b0;
       framing_fault  <= 1'b0;
     end else begin
-      frame_drop     <= next_drop;
-      frame_index    <= next_index;
-      frame_token    <= next_token;
       sample_dropped <= beat_dropped;
       framing_fault  <= beat_fault;
+    end
+  end
+
+  // The frame state moves only with a beat. The gate is also
+  // open in reset, so that a simulation starting in reset loads the reset values.
+  logic frame_clk;
+
+  ektara_clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (port_valid || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_drop  <= 1'b1;
+      frame_index <= 10'd0;
+      frame_token <= 1'b0;
+    end else begin
+      frame_drop  <= next_drop;
+      frame_index <= next_index;
+      frame_token <= next_token;
     end
   end
 

@@ -96,6 +96,7 @@ module ektara_kernel_engine #(
   ektara_tone_ports u_ports (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_mode        (scan_mode),
     .enable           (enable),
     .tx_tone_valid    (tx_tone_valid),
     .tx_tone_ready    (tx_tone_ready),

@@ -56,8 +56,24 @@ module ektara_sram_dual (
     .B_BIST_BM    (32'd0)
   );
 
-  // capture flop at the macro pins
+  // The macro holds its output between reads, so the capture flops take the
+  // clock only in the cycle after a read.
+  logic read_pending;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_pending <= port_a_enable;
+  end
+
+  ektara_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  // capture flop at the macro pins
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_read_data;
   end
 

@@ -4,6 +4,7 @@
 module ektara_sweep (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   output logic        active,
   output logic [8:0]  address,
   output logic        tail_wr_en,
@@ -17,13 +18,11 @@ module ektara_sweep (
     if (!rst_n) begin
       active     <= 1'b0;
       done       <= 1'b0;
-      address    <= 9'd0;
       tail_wr_en <= 1'b0;
     end else if (!active && !done) begin
       active     <= 1'b1;
       tail_wr_en <= 1'b1;
     end else if (active) begin
-      address <= address + 9'd1;
       if (address == 9'd255) begin
         tail_wr_en <= 1'b0;
       end
@@ -31,6 +30,25 @@ module ektara_sweep (
         active <= 1'b0;
         done   <= 1'b1;
       end
+    end
+  end
+
+  // The address stands still once the sweep is done. The gate is also
+  // open in reset, so that a simulation starting in reset loads the reset values.
+  logic address_clk;
+
+  ektara_clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (active || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 9'd0;
+    end else begin
+      address <= address + 9'd1;
     end
   end
 

@@ -4,6 +4,7 @@
 module ektara_tone_ports (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        enable,
 
   // transmit tones
@@ -93,13 +94,20 @@ module ektara_tone_ports (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tx_take) begin
-      tx_data  <= tx_tone_data;
-      tx_line  <= tx_tone_line;
-      tx_index <= tx_tone_index;
-      tx_kind  <= tx_tone_kind;
-    end
+  logic tx_clk;
+
+  ektara_clock_gate u_gate_tx (
+    .clk         (clk),
+    .enable      (tx_take),
+    .test_enable (scan_mode),
+    .gated_clk   (tx_clk)
+  );
+
+  always_ff @(posedge tx_clk) begin
+    tx_data  <= tx_tone_data;
+    tx_line  <= tx_tone_line;
+    tx_index <= tx_tone_index;
+    tx_kind  <= tx_tone_kind;
   end
 
   // ==========================================================================
@@ -135,12 +143,19 @@ module ektara_tone_ports (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rx_take) begin
-      rx_data  <= rx_tone_data;
-      rx_line  <= rx_tone_line;
-      rx_index <= rx_tone_index;
-    end
+  logic rx_clk;
+
+  ektara_clock_gate u_gate_rx (
+    .clk         (clk),
+    .enable      (rx_take),
+    .test_enable (scan_mode),
+    .gated_clk   (rx_clk)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    rx_data  <= rx_tone_data;
+    rx_line  <= rx_tone_line;
+    rx_index <= rx_tone_index;
   end
 
   // beat held at the port
@@ -164,17 +179,27 @@ module ektara_tone_ports (
       error_valid   <= 1'b0;
       dec_err_ready <= 1'b0;
     end else begin
-      error_valid   <= dec_err_valid && dec_err_ready;
+      error_valid   <= error_take;
       dec_err_ready <= enable;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dec_err_valid && dec_err_ready) begin
-      error_data  <= dec_err_data;
-      error_line  <= dec_err_line;
-      error_index <= dec_err_index;
-    end
+  logic error_take;
+  logic error_clk;
+
+  assign error_take = dec_err_valid && dec_err_ready;
+
+  ektara_clock_gate u_gate_error (
+    .clk         (clk),
+    .enable      (error_take),
+    .test_enable (scan_mode),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error_data  <= dec_err_data;
+    error_line  <= dec_err_line;
+    error_index <= dec_err_index;
   end
 
   // ==========================================================================
@@ -214,38 +239,96 @@ module ektara_tone_ports (
     end
   end
 
+  // Entries 0 to 2 load on a push or a shift, and a shift needs a full
+  // entry 0, so their gate follows the push and the count. Entry 3 loads
+  // only on a push with three entries or more. Both gates are also
+  // open in reset, so that a simulation starting in reset loads the reset values.
+  logic [DEPTH-2:0][1:0]  shift_kind;
+  logic [DEPTH-2:0][2:0]  shift_line;
+  logic [DEPTH-2:0][8:0]  shift_index;
+  logic [DEPTH-2:0][31:0] shift_data;
+  logic [DEPTH-2:0]       shift_has_entry;
+  logic [DEPTH-2:0][3:0]  shift_tag;
+  logic [1:0]             last_kind;
+  logic [2:0]             last_line;
+  logic [8:0]             last_index;
+  logic [31:0]            last_data;
+  logic                   last_has_entry;
+  logic [3:0]             last_tag;
+  logic                   shift_clk;
+  logic                   last_clk;
+
+  ektara_clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (push_valid || count != 3'd0 || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (shift_clk)
+  );
+
+  ektara_clock_gate u_gate_last (
+    .clk         (clk),
+    .enable      ((push_valid && count >= 3'(DEPTH - 1)) || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (last_clk)
+  );
+
   // kind is a control output, so it is reset to a known value
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_kind <= '0;
+      shift_kind <= '0;
     end else begin
-      for (int slot = 0; slot < DEPTH; slot++) begin
+      for (int slot = 0; slot < DEPTH - 1; slot++) begin
         if (push_valid && write_slot == 3'(slot)) begin
-          buffer_kind[slot] <= push_kind;
-        end else if (pop && slot < DEPTH - 1) begin
-          buffer_kind[slot] <= buffer_kind[(slot + 1) % DEPTH];
+          shift_kind[slot] <= push_kind;
+        end else if (pop) begin
+          shift_kind[slot] <= buffer_kind[slot + 1];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_kind <= '0;
+    end else if (push_valid && write_slot == 3'(DEPTH - 1)) begin
+      last_kind <= push_kind;
+    end
+  end
+
+  always_ff @(posedge shift_clk) begin
+    for (int slot = 0; slot < DEPTH - 1; slot++) begin
       if (push_valid && write_slot == 3'(slot)) begin
-        buffer_line[slot]      <= push_line;
-        buffer_index[slot]     <= push_index;
-        buffer_data[slot]      <= push_data;
-        buffer_has_entry[slot] <= push_has_entry;
-        buffer_tag[slot]       <= push_tag;
-      end else if (pop && slot < DEPTH - 1) begin
-        buffer_line[slot]      <= buffer_line[(slot + 1) % DEPTH];
-        buffer_index[slot]     <= buffer_index[(slot + 1) % DEPTH];
-        buffer_data[slot]      <= buffer_data[(slot + 1) % DEPTH];
-        buffer_has_entry[slot] <= buffer_has_entry[(slot + 1) % DEPTH];
-        buffer_tag[slot]       <= buffer_tag[(slot + 1) % DEPTH];
+        shift_line[slot]      <= push_line;
+        shift_index[slot]     <= push_index;
+        shift_data[slot]      <= push_data;
+        shift_has_entry[slot] <= push_has_entry;
+        shift_tag[slot]       <= push_tag;
+      end else if (pop) begin
+        shift_line[slot]      <= buffer_line[slot + 1];
+        shift_index[slot]     <= buffer_index[slot + 1];
+        shift_data[slot]      <= buffer_data[slot + 1];
+        shift_has_entry[slot] <= buffer_has_entry[slot + 1];
+        shift_tag[slot]       <= buffer_tag[slot + 1];
       end
     end
   end
+
+  always_ff @(posedge last_clk) begin
+    if (push_valid && write_slot == 3'(DEPTH - 1)) begin
+      last_line      <= push_line;
+      last_index     <= push_index;
+      last_data      <= push_data;
+      last_has_entry <= push_has_entry;
+      last_tag       <= push_tag;
+    end
+  end
+
+  assign buffer_kind      = {last_kind, shift_kind};
+  assign buffer_line      = {last_line, shift_line};
+  assign buffer_index     = {last_index, shift_index};
+  assign buffer_data      = {last_data, shift_data};
+  assign buffer_has_entry = {last_has_entry, shift_has_entry};
+  assign buffer_tag       = {last_tag, shift_tag};
 
   // ==========================================================================
   // Checks

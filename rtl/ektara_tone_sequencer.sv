@@ -253,15 +253,33 @@ module ektara_tone_sequencer (
 
   assign tx_consume = fetch_take || read_take || tx_drop || tx_write;
 
+  logic barrier_load;
+  logic barrier_clk;
+
+  assign barrier_load = tx_fresh && tx_kind == KIND_COEFFICIENT;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       barrier_active <= 1'b0;
-      barrier_mask   <= '0;
-    end else if (tx_fresh && tx_kind == KIND_COEFFICIENT) begin
+    end else if (barrier_load) begin
       barrier_active <= 1'b1;
-      barrier_mask   <= update_pending_next;
     end else if (read_take) begin
       barrier_active <= 1'b0;
+    end
+  end
+
+  ektara_clock_gate u_gate_barrier (
+    .clk         (clk),
+    .enable      (barrier_load || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (barrier_clk)
+  );
+
+  always_ff @(posedge barrier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      barrier_mask <= '0;
+    end else begin
+      barrier_mask <= update_pending_next;
     end
   end
 
@@ -430,7 +448,21 @@ module ektara_tone_sequencer (
   assign bin_first  = {1'b0, tx_index};
   assign bin_second = 10'd0 - bin_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The data of the fetch, read-back and update pipelines move only while
+  // a request is in flight, so each takes a gated clock. The fetch valids
+  // share it, because they stay all zero while it is closed, and an early
+  // cancel needs a fetch in its last stage. Gates of reset flops are also
+  // open in reset, so that a simulation starting in reset loads the reset values.
+  logic fetch_clk;
+
+  ektara_clock_gate u_gate_fetch (
+    .clk         (clk),
+    .enable      (fetch_take || stage_valid != '0 || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid    <= '0;
       stage_consumed <= 1'b0;
@@ -443,17 +475,6 @@ module ektara_tone_sequencer (
       stage_consumed <= rx_cancel_early;
     end
   end
-
-  // The data of the fetch, read-back and update pipelines move only while
-  // a request is in flight, so each takes a gated clock.
-  logic fetch_clk;
-
-  ektara_clock_gate u_gate_fetch (
-    .clk         (clk),
-    .enable      (fetch_take || stage_valid != '0),
-    .test_enable (scan_mode),
-    .gated_clk   (fetch_clk)
-  );
 
   always_ff @(posedge fetch_clk) begin
     if (fetch_take) begin
@@ -480,7 +501,21 @@ module ektara_tone_sequencer (
   assign allocate_freeze = fetch_freeze;
 
   // basis reads: Z(t) in F, Z(N - t) in F+1
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens for a tone of a line with nonzero samples, for a second
+  // read and for the cycle that clears a read.
+  logic basis_load;
+  logic basis_clk;
+
+  assign basis_load = (tx_full && !fetch_zero) || (stage_valid[0] && stage_open[0][1]) || work_rd_en != '0;
+
+  ektara_clock_gate u_gate_basis (
+    .clk         (clk),
+    .enable      (basis_load || !rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (basis_clk)
+  );
+
+  always_ff @(posedge basis_clk or negedge rst_n) begin
     if (!rst_n) begin
       work_rd_en   <= '0;
       work_rd_addr <= '0;
@@ -707,7 +742,17 @@ module ektara_tone_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a tone is consumed only from a full register
+  logic emit_clk;
+
+  ektara_clock_gate u_gate_emit (
+    .clk         (clk),
+    .enable      (rx_full),
+    .test_enable (scan_mode),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
     if (rx_consume) begin
       emit_early     <= rx_cancel_early;
       emit_kind      <= rx_pass ? OUT_PASSED : OUT_CANCELLED;

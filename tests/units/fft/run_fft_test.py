@@ -132,6 +132,12 @@ def run(command, **options):
     return subprocess.run(command, check=False, **options)
 
 
+# the capture gate of the memory wrapper is the kit's cell, simulated with its own model
+def cell_models(sram_dir):
+    cells = sram_dir.parents[1] / "sg13g2_stdcell" / "verilog"
+    return ["-v", str(cells / "sg13g2_udp.v"), "-v", str(cells / "sg13g2_stdcell.v")]
+
+
 def build(rtl_dir, build_dir, sram_dir):
     object_dir = build_dir / "obj"
     command = [
@@ -140,7 +146,9 @@ def build(rtl_dir, build_dir, sram_dir):
         "--top-module", "fft_tb", "-Mdir", str(object_dir), "-o", "fft_sim",
         *[str(rtl_dir / name) for name in RTL_FILES],
         str(ROOT / "rtl" / "ektara_sram_dual.sv"),
+        str(ROOT / "rtl" / "ektara_clock_gate.sv"),
         *[str(sram_dir / name) for name in SRAM_FILES],
+        *cell_models(sram_dir),
         str(HERE / "fft_tb.sv"),
         str(HERE / "fft_harness.cpp"),
     ]
@@ -158,7 +166,9 @@ def build_sequencer(rtl_dir, build_dir, sram_dir):
         "--top-module", "sequencer_tb", "-Mdir", str(object_dir), "-o", "sequencer_sim",
         *[str(rtl_dir / name) for name in SEQUENCER_FILES + RTL_FILES],
         str(ROOT / "rtl" / "ektara_sram_dual.sv"),
+        str(ROOT / "rtl" / "ektara_clock_gate.sv"),
         *[str(sram_dir / name) for name in SRAM_FILES],
+        *cell_models(sram_dir),
         str(HERE / "sequencer_tb.sv"),
     ]
     result = run(command, stdout=subprocess.DEVNULL)
