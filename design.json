@@ -39,7 +39,8 @@
     "data": [
       "tests/cases/workload", "tests/cases/roundtrip", "tests/cases/readback", "tests/cases/errors",
       "tests/cases/truncated", "tests/cases/reset", "tests/cases/config", "tests/cases/stalls",
-      "tests/cases/scan", "tests/cases/zeros", "tests/cases/idle_reset"
+      "tests/cases/scan", "tests/cases/zeros", "tests/cases/idle_reset", "tests/cases/reset_access",
+      "tests/cases/reset_shift"
     ],
     "seconds": 40,
     "plusargs": [

@@ -32,6 +32,12 @@ EVENT_IDLE_START = 3
 EVENT_IDLE_END = 4
 EVENT_GATE = 5
 EVENT_MARK = 6
+EVENT_RESET_ACCESS = 7
+EVENT_RELEASE_ERROR = 8
+
+# flags of an access reset, above its length
+ACCESS_SHIFT = 1 << 16
+ACCESS_POWER_ON = 1 << 17
 
 # figure windows that event 6 marks
 MARK_LOAD_START = 0
@@ -154,6 +160,27 @@ class Case:
         self.events.append((event, length, self.counts[stream]))
         self.ops.append(("reset",))
 
+    def access_reset(self, length=4, shift=False, power_on=False, error=None):
+        """A reset after which every input stream presents its next beat in the first cycle.
+
+        The next sample and received-tone beats wait for the reset, so that they
+        can't be taken ahead of it. `error` is the decision error (line, index,
+        data) presented with them.
+        """
+        position = self.counts[TX]
+        if power_on and (position or self.counts[SMP] or self.counts[RX]):
+            raise ValueError(f"{self.name}: a power-on reset must precede every beat")
+        self.gate(SMP, TX, position)
+        self.gate(RX, TX, position)
+        flags = (ACCESS_SHIFT if shift else 0) | (ACCESS_POWER_ON if power_on else 0)
+        self.events.append((EVENT_RESET_ACCESS, flags | length, position))
+        if not power_on:
+            self.ops.append(("reset",))
+        if error is not None:
+            line, index, data = error
+            self.events.append((EVENT_RELEASE_ERROR, (line << 9) | index, data))
+            self.ops.append(("error", line, index, data))
+
     def idle(self, cycles):
         self.events.append((EVENT_IDLE_START, 0, self.counts[TX]))
         self.events.append((EVENT_IDLE_END, cycles, self.counts[TX]))
@@ -218,6 +245,8 @@ class Case:
             elif op[0] == "reset":
                 model.settle()
                 model.reset()
+            elif op[0] == "error":
+                model.error(*op[1:])
         model.settle()
         if model.uncertain:
             raise RuntimeError(f"{self.name}: timing-dependent outcome: {model.uncertain[:4]}")
@@ -740,7 +769,68 @@ def idle_reset():
     return case
 
 
-BENCH_RUNS = [workload, roundtrip, readback, errors, truncated, reset, config, stalls, scan, zeros, idle_reset]
+def access_run(name, seed, lines, shift):
+    """Power-on and mid-pass resets, each followed by a beat on every input stream."""
+    case = Case(name, seed=seed)
+    first, second, third = lines
+
+    # power-on: the drop beat, STEP, a tone of a line not in process and a
+    # stray error all wait at the ports through the sweep
+    case.access_reset(shift=shift, power_on=True, error=(second, 17, 0x01234567))
+    case.dummy_last()
+    case.write(block.STEP, 3)
+    case.rx(third, 40, 0x0ABC0DEF)
+    case.gate(SMP, TX)
+
+    # The first line adapts, and the reset comes 100 transmit tones into its
+    # second pass, with the next line's head buffer loaded and the last four
+    # transmit tones still awaiting their received tones.
+    adapt = case.driver.symbol(first)
+    again = case.driver.symbol(first)
+    following = case.driver.symbol(second)
+    case.samples(adapt["beats"], line=first)
+    case.samples(again["beats"], 0, arith.HEAD, line=first)
+    case.tones(first, adapt, case.starts[0])
+    case.read_coefficient(first, 5, 0)
+    case.samples(again["beats"], arith.HEAD, line=first)
+    case.samples(following["beats"], 0, arith.HEAD, line=second)
+    case.tones(first, again, case.starts[1], indices=range(100), rx_indices=range(100 - LAG))
+    case.gate(TX, RX)
+    case.pause([TX], 12)
+    case.write(UNUSED, 0)
+    case.access_reset(shift=shift, error=(first, 94, 0x00100010))
+
+    # held beats: the next transmit and received tones of the pass line, and
+    # the head buffer's next beat, dropped with the rest of its line
+    case.tx(block.KIND_TONE, first, 100, again["tones"][100])
+    case.rx(first, 100 - LAG, again["rx"][100 - LAG])
+    case.samples(following["beats"], arith.HEAD, line=second)
+
+    # swept coefficients, then a line from a swept tail
+    case.gate(TX, SMP)
+    case.read_coefficient(first, 5, 0)
+    case.read_register(block.STEP)
+    case.write(block.STEP, 3)
+    resume(case)
+    case.driver.tails[first][:] = 0
+    fresh = case.driver.symbol(first)
+    case.samples(fresh["beats"], line=first)
+    case.tones(first, fresh, case.starts[-1])
+    rest(case)
+    case.read_coefficient(first, 5, 0)
+    return case
+
+
+def reset_access():
+    return access_run("reset_access", 1212, (0, 1, 7), shift=False)
+
+
+def reset_shift():
+    return access_run("reset_shift", 1313, (4, 5, 2), shift=True)
+
+
+BENCH_RUNS = [workload, roundtrip, readback, errors, truncated, reset, config, stalls, scan, zeros, idle_reset,
+              reset_access, reset_shift]
 
 
 def main(arguments):

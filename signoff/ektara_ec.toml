@@ -66,6 +66,18 @@ committed = "views/ektara_ec_fast.lib"
 built     = "build/views/ektara_ec_fast.lib"
 
 # ============================================================================
+# Reset runs
+# ============================================================================
+
+# The bench holds twelve runs, so the two reset runs, from a random start
+# state in func and in shift mode, are a second entry of the same bench.
+[[extra_bench]]
+top      = "ektara_tb"
+files    = ["tb/ektara_tb.sv"]
+plusargs = ["+test=reset_access +verilator+rand+reset+2 +verilator+seed+5",
+            "+test=reset_shift +verilator+rand+reset+2 +verilator+seed+6"]
+
+# ============================================================================
 # Power
 # ============================================================================
 

@@ -25,6 +25,8 @@ module ektara_tb;
   localparam int OutBurstMax   = 24;
   localparam int ScanCycles    = 4000;
   localparam int QuietDefault  = 4000;
+  localparam int ShiftClocks   = 600;
+  localparam int PowerOnLength = 8;
 
   // ==========================================================================
   // Ports
@@ -166,6 +168,20 @@ module ektara_tb;
   int  released_at;
   bit  sweep_checks;
   bit  in_scan;
+
+  // access resets of events.hex: the streams stand idle through the reset
+  // and present their next beats in the first cycle after release
+  localparam int AccessShift   = 16;
+  localparam int AccessPowerOn = 17;
+  bit  hold_streams;
+  bit  access_check;
+  bit  power_on_access;
+  bit  shift_request;
+  int  shift_length;
+  bit  release_error;
+  logic [31:0] release_error_data;
+  logic [2:0]  release_error_line;
+  logic [8:0]  release_error_index;
 
   // errors in flight
   int  pend_time    [MaxPending];
@@ -388,6 +404,13 @@ module ektara_tb;
            && events_mem[event_count][63:60] != 4'd0)
       event_count++;
 
+    for (int e = 0; e < event_count; e++) begin
+      if (events_mem[e][63:60] == 4'd8 && (e == 0 || events_mem[e - 1][63:60] != 4'd7))
+        fail($sformatf("events.hex: decision error %0d follows no access reset", e));
+      if (events_mem[e][63:60] == 4'd7 && events_mem[e][32 + AccessPowerOn] && e != 0)
+        fail($sformatf("events.hex: power-on reset %0d is not the first event", e));
+    end
+
     gate_count = 0;
     for (int e = 0; e < event_count; e++) begin
       if (events_mem[e][63:60] != 4'd5) continue;
@@ -570,6 +593,130 @@ module ektara_tb;
     last_normal_time = 0;
   endtask
 
+  // An access reset idles every input stream until release. Event 8 after it
+  // gives the decision error presented with the other streams' next beats.
+  task automatic start_access_reset(input int e);
+    int length;
+    string mode;
+    length = int'(events_mem[e][32 +: 16]);
+    if (length < 4) fail($sformatf("events.hex: reset of %0d cycles is below the minimum", length));
+    hold_streams = 1'b1;
+    release_error = 1'b0;
+    if (e + 1 < event_count && events_mem[e + 1][63:60] == 4'd8) begin
+      release_error       = 1'b1;
+      release_error_line  = events_mem[e + 1][43:41];
+      release_error_index = events_mem[e + 1][40:32];
+      release_error_data  = events_mem[e + 1][31:0];
+      event_fired[e + 1]  = 1'b1;
+    end
+    event_fired[e] = 1'b1;
+    mode = events_mem[e][32 + AccessShift] ? "shift" : "func";
+    if (!events_mem[e][32 + AccessPowerOn])
+      $display("access reset event %0d at cycle %0d (samples %0d, tx %0d, rx %0d) for %0d cycles in %s mode", e,
+               cycle, smp_ptr, tx_ptr, rx_ptr, length, mode);
+    start_reset(length);
+    if (events_mem[e][32 + AccessShift]) begin
+      reset_release_at = 32'h7FFF_FFFF;
+      shift_request = 1'b1;
+      shift_length = length;
+    end
+    tx_smp_valid  = 1'b0;
+    tx_tone_valid = 1'b0;
+    rx_tone_valid = 1'b0;
+  endtask
+
+  // Called in the cycle of release, before the first rising edge with
+  // rst_n high: every input stream must have a beat to present.
+  task automatic present_at_release();
+    hold_streams = 1'b0;
+    if (!tx_smp_valid && smp_may_go(smp_ptr) && phase == PhaseRun) begin
+      tx_smp_valid = 1'b1;
+      tx_smp_last  = smp_mem[smp_ptr][67];
+      tx_smp_line  = smp_mem[smp_ptr][66:64];
+      tx_smp_data  = smp_mem[smp_ptr][63:0];
+    end
+    if (!tx_tone_valid && tx_may_go(tx_ptr) && phase == PhaseRun) begin
+      tx_tone_valid = 1'b1;
+      tx_tone_kind  = tx_mem[tx_ptr][45:44];
+      tx_tone_line  = tx_mem[tx_ptr][43:41];
+      tx_tone_index = tx_mem[tx_ptr][40:32];
+      tx_tone_data  = tx_mem[tx_ptr][31:0];
+    end
+    if (!rx_tone_valid && rx_may_go(rx_ptr) && phase == PhaseRun) begin
+      rx_tone_valid = 1'b1;
+      rx_tone_line  = rx_mem[rx_ptr][43:41];
+      rx_tone_index = rx_mem[rx_ptr][40:32];
+      rx_tone_data  = rx_mem[rx_ptr][31:0];
+    end
+    if (!tx_smp_valid) fail("access reset: no sample beat presented in the first cycle after release");
+    if (!tx_tone_valid) fail("access reset: no transmit-tone beat presented in the first cycle after release");
+    if (!rx_tone_valid) fail("access reset: no received-tone beat presented in the first cycle after release");
+    if (!release_error) fail("access reset: no decision error given for the first cycle after release");
+    dec_err_valid = 1'b1;
+    dec_err_data  = release_error_data;
+    dec_err_line  = release_error_line;
+    dec_err_index = release_error_index;
+    err_slot      = -1;
+    release_error = 1'b0;
+    access_check  = 1'b1;
+  endtask
+
+  task automatic check_quiet_ports(input string when);
+    if (tx_smp_ready || tx_tone_ready || rx_tone_ready || dec_err_ready || out_tone_valid)
+      fail($sformatf("ready or valid high %s (smp %b tx %b rx %b err %b out %b)", when, tx_smp_ready,
+                     tx_tone_ready, rx_tone_ready, dec_err_ready, out_tone_valid));
+  endtask
+
+  // Shift-mode reset: scan_mode rises under reset, the block is released to
+  // shift with the synchronizer bypassed, and scan_clk stops low. rst_n then
+  // falls for the reset's length in clk cycles while scan_mode is still 1,
+  // so that the synchronizer sees no clock edge in it. scan_mode falls in
+  // the last cycle of the pulse, 1 ns ahead of the release.
+  task automatic shift_reset(input int length);
+    in_scan = 1'b1;
+    @(negedge clk);
+    check_quiet_ports("while rst_n low");
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    scan_clock_on = 1'b1;
+    repeat (ShiftClocks) begin
+      @(negedge scan_clk);
+      scan_in = next_random()[15:0];
+    end
+    scan_clock_on = 1'b0;
+    scan_in = 16'd0;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      @(negedge clk);
+      check_quiet_ports($sformatf("in cycle %0d of a shift-mode reset", i + 1));
+    end
+    scan_mode = 1'b0;
+    scan_en   = 1'b0;
+    #1 rst_n = 1'b1;
+    in_scan = 1'b0;
+    released_at  = cycle;
+    sweep_checks = 1'b1;
+    if (hold_streams) present_at_release();
+
+    // what the coming rising edge sees
+    e_rst       = 1'b1;
+    e_smp_valid = tx_smp_valid;
+    e_smp_ready = tx_smp_ready;
+    e_tx_valid  = tx_tone_valid;
+    e_tx_ready  = tx_tone_ready;
+    e_rx_valid  = rx_tone_valid;
+    e_rx_ready  = rx_tone_ready;
+    e_err_valid = dec_err_valid;
+    e_err_ready = dec_err_ready;
+    e_out_valid = out_tone_valid;
+    e_out_ready = out_tone_ready;
+    e_out_word  = {out_tone_kind, out_tone_line, out_tone_index, out_tone_data};
+  endtask
+
   // ==========================================================================
   // Stream presentation
   // ==========================================================================
@@ -670,6 +817,11 @@ module ektara_tb;
           end
           if (quiet_length == 0) quiet_length = QuietDefault;
         end
+      end else if (code == 7) begin
+        if (!rst_n || tx_ptr != position) continue;
+        start_access_reset(e);
+      end else if (code == 8) begin
+        continue;
       end else if (code == 4 || code == 5) begin
         event_fired[e] = 1'b1;
       end else if (code == 6) begin
@@ -770,6 +922,12 @@ module ektara_tb;
                      ReadyRise, now_smp_ready, now_tx_ready, now_rx_ready, now_err_ready));
     if (check_err_ready && e_rst && sweep_checks && since > ReadyRise && !now_err_ready)
       fail("dec_err_ready low with one error per cancelled tone");
+    if (access_check && e_rst && since == ReadyRise + 1) begin
+      if (!(smp_fire && tx_fire && rx_fire && err_fire))
+        fail($sformatf("beats held through the reset not taken on the first edge with ready high (smp %b tx %b rx %b err %b)",
+                       smp_fire, tx_fire, rx_fire, err_fire));
+      access_check = 1'b0;
+    end
 
     // output held until taken
     if (e_rst && e_out_valid && !e_out_ready) begin
@@ -905,7 +1063,8 @@ module ektara_tb;
       tx_smp_valid = 1'b0;
       if (smp_gap > 0) begin
         smp_gap--;
-      end else if (smp_may_go(smp_ptr) && !quiesce && !quiet_window && phase == PhaseRun) begin
+      end else if (smp_may_go(smp_ptr) && !quiesce && !quiet_window && phase == PhaseRun
+                   && !(hold_streams && !rst_n)) begin
         if (stall_draw()) begin
           smp_gap = int'(next_random() % StallGapMax);
         end else begin
@@ -929,7 +1088,7 @@ module ektara_tb;
         end
       end else if (tx_gap > 0) begin
         tx_gap--;
-      end else if (tx_may_go(tx_ptr) && !quiesce && !quiet_window) begin
+      end else if (tx_may_go(tx_ptr) && !quiesce && !quiet_window && !(hold_streams && !rst_n)) begin
         if (stall_draw()) begin
           tx_gap = int'(next_random() % StallGapMax);
         end else begin
@@ -946,7 +1105,7 @@ module ektara_tb;
       rx_tone_valid = 1'b0;
       if (rx_gap > 0) begin
         rx_gap--;
-      end else if (rx_may_go(rx_ptr) && !quiet_window && phase == PhaseRun) begin
+      end else if (rx_may_go(rx_ptr) && !quiet_window && phase == PhaseRun && !(hold_streams && !rst_n)) begin
         if (stall_draw()) begin
           rx_gap = int'(next_random() % StallGapMax);
         end else begin
@@ -976,6 +1135,7 @@ module ektara_tb;
         dec_err_index = pend_index[pick];
       end
     end
+    if (hold_streams && rst_n) present_at_release();
 
     // Output back-pressure mixes single-cycle drops with bursts long enough
     // to fill the output buffer, and stays well clear of the pass time-out.
@@ -1100,6 +1260,15 @@ module ektara_tb;
     released_at = -100000;
     sweep_checks = 1'b0;
     in_scan = 1'b0;
+    hold_streams = 1'b0;
+    access_check = 1'b0;
+    shift_request = 1'b0;
+    shift_length = 0;
+    release_error = 1'b0;
+    release_error_data = 32'd0;
+    release_error_line = 3'd0;
+    release_error_index = 9'd0;
+    power_on_access = 1'b0;
     foreach (pend_used[i]) pend_used[i] = 1'b0;
     foreach (event_fired[i]) event_fired[i] = 1'b0;
     pend_next_seq = 0;
@@ -1169,12 +1338,38 @@ module ektara_tb;
     $display("bench: %0d sample beats, %0d tx beats, %0d rx beats, %0d outputs, %0d reads, %0d events, %0d gates",
              smp_count, tx_count, rx_count, out_count, reads_count, event_count, gate_count);
 
+    // A power-on access reset starts in scan_mode, so that the falling rst_n
+    // reaches the block's reset net through the synchronizer's bypass. From a
+    // random start the synchronizer's second stage may already be 0, and the
+    // reset net would then never fall in simulation, which leaves the flops
+    // behind closed clock gates at their start values.
+    power_on_access = event_count > 0 && events_mem[0][63:60] == 4'd7 && events_mem[0][32 + AccessPowerOn];
+    if (power_on_access) begin
+      scan_mode = 1'b1;
+      scan_en   = 1'b1;
+    end
     #1 rst_n = 1'b0;
     if (test_name == "scan") scan_phase();
-    reset_release_at = cycle + (test_name == "reset" ? 4 : 8);
+    reset_release_at = cycle + (test_name == "reset" ? 4 : PowerOnLength);
+    if (power_on_access) begin
+      if (!events_mem[0][32 + AccessShift]) begin
+        #1;
+        scan_mode = 1'b0;
+        scan_en   = 1'b0;
+      end
+      start_access_reset(0);
+      if (shift_request) begin
+        shift_request = 1'b0;
+        shift_reset(shift_length);
+      end
+    end
     forever begin
       @(negedge clk);
       step();
+      if (shift_request) begin
+        shift_request = 1'b0;
+        shift_reset(shift_length);
+      end
     end
   end
   // ==========================================================================
