@@ -161,10 +161,12 @@ set routed_max_skew        0
 # lead of each macro clock pin over its capture flops, slow corner. The
 # target is set on placement estimates, which read the cuts at sign-off's
 # resistance. A lead above the maximum stands where setup and hold into the
-# macro's inputs are met (macro_input_slack_min).
+# macro's inputs are met (macro_input_slack_min). At a target of 0.42 one
+# coefficient macro came out at 0.288 ns on route-23, with setup -0.035 ns
+# on its read path.
 set macro_lead_min         0.30
 set macro_lead_max         0.50
-set macro_lead_target      0.42
+set macro_lead_target      0.48
 set lead_buffer            sg13g2_buf_4
 set gate_buffer            sg13g2_buf_16
 set lead_levels_max        6
@@ -207,13 +209,12 @@ set eco_hold_margin        0.02
 # Nets that sign-off's router check marks on the routed layout and the flow's
 # own check passes. Their wires are removed and routed again after the last
 # repair round, after the listed cells move by the given x and y in um and
-# take the given orientation. On route-22 sign-off marked two Metal1 spacing
-# faults of net _049785_ between the Y pin of _154192_ and the router's patch
-# beside it. Routed again in place, the net came back byte for byte, and
-# moved two sites to the left the fault moved with it, so the cell is
-# mirrored instead and its pins are reached from the other side.
-set reroute_nets           {_049785_}
-set reroute_moves          {_154192_ 0.0 0.0 MY}
+# take the given orientation. The lists belong to one layout: on route-23,
+# mirroring _154192_ (MY) cleared two Metal1 spacing markers of _049785_
+# beside its Y pin, where routing again in place or moving it two sites had
+# kept them. A new layout starts with empty lists.
+set reroute_nets           {}
+set reroute_moves          {}
 
 # ----------------------------------------------------------------------------
 # Reports
