@@ -106,7 +106,7 @@ route-gate-bad:
 # own checks. Every check runs; the target fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS  := check-layout clock-report trunk-report check-sdc route-gate \
-               scan-shift-final reset-x-final idle-power-final idle-gates
+               scan-shift-final reset-x-final idle-power-final idle-gates views-wrapper
 
 signoff-run: route gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -239,3 +239,38 @@ sizes follow.
 The trunk report of this layout fails on 1 of 704 trunk nets, a miss that
 is listed as open.
 
+
+6.5 Wrapper check
+-----------------
+
+``make views-wrapper`` times a top that holds only the block
+(``tests/cases/views/ektara_ec_wrapper.v``) on the abstract and one corner's
+model, with the func constraints of the views, and compares each port's
+worst setup and hold slack with those of the flat block. The flat block is
+the netlist view with the corner's kit libraries and SPEF file, in a session
+of its own per corner. No register of the wrapper shows the block's clock
+arrival, so the wrapper's budgets count from a virtual clock at the mean
+arrival of the flat session's reference register. The chip must do the same
+with the mean arrival of its layout.
+
+The margin is 0.200 ns. The flat timing counts the budgets from the
+reference register's late arrival for setup and its early arrival for hold,
+so one mean moves every port by half that spread (0.146 ns slow, 0.064 ns
+fast). The model's tables add at most 0.041 ns. The setup of ``rst_n`` is
+reported but not judged, because its ``set_max_delay -ignore_clock_latency``
+can't be carried by the model. The model counts from the clock pin and takes
+the flops' latency off, so the wrapper shows 4.27 ns (slow) more slack than
+the flat block. ``make views-wrapper-bad`` reads the fast model as the slow
+one, and the check must fail on the slacks. The figures from
+``make views-wrapper`` at commit a3ee3b6 follow.
+
+.. table:: Wrapper less flat slack, worst port (make views-wrapper at a3ee3b6)
+
+   ====== ======= ================= ================= ==========================
+   Corner Ports   Setup             Hold              Reference arrival
+   ====== ======= ================= ================= ==========================
+   slow   inputs  +0.148 ns         +0.147 ns         2.029 early, 2.320 late
+   slow   outputs -0.170 ns         -0.151 ns
+   fast   inputs  +0.065 ns         +0.065 ns         0.921 early, 1.050 late
+   fast   outputs -0.079 ns         -0.066 ns
+   ====== ======= ================= ================= ==========================

@@ -178,3 +178,70 @@ $(VIEWS_COMMITTED)/%: $(VIEWS_BUILD)/%
 
 # Sign-off's [[rebuilt]] entries read the views just built.
 signoff-run: views
+
+# ----------------------------------------------------------------------------
+# Wrapper check
+# ----------------------------------------------------------------------------
+# A top of only the block, timed on the LEF and one corner's model, must give
+# every port the flat block's slacks within the margin. The chip adds one
+# mean clock arrival to the budgets, where the flat timing counts from the
+# reference register's late arrival for setup and its early one for hold.
+# Half that spread (0.146 ns slow, 0.064 ns fast) and the model's tables
+# (0.041 ns at most) make up the margin.
+VIEWS_WRAPPER_WORK   := $(VIEWS_WORK)/wrapper
+VIEWS_WRAPPER_TOP    := tests/cases/views/$(DESIGN)_wrapper.v
+VIEWS_WRAPPER_MARGIN ?= 0.200
+
+.PHONY: views-wrapper views-wrapper-bad
+
+# $(call wrapper_session,SIDE,CORNER,SLACKS,LOG,MORE_ENVIRONMENT); one shell line
+define wrapper_session
+mkdir -p $(dir $(3)); \
+FLOW_SETTINGS=$(FLOW_SETTINGS) VIEWS_SIDE=$(1) VIEWS_CORNER=$(2) VIEWS_SLACKS=$(3) VIEWS_SDC=$(VIEWS_FUNC_SDC) $(5) \
+  timeout 1800 $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS) flow/views_wrapper.tcl > $(4) 2>&1 \
+  || { tail -20 $(4) >&2; exit 1; }; \
+grep '^views_wrapper' $(4)
+endef
+
+$(VIEWS_WRAPPER_WORK)/flat_%.txt: $(view_netlist) $(VIEWS_BUILD)/$(DESIGN)_%.spef $(VIEWS_FUNC_SDC) \
+    flow/views_wrapper.tcl flow/common.tcl $(FLOW_SETTINGS)
+	@start=$$(date +%s); \
+	$(call wrapper_session,flat,$*,$@,$(VIEWS_WRAPPER_WORK)/flat_$*.log,\
+	  VIEWS_NETLIST=$(view_netlist) VIEWS_SPEF=$(VIEWS_BUILD)/$(DESIGN)_$*.spef); \
+	echo "views: flat $* corner $$(( $$(date +%s) - start )) s"
+
+# The budgets count from the mean clock arrival of the flat session's
+# reference register, the figure that the integration notes give the chip.
+$(VIEWS_WRAPPER_WORK)/wrapper_%.txt: $(VIEWS_WRAPPER_WORK)/flat_%.txt $(VIEWS_BUILD)/$(DESIGN)_%.lib $(view_lef) \
+    $(VIEWS_WRAPPER_TOP) $(VIEWS_FUNC_SDC) flow/views_wrapper.tcl flow/common.tcl $(FLOW_SETTINGS)
+	@arrival=$$(awk '/^reference / {print $$NF}' $<); \
+	$(call wrapper_session,wrapper,$*,$@,$(VIEWS_WRAPPER_WORK)/wrapper_$*.log,\
+	  VIEWS_ARRIVAL=$$arrival VIEWS_LIB=$(VIEWS_BUILD)/$(DESIGN)_$*.lib VIEWS_LEF=$(view_lef) \
+	  VIEWS_WRAPPER=$(VIEWS_WRAPPER_TOP))
+
+views-wrapper: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WRAPPER_WORK)/flat_$(corner).txt \
+    $(VIEWS_WRAPPER_WORK)/wrapper_$(corner).txt) flow/views_wrapper_compare.tcl
+	@tclsh flow/views_wrapper_compare.tcl $(VIEWS_WRAPPER_MARGIN) \
+	  $(foreach corner,$(VIEWS_CORNERS),$(corner) $(VIEWS_WRAPPER_WORK)/flat_$(corner).txt \
+	    $(VIEWS_WRAPPER_WORK)/wrapper_$(corner).txt)
+
+# The fast model read as the slow one must fail on its slacks, with every
+# report read and every port found.
+VIEWS_WRAPPER_BAD := $(VIEWS_WRAPPER_WORK)/fast_as_slow
+
+views-wrapper-bad: $(VIEWS_WRAPPER_WORK)/flat_slow.txt $(VIEWS_BUILD)/$(DESIGN)_fast.lib $(view_lef) \
+    $(VIEWS_WRAPPER_TOP) $(VIEWS_FUNC_SDC) flow/views_wrapper.tcl flow/views_wrapper_compare.tcl
+	@arrival=$$(awk '/^reference / {print $$NF}' $<); \
+	$(call wrapper_session,wrapper,slow,$(VIEWS_WRAPPER_BAD)/wrapper_slow.txt,$(VIEWS_WRAPPER_BAD)/wrapper_slow.log,\
+	  VIEWS_ARRIVAL=$$arrival VIEWS_LIB=$(VIEWS_BUILD)/$(DESIGN)_fast.lib VIEWS_LEF=$(view_lef) \
+	  VIEWS_WRAPPER=$(VIEWS_WRAPPER_TOP)); \
+	if tclsh flow/views_wrapper_compare.tcl $(VIEWS_WRAPPER_MARGIN) slow $< $(VIEWS_WRAPPER_BAD)/wrapper_slow.txt \
+	    > $(VIEWS_WRAPPER_BAD)/compare.txt; then \
+	  cat $(VIEWS_WRAPPER_BAD)/compare.txt; echo "views_wrapper passed the fast model as the slow one, but must fail"; exit 1; \
+	fi; \
+	cat $(VIEWS_WRAPPER_BAD)/compare.txt; \
+	if grep -q 'MISS' $(VIEWS_WRAPPER_BAD)/compare.txt || ! grep -q 'over the margin: FAIL' $(VIEWS_WRAPPER_BAD)/compare.txt \
+	    || ! grep -qx 'WRAPPER FAIL' $(VIEWS_WRAPPER_BAD)/compare.txt; then \
+	  echo "views_wrapper failed the fast model as the slow one for another reason"; exit 1; \
+	fi; \
+	echo "views_wrapper failed the fast model as the slow one, as it must"
