@@ -422,9 +422,24 @@ absorbs the lead.
 synchronizer behind a wrapper. It must stay asserted for at least 4 ``clk``
 cycles, which covers the synchronizer and every handshake register, all of
 which the reset clears asynchronously. After release the block sweeps zeros
-into every coefficient and tail word (512 cycles). No port accepts a transfer while the logic behind it is in
-reset or in the sweep. The interface specification gives the first transfer
-that may follow.
+into every coefficient and tail word (512 cycles). No port accepts a transfer
+while the logic behind it is in reset or in the sweep. The interface
+specification gives the first transfer that may follow.
+
+The block has one reset input and no transfer between clocks. The clock mux
+gives each mode exactly one root clock, and ``scan_mode`` changes only while
+``rst_n`` is asserted, so ``clk`` and ``scan_clk`` are never both active and
+a reset in a cycle of a transfer between clocks cannot occur. The resets of
+the two modes are tested one after the other. In shift mode the 4-cycle
+minimum rests on the asynchronous clear alone, with ``scan_clk`` stopped low
+during the ``rst_n`` pulse. To leave shift mode, ``scan_mode`` falls while
+``rst_n`` is still asserted, before its release.
+
+The bench runs ``reset_access`` and ``reset_shift`` start from a random
+state. Each holds ``rst_n`` low for exactly 4 cycles, presents a beat on
+every input stream in the first cycle after release, checks that no port
+accepts it before the sweep ends, and then checks the results against the
+reference model. ``reset_shift`` makes every reset in shift mode.
 
 8.4 Modes and scan
 ------------------
