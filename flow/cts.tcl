@@ -999,6 +999,33 @@ foreach gate $bank_gates {
 }
 lappend top_cells {*}$gate_buffers
 
+# A builder buffer whose only load was a bank gate's clock pin drives
+# nothing once the gate's feed moves up the tree; it goes, and so does a
+# buffer above it that is left without loads in turn.
+set idle_buffers 0
+for {set pass 0} {$pass < $balance_levels_max} {incr pass} {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net ne "NULL" && [llength [input_loads $net]] == 0} {
+      lappend unloaded $inst $net
+    }
+  }
+  foreach {inst net} $unloaded {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set removed [expr {[llength $unloaded] / 2}]
+  incr idle_buffers $removed
+  if {!$removed} {
+    break
+  }
+}
+puts "cts: $idle_buffers builder buffers without loads removed"
+
 # The gates' moves changed the loads of the trunks.
 balance_taps 3
 lappend top_cells {*}$balance_buffers
