@@ -627,15 +627,16 @@ every tone in flight for the update.
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit ``a8fc0a6``, the last change that the closure
-called for: the coefficient macros' read capture of the used half, the third
-area attempt's last measure. The frozen floorplan is a die of 3,231.44 x
-2,155.46 um (6.965 mm2), with a core of 3,181.44 x 2,105.46 um at 61.96%
-utilization (``make floorplan`` at commit 1fb7a62). Every later change to
-``rtl/`` gives in its commit message the report, review finding or failing
-test that calls for it.
+The RTL is frozen at commit ``fbbbda4``, which added 31 bank clock gates for
+the zero-symbol idle window (make idle-power-final on route-22 read 20.4%
+against 15%). The frozen floorplan is a die of 3,229.04 x 2,151.68 um
+(6.948 mm2), with a core of 3,179.04 x 2,101.68 um at 62.01% utilization
+(``make floorplan`` at commit 63b863e). Every later change to ``rtl/`` gives
+in its commit message the report, review finding or failing test that calls
+for it.
 
 The first freeze, at commit ``fa14cc1`` with a die of 8.296 mm2, was lifted
-for the outline and for idle power with quiet lines. The changes since then,
-and the report behind each, are in the commit log from 628087a to a8fc0a6,
-and the area of each attempt is recorded in runs/area_attempts.rst.
+for the outline and for idle power with quiet lines. The second, at
+``a8fc0a6`` with a die of 6.965 mm2, was lifted for the idle gating. The
+changes, and the report behind each, are in the commit log from 628087a to
+fbbbda4, and the area of each attempt is recorded in runs/area_attempts.rst.

@@ -40,6 +40,10 @@ modes).
    route-20 (work)  eco_2        -1.828 not kept +0.101 9,425    n/a    die 7.09       closure.rst
    route-21 cd5da92 GDS          +0.006 0        +0.089 1,342    0      die 7.074      closure.rst
    route-22 1fb7a62 GDS          +0.054 0        +0.067 9,002    0      die 6.965      closure.rst
+   route-23 f44f29c GDS          -0.035 -0.05    +0.076 9,528    0      die 6.965      closure_2.rst
+   route-24 (work)  GDS          +0.087 0        +0.075 n/a      0      die 6.948      closure_2.rst
+   route-25 (work)  GDS          +0.088 0        +0.079 8,220    0      die 6.948      closure_2.rst
+   route-26 63b863e GDS          +0.079 0        +0.096 8,205    0      die 6.948      closure_2.rst
    ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
