@@ -76,9 +76,10 @@ The cases of the second reading, and what became of each, are listed below.
                                                                      sent no tone for 64 cycles
    R19   8 entries cannot sustain one tone every 2 cycles   serious  16 entries, sized for the whole round trip       ``test=roundtrip`` (errors at exactly 16 cycles; passes)
          over a 24-cycle round trip
-   R20   quiet lines that keep sending zero symbols open    serious  open: gates at the lanes, FFT and slices now     idle power with zero symbols 20.4% on route-22
-         the root gates as at full load                              follow the data (R23, R24) and stay closed, but  (make idle-power-final), listed in signoff/pending
-                                                                     the ungated traffic paths keep the figure over
+   R20   quiet lines that keep sending zero symbols open    serious  open: gates at the lanes, FFT and slices follow  idle power with zero symbols 17.3% on route-26
+         the root gates as at full load                              the data (R23, R24), and 65 bank gates hold the   (make idle-power-final), listed in signoff/pending
+                                                                     idle banks, but the tree up to the gates keeps
+                                                                     the figure over
    R21   a configuration write during a tone pass had two   minor    clip, step and freeze are sampled together at    ``test=config`` (passes)
          readings of "next line start"                               a line's front-end start and travel with the
                                                                      line

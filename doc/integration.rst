@@ -37,12 +37,18 @@ grid. TopMetal2 is free for the chip over the whole block.
 2. Supplies
 ===========
 
-The supply pins are the vertical TopMetal1 straps, named ``VDD`` and ``VSS``.
-The chip connects them from TopMetal2 along their whole length. The SRAM
-array supply (``VDDARRAY!``) is tied to ``VDD`` inside the block. The block's
-static drop budget is 2% on each rail at the workload's power, counted from
-its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the
-chip must budget its grid against the total.
+The supply pins are the vertical TopMetal1 straps, named ``VDD`` and ``VSS``
+(37 ``VDD`` and 42 ``VSS`` pin shapes). The chip connects them from TopMetal2
+along their whole length. The SRAM array supply (``VDDARRAY!``) is tied to
+``VDD`` inside the block. The grid is Metal5 and TopMetal1, with Metal5
+stripes over every macro.
+
+The static drop inside the block, from its TopMetal1 pins with ideal supplies
+there, is 1.202 mV (0.10% of 1.2 V) at the workload's power (sign-off's ir
+check on route-26, commit f3e5683). The specification's limit of 2% a rail
+covers the whole supply path, and in a hierarchy the drops of the levels add,
+so the chip's grid down to the block's pins may drop at most the remaining
+1.90% (22.8 mV) on each rail.
 
 3. Clock
 ========
@@ -50,31 +56,38 @@ chip must budget its grid against the total.
 ``clk`` enters on the north edge through a notch between the FFT column and
 the first coefficient macro, directly above the root of the block's tree at
 the die centre; its pin is on Metal4, the lower clock trunk layer. The chip
-should drive it from the north with a balanced branch. The block's insertion
-delay from the pin to its registers is specified at 3.0 ns at most at the
-slow corner; the routed layout of commit bfd008d reaches 3.24 ns, with
-registers from 2.45 ns on (``make clock-report`` on sign-off's extraction),
-and this miss is open. Chip-level balancing should take the mean arrival at
-the port registers, 2.44 ns at the slow corner (sign-off's figure on the
-same layout). ``scan_clk`` enters beside it and reaches the same tree through
-the clock mux.
+should drive it from the north with a balanced branch. At the slow corner on
+sign-off's extraction the registers are clocked from 2.220 to 2.563 ns after
+the pin, a skew of 0.343 ns, and the latest sink is 2.563 ns (``make
+clock-report`` on route-26, commit 63b863e), within the specification's 3.0
+ns. Every macro's clock pin leads its capture flops by 0.398 to 0.958 ns.
+Chip-level balancing should take the mean arrival at the port registers,
+2.217 ns at the slow corner, 1.446 ns at the typical and 1.001 ns at the fast corner (sign-off's clock arrival figures on the same layout, whose port skew is 0.187 ns). ``scan_clk`` enters beside ``clk`` and reaches the same tree
+through the clock mux.
 
 4. Reset and test mode
 ======================
 
 ``rst_n`` may be asserted asynchronously and must stay low for at least 4
-``clk`` cycles. Its release is synchronized inside the block. Ready outputs
-rise 516 cycles after the release, once the post-reset sweep has
-cleared the coefficient and tail memories.
+``clk`` cycles. A reset clears every register and counter to its reset value
+and ends any transfer in flight; coefficients and tails are then swept to
+zero. Its release is synchronized inside the block. Ready outputs rise 516
+cycles after the release, once the post-reset sweep has cleared the
+coefficient and tail memories, and the first beat on any stream is taken
+then. A beat presented in the first cycle after release simply waits. The
+bench runs ``reset_access`` and ``reset_shift`` hold the block to this from a
+random start state, in func and in shift mode (specification section 8.3).
 
 Test mode is entered only while ``rst_n`` is low. For scan shift, set
 ``scan_mode`` to 1 and ``scan_en`` to 1 with ``rst_n`` low, then release
 ``rst_n`` and hold it high while ``scan_clk`` shifts at up to 50 MHz (the
-order that the scan shift check on the final netlist uses). The 16 chains are of equal length. In
-``scan_mode`` the memories are disabled and the reset synchronizer is
-bypassed, so ``rst_n`` acts on the flops directly. To leave test mode, set
-``scan_en`` and ``scan_mode`` to 0 with ``rst_n`` low, then release
-``rst_n``.
+order that the scan shift check on the final netlist uses). There are 16
+chains, ``scan_in[n]`` to ``scan_out[n]``, of equal length, stitched by
+location after global placement; the shift check on the final netlist flushes every chain (``make scan-shift-final``, 1,144 shift cycles on route-26). In ``scan_mode`` the memories are
+disabled, every clock gate is open and the reset synchronizer is bypassed,
+so ``rst_n`` acts on the flops directly. To leave test mode, stop
+``scan_clk`` low, set ``scan_en`` and ``scan_mode`` to 0 with ``rst_n`` low,
+then release ``rst_n``.
 
 5. What the line card must hold for a symbol
 ============================================
@@ -123,7 +136,7 @@ again after every change of the layout. The table lists the views.
    ========================== =================================================== ===========
 
 The kit has no well-tap cells, so the physical-only cells are the fill cells
-and the 11 antenna diodes. Both SDC files source the sign-off tool's
+and the 12 antenna diodes. Both SDC files source the sign-off tool's
 ``sdc.tcl``, which sets the port delays from the mean clock arrival.
 
 6.1 How the views are built
@@ -149,7 +162,7 @@ and the GDS's agree when the block is placed.
 6.2 Abstract
 ------------
 
-The abstract has the die's outline, 3,231.44 x 2,155.46 um. Each signal pin
+The abstract has the die's outline, 3,229.04 x 2,151.68 um. Each signal pin
 reaches its edge of section 1 on Metal3 (west and east) or Metal2 (north),
 with ``clk`` on Metal4. Metal1 to Metal5 are obstructed over the whole
 outline. The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps, with
@@ -212,33 +225,30 @@ reports it.
 6.4 Build record
 ----------------
 
-The views were built twice by ``make views`` from the final stage of route-18
-(commit bfd008d), with the upstream stages held by ``make -o``. Each build
-took 100 to 120 s with two jobs of four threads, of which the extraction took
-88 to 110 s. The LEF, both models, the netlists, the GDS and the trunk report
-came out byte for byte equal, and sign-off's ``rebuilt`` check passed (3 of 3
-items). The SPEF files differ between builds in their date line, and a third
-extraction of the same layout equalled the second in all other lines. The
-sizes follow.
+The release views were built by ``make views`` in a clean clone at commit
+63b863e from the final stage of route-26, after ``make route gds``. The
+extraction took 72 s of the build. The committed LEF
+and models are those files (commit f3e5683), and sign-off's ``rebuilt``
+check passed (3 of 3 items) in the whole run on the same build. The sizes
+follow.
 
-.. table:: View sizes (route-18)
+.. table:: View sizes (route-26)
 
    ========================== ============
    File                       Bytes
    ========================== ============
-   ektara_ec.gds              231,247,970
-   ektara_ec.lef              139,221
-   ektara_ec_slow.lib         898,847
-   ektara_ec_fast.lib         895,132
-   ektara_ec.v                25,632,082
-   ektara_ec_physical.v       51,896,448
-   ektara_ec_slow.spef        210,933,950
-   ektara_ec_fast.spef        210,933,950
+   ektara_ec.gds              175,004,728
+   ektara_ec.lef              139,665
+   ektara_ec_slow.lib         899,295
+   ektara_ec_fast.lib         901,823
+   ektara_ec.v                18,752,500
+   ektara_ec_physical.v       39,051,570
+   ektara_ec_slow.spef        158,147,835
+   ektara_ec_fast.spef        158,147,835
    ========================== ============
 
-The trunk report of this layout fails on 1 of 704 trunk nets, a miss that
-is listed as open.
-
+The trunk report of this layout fails on 8 of 1,184 trunk nets, each by wire
+at a pin, a miss that is listed as open.
 
 6.5 Wrapper check
 -----------------
@@ -256,21 +266,60 @@ with the mean arrival of its layout.
 The margin is 0.200 ns. The flat timing counts the budgets from the
 reference register's late arrival for setup and its early arrival for hold,
 so one mean moves every port by half that spread (0.146 ns slow, 0.064 ns
-fast). The model's tables add at most 0.041 ns. The setup of ``rst_n`` is
+fast, measured on route-22's views). The model's tables add at most
+0.041 ns. The wrapper is optimistic at the inputs and pessimistic at the
+outputs by about that half spread. The setup of ``rst_n`` is
 reported but not judged, because its ``set_max_delay -ignore_clock_latency``
 can't be carried by the model. The model counts from the clock pin and takes
-the flops' latency off, so the wrapper shows 4.27 ns (slow) more slack than
-the flat block. ``make views-wrapper-bad`` reads the fast model as the slow
+the flops' latency off, so the wrapper shows 4.31 ns (slow) more slack than
+the flat block, and the chip can't time ``rst_n`` from the model. ``make views-wrapper-bad`` reads the fast model as the slow
 one, and the check must fail on the slacks. The figures from
-``make views-wrapper`` at commit a3ee3b6 follow.
+``make views-wrapper`` on route-26 (clean clone at f3e5683) follow.
 
-.. table:: Wrapper less flat slack, worst port (make views-wrapper at a3ee3b6)
+.. table:: Wrapper less flat slack, worst port (make views-wrapper on route-26)
 
    ====== ======= ================= ================= ==========================
    Corner Ports   Setup             Hold              Reference arrival
    ====== ======= ================= ================= ==========================
-   slow   inputs  +0.148 ns         +0.147 ns         2.029 early, 2.320 late
-   slow   outputs -0.170 ns         -0.151 ns
-   fast   inputs  +0.065 ns         +0.065 ns         0.921 early, 1.050 late
-   fast   outputs -0.079 ns         -0.066 ns
+   slow   inputs  +0.147 ns         +0.145 ns         2.016 early, 2.305 late
+   slow   outputs -0.172 ns         -0.148 ns
+   fast   inputs  +0.065 ns         +0.066 ns         0.917 early, 1.046 late
+   fast   outputs -0.082 ns         -0.066 ns
    ====== ======= ================= ================= ==========================
+
+With the fast model read as the slow one the check failed by up to 3.121 ns
+(``make views-wrapper-bad``), as it must.
+
+7. Power
+========
+
+Standard-cell power at the typical corner, from the workload's activity on
+the routed layout of route-26 (``make idle-power-final`` in a clean clone at
+f3e5683), is given below. The macros add 6.2 mW at full load. Sign-off's
+power check reads 76.3 mW for cells and macros in the same load window.
+
+.. table:: Standard-cell power by window (route-26)
+
+   ======================== ========== ====================================
+   Window                   Power      Share of full load
+   ======================== ========== ====================================
+   full load                66.910 mW  100%
+   zero symbols, frozen     11.589 mW  17.3% (the limit is 15%, open)
+   no traffic               6.347 mW   9.5%
+   ======================== ========== ====================================
+
+In the zero-symbol window every line sends zero samples and tones at the
+normal rate, received tones keep arriving and every line is frozen. The
+clock tree up to the gates and the gates themselves take 5.6 mW of it.
+
+8. What was not checked
+=======================
+
+- Shift-mode timing at the chip: the models carry the func mode only, and
+  ``rst_n``'s maximum delay can't be timed from them (section 6.5).
+- Glitch power: the activity comes from a simulation without cell delays.
+- IR drop with the chip's grid: the block's drop is taken with ideal
+  supplies at its TopMetal1 pins.
+- Antennas of nets that cross into the block are judged only inside it.
+- The four-state reset check fails on scan_out[2] and scan_out[7] in func
+  mode during the sweep (listed open), and the trunk report on 8 nets.

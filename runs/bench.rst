@@ -84,3 +84,25 @@ survive, within the bars but each a weakness of the bench:
   FFT divides that by 32.
 * ``ektara_fft.sv:120`` (``head_rd_en`` without reset) and
   ``ektara_front_end.sv:238`` (a ready look-ahead term), control draw.
+
+Survivors on the frozen RTL
+===========================
+
+The whole sign-off of route-26 (clean clone at f3e5683) caught 26 of 30
+mutants in the general draw and 17 of 20 in the control draw, with the
+reset runs ``reset_access`` and ``reset_shift`` as a second entry of the
+bench, since the bench holds twelve runs. The survivors, each a weakness of
+the bench that stays listed:
+
+* ``ektara_sequencer.sv:195`` (newer line's freeze snapshot), as before.
+* ``ektara_tone_sequencer.sv:307`` (a received beat of another line that
+  blocks the pass), not reached by any case.
+* ``ektara_clock_gate.sv:11``, the clock pin of one window value gate fed
+  from another gate's clock. Both gates open together in every case that
+  loads the window, so no case tells them apart.
+* ``ektara_fft_twiddle.sv:135``, bit 8 of a sum below the rounding point,
+  equivalent by reasoning only.
+* Control draw: ``ektara_error_window.sv:320`` (``!rst_n`` in a status gate's
+  enable, which only lets a simulation that starts in reset load the reset
+  values), ``ektara_fft.sv:120`` (``head_rd_en`` without reset) and
+  ``ektara_front_end.sv:290`` (a ready look-ahead term).

@@ -123,3 +123,70 @@ the default width where the router tapers the double-width rule into a pin,
 against the report's allowance of 1.0 um a pin. Three nets between padding
 buffers that stand one row apart carry 2.3 to 2.7 um of Metal3, against
 2.0 um for their two pins.
+
+5. The whole sign-off of route-26 from a clean clone
+====================================================
+
+A clean clone at 63b863e, with build/ linked to an empty folder, ran ``make
+route gds views``; the layout came out byte for byte equal to route-26. The
+LEF and both models went into views/ (f3e5683), the clone took that commit,
+and ``make signoff-run SIGNOFF_FLAGS=--record`` gave:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS ektara_ec: 30 passed; not applicable: frozen, levels, faults, record
+
+Sign-off's figures (runs/signoff.csv): setup +0.080 ns at the slow corner,
+hold +0.096 ns in both modes at the fast corner, port skew 0.187 ns, IR drop
+1.202 mV (0.10%), die 6.948 mm2, 118,068 synthesized cells, 14,198
+registers, power 76.3 mW in the workload's load window, mutants 26 of 30
+(17 of 20 in control logic).
+
+The project's own checks on the same build:
+
+.. table:: Own checks on route-26 (clean clone at f3e5683)
+
+   ======================= ==================================================
+   Check                   Result
+   ======================= ==================================================
+   check-layout            every item ok at the floorplan and after placement,
+                           71 clock gates with the test enable on scan_mode,
+                           62.01% utilization
+   check-sdc, route-gate   pass (setup +0.079 ns, hold +0.096 ns, shift hold
+                           +0.096 ns, router DRC 0)
+   clock-report            skew 0.343 ns, insertion 2.563 ns, macro leads
+                           0.398 to 0.958 ns with input slack met: pass
+   trunk-report            8 of 1,184 nets miss by wire at a pin (fail)
+   scan-shift-final        16 chains, 1,144 cycles shifted: pass
+   reset-x-final           scan_out[2] and scan_out[7] unknown in the sweep
+                           and 65 cycles after it (fail)
+   idle-power-final        zero symbols 11.589 mW, 17.3% (fail); no traffic
+                           6.347 mW, 9.5% (pass); full load 66.910 mW
+   idle-gates              every root gate closed in idle: pass
+   views-wrapper           worst wrapper less flat 0.172 ns slow, 0.082 ns
+                           fast, against 0.200 ns: pass
+   views-wrapper-bad       fails on the slacks with the fast model read as
+                           the slow one, as it must
+   ======================= ==================================================
+
+Chains 2 and 7 end on ``u_front_end.stage_prime[5]`` and ``[6]``, which load
+from the tail macro's capture register. That register now takes the clock
+only after a read, so in a four-state simulation it holds x until the first
+tail read, 65 cycles after the sweep. The outputs of the function stay known
+and sign-off's gate-level runs from random starts pass, but the project's
+reset check counts scan_out as a control output and fails. This miss was
+found after the RTL was frozen again and stays listed.
+
+Zero-symbol idle fell from 14.312 to 11.589 mW, and full load from 70.092 to
+66.910 mW. The clock group (tree and clock gates) reads 5.6 mW of the idle
+figure and the combinational logic behind gates that still open with zero
+data 2.6 mW; both stay open after the third attempt at the idle gating.
