@@ -11,52 +11,68 @@ its flat timing is the level's own.
 
 ![Routed layout](doc/figures/ektara_ec_routed.png)
 
-The picture shows the routed design of commit 1fb7a62 (route-22, 6.965 mm2):
-the tail memory at the south-west corner, the FFT column with FFT-A (north)
-and FFT-B (south), the three kernel slices of four coefficient macros each
-with their channels and the 60 um trunk gap between the two macro columns,
-and the 140 um spine on the east edge. The placed design is in
-[doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
+The picture shows the routed design of route-26 (commit f3e5683, 6.948
+mm2): the tail memory at the south-west corner, the FFT column with FFT-A
+(north) and FFT-B (south), the three kernel slices of four coefficient
+macros each with their channels and the 60 um trunk gap between the two
+macro columns, and the 140 um spine on the east edge. The placed design is
+in [doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on route-22 (commit
-1fb7a62, both modes at slow, typical and fast, runs/closure.rst) gave
-SIGNOFF FAIL with 26 checks passing, slack, clocks, drc, lvs, equivalence,
-gate-level simulation, IR drop and power among them. It failed on mutants
-(25 of 30 caught, 26 needed), on two Metal1 spacing markers of its router
-check, and on two pending rows that nothing failed under any more (the slew
-pin and the die area), which were then removed. Every open item stands in
-`signoff/pending` with its figure.
+The design is **not signed off**. The whole sign-off run of route-26, made
+in a clean clone at commit f3e5683 with `make signoff-run
+SIGNOFF_FLAGS=--record` (runs/closure_2.rst, runs/signoff.csv), gave
+**SIGNOFF PASS** in both modes at the slow, typical and fast corners, with
+30 checks passing. Three of the project's own checks fail on the same
+build and stand in `signoff/pending`: idle power with zero symbols (17.3%
+against 15%, after three attempts), the clock trunk report (8 of 1,184 nets
+with wire at a pin) and the four-state reset check (two scan outputs
+unknown in func mode during the sweep). Release 1.0 is cut from that build
+with these misses open (section Release).
 
-**RTL freeze.** The RTL is frozen at commit `a8fc0a6` (specification section
-13); the frozen floorplan is a die of 3,231.44 x 2,155.46 um (6.965 mm2) at
-61.96% utilization. The cell area came down from 2.718 to 1.896 mm2 in three
-attempts (runs/area_attempts.rst).
+**RTL freeze.** The RTL is frozen at commit `fbbbda4` (specification section
+13); the frozen floorplan is a die of 3,229.04 x 2,151.68 um (6.948 mm2) at
+62.01% utilization. The cell area came down from 2.718 to 1.890 mm2 at the
+floorplan (runs/area_attempts.rst and the floorplan of route-26).
 
-Figures below come from route-22 (commit 1fb7a62) unless another run is
-named.
+Figures below come from route-26, built in a clean clone at commit f3e5683
+(layout of 63b863e), unless another run is named.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.054 ns, TNS 0 | `make route-gate`; sign-off slack passes | 1fb7a62 |
-| Hold, both modes, all corners | >= 0 | +0.067 ns func; +0.092 ns shift | `make route-gate`; sign-off slack passes | 1fb7a62 |
-| Port registers at the mean clock arrival | within 0.5 ns | met | sign-off clocks | 1fb7a62 |
-| Throughput, 8 lines | 32,000 cycles a symbol | 29,704 (LANES = 2), 23,680 (LANES = 4) | sign-off bench, `make bench-lanes4` | 8129ddd |
-| Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) | 1fb7a62 |
-| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 61.96%, 6.965 mm2 | `make check-layout`, sign-off goals | 1fb7a62 |
-| Cell area at the floorplan | 1.92 mm2 | 1.897 mm2 (14,234 registers) | `make floorplan`, `make units` | 1fb7a62 |
-| Scan | 16 equal chains, every flop | 16 chains, 14,194 flops, shift through every chain | `make scan-shift-final` | 1fb7a62 |
-| Reset | no control output unknown | known from reset cycle 4 | `make reset-x-final` | 1fb7a62 |
-| Clock skew over every flop | 0.6 ns | **0.627 ns (open)** | `make clock-report` | 1fb7a62 |
-| Insertion delay | 3.0 ns | 2.843 ns | `make clock-report` | 1fb7a62 |
-| Macro clock lead | at least 0.3 ns | 0.614 to 0.712 ns on the 3 two-port macros; **12 coefficient macros not measured (open)** | `make clock-report` | 1fb7a62 |
-| Clock trunks | Metal4/Metal5, 2x width and spacing | **960 of 965 nets (open)** | `make trunk-report` | 1fb7a62 |
-| Idle power, zero symbols | 15% of full load | **20.4% (open)**; root gates closed (`make idle-gates`) | `make idle-power-final` | 1fb7a62 |
-| Idle power, no traffic | 15% of full load | 14.4% | `make idle-power-final` | 1fb7a62 |
-| Mutants | 26 of 30 | 27 of 30 with the directed errors and truncated traffic (25 of 30 in the whole run before it) | `signoff run --only mutants` on the cases of 1937919 | 1937919 |
-| Router check | no violation | **2 Metal1 markers (open)**; DRC deck 0 | sign-off routing, drc | 1fb7a62 |
-| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF FAIL**, 26 checks pass | runs/closure.rst | 1fb7a62 |
+| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.080 ns, TNS 0 | sign-off slack (39 of 39) | f3e5683 |
+| Hold, both modes, all corners | >= 0 | +0.096 ns func and shift (fast corner) | sign-off slack | f3e5683 |
+| Port registers at the mean clock arrival | within 0.5 ns | 0.187 ns | sign-off clocks | f3e5683 |
+| Throughput, 8 lines | 32,000 cycles a symbol | 29,704 (LANES = 2), 23,680 (LANES = 4) | sign-off bench, `make bench-lanes4` | f3e5683 |
+| Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) | f3e5683 |
+| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 62.01%, 6.948 mm2 | `make check-layout`, sign-off goals | f3e5683 |
+| Cell area at the floorplan | 1.92 mm2 | 1.890 mm2 (14,198 registers) | `make floorplan` | f3e5683 |
+| Static IR drop | 2% a rail | 0.10% (1.202 mV) inside the block | sign-off ir | f3e5683 |
+| Scan | 16 equal chains, every flop | 16 chains flushed through | `make scan-shift-final` | f3e5683 |
+| Reset | no control output unknown | **scan_out[2] and [7] unknown in the sweep (open)** | `make reset-x-final` | f3e5683 |
+| Clock skew over every flop | 0.6 ns | 0.343 ns | `make clock-report` | f3e5683 |
+| Insertion delay | 3.0 ns | 2.563 ns | `make clock-report` | f3e5683 |
+| Macro clock lead | at least 0.3 ns | 0.398 to 0.958 ns, input slack met | `make clock-report` | f3e5683 |
+| Clock trunks | Metal4/Metal5, 2x width and spacing | **1,176 of 1,184 nets (open)** | `make trunk-report` | f3e5683 |
+| Idle power, zero symbols | 15% of full load | **17.3% (open)**; root gates closed (`make idle-gates`) | `make idle-power-final` | f3e5683 |
+| Idle power, no traffic | 15% of full load | 9.5% | `make idle-power-final` | f3e5683 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | sign-off mutants | f3e5683 |
+| Timing models | wrapper within the stated margin | 0.172 ns slow, 0.082 ns fast, margin 0.200 ns | `make views-wrapper` | f3e5683 |
+| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF PASS**, 30 checks | runs/closure_2.rst | f3e5683 |
+| Release | `signoff run --release` | **SIGNOFF PASS**, 31 checks; own checks 7 of 10 pass | runs/release.rst | f3e5683 |
+
+## Release
+
+Release 1.0 is commit f3e5683, built in a clean clone with build/ linked to
+an empty folder: `make route gds views`, then the whole sign-off with
+`--record`, the own checks, and `signoff run signoff/ektara_ec.toml
+--release` on the same build. Both sign-off verdicts are SIGNOFF PASS (30
+and 31 checks). Idle power with zero symbols, the trunk report and the
+four-state reset check stay open, so the release is **not signed off**
+(runs/release.rst). The views are built by `make views` into `build/views`;
+the LEF and both timing models are committed in `views/`, and the
+integration notes are in doc/integration.rst.
 
 ## Building and testing
 
@@ -71,8 +87,9 @@ floorplan and scan targets, runs the early sign-off on the placed DEF, draws
 the layout, then runs the flow through detailed routing, repair on
 sign-off's extraction, fill and the final timing, fails on a router DRC
 violation, an unrouted net or a negative slack that `signoff/pending` does
-not list (`make route-gate`), and proves the final netlist equal to the RTL
-(`make equivalence`).
+not list (`make route-gate`), proves the final netlist equal to the RTL in two
+steps through the synthesized netlist (`make equivalence`), and shows that
+proof finding a changed cell (`make equivalence-bad`).
 
 | Target | What it does |
 | --- | --- |
@@ -84,18 +101,23 @@ not list (`make route-gate`), and proves the final netlist equal to the RTL
 | `make check-layout` | floorplan, outline and scan targets of the placed design |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make route-gate` | router DRC, unrouted nets and final slack against `signoff/pending` |
-| `make equivalence` | the final netlist against the RTL |
+| `make equivalence` | the RTL against the synthesized netlist, and that against the final netlist |
+| `make equivalence-bad` | the second step on a routed netlist with one changed cell, which must fail |
 | `make gds`, `make routed-picture` | merged GDS and the routed picture |
 | `make signoff` | `make signoff-run` (the whole sign-off, both modes, every corner) and `make own-checks` |
 | `make own-checks` | utilization at the floorplan, skew, insertion and macro lead, clock trunks, SDC set-up, route gate, scan shift and four-state reset on the final netlist, idle power in both windows on the routed layout, root gates closed in idle |
 | `make units` | cells, registers and area by unit |
-| `make views` | release views: GDS, LEF, Liberty at slow and fast, netlists, SPEF, SDC, trunk report |
+| `make views` | release views into `build/views`: GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF at both corners, SDC of each mode, trunk report |
+| `make views-commit` | copies the LEF and both Liberty models into `views/`, which sign-off holds to the rebuilt ones |
+| `make views-wrapper`, `make views-wrapper-bad` | a top of only the block, timed on the LEF and each corner's model, against the flat block's port slacks; the bad case reads the fast model as the slow one |
 | `make unit-tests` | unit tests of the FFT, front end, kernel engine and top |
 
 The layout stages after placement are `cts`, `route` (global and detailed
-routing, antennas, routed repair), `eco_1` and `eco_2` (each extracts its
+routing, antennas, routed repair), `eco_1` to `eco_3` (each extracts its
 input as sign-off does, repairs slew, setup and hold in both modes and
-reroutes what it touched), `final` (fill and checks) and `timing` (the final
+reroutes what it touched), `reroute` (listed cells moved or mirrored and
+listed nets routed again, for markers of sign-off's router check), `final`
+(fill and checks) and `timing` (the final
 timing on sign-off's extraction, read in a session of its own). Build results
 go to `build/`, which may be a link to a scratch folder.
 
