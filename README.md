@@ -95,7 +95,7 @@ proof finding a changed cell (`make equivalence-bad`).
 | --- | --- |
 | `make model-test` | reference model tests |
 | `make cases` | regenerates `tests/cases` from `model/gen_cases.py` |
-| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants`, with the reset runs as a second entry of the bench |
 | `make bench-lanes2`, `make bench-lanes4` | workload of each `LANES` build, with its `symbol_cycles` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route` | flow stages; each reruns only when its inputs' content changes |
 | `make check-layout` | floorplan, outline and scan targets of the placed design |
@@ -105,7 +105,7 @@ proof finding a changed cell (`make equivalence-bad`).
 | `make equivalence-bad` | the second step on a routed netlist with one changed cell, which must fail |
 | `make gds`, `make routed-picture` | merged GDS and the routed picture |
 | `make signoff` | `make signoff-run` (the whole sign-off, both modes, every corner) and `make own-checks` |
-| `make own-checks` | utilization at the floorplan, skew, insertion and macro lead, clock trunks, SDC set-up, route gate, scan shift and four-state reset on the final netlist, idle power in both windows on the routed layout, root gates closed in idle |
+| `make own-checks` | utilization at the floorplan, skew, insertion and macro lead, clock trunks, SDC set-up, route gate, scan shift and four-state reset on the final netlist, idle power in both windows on the routed layout, root gates closed in idle, the wrapper check of the timing models |
 | `make units` | cells, registers and area by unit |
 | `make views` | release views into `build/views`: GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF at both corners, SDC of each mode, trunk report |
 | `make views-commit` | copies the LEF and both Liberty models into `views/`, which sign-off holds to the rebuilt ones |
