@@ -18,9 +18,9 @@ set report {}
 # ----------------------------------------------------------------------------
 # The netlist view stands for the layout, since the timer takes the wires
 # from the SPEF file and not from the placement. More than 100 drivers
-# without wires fail the run: the present layout leaves 99 (96 unused macro read
-# outputs and 3 clock leaf buffers), while a netlist and SPEF file of two
-# different routes left 4,122 nets without them.
+# without wires fail the run: route-22's views left 99 (96 unused macro read
+# outputs and 3 clock leaf buffers without loads), while a netlist and SPEF
+# file of two different routes left 4,122 nets without them.
 if {$::env(VIEWS_SIDE) eq "flat"} {
   read_lef $kit_tech_lef
   read_lef $kit_cell_lef
