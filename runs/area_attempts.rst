@@ -98,3 +98,13 @@ Whole-design synthesis moves each unit by about 3,000 um2 between runs of
 unchanged RTL, so differences below that are not significant. The slices
 came down least: their 16-entry stores of basis and coefficient are what the
 update needs, and the window holds no copy of them.
+
+After the idle gating
+=====================
+
+The 31 bank gates of fbbbda4 came after attempt 3. ``make units`` at commit
+f3e5683 gives 118,957 cells, 14,269 registers and 1,899,127 um2 with scan
+flops (lanes 408,891; front-end control 76,625; FFT 561,965; slices 191,219,
+191,874 and 193,410; common part and window 204,343; configuration and ports
+70,800), and the floorplan of route-26 counts 1,890,104 um2 of cells, a die
+of 3,229.04 x 2,151.68 um (6.948 mm2) at 62.01%.
