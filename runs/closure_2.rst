@@ -190,3 +190,12 @@ Zero-symbol idle fell from 14.312 to 11.589 mW, and full load from 70.092 to
 66.910 mW. The clock group (tree and clock gates) reads 5.6 mW of the idle
 figure and the combinational logic behind gates that still open with zero
 data 2.6 mW; both stay open after the third attempt at the idle gating.
+
+6. CI
+=====
+
+``.ci/run`` in a clean clone at 7a275c8 with an empty HOME passed in about
+26 minutes: the bench with coverage and mutants (26 of 30), the flow through
+detailed routing (``ROUTEGATE PASS``, setup +0.079 ns, hold +0.096 ns), both
+equivalence jobs EQUIVALENT in about a minute each, and ``make
+equivalence-bad`` finding the changed cell.
