@@ -23,6 +23,26 @@ proc read_kit {} {
   }
 }
 
+# One corner alone, for the views: with both corners in one session the fast
+# model took the slow corner's figures.
+proc read_kit_corner {corner} {
+  global kit_tech_lef kit_cell_lef macro_lefs kit_slow_lib macro_slow_libs kit_fast_lib macro_fast_libs
+  switch -- $corner {
+    slow    { set libraries [list $kit_slow_lib {*}$macro_slow_libs] }
+    fast    { set libraries [list $kit_fast_lib {*}$macro_fast_libs] }
+    default { error "read_kit_corner: no libraries for corner '$corner'" }
+  }
+  read_lef $kit_tech_lef
+  read_lef $kit_cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  define_corners $corner
+  foreach library $libraries {
+    read_liberty -corner $corner $library
+  }
+}
+
 proc read_stage {folder} {
   read_db $folder/$::design_top.odb
 }

@@ -5,11 +5,6 @@
 source [file dirname [info script]]/common.tcl
 
 set corner $::env(VIEWS_CORNER)
-switch -- $corner {
-  slow    { set libraries [list $kit_slow_lib {*}$macro_slow_libs] }
-  fast    { set libraries [list $kit_fast_lib {*}$macro_fast_libs] }
-  default { error "views: no libraries for corner '$corner'" }
-}
 
 # ----------------------------------------------------------------------------
 # One corner
@@ -17,15 +12,7 @@ switch -- $corner {
 # Only this corner's libraries are loaded. With both corners in one session,
 # the fast model took the slow corner's minimum period of clk (7.730 ns for
 # 3.322 ns on route-18).
-read_lef $kit_tech_lef
-read_lef $kit_cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-define_corners $corner
-foreach library $libraries {
-  read_liberty -corner $corner $library
-}
+read_kit_corner $corner
 read_stage $::env(FLOW_IN)
 
 # The SPEF comes before the constraints, whose port delays count from the

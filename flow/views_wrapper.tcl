@@ -5,10 +5,8 @@
 source [file dirname [info script]]/common.tcl
 
 set corner $::env(VIEWS_CORNER)
-switch -- $corner {
-  slow    { set libraries [list $kit_slow_lib {*}$macro_slow_libs] }
-  fast    { set libraries [list $kit_fast_lib {*}$macro_fast_libs] }
-  default { error "views_wrapper: no libraries for corner '$corner'" }
+if {$corner ni {slow fast}} {
+  error "views_wrapper: no libraries for corner '$corner'"
 }
 set slacks_file $::env(VIEWS_SLACKS)
 set report {}
@@ -22,15 +20,7 @@ set report {}
 # outputs and 3 clock leaf buffers without loads), while a netlist and SPEF
 # file of two different routes left 4,122 nets without them.
 if {$::env(VIEWS_SIDE) eq "flat"} {
-  read_lef $kit_tech_lef
-  read_lef $kit_cell_lef
-  foreach lef $macro_lefs {
-    read_lef $lef
-  }
-  define_corners $corner
-  foreach library $libraries {
-    read_liberty -corner $corner $library
-  }
+  read_kit_corner $corner
   read_verilog $::env(VIEWS_NETLIST)
   link_design $design_top
 
