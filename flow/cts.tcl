@@ -1003,7 +1003,7 @@ lappend top_cells {*}$gate_buffers
 # nothing once the gate's feed moves up the tree; it goes, and so does a
 # buffer above it that is left without loads in turn.
 set idle_buffers 0
-for {set pass 0} {$pass < $balance_levels_max} {incr pass} {
+while 1 {
   set unloaded {}
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
