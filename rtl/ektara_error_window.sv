@@ -440,10 +440,10 @@ module ektara_error_window (
 
   // The match flags are all zero in a cycle with no error and no entry at
   // its expiry age, and they hold zero from the cycle after it.
-  logic [15:0] at_expiry;
-  logic        event_load;
-  logic        event_held;
-  logic        event_clk;
+  logic [ENTRIES-1:0] at_expiry;
+  logic               event_load;
+  logic               event_held;
+  logic               event_clk;
 
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin

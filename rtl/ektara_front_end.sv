@@ -551,9 +551,19 @@ module ektara_front_end
       .gated_clk   (feed_clk)
     );
 
+    // The flags are reset, because the pipeline's reset flops load them
+    // and would otherwise show an unknown until the first beat.
+    always_ff @(posedge feed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        feed_prime <= 1'b0;
+        feed_save  <= 1'b0;
+      end else begin
+        feed_prime <= issue_prime;
+        feed_save  <= issue_save;
+      end
+    end
+
     always_ff @(posedge feed_clk) begin
-      feed_prime <= issue_prime;
-      feed_save  <= issue_save;
       for (int lane = 0; lane < LANES; lane++) begin
         feed_sample[lane] <= issue_data[16*lane +: 16];
       end
@@ -589,10 +599,20 @@ module ektara_front_end
       .gated_clk   (feed_clk)
     );
 
-    always_ff @(posedge feed_clk) begin
-      if (issue_valid) begin
+    // The flags are reset, because the pipeline's reset flops load them
+    // and would otherwise show an unknown until the first beat.
+    always_ff @(posedge feed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        feed_prime <= 1'b0;
+        feed_save  <= 1'b0;
+      end else if (issue_valid) begin
         feed_prime <= issue_prime;
         feed_save  <= issue_save;
+      end
+    end
+
+    always_ff @(posedge feed_clk) begin
+      if (issue_valid) begin
         upper_half <= issue_data[63:32];
         upper_zero <= issue_zero[3:2];
         for (int lane = 0; lane < LANES; lane++) begin

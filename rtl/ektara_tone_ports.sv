@@ -172,6 +172,9 @@ module ektara_tone_ports (
   // ==========================================================================
   // Decision-error register
   // ==========================================================================
+  logic error_take;
+  logic error_clk;
+
   // Errors are matched in the cycle after their transfer and never wait, so
   // the ready only follows the enable.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,9 +186,6 @@ module ektara_tone_ports (
       dec_err_ready <= enable;
     end
   end
-
-  logic error_take;
-  logic error_clk;
 
   assign error_take = dec_err_valid && dec_err_ready;
 
