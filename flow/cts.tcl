@@ -235,6 +235,14 @@ proc place_beside {inst other} {
   place_cell $inst [um $x] [expr {[um $y] + $::row_height}]
 }
 
+# A buffer in series goes in its load's row, just west of it, so that the
+# net between the two stays a pin-to-pin hop; one row apart the router took
+# that hop on Metal3, below the trunk layers.
+proc place_upstream {inst load} {
+  lassign [$load getLocation] x y
+  place_cell $inst [expr {[um $x] - [width_um $inst]}] [um $y]
+}
+
 # The feed stands beside the cell of the net nearest its macro buffer: beside
 # the net's driver, far up a trunk, its wire to the macro ran 1.6 mm, and
 # repair put four small buffers on it, which made the macro 1.2 ns late.
@@ -656,13 +664,12 @@ proc balance_taps {pass} {
       set head [$driver getInst]
     }
     set added 0
-    lassign [$tap getLocation] tap_x tap_y
     while {$latest - $late > $balance_tolerance && $added < $balance_levels_max} {
       set previous $head
       set head [insert_buffer -buffer_cell $lead_buffer -load_pins [get_pins [$head getName]/A] \
                   -buffer_name [$tap getName]_delay -net_name [$tap getName]_delay_net]
       set head [$block findInst [get_full_name $head]]
-      place_cell $head [um $tap_x] [expr {[um $tap_y] + [llength $balance_buffers] % 8 * $row_height}]
+      place_upstream $head $previous
       estimate_parasitics -placement
       set was $late
       set late [tcl::mathfunc::max {*}[flop_arrivals [output_net $tap]]]
@@ -808,9 +815,6 @@ dict for {name clock_pins} $capture {
     continue
   }
   lassign [dict get $macro_buffers $name] buffer feed
-  lassign [$buffer getLocation] pin_x pin_y
-  set pin_x [um $pin_x]
-  set pin_y [um $pin_y]
   lappend lead_buffers $buffer $feed
   set feed_input [$feed findITerm A]
   estimate_parasitics -placement
@@ -844,10 +848,11 @@ dict for {name clock_pins} $capture {
   set head $buffer
   while {$lead > $macro_lead_target + 0.10 && $padding < $lead_levels_max} {
     incr padding
+    set previous $head
     set head [insert_buffer -buffer_cell $lead_buffer -load_pins [get_pins [$head getName]/A] \
                 -buffer_name macro_clock_${lead_count}_pad -net_name macro_clock_net_${lead_count}_pad]
     set head [$block findInst [get_full_name $head]]
-    place_cell $head $pin_x [expr {$pin_y + $padding * $row_height}]
+    place_upstream $head $previous
     lappend lead_buffers $head
     estimate_parasitics -placement
     set lead [macro_lead $macro $clock_pins]
@@ -973,14 +978,13 @@ foreach gate $bank_gates {
     }
     set late [gated_latest $gate]
     # a net far up the trunk leads too far, so buffers in series take it back
-    lassign [$feed getLocation] feed_x feed_y
     set head $feed
     while {$late < $balance_aim - $balance_tolerance && $padding < $balance_levels_max} {
       set previous $head
       set head [insert_buffer -buffer_cell $lead_buffer -load_pins [get_pins [$head getName]/A] \
                   -buffer_name bank_clock_pad -net_name bank_clock_pad_net]
       set head [$block findInst [get_full_name $head]]
-      place_cell $head [um $feed_x] [expr {[um $feed_y] + ($padding + 1) * $row_height}]
+      place_upstream $head $previous
       estimate_parasitics -placement
       set was $late
       set late [gated_latest $gate]
