@@ -939,6 +939,32 @@ proc gate_climb_nets {gate} {
   return $nets
 }
 
+# A feed clocks every cycle, idle too, so it is the smallest buffer that
+# keeps the gate's clock pin within the builder's sink slew.
+proc size_feed {feed gate} {
+  set pin [get_pins [$gate getName]/CLK]
+  foreach master $::gate_feed_buffers {
+    if {[[$feed getMaster] getName] ne $master} {
+      replace_cell [get_cells [$feed getName]] $master
+      estimate_parasitics -placement
+    }
+    if {[get_property $pin slew_max] <= $::cts_max_sink_slew} {
+      break
+    }
+  }
+}
+
+# Buffers in series after a gate stand in a row east of it, in the order
+# that the clock passes them.
+proc place_after_gate {gate pads} {
+  lassign [$gate getLocation] x y
+  set x [expr {[um $x] + [width_um $gate]}]
+  foreach pad $pads {
+    place_cell $pad $x [um $y]
+    set x [expr {$x + [width_um $pad]}]
+  }
+}
+
 set gate_buffers {}
 foreach gate $bank_gates {
   set clock_pin [$gate findITerm CLK]
@@ -946,12 +972,14 @@ foreach gate $bank_gates {
   set start $late
   set steps 0
   set padding 0
+  set feed_master none
   if {$late > $balance_aim + $balance_tolerance} {
     set candidates [lrange [gate_climb_nets $gate] 1 end]
-    set feed [insert_buffer -buffer_cell $gate_buffer -load_pins [get_pins [$gate getName]/CLK] \
+    set feed [insert_buffer -buffer_cell [lindex $gate_feed_buffers 0] -load_pins [get_pins [$gate getName]/CLK] \
                 -buffer_name bank_clock -net_name bank_clock_net]
     set feed [$block findInst [get_full_name $feed]]
     lappend gate_buffers $feed
+    size_feed $feed $gate
     set home [[$feed findITerm A] getNet]
     set best_net $home
     set best_late $late
@@ -960,6 +988,7 @@ foreach gate $bank_gates {
         continue
       }
       feed_from $feed $net
+      size_feed $feed $gate
       estimate_parasitics -placement
       set late [gated_latest $gate]
       incr steps
@@ -974,32 +1003,37 @@ foreach gate $bank_gates {
     }
     if {[$feed findITerm A] ne "NULL" && [[$feed findITerm A] getNet] ne $best_net} {
       feed_from $feed $best_net
+      size_feed $feed $gate
       estimate_parasitics -placement
     }
+    set feed_master [[$feed getMaster] getName]
     set late [gated_latest $gate]
-    # a net far up the trunk leads too far, so buffers in series take it back
-    set head $feed
+    # A net far up the trunk leads too far, so buffers in series take it
+    # back. They go after the gate, where they stop with it in idle.
+    set pads {}
     while {$late < $balance_aim - $balance_tolerance && $padding < $balance_levels_max} {
-      set previous $head
-      set head [insert_buffer -buffer_cell $lead_buffer -load_pins [get_pins [$head getName]/A] \
-                  -buffer_name bank_clock_pad -net_name bank_clock_pad_net]
-      set head [$block findInst [get_full_name $head]]
-      place_upstream $head $previous
+      set pad [insert_buffer -buffer_cell $lead_buffer -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
+                 -buffer_name bank_clock_pad -net_name bank_clock_pad_net]
+      set pad [$block findInst [get_full_name $pad]]
+      set pads [linsert $pads 0 $pad]
+      place_after_gate $gate $pads
       estimate_parasitics -placement
       set was $late
       set late [gated_latest $gate]
       if {$late - $balance_aim > $balance_aim - $was} {
-        remove_buffer $head
+        remove_buffer $pad
+        set pads [lrange $pads 1 end]
+        place_after_gate $gate $pads
         estimate_parasitics -placement
         set late $was
         break
       }
-      lappend gate_buffers $head
+      lappend gate_buffers $pad
       incr padding
     }
   }
-  puts [format "cts: bank gate %-50s %d nets tried, %d in series, latest flop %6.3f -> %6.3f ns (aim %6.3f)" \
-          [$gate getName] $steps $padding $start $late $balance_aim]
+  puts [format "cts: bank gate %-50s %d nets tried, %s feed, %d after the gate, latest flop %6.3f -> %6.3f ns (aim %6.3f)" \
+          [$gate getName] $steps $feed_master $padding $start $late $balance_aim]
 }
 lappend top_cells {*}$gate_buffers
 

@@ -169,6 +169,8 @@ set macro_lead_max         0.50
 set macro_lead_target      0.48
 set lead_buffer            sg13g2_buf_4
 set gate_buffer            sg13g2_buf_16
+# a bank gate's feed, smallest first
+set gate_feed_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set lead_levels_max        6
 # planned top of the tree: a subtree's sinks go to taps by region (west of
 # the slice stack, east of it, each band between its macro rows), and the
