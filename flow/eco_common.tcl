@@ -60,7 +60,7 @@ proc slacks {} {
 # limit all the same: repair sees them free.
 proc repair_limits {} {
   unset_case_analysis [get_ports {scan_mode scan_en}]
-  repair_design
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
 }

@@ -204,6 +204,10 @@ set routed_hold_margin     0.1
 # 0.37 ns of setup back, and a hold margin of 0.05 ns put 1,500 buffers in.
 set eco_setup_margin       0.08
 set eco_hold_margin        0.02
+# Slew and capacitance are repaired to 10% inside their limits, because the
+# reroute after a round moved a repaired pin of route-28 back to 0.80 ns.
+set eco_slew_margin        10
+set eco_cap_margin         10
 
 # ----------------------------------------------------------------------------
 # Reroute
