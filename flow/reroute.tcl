@@ -26,9 +26,13 @@ foreach {name dx dy orient} $reroute_moves {
   if {$inst eq "NULL"} {
     error "reroute: no cell $name in the layout"
   }
+  # clock cells are held FIRM, and keep that status once moved
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
   lassign [$inst getLocation] x y
   $inst setOrient $orient
   $inst setLocation [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]
+  $inst setPlacementStatus $status
   puts "reroute: $name moved by $dx $dy um to $orient"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -212,15 +212,20 @@ set eco_cap_margin         10
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
-# Nets that sign-off's router check marks on the routed layout and the flow's
-# own check passes. Their wires are removed and routed again after the last
-# repair round, after the listed cells move by the given x and y in um and
-# take the given orientation. The lists belong to one layout: on route-23,
-# mirroring _154192_ (MY) cleared two Metal1 spacing markers of _049785_
-# beside its Y pin, where routing again in place or moving it two sites had
-# kept them. A new layout starts with empty lists.
+# Nets and cells of one layout that are routed again after the last repair
+# round, the cells first moved by the given x and y in um and turned to the
+# given orientation. Lists belong to one layout, and a new layout starts
+# with empty ones. On route-23, mirroring _154192_ cleared two Metal1
+# spacing markers of sign-off's router check beside its Y pin. On route-29,
+# the router tapered three bank-gate feed nets to the default width over
+# more than their pins' access (trunk report); turning the cell at the long
+# end moved its pin across the track, and the three nets then passed.
 set reroute_nets           {}
-set reroute_moves          {}
+set reroute_moves          {
+  bank_clock35483                                  0 0 MY
+  bank_clock35429                                  0 0 R180
+  u_kernel.u_window.g_pair\[7\].u_gate_pair.u_icg 0 0 R0
+}
 
 # ----------------------------------------------------------------------------
 # Reports
