@@ -44,6 +44,9 @@ modes).
    route-24 (work)  GDS          +0.087 0        +0.075 n/a      0      die 6.948      closure_2.rst
    route-25 (work)  GDS          +0.088 0        +0.079 8,220    0      die 6.948      closure_2.rst
    route-26 63b863e GDS          +0.079 0        +0.096 8,205    0      die 6.948      closure_2.rst
+   route-27 ebf777b GDS          +0.072 0        +0.084 not kept 0      die 6.948      closure_3.rst
+   route-28 c8bc533 final        +0.081 0        +0.081 4,373    0      die 6.948      closure_3.rst
+   route-29 294f717 GDS          +0.063 0        +0.081 4,373    0      die 6.948      closure_3.rst
    ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
