@@ -13,8 +13,7 @@ plan later added cases R17 to R22. The plan's revision after the first full
 pass was read again (R23 to R27), and the change for area and idle that
 follows from it was reviewed by reading before its RTL was written (R28 to
 R36). Each row gives the failing case, its severity, the fix or the reason for
-none, and the test or run that covers it. A cover marked "planned" has not
-been run yet.
+none, and the test or run that covers it.
 
 1. First review
 ===============
@@ -28,9 +27,11 @@ The findings of the first review are listed below.
    ===== ================================================== ======== ================================================ ===============================================
    R1    a read request for the line pair in process sits   serious  every read-back is served when taken, in an      bench run ``test=readback`` (passes, commit 001527a)
          before a tone and deadlocks the pass                        inserted empty tone slot
-   R2    the macro read path had 0.05 to 0.2 ns of margin,  serious  capture flop at every macro pin (in the          ``make clock-report`` on route-18: every macro
-         not 0.43 ns                                                 wrapper), 0.3 to 0.5 ns clock lead, 0.15 ns      leads by 0.39 to 0.92 ns; setup into and out of
-                                                                     clock transition at macro pins                   the macros met at sign-off (runs/full_signoff_2.rst)
+   R2    the macro read path had 0.05 to 0.2 ns of margin,  serious  capture flop at every macro pin (in the          ``make clock-report`` on route-29 (commit
+         not 0.43 ns                                                 wrapper), 0.3 to 0.5 ns clock lead, 0.15 ns      75c9bf2): every macro leads by 0.419 to 0.957
+                                                                     clock transition at macro pins                   ns, its input paths' worst setup 2.142 ns and
+                                                                                                                      hold 0.081 ns; setup into and out of the macros
+                                                                                                                      met at sign-off (runs/closure_3.rst)
    R3    the front-end region was 90% full                  serious  lanes extend into the west half of the FFT       density by region at placement: 52% in the front end, 50 to 53% in the FFT column (runs/first_placement.rst)
                                                                      column
    R4    no ``LANES`` below 4 fitted the symbol             serious  head buffer in the tail macro lets the front     bench workload at the 2-lane default: 29,840 cycles (runs/bench.rst)
@@ -46,8 +47,9 @@ The findings of the first review are listed below.
          cell area                                                   derived from W and H
    R8    nothing held the long-life set-up in the SDC       serious  ``scripts/check_sdc.py`` in CI, seen to fail on  ``make check-sdc check-sdc-bad`` in CI
                                                                      an SDC without it
-   R9    macro input hold up to 1.0 ns at the slow corner   minor    hold repair budget of about 2,000 delay cells,   sign-off slack check on route-18: hold +0.079 ns
-                                                                     eased by the clock lead                          func fast, +0.091 ns shift (runs/full_signoff_2.rst)
+   R9    macro input hold up to 1.0 ns at the slow corner   minor    hold repair budget of about 2,000 delay cells,   sign-off slack check on route-29: hold +0.081
+                                                                     eased by the clock lead                          ns func fast, +0.095 ns shift fast
+                                                                                                                      (runs/closure_3.rst)
    R10   sizes and margins inconsistent                     minor    3:2 outline from 120,000 cells, 686 um columns   floorplan script
    R11   basis split placed in two places                   minor    east half of the FFT column                      floorplan
    R12   clock pin about 1,040 um from the root             minor    clock entry notch above the root                 floorplan script
@@ -55,8 +57,9 @@ The findings of the first review are listed below.
    R14   a round trip over 16 cycles stretches the pass     minor    the interface bounds it at 16 cycles             ``test=roundtrip``
    R15   locked ``cells`` of 230,000 read as the plan       none     kept as a ceiling; the plan's 115,000 stands in  cell count by unit in the runs records
                                                                      the specification
-   R16   skew and insertion as locked goals miss macro pins none     own skew, insertion and lead script              ``make clock-report`` on route-18 (skew 0.792 ns,
-                                                                                                                      insertion 3.240 ns, open; runs/full_signoff_2.rst)
+   R16   skew and insertion as locked goals miss macro      none     own skew, insertion and lead script              ``make clock-report`` on route-29: skew 0.447
+         pins                                                                                                         ns, insertion 2.602 ns, both met
+                                                                                                                      (runs/closure_3.rst)
    ===== ================================================== ======== ================================================ ===============================================
 
 2. Second review
@@ -76,10 +79,11 @@ The cases of the second reading, and what became of each, are listed below.
                                                                      sent no tone for 64 cycles
    R19   8 entries cannot sustain one tone every 2 cycles   serious  16 entries, sized for the whole round trip       ``test=roundtrip`` (errors at exactly 16 cycles; passes)
          over a 24-cycle round trip
-   R20   quiet lines that keep sending zero symbols open    serious  open: gates at the lanes, FFT and slices follow  idle power with zero symbols 17.3% on route-26
-         the root gates as at full load                              the data (R23, R24), and 65 bank gates hold the   (make idle-power-final), listed in signoff/pending
-                                                                     idle banks, but the tree up to the gates keeps
-                                                                     the figure over
+   R20   quiet lines that keep sending zero symbols open    serious  fixed: gates at the lanes, FFT and slices        idle power with zero symbols 14.2% on route-29
+         the root gates as at full load                              follow the data (R23, R24), 65 bank gates hold   (make idle-power-final, runs/closure_3.rst)
+                                                                     the idle banks, and each bank gate's feed is
+                                                                     the smallest buffer for its wire, with its
+                                                                     series buffers after the gate
    R21   a configuration write during a tone pass had two   minor    clip, step and freeze are sampled together at    ``test=config`` (passes)
          readings of "next line start"                               a line's front-end start and travel with the
                                                                      line
@@ -98,23 +102,23 @@ below.
    ===== ================================================== ======== ================================================ ===============================================
    Item  Failing case                                       Severity Fix                                              Cover
    ===== ================================================== ======== ================================================ ===============================================
-   R23   a zero line whose FFT is skipped leaves another    serious  lanes gated beat by beat and cleared at a line   bench runs ``test=zeros`` and ``test=idle_reset``
-         line's bins at working-memory addresses 0 to 255,           start; a zero flag at the line's last beat       (planned)
-         which the basis split then reads                            skips the FFT; the basis split gives zero bases
+   R23   a zero line whose FFT is skipped leaves another    serious  lanes gated beat by beat and cleared at a line   bench runs ``test=zeros`` and
+         line's bins at working-memory addresses 0 to 255,           start; a zero flag at the line's last beat       ``test=idle_reset`` (pass in the whole sign-off
+         which the basis split then reads                            skips the FFT; the basis split gives zero bases  of route-29)
                                                                      for a flagged line without reading the memory
-   R24   a per-tone slice gate drops the update of an older serious  slice enable is the OR of fetch, update,         ``test=zeros`` with isolated nonzero tones and
-         tone and leaves a stale product in the next slot            read-back and sweep needs; a closed slice's      their updates read back (planned)
-                                                                     product is masked; a zero bit per kernel
-   R25   zero symbols put traffic on ungated paths, so the  serious  idle budgeted by unit from the routed power      idle power in both windows on a routed layout
-         idle budget was never closed                                report; enable-based gates beside the banks      (planned)
-                                                                     that hold still; root gates stay at the root
-   R26   the first three area measures could not reach      serious  registers counted and reduced too; exact         area record of each attempt (planned)
-         1.92 mm2                                                    three-multiplication products in the FFT and
+   R24   a per-tone slice gate drops the update of an       serious  slice enable is the OR of fetch, update,         ``test=zeros`` with isolated nonzero tones and
+         older tone and leaves a stale product in the next           read-back and sweep needs; a closed slice's      their updates read back (passes in the whole
+         slot                                                        product is masked; a zero bit per kernel         sign-off of route-29)
+   R25   zero symbols put traffic on ungated paths, so the  serious  idle budgeted by unit from the routed power      idle power in both windows on route-29: zero
+         idle budget was never closed                                report; enable-based gates beside the banks      symbols 14.2%, no traffic 6.2%
+                                                                     that hold still; root gates stay at the root     (runs/closure_3.rst)
+   R26   the first three area measures could not reach      serious  registers counted and reduced too; exact         area record of each attempt
+         1.92 mm2                                                    three-multiplication products in the FFT and     (runs/area_attempts.rst)
                                                                      the slices; unit targets from counts
    R27   a clock gate inferred after scan breaks shift      serious  every gate is the wrapper's kit ICG with its     ``make check-layout`` lists gates whose test
                                                                      test enable on ``scan_mode``                     enable is elsewhere, and fails on such a gate
                                                                                                                       (``make check-layout-gate-bad``); scan shift on
-                                                                                                                      the final netlist (planned)
+                                                                                                                      the final netlist of route-29 (16 chains, pass)
    ===== ================================================== ======== ================================================ ===============================================
 
 4. Review of the area and idle change
@@ -130,31 +134,31 @@ the review.
    ===== ================================================== ======== ================================================ ===============================================
    Item  Failing case                                       Severity Fix                                              Cover
    ===== ================================================== ======== ================================================ ===============================================
-   R28   two lines go to zero in one symbol; the second     serious  the history count takes every sample that enters ``test=zeros`` and the front-end unit test
-         line's nonzero tail is primed into a closed lane            it, priming included, and starts at "nonzero";   (planned)
-         whose count still says zero, so z[0..14] and the            priming is gated on the tail's zero flag
-         whole line's bases are wrong
-   R29   the valid, prime and phase tags sit inside the     serious  tags move to the ungated front end with a zero   front-end unit test with one lane zero and
-         gated lanes; a beat with lane 0 zero and lane 2             tag per lane; each lane's tag selects its sum    another not, at 2 and 4 lanes (planned)
-         not loses its write and the line never ends
-   R30   mirror pairing feeds sample 4b + 2 to the lane     minor    the two sample halves swap in the second feed    bench at 2 lanes (planned)
-         that now holds phase 3, and the tail words would            cycle and in the second tail word of a beat
+   R28   two lines go to zero in one symbol; the second     serious  the history count takes every sample that        ``test=zeros`` and the front-end unit test
+         line's nonzero tail is primed into a closed lane            enters it, priming included, and starts at       ``zero_lines`` (pass; make unit-tests at
+         whose count still says zero, so z[0..14] and the            "nonzero"; priming is gated on the tail's zero   0a6b70e)
+         whole line's bases are wrong                                flag
+   R29   the valid, prime and phase tags sit inside the     serious  tags move to the ungated front end with a zero   front-end unit tests at 2 and 4 lanes, whose
+         gated lanes; a beat with lane 0 zero and lane 2             tag per lane; each lane's tag selects its sum    beats carry zeros in random lanes (20 of 20
+         not loses its write and the line never ends                                                                  pass, make unit-tests at 0a6b70e)
+   R30   mirror pairing feeds sample 4b + 2 to the lane     minor    the two sample halves swap in the second feed    the sign-off bench at the 2-lane default (16 of
+         that now holds phase 3, and the tail words would            cycle and in the second tail word of a beat      16 items, route-29's whole run)
          leave the tail map
-   R31   the zero bits of X3 and X5 exist 3 cycles after    serious  slices 3 and 5 open for every fetch of a line    kernel unit test and ``test=zeros`` (planned)
-         the macro read that they would have to enable               not flagged zero; the zero bits serve the update
-                                                                     and the product mask only
-   R32   the product mask and the pre-adds land on the      minor    mask at the input of each slice's product        routed timing and the bench's latency figure
-         tightest cross-die paths and could add a stage              register; pre-add paths timed first; latency     (planned)
+   R31   the zero bits of X3 and X5 exist 3 cycles after    serious  slices 3 and 5 open for every fetch of a line    kernel unit test (make unit-tests at 0a6b70e)
+         the macro read that they would have to enable               not flagged zero; the zero bits serve the        and ``test=zeros`` (pass)
+                                                                     update and the product mask only
+   R32   the product mask and the pre-adds land on the      minor    mask at the input of each slice's product        sign-off slack on route-29 (setup +0.066 ns)
+         tightest cross-die paths and could add a stage              register; pre-add paths timed first; latency     and the bench's latency figure of 7 cycles
                                                                      stays at most 8 cycles
-   R33   the unit targets had no measure behind them for    minor    targets reset from trial synthesis of each       area record of each attempt (planned)
-         the slices and three units, and the window holds            measure, gating logic included
+   R33   the unit targets had no measure behind them for    minor    targets reset from trial synthesis of each       area record of each attempt
+         the slices and three units, and the window holds            measure, gating logic included                   (runs/area_attempts.rst)
          no basis to keep in one place
-   R34   route-18's no-traffic idle is already near the     serious  budget by unit before the RTL; enable-based      idle power in both windows (planned)
-         limit once full load falls with the lanes                   gates on every bank that holds still in idle
-   R35   bank gates like the reverted slot gates congest    minor    banks sized to what one kit ICG drives, gates    global-route congestion after the change
-         the spine and add 0.4 to 0.56 ns of gate delay              beside their banks, gate delay in the subtree    (planned)
-                                                                     latency target
-   R36   "the pass starts when it would have" could start a minor    a counter stands in for the skipped FFT, so a    ``test=zeros`` against the model's timing
-         zero line's 64-cycle pass time-out 1,138 cycles             zero line's pass starts in the same cycle as a   (planned)
+   R34   route-18's no-traffic idle is already near the     serious  budget by unit before the RTL; enable-based      idle power in both windows on route-29: 14.2%
+         limit once full load falls with the lanes                   gates on every bank that holds still in idle     and 6.2% (runs/closure_3.rst)
+   R35   bank gates like the reverted slot gates congest    minor    banks sized to what one kit ICG drives, gates    global route after each change: 8,205 tracks of
+         the spine and add 0.4 to 0.56 ns of gate delay              beside their banks, gate delay in the subtree    overflow on route-26 and 4,373 on route-29,
+                                                                     latency target                                   detailed routing clean (runs/runs.rst)
+   R36   "the pass starts when it would have" could start   minor    a counter stands in for the skipped FFT, so a    ``test=zeros`` against the model's timing
+         a zero line's 64-cycle pass time-out 1,138 cycles           zero line's pass starts in the same cycle as a   (passes in the whole sign-off of route-29)
          early                                                       nonzero line's
    ===== ================================================== ======== ================================================ ===============================================

@@ -44,11 +44,11 @@ along their whole length. The SRAM array supply (``VDDARRAY!``) is tied to
 stripes over every macro.
 
 The static drop inside the block, from its TopMetal1 pins with ideal supplies
-there, is 1.202 mV (0.10% of 1.2 V) at the workload's power (sign-off's ir
-check on route-26, commit f3e5683). The specification's limit of 2% a rail
+there, is 0.676 mV (0.06% of 1.2 V) at the workload's power (sign-off's ir
+check on route-29, commit 75c9bf2). The specification's limit of 2% a rail
 covers the whole supply path, and in a hierarchy the drops of the levels add,
 so the chip's grid down to the block's pins may drop at most the remaining
-1.90% (22.8 mV) on each rail.
+1.94% (23.3 mV) on each rail.
 
 3. Clock
 ========
@@ -57,12 +57,14 @@ so the chip's grid down to the block's pins may drop at most the remaining
 the first coefficient macro, directly above the root of the block's tree at
 the die centre; its pin is on Metal4, the lower clock trunk layer. The chip
 should drive it from the north with a balanced branch. At the slow corner on
-sign-off's extraction the registers are clocked from 2.220 to 2.563 ns after
-the pin, a skew of 0.343 ns, and the latest sink is 2.563 ns (``make
-clock-report`` on route-26, commit 63b863e), within the specification's 3.0
-ns. Every macro's clock pin leads its capture flops by 0.398 to 0.958 ns.
+sign-off's extraction the registers are clocked from 2.155 to 2.602 ns after
+the pin, a skew of 0.447 ns, and the latest sink is 2.602 ns (``make
+clock-report`` on route-29, commit 75c9bf2), within the specification's 3.0
+ns. Every macro's clock pin leads its capture flops by 0.419 to 0.957 ns.
 Chip-level balancing should take the mean arrival at the port registers,
-2.217 ns at the slow corner, 1.446 ns at the typical and 1.001 ns at the fast corner (sign-off's clock arrival figures on the same layout, whose port skew is 0.187 ns). ``scan_clk`` enters beside ``clk`` and reaches the same tree
+2.231 ns at the slow corner, 1.458 ns at the typical and 1.011 ns at the
+fast corner (sign-off's clock arrival figures on the same layout, whose port
+skew is 0.212 ns). ``scan_clk`` enters beside ``clk`` and reaches the same tree
 through the clock mux.
 
 4. Reset and test mode
@@ -83,7 +85,7 @@ Test mode is entered only while ``rst_n`` is low. For scan shift, set
 ``rst_n`` and hold it high while ``scan_clk`` shifts at up to 50 MHz (the
 order that the scan shift check on the final netlist uses). There are 16
 chains, ``scan_in[n]`` to ``scan_out[n]``, of equal length, stitched by
-location after global placement; the shift check on the final netlist flushes every chain (``make scan-shift-final``, 1,144 shift cycles on route-26). In ``scan_mode`` the memories are
+location after global placement; the shift check on the final netlist flushes every chain (``make scan-shift-final``, 1,144 shift cycles on route-29). In ``scan_mode`` the memories are
 disabled, every clock gate is open and the reset synchronizer is bypassed,
 so ``rst_n`` acts on the flops directly. To leave test mode, stop
 ``scan_clk`` low, set ``scan_en`` and ``scan_mode`` to 0 with ``rst_n`` low,
@@ -225,30 +227,30 @@ reports it.
 6.4 Build record
 ----------------
 
-The release views were built by ``make views`` in a clean clone at commit
-63b863e from the final stage of route-26, after ``make route gds``. The
-extraction took 72 s of the build. The committed LEF
-and models are those files (commit f3e5683), and sign-off's ``rebuilt``
-check passed (3 of 3 items) in the whole run on the same build. The sizes
-follow.
+The committed LEF and models were built by ``make views`` from the final
+stage of route-29 (commit 294f717) and committed at 0f6250b. The whole run
+of ``make signoff`` in a clean clone at commit 75c9bf2 built the layout and
+the views again, and sign-off's ``rebuilt`` check found them equal to the
+committed files (3 of 3 items). The sizes of that build follow. Release 1.0
+carries the views of route-26 (runs/release.rst).
 
-.. table:: View sizes (route-26)
+.. table:: View sizes (route-29)
 
    ========================== ============
    File                       Bytes
    ========================== ============
-   ektara_ec.gds              175,004,728
-   ektara_ec.lef              139,665
-   ektara_ec_slow.lib         899,295
-   ektara_ec_fast.lib         901,823
-   ektara_ec.v                18,752,500
-   ektara_ec_physical.v       39,051,570
-   ektara_ec_slow.spef        158,147,835
-   ektara_ec_fast.spef        158,147,835
+   ektara_ec.gds              178,275,244
+   ektara_ec.lef              135,055
+   ektara_ec_slow.lib         893,491
+   ektara_ec_fast.lib         895,406
+   ektara_ec.v                18,756,662
+   ektara_ec_physical.v       39,061,319
+   ektara_ec_slow.spef        161,993,678
+   ektara_ec_fast.spef        161,993,678
    ========================== ============
 
-The trunk report of this layout fails on 8 of 1,184 trunk nets, each by wire
-at a pin, a miss that is listed as open.
+The trunk report of this layout fails on 1 of 1,140 trunk nets, by wire at
+its pins, a miss that is listed as open.
 
 6.5 Wrapper check
 -----------------
@@ -274,17 +276,17 @@ can't be carried by the model. The model counts from the clock pin and takes
 the flops' latency off, so the wrapper shows 4.31 ns (slow) more slack than
 the flat block, and the chip can't time ``rst_n`` from the model. ``make views-wrapper-bad`` reads the fast model as the slow
 one, and the check must fail on the slacks. The figures from
-``make views-wrapper`` on route-26 (clean clone at f3e5683) follow.
+``make views-wrapper`` on route-29 (clean clone at 75c9bf2) follow.
 
-.. table:: Wrapper less flat slack, worst port (make views-wrapper on route-26)
+.. table:: Wrapper less flat slack, worst port (make views-wrapper on route-29)
 
    ====== ======= ================= ================= ==========================
    Corner Ports   Setup             Hold              Reference arrival
    ====== ======= ================= ================= ==========================
-   slow   inputs  +0.147 ns         +0.145 ns         2.016 early, 2.305 late
-   slow   outputs -0.172 ns         -0.148 ns
-   fast   inputs  +0.065 ns         +0.066 ns         0.917 early, 1.046 late
-   fast   outputs -0.082 ns         -0.066 ns
+   slow   inputs  +0.147 ns         +0.146 ns         2.030 early, 2.321 late
+   slow   outputs -0.170 ns         -0.148 ns
+   fast   inputs  +0.067 ns         +0.067 ns         0.926 early, 1.057 late
+   fast   outputs -0.084 ns         -0.067 ns
    ====== ======= ================= ================= ==========================
 
 With the fast model read as the slow one the check failed by up to 3.121 ns
@@ -294,23 +296,23 @@ With the fast model read as the slow one the check failed by up to 3.121 ns
 ========
 
 Standard-cell power at the typical corner, from the workload's activity on
-the routed layout of route-26 (``make idle-power-final`` in a clean clone at
-f3e5683), is given below. The macros add 6.2 mW at full load. Sign-off's
-power check reads 76.3 mW for cells and macros in the same load window.
+the routed layout of route-29 (``make idle-power-final`` in the whole run of
+a clean clone at 75c9bf2), is given below. The macros add 6.2 mW at full
+load. Sign-off's power check reads 74.3 mW for cells and macros in the same
+load window.
 
-.. table:: Standard-cell power by window (route-26)
+.. table:: Standard-cell power by window (route-29)
 
    ======================== ========== ====================================
    Window                   Power      Share of full load
    ======================== ========== ====================================
-   full load                66.910 mW  100%
-   zero symbols, frozen     11.589 mW  17.3% (the limit is 15%, open)
-   no traffic               6.347 mW   9.5%
+   full load                64.727 mW  100%
+   zero symbols, frozen     9.180 mW   14.2% (the limit is 15%)
+   no traffic               3.988 mW   6.2%
    ======================== ========== ====================================
 
 In the zero-symbol window every line sends zero samples and tones at the
-normal rate, received tones keep arriving and every line is frozen. The
-clock tree up to the gates and the gates themselves take 5.6 mW of it.
+normal rate, received tones keep arriving and every line is frozen.
 
 8. What was not checked
 =======================
@@ -321,5 +323,5 @@ clock tree up to the gates and the gates themselves take 5.6 mW of it.
 - IR drop with the chip's grid: the block's drop is taken with ideal
   supplies at its TopMetal1 pins.
 - Antennas of nets that cross into the block are judged only inside it.
-- The four-state reset check fails on scan_out[2] and scan_out[7] in func
-  mode during the sweep (listed open), and the trunk report on 8 nets.
+- The trunk report fails on 1 of 1,140 trunk nets, whose two pins carry
+  2.2 um of wire below the trunk layers against 2.0 um (listed open).

@@ -627,16 +627,18 @@ every tone in flight for the update.
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit ``fbbbda4``, which added 31 bank clock gates for
-the zero-symbol idle window (make idle-power-final on route-22 read 20.4%
-against 15%). The frozen floorplan is a die of 3,229.04 x 2,151.68 um
-(6.948 mm2), with a core of 3,179.04 x 2,101.68 um at 62.01% utilization
-(``make floorplan`` at commit 63b863e). Every later change to ``rtl/`` gives
-in its commit message the report, review finding or failing test that calls
-for it.
+The RTL is frozen at commit ``0a6b70e``, which gave the front end's feed
+flags a reset (the four-state reset check of route-26 found two scan
+outputs unknown after the sweep). The frozen floorplan is a die of 3,229.04
+x 2,151.68 um (6.948 mm2), with a core of 3,179.04 x 2,101.68 um at 62.02%
+utilization and 1.890 mm2 of cells (``make check-layout`` at the floorplan,
+in the whole run of commit 75c9bf2).
+Every later change to ``rtl/`` gives in its commit message the report,
+review finding or failing test that calls for it.
 
 The first freeze, at commit ``fa14cc1`` with a die of 8.296 mm2, was lifted
 for the outline and for idle power with quiet lines. The second, at
-``a8fc0a6`` with a die of 6.965 mm2, was lifted for the idle gating. The
+``a8fc0a6`` with a die of 6.965 mm2, was lifted for the idle gating, and
+the third, at ``fbbbda4``, for the reset of the feed flags. The
 changes, and the report behind each, are in the commit log from 628087a to
 fbbbda4, and the area of each attempt is recorded in runs/area_attempts.rst.

@@ -11,7 +11,7 @@ its flat timing is the level's own.
 
 ![Routed layout](doc/figures/ektara_ec_routed.png)
 
-The picture shows the routed design of route-26 (commit f3e5683, 6.948
+The picture shows the routed design of route-29 (commit 75c9bf2, 6.948
 mm2): the tail memory at the south-west corner, the FFT column with FFT-A
 (north) and FFT-B (south), the three kernel slices of four coefficient
 macros each with their channels and the 60 um trunk gap between the two
@@ -20,47 +20,45 @@ in [doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of route-26, made
-in a clean clone at commit f3e5683 with `make signoff-run
-SIGNOFF_FLAGS=--record` (runs/closure_2.rst, runs/signoff.csv), gave
-**SIGNOFF PASS** in both modes at the slow, typical and fast corners, with
-30 checks passing. Three of the project's own checks fail on the same
-build and stand in `signoff/pending`: idle power with zero symbols (17.3%
-against 15%, after three attempts), the clock trunk report (8 of 1,184 nets
-with wire at a pin) and the four-state reset check (two scan outputs
-unknown in func mode during the sweep). Release 1.0 is cut from that build
-with these misses open (section Release).
+The design is **not signed off**. One `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone at commit 75c9bf2 (route-29), with build/ linked to an
+empty folder, gave **SIGNOFF PASS** in both modes at the slow, typical and
+fast corners, with 30 checks passing (runs/closure_3.rst, runs/signoff.csv).
+Nine of the project's ten own checks passed in the same run. The clock
+trunk report fails on 1 of 1,140 nets, whose two pins carry 2.2 um of wire
+below the trunk layers against 2.0 um. It stands in `signoff/pending` after
+three attempts. Release 1.0 was cut earlier from route-26 (section Release).
 
-**RTL freeze.** The RTL is frozen at commit `fbbbda4` (specification section
+**RTL freeze.** The RTL is frozen at commit `0a6b70e` (specification section
 13); the frozen floorplan is a die of 3,229.04 x 2,151.68 um (6.948 mm2) at
-62.01% utilization. The cell area came down from 2.718 to 1.890 mm2 at the
-floorplan (runs/area_attempts.rst and the floorplan of route-26).
+62.02% utilization. The cell area came down from 2.718 to 1.890 mm2 at the
+floorplan (runs/area_attempts.rst and `make check-layout` in the same run).
 
-Figures below come from route-26, built in a clean clone at commit f3e5683
-(layout of 63b863e), unless another run is named.
+Figures below come from that run of route-29 at commit 75c9bf2, unless
+another run is named.
 
 | Target (specification) | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.080 ns, TNS 0 | sign-off slack (39 of 39) | f3e5683 |
-| Hold, both modes, all corners | >= 0 | +0.096 ns func and shift (fast corner) | sign-off slack | f3e5683 |
-| Port registers at the mean clock arrival | within 0.5 ns | 0.187 ns | sign-off clocks | f3e5683 |
-| Throughput, 8 lines | 32,000 cycles a symbol | 29,704 (LANES = 2), 23,680 (LANES = 4) | sign-off bench, `make bench-lanes4` | f3e5683 |
-| Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) | f3e5683 |
-| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 62.01%, 6.948 mm2 | `make check-layout`, sign-off goals | f3e5683 |
-| Cell area at the floorplan | 1.92 mm2 | 1.890 mm2 (14,198 registers) | `make floorplan` | f3e5683 |
-| Static IR drop | 2% a rail | 0.10% (1.202 mV) inside the block | sign-off ir | f3e5683 |
-| Scan | 16 equal chains, every flop | 16 chains flushed through | `make scan-shift-final` | f3e5683 |
-| Reset | no control output unknown | **scan_out[2] and [7] unknown in the sweep (open)** | `make reset-x-final` | f3e5683 |
-| Clock skew over every flop | 0.6 ns | 0.343 ns | `make clock-report` | f3e5683 |
-| Insertion delay | 3.0 ns | 2.563 ns | `make clock-report` | f3e5683 |
-| Macro clock lead | at least 0.3 ns | 0.398 to 0.958 ns, input slack met | `make clock-report` | f3e5683 |
-| Clock trunks | Metal4/Metal5, 2x width and spacing | **1,176 of 1,184 nets (open)** | `make trunk-report` | f3e5683 |
-| Idle power, zero symbols | 15% of full load | **17.3% (open)**; root gates closed (`make idle-gates`) | `make idle-power-final` | f3e5683 |
-| Idle power, no traffic | 15% of full load | 9.5% | `make idle-power-final` | f3e5683 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | sign-off mutants | f3e5683 |
-| Timing models | wrapper within the stated margin | 0.172 ns slow, 0.082 ns fast, margin 0.200 ns | `make views-wrapper` | f3e5683 |
-| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF PASS**, 30 checks | runs/closure_2.rst | f3e5683 |
-| Release | `signoff run --release` | **SIGNOFF PASS**, 31 checks; own checks 7 of 10 pass | runs/release.rst | f3e5683 |
+| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.066 ns, TNS 0 | sign-off slack (39 of 39) | 75c9bf2 |
+| Hold, both modes, all corners | >= 0 | +0.081 ns func, +0.095 ns shift (fast corner) | sign-off slack | 75c9bf2 |
+| Port registers at the mean clock arrival | within 0.5 ns | 0.212 ns | sign-off clocks | 75c9bf2 |
+| Throughput, 8 lines | 32,000 cycles a symbol | 29,704 (LANES = 2), 23,680 (LANES = 4) | sign-off bench, `make bench-lanes4` in CI | 75c9bf2 |
+| Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) | 75c9bf2 |
+| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 62.02%, 6.948 mm2 | `make check-layout`, sign-off goals | 75c9bf2 |
+| Cell area at the floorplan | 1.92 mm2 | 1.890 mm2 (14,198 registers) | `make check-layout` | 75c9bf2 |
+| Static IR drop | 2% a rail | 0.06% (0.676 mV) inside the block | sign-off ir | 75c9bf2 |
+| Scan | 16 equal chains, every flop | 16 chains flushed through | `make scan-shift-final` | 75c9bf2 |
+| Reset | no control output unknown | known from reset cycle 4 on | `make reset-x-final` | 75c9bf2 |
+| Clock skew over every flop | 0.6 ns | 0.447 ns | `make clock-report` | 75c9bf2 |
+| Insertion delay | 3.0 ns | 2.602 ns | `make clock-report` | 75c9bf2 |
+| Macro clock lead | at least 0.3 ns | 0.419 to 0.957 ns, input slack met | `make clock-report` | 75c9bf2 |
+| Clock trunks | Metal4/Metal5, 2x width and spacing | **1,139 of 1,140 nets (open)** | `make trunk-report` | 75c9bf2 |
+| Idle power, zero symbols | 15% of full load | 14.2% (9.180 of 64.727 mW); root gates closed (`make idle-gates`) | `make idle-power-final` | 75c9bf2 |
+| Idle power, no traffic | 15% of full load | 6.2% (3.988 mW) | `make idle-power-final` | 75c9bf2 |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | sign-off mutants | 75c9bf2 |
+| Timing models | wrapper within the stated margin | 0.170 ns slow, 0.084 ns fast, margin 0.200 ns | `make views-wrapper` | 75c9bf2 |
+| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF PASS**, 30 checks | runs/closure_3.rst | 75c9bf2 |
+| Release 1.0 | `signoff run --release` | **SIGNOFF PASS**, 31 checks; own checks 7 of 10 pass | runs/release.rst | f3e5683 |
 
 ## Release
 
