@@ -214,3 +214,26 @@ workloads (29,704 and 23,680 cycles a symbol), the flow through detailed
 routing (``ROUTEGATE PASS``, setup +0.063 ns), both equivalence jobs, and
 ``make equivalence-bad`` finding the changed cell. It ran beside the
 sign-off run of section 4 on the same machine.
+
+6. Cells by unit at the freeze
+==============================
+
+``make units`` at 0a6b70e synthesizes the units apart and counts them with
+their scan twins (um2, taps left out). The first pass is that of
+runs/area_attempts.rst.
+
+.. table:: Cells and area by unit, first pass and freeze 0a6b70e
+
+   ============================================ ============ ============
+   Unit                                         First pass   0a6b70e
+   ============================================ ============ ============
+   Front-end lanes                              995,710      409,711
+   Front-end control and sample port            97,597       76,420
+   FFT                                          729,809      557,911
+   Kernel slices (3)                            602,806      574,868
+   Kernel common part and error window          217,899      204,139
+   Configuration, streams, reset and wrappers   74,612       70,527
+   Total area                                   2,718,432    1,893,576
+   Cells                                        163,467      118,237
+   Registers                                    21,850       14,269
+   ============================================ ============ ============
