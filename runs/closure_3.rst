@@ -132,8 +132,9 @@ at the long end of three of the nets, which then pass. The fourth,
 ``bank_clock_net34444``, passed with none of the four moves and turns tried
 for it. Each of them routed the net again past a supply via stack of the
 TopMetal1 strap at x = 3,105 um, where the router drew 1.5 um of Metal5 at
-the default width (2.2 to 2.9 um at the default width in all), so the net
-keeps its first route, with 0.8 um of Metal2 and 1.3 um of Metal3 at its two
+the default width (2.2 to 2.9 um at the default width in all). A fifth
+try after the whole run, the gate turned and moved four rows north, gave
+3.0 um and was not kept. The net therefore keeps its first route, with 0.8 um of Metal2 and 1.3 um of Metal3 at its two
 pins. It stays listed in signoff/pending after three attempts at the trunk
 report: feeds from sibling trunks with unloaded builder buffers removed
 (runs/closure_2.rst), buffers in series in their load's row (route-27), and
