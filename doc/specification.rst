@@ -552,7 +552,10 @@ column of taps. The macros block Metal2 to Metal4, so the trunk gap and the
 spine are also the only vertical signal paths across the macro rows; at a
 30 um gap and a 105 um spine global routing overflowed. Each bank gate is
 fed by a buffer of its own from its tap's trunk, so that its flops meet the
-other flops' latency.
+other flops' latency. That feed is the smallest buffer that keeps the gate's
+clock pin within 0.15 ns of slew, because it toggles in idle. Where the feed
+brings the clock too early, buffers in series after the gate take the lead
+back, so that they stop with the gate.
 
 The outline follows from the synthesized area. With 1.897 mm2 of cells
 (every flop counted as its scan twin, the kit needing no tap cells) and
