@@ -78,9 +78,7 @@ module ektara_config #(
   // ==========================================================================
   // Settings, events and each group of four counters take the clock through
   // a gate of their own only when they change, since they hold still in an
-  // idle line card. Each gate is also open in reset, so that a simulation
-  // that starts in reset, and sees no edge on rst_n, still loads the reset
-  // values.
+  // idle line card.
   logic settings_write;
   logic settings_clk;
 
@@ -90,7 +88,7 @@ module ektara_config #(
 
   ektara_clock_gate u_gate_settings (
     .clk         (clk),
-    .enable      (settings_write || !rst_n),
+    .enable      (settings_write),
     .test_enable (scan_mode),
     .gated_clk   (settings_clk)
   );
@@ -135,7 +133,7 @@ module ektara_config #(
 
   ektara_clock_gate u_gate_events (
     .clk         (clk),
-    .enable      (events_change || !rst_n),
+    .enable      (events_change),
     .test_enable (scan_mode),
     .gated_clk   (events_clk)
   );
@@ -199,7 +197,7 @@ module ektara_config #(
 
     ektara_clock_gate u_gate_counters (
       .clk         (clk),
-      .enable      (group_change || !rst_n),
+      .enable      (group_change),
       .test_enable (scan_mode),
       .gated_clk   (group_clk)
     );

@@ -270,8 +270,7 @@ module ektara_error_window (
 
   // Every change of a slot's state, age or residue flag has one of these
   // causes. Skips, expiry, matches and ageing all need the slot to wait for
-  // its error, so that state stands for them. Gates of reset flops are also
-  // open in reset, so that a simulation starting in reset loads the reset values.
+  // its error, so that state stands for them.
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
       slot_event[slot] = load_entry[slot] || load_residue[slot] || waiting_error[slot] || discard
@@ -317,7 +316,7 @@ module ektara_error_window (
 
     ektara_clock_gate u_gate_status (
       .clk         (clk),
-      .enable      (slot_event[2 * pair +: 2] != '0 || !rst_n),
+      .enable      (slot_event[2 * pair +: 2] != '0),
       .test_enable (scan_mode),
       .gated_clk   (status_clk)
     );
@@ -463,7 +462,7 @@ module ektara_error_window (
 
   ektara_clock_gate u_gate_event (
     .clk         (clk),
-    .enable      (event_load || event_held || !rst_n),
+    .enable      (event_load || event_held),
     .test_enable (scan_mode),
     .gated_clk   (event_clk)
   );

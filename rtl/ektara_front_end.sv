@@ -149,13 +149,12 @@ module ektara_front_end
     end
   end
 
-  // The frame state moves only with a beat. The gate is also
-  // open in reset, so that a simulation starting in reset loads the reset values.
+  // The frame state moves only with a beat.
   logic frame_clk;
 
   ektara_clock_gate u_gate_frame (
     .clk         (clk),
-    .enable      (port_valid || !rst_n),
+    .enable      (port_valid),
     .test_enable (scan_mode),
     .gated_clk   (frame_clk)
   );

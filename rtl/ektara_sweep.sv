@@ -33,13 +33,12 @@ module ektara_sweep (
     end
   end
 
-  // The address stands still once the sweep is done. The gate is also
-  // open in reset, so that a simulation starting in reset loads the reset values.
+  // The address stands still once the sweep is done.
   logic address_clk;
 
   ektara_clock_gate u_gate_address (
     .clk         (clk),
-    .enable      (active || !rst_n),
+    .enable      (active),
     .test_enable (scan_mode),
     .gated_clk   (address_clk)
   );

@@ -241,8 +241,7 @@ module ektara_tone_ports (
 
   // Entries 0 to 2 load on a push or a shift, and a shift needs a full
   // entry 0, so their gate follows the push and the count. Entry 3 loads
-  // only on a push with three entries or more. Both gates are also
-  // open in reset, so that a simulation starting in reset loads the reset values.
+  // only on a push with three entries or more.
   logic [DEPTH-2:0][1:0]  shift_kind;
   logic [DEPTH-2:0][2:0]  shift_line;
   logic [DEPTH-2:0][8:0]  shift_index;
@@ -260,14 +259,14 @@ module ektara_tone_ports (
 
   ektara_clock_gate u_gate_shift (
     .clk         (clk),
-    .enable      (push_valid || count != 3'd0 || !rst_n),
+    .enable      (push_valid || count != 3'd0),
     .test_enable (scan_mode),
     .gated_clk   (shift_clk)
   );
 
   ektara_clock_gate u_gate_last (
     .clk         (clk),
-    .enable      ((push_valid && count >= 3'(DEPTH - 1)) || !rst_n),
+    .enable      ((push_valid && count >= 3'(DEPTH - 1))),
     .test_enable (scan_mode),
     .gated_clk   (last_clk)
   );

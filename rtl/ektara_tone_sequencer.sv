@@ -270,7 +270,7 @@ module ektara_tone_sequencer (
 
   ektara_clock_gate u_gate_barrier (
     .clk         (clk),
-    .enable      (barrier_load || !rst_n),
+    .enable      (barrier_load),
     .test_enable (scan_mode),
     .gated_clk   (barrier_clk)
   );
@@ -451,13 +451,12 @@ module ektara_tone_sequencer (
   // The data of the fetch, read-back and update pipelines move only while
   // a request is in flight, so each takes a gated clock. The fetch valids
   // share it, because they stay all zero while it is closed, and an early
-  // cancel needs a fetch in its last stage. Gates of reset flops are also
-  // open in reset, so that a simulation starting in reset loads the reset values.
+  // cancel needs a fetch in its last stage.
   logic fetch_clk;
 
   ektara_clock_gate u_gate_fetch (
     .clk         (clk),
-    .enable      (fetch_take || stage_valid != '0 || !rst_n),
+    .enable      (fetch_take || stage_valid != '0),
     .test_enable (scan_mode),
     .gated_clk   (fetch_clk)
   );
@@ -510,7 +509,7 @@ module ektara_tone_sequencer (
 
   ektara_clock_gate u_gate_basis (
     .clk         (clk),
-    .enable      (basis_load || !rst_n),
+    .enable      (basis_load),
     .test_enable (scan_mode),
     .gated_clk   (basis_clk)
   );

@@ -113,9 +113,11 @@ module reset_x_tb;
   initial begin
     automatic int misses = 0;
 
-    // Reset is asserted at time 0, so that no clock edge meets an unknown
-    // rst_n and the design's assertions stay disabled until release.
-    rst_n = 1'b0;
+    // Reset falls 1 ns after time 0, ahead of the first clock edge, so that
+    // no edge meets an unknown rst_n and the asynchronous reset sees a
+    // falling edge. The design's assertions stay disabled until release.
+    rst_n = 1'b1;
+    #1 rst_n = 1'b0;
     phase = Reset;
     repeat (ResetCycles) @(posedge clk);
     checking = 1'b1;

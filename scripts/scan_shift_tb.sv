@@ -117,11 +117,13 @@ module scan_shift_tb;
     received = new[cycles];
     for (int t = 0; t < cycles; t++) sent[t] = 16'($urandom);
 
-    // shift mode entered under reset, then reset released and held
-    rst_n = 1'b0;
+    // shift mode entered under reset, then reset released and held; rst_n
+    // falls after time 0, so that the asynchronous reset sees an edge
+    rst_n = 1'b1;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     scan_in = 16'd0;
+    #1 rst_n = 1'b0;
     #(4 * ShiftPeriod);
     rst_n = 1'b1;
     #(2 * ShiftPeriod);

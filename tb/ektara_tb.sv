@@ -1338,25 +1338,24 @@ module ektara_tb;
     $display("bench: %0d sample beats, %0d tx beats, %0d rx beats, %0d outputs, %0d reads, %0d events, %0d gates",
              smp_count, tx_count, rx_count, out_count, reads_count, event_count, gate_count);
 
-    // A power-on access reset starts in scan_mode, so that the falling rst_n
+    // Every run starts in scan_mode, so that rst_n falls after time zero and
     // reaches the block's reset net through the synchronizer's bypass. From a
     // random start the synchronizer's second stage may already be 0, and the
     // reset net would then never fall in simulation, which leaves the flops
-    // behind closed clock gates at their start values.
+    // behind closed clock gates at their start values. scan_mode falls 1 ns
+    // later, unless the run shifts first.
     power_on_access = event_count > 0 && events_mem[0][63:60] == 4'd7 && events_mem[0][32 + AccessPowerOn];
-    if (power_on_access) begin
-      scan_mode = 1'b1;
-      scan_en   = 1'b1;
-    end
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
     #1 rst_n = 1'b0;
+    if (test_name != "scan" && !(power_on_access && events_mem[0][32 + AccessShift])) begin
+      #1;
+      scan_mode = 1'b0;
+      scan_en   = 1'b0;
+    end
     if (test_name == "scan") scan_phase();
     reset_release_at = cycle + (test_name == "reset" ? 4 : PowerOnLength);
     if (power_on_access) begin
-      if (!events_mem[0][32 + AccessShift]) begin
-        #1;
-        scan_mode = 1'b0;
-        scan_en   = 1'b0;
-      end
       start_access_reset(0);
       if (shift_request) begin
         shift_request = 1'b0;
