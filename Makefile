@@ -18,7 +18,7 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad bench bench-lanes2 bench-lanes4 \
+ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad idle-power-judge-bad bench bench-lanes2 bench-lanes4 \
     place check-layout check-layout-negative check-layout-gate-bad early layout-picture timing-report \
     route route-gate equivalence equivalence-bad
 

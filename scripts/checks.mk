@@ -17,7 +17,7 @@ KIT_MACROS    = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 CHECK_RTL    ?= $(RTL_FILES)
 
 .PHONY: scan-shift scan-shift-final scan-shift-bad reset-x reset-x-placed reset-x-final reset-x-bad \
-        idle-power idle-power-bad idle-power-final idle-gates
+        idle-power idle-power-bad idle-power-judge-bad idle-power-final idle-gates
 
 # $(call file_list,LIST,FILES); one file a line
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(abspath $(2)) > $(1)
@@ -130,6 +130,7 @@ POWER_CASES   := tests/cases/idle_power
 POWER_RUN     := +test=workload +period_ns=7.8125
 POWER_BUILD   := $(CHECKS_BUILD)/idle_power
 POWER_WINDOWS := load idle quiet
+POWER_CORNERS := typical slow
 
 # The quiet run simulates the whole workload, 1.2 ms, with activity on. It
 # took 2,394 s on the routed netlist of 1ffcb0f, beside other jobs.
@@ -145,9 +146,12 @@ $(PYTHON) scripts/idle_power.py windows $(2)/workload.log > $(2)/windows.txt.par
 endef
 
 # $(call window_power,NETLIST,RUN_FOLDER,WINDOWS); leaves RUN_FOLDER/power.rpt.
-# The three windows simulate side by side, so the runs take 12 threads.
+# The three windows simulate side by side, so the runs take 12 threads. The
+# two corners then take their power side by side, 4 threads each, every
+# window in turn on the same activity files.
 define window_power
 $(call file_list,$(2)/files.f,$(KIT_CELLS) $(KIT_MACROS) $(1) tb/ektara_tb.sv); \
+rm -f $(2)/power.rpt $(2)/power_*.log; \
 while read window from to; do \
   echo "idle-power: $$window window, $$from to $$to ps, on $(1)"; \
   ( $(call run_activity,$(2)/files.f,ektara_tb,$(2)/$$window.log,$(2)/$$window.saif,ektara_tb.dut,$$from,$$to,$(POWER_RUN)) ) & \
@@ -157,12 +161,24 @@ for window in $(POWER_WINDOWS); do \
   grep -Eq '^simulation exit [01] ' $(2)/$$window.log \
     || { echo "idle-power: $$window run did not end at its window"; tail -5 $(2)/$$window.log; exit 1; }; \
   $(PYTHON) scripts/idle_power.py saif $(2)/$$window.saif $$(grep "^$$window " $(3)) || exit 1; \
-  FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(SDC_FILE) POWER_DEF=$(POWER_DEF) POWER_SCOPE=ektara_tb/dut \
-    POWER_WINDOWS="$$window=$(2)/$$window.saif" \
-    timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/window_power.tcl \
-    > $(2)/power_$$window.log 2>&1 || { tail -20 $(2)/power_$$window.log; exit 1; }; \
 done; \
-$(PYTHON) scripts/idle_power.py judge $(addprefix $(2)/power_,$(addsuffix .log,$(POWER_WINDOWS))) > $(2)/power.rpt; \
+sessions=""; \
+for corner in $(POWER_CORNERS); do \
+  ( for window in $(POWER_WINDOWS); do \
+      log=$(2)/power_$${window}_$$corner.log; \
+      FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(SDC_FILE) POWER_DEF=$(POWER_DEF) POWER_SCOPE=ektara_tb/dut \
+        POWER_WINDOWS="$$window=$(2)/$$window.saif" POWER_CORNER=$$corner \
+        timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/window_power.tcl > $$log 2>&1 \
+        || { echo "idle-power: $$window window at the $$corner corner did not finish"; tail -20 $$log; exit 1; }; \
+    done ) & \
+  sessions="$$sessions $$!"; \
+done; \
+failed=0; \
+for session in $$sessions; do wait $$session || failed=1; done; \
+[ $$failed = 0 ] || exit 1; \
+$(PYTHON) scripts/idle_power.py judge --corners "$(POWER_CORNERS)" \
+  $(foreach corner,$(POWER_CORNERS),$(foreach window,$(POWER_WINDOWS),$(2)/power_$(window)_$(corner).log)) \
+  > $(2)/power.rpt; \
 status=$$?; cat $(2)/power.rpt; exit $$status
 endef
 
@@ -175,18 +191,45 @@ idle-power: $(POWER_BUILD)/windows.txt
 
 # The bad netlist runs in the good run's windows, since its bench may fail,
 # and its power is taken on the good layout's parasitics. It must fail on
-# the idle window's limit, not on a missing or broken report.
+# the idle window's limit at each corner, not on a missing or broken report.
 idle-power-bad: $(POWER_BUILD)/windows.txt
 	@mkdir -p $(CHECKS_BUILD)/idle_power_bad
 	@$(PYTHON) scripts/tie_cell_pins.py $(POWER_NETLIST) $(POWER_CASES)/gates_open.txt \
 	  $(CHECKS_BUILD)/idle_power_bad/$(DESIGN).v
 	@if ( $(call window_power,$(CHECKS_BUILD)/idle_power_bad/$(DESIGN).v,$(CHECKS_BUILD)/idle_power_bad,$(POWER_BUILD)/windows.txt) ); then \
 	  echo "idle-power passed with the root gates held open, but must fail"; exit 1; \
-	elif grep -q '^IDLEPOWER FAIL idle standard-cell power is' $(CHECKS_BUILD)/idle_power_bad/power.rpt; then \
-	  echo "idle-power failed with the root gates held open, as it must"; \
-	else \
-	  echo "idle-power ended without a verdict on the bad netlist"; exit 1; \
-	fi
+	fi; \
+	for corner in $(POWER_CORNERS); do \
+	  grep -q "^IDLEPOWER FAIL idle standard-cell power at the $$corner corner is" $(CHECKS_BUILD)/idle_power_bad/power.rpt \
+	    || { echo "idle-power ended without the idle window's failure at the $$corner corner on the bad netlist"; exit 1; }; \
+	done; \
+	echo "idle-power failed with the root gates held open at every corner, as it must"
+
+# The judge alone on hand-written power reports. Each case must end with
+# its expected status and exactly the verdict and error lines of its .expect
+# file, so a bad case that fails for another reason fails here.
+POWER_JUDGE_BUILD := $(CHECKS_BUILD)/idle_power_judge
+
+idle-power-judge-bad:
+	@mkdir -p $(POWER_JUDGE_BUILD)
+	@set -e; cases=$(POWER_CASES); out=$(POWER_JUDGE_BUILD); \
+	judge_case() { \
+	  name=$$1; expected=$$2; shift 2; \
+	  status=pass; \
+	  $(PYTHON) scripts/idle_power.py judge "$$@" > $$out/$$name.txt 2>&1 || status=fail; \
+	  grep -E '^(IDLEPOWER |idle-power: |binding ratio: )' $$out/$$name.txt > $$out/$$name.verdicts || true; \
+	  if ! diff -u $$cases/$$name.expect $$out/$$name.verdicts; then \
+	    cat $$out/$$name.txt; echo "idle-power judge gave other verdicts on the $$name case"; exit 1; \
+	  fi; \
+	  if [ $$status != $$expected ]; then \
+	    cat $$out/$$name.txt; echo "idle-power judge did not $$expected the $$name case"; exit 1; \
+	  fi; \
+	  echo "idle-power judge: $$name case $$status with its expected verdicts, as it must"; \
+	}; \
+	judge_case pass pass $$cases/pass_typical.log $$cases/pass_slow.log; \
+	judge_case no_slow fail $$cases/pass_typical.log; \
+	judge_case over_slow fail $$cases/pass_typical.log $$cases/over_slow.log; \
+	judge_case no_corner fail $$cases/no_corner.log
 
 # The same check on the routed layout and its netlist, clock tree included.
 idle-power-final: $(call stage_db,final)

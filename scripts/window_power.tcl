@@ -10,10 +10,29 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# Power is reported at the typical corner, with the kit's macro views.
-read_liberty $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach macro [list $macro_coef $macro_dual] {
-  read_liberty $kit_root/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+# Read one corner per session. Both corners name their cells alike, so a
+# session that held both could mix the two corners' power.
+set corner ""
+if {[info exists ::env(POWER_CORNER)]} {
+  set corner $::env(POWER_CORNER)
+}
+switch -- $corner {
+  typical {
+    set libraries [list $kit_platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+    foreach macro [list $macro_coef $macro_dual] {
+      lappend libraries $kit_root/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+    }
+  }
+  slow {
+    set libraries [list $kit_slow_lib {*}$macro_slow_libs]
+  }
+  default {
+    error "window_power: POWER_CORNER is '$corner', not typical or slow"
+  }
+}
+foreach lib $libraries {
+  read_liberty $lib
+  puts "window_power: $corner corner, [file tail $lib]"
 }
 
 read_def $::env(POWER_DEF)
@@ -90,9 +109,9 @@ proc annotate_nets {saif scope} {
   return [list $nets $annotated [llength $missing]]
 }
 
-# One line per window: internal, switching, leakage and total power in
-# watts, of the standard cells (sequential, combinational and clock groups)
-# and of the macros.
+# One line per window and corner: internal, switching, leakage and total
+# power in watts, of the standard cells (sequential, combinational and clock
+# groups) and of the macros.
 set scene [sta::cmd_scene]
 foreach window $::env(POWER_WINDOWS) {
   lassign [split $window =] name saif
@@ -106,7 +125,7 @@ foreach window $::env(POWER_WINDOWS) {
                          + [lindex $groups [expr {12 + $part}]]}]
   }
   set macros [lrange $groups 16 19]
-  puts "window_power $name cells [join $cells { }] macros [join $macros { }]"
+  puts "window_power $name $corner cells [join $cells { }] macros [join $macros { }]"
 
   # standard-cell power by unit, from each instance's name
   if {[info exists ::env(POWER_UNITS)]} {
@@ -127,8 +146,8 @@ foreach window $::env(POWER_WINDOWS) {
       dict set totals $unit [expr {[dict exists $totals $unit] ? [dict get $totals $unit] + $total : $total}]
     }
     dict for {unit total} $totals {
-      puts [format "window_power_unit %s %s %.6f" $name $unit [expr {$total * 1e3}]]
+      puts [format "window_power_unit %s %s %s %.6f" $name $corner $unit [expr {$total * 1e3}]]
     }
   }
-  puts "window_power_annotation $name nets $nets annotated $annotated missing $missing"
+  puts "window_power_annotation $name $corner nets $nets annotated $annotated missing $missing"
 }
