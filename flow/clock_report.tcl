@@ -5,10 +5,6 @@
 source [file dirname [info script]]/post_place.tcl
 source [file dirname [info script]]/extract.tcl
 
-proc sta_pin {iterm} {
-  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
 proc latency {iterm} {
   get_property [sta_pin $iterm] arrival_max_rise
 }
@@ -281,6 +277,51 @@ foreach line $lead_lines {
 close $report
 
 # ----------------------------------------------------------------------------
+# Reset arrival
+# ----------------------------------------------------------------------------
+# The synchronized reset reaches every load within half the period after
+# the synchronizer's clock pin, so that recovery keeps half a period too.
+set reset_mux [find_instance $reset_driver]
+set reset_source [[driver_of [[$reset_mux findITerm A0] getNet]] getInst]
+set reset_clock [latency [$reset_source findITerm CLK]]
+set reset_loads {}
+set queue [list [output_net $reset_mux]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match $reset_buffer_pattern [[$inst getMaster] getName]]} {
+      lappend queue [output_net $inst]
+    } else {
+      lappend reset_loads $iterm
+    }
+  }
+}
+set reset_latest -1e9
+set reset_pin -
+set recovery 1e30
+foreach iterm $reset_loads {
+  set pin [sta_pin $iterm]
+  set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  if {$arrival > $reset_latest} {
+    set reset_latest $arrival
+    set reset_pin [get_full_name $pin]
+  }
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack]} {
+    set recovery [expr {min($recovery, $slack)}]
+  }
+}
+set reset_limit [expr {[get_property [get_clocks $clock_port] period] / 2.0}]
+set reset_delay [expr {$reset_latest - $reset_clock}]
+if {![llength $reset_loads]} {
+  lappend misses "no load found on the reset net of $reset_driver"
+} elseif {$reset_delay > $reset_limit} {
+  lappend misses [format "reset %.3f ns after the clock pin of %s at %s, over %.3f" $reset_delay \
+                    [$reset_source getName] $reset_pin $reset_limit]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 set macro_count [llength $macros]
@@ -307,6 +348,8 @@ puts [format "clock_report: %-40s %8s %8s %8s %6s %8s %8s %8s" macro "latency" "
 foreach line $lead_lines {
   puts "clock_report: lead $line"
 }
+puts [format "clock_report: reset %.3f ns after the clock pin of %s, at %s (limit %.3f), %d loads, worst slack %s ns" \
+        $reset_delay [$reset_source getName] $reset_pin $reset_limit [llength $reset_loads] [slack_text $recovery]]
 foreach miss $misses {
   puts "clock_report: MISS $miss"
 }

@@ -21,48 +21,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Clock network queries
 # ----------------------------------------------------------------------------
-proc sta_pin {iterm} {
-  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-proc pin_arrival {iterm} {
-  get_property [sta_pin $iterm] arrival_max_rise
-}
-
 proc is_clock_gate {inst} {
   string match *lgcp* [[$inst getMaster] getName]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc load_count {net} {
-  llength [input_loads $net]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
 }
 
 # Sinks below a net, through buffers and, unless told otherwise, clock gates.
@@ -86,18 +46,6 @@ proc sinks_below {net {through_gates 1}} {
   return $sinks
 }
 
-proc pin_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  list [um $x] [um $y]
-}
-
-proc by_name {a b} {
-  string compare [$a getName] [$b getName]
-}
-
 # ----------------------------------------------------------------------------
 # Floorplan queries
 # ----------------------------------------------------------------------------
@@ -106,10 +54,7 @@ set clock_x [expr {([lindex $clock_pin_box 0] + [lindex $clock_pin_box 2]) / 2.0
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set centre_y [expr {($die_y0 + $die_y1) / 2.0}]
-set first_row [lindex [$block getRows] 0]
-set row_height [um [[$first_row getSite] getHeight]]
-set site_width [um [[$first_row getSite] getWidth]]
-set row_y0 [um [lindex [$first_row getOrigin] 1]]
+read_rows
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -124,7 +69,61 @@ set first_slice [lindex $slice_order 0]
 lassign [box_um [[find_instance u_kernel/u_slice_$first_slice/u_coef_0/u_macro] getBBox]] - - west_x1
 lassign [box_um [[find_instance u_kernel/u_slice_$first_slice/u_coef_1/u_macro] getBBox]] east_x0
 set gap_x [expr {($west_x1 + $east_x0) / 2.0}]
-puts [format "cts: clock pin at x %.2f um, centre y %.2f um, slice trunk gap at x %.2f um" $clock_x $centre_y $gap_x]
+
+# TopMetal1 strap columns, widened by the trunk rule's width and spacing on
+# each side (see Strap columns below)
+set tech [ord::get_db_tech]
+set trunk_top [$tech findLayer [lindex [split $trunk_layers -] 0]]
+set column_margin [expr {[um [$trunk_top getWidth]] * $trunk_width_factor
+                         + [um [$trunk_top getSpacing]] * $trunk_spacing_factor}]
+set strap_columns {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      lassign [box_um $sbox] x0 y0 x1 y1
+      if {$y1 - $y0 > $x1 - $x0} {
+        lappend strap_columns [list [expr {$x0 - $column_margin}] [expr {$x1 + $column_margin}]]
+      }
+    }
+  }
+}
+set strap_columns [lsort -unique -real -index 0 $strap_columns]
+puts [format "cts: %d TopMetal1 strap columns, %.2f um kept clear on each side" [llength $strap_columns] $column_margin]
+
+proc in_column {x0 x1} {
+  foreach column $::strap_columns {
+    lassign $column c0 c1
+    if {$x1 > $c0 && $x0 < $c1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The root column and the slice trunk gap move to the nearest x whose band
+# of the column width is clear of the strap columns, since the cells of the
+# top stand along them.
+proc clear_x {x} {
+  set half [expr {$::clear_column_um / 2.0}]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach candidate [list [expr {$x + $step * $::site_width}] [expr {$x - $step * $::site_width}]] {
+      if {![in_column [expr {$candidate - $half}] [expr {$candidate + $half}]]} {
+        return $candidate
+      }
+    }
+  }
+  error "cts: no x clear of the strap columns near $x"
+}
+set clock_x [clear_x $clock_x]
+set gap_x [clear_x $gap_x]
+puts [format "cts: clock pin at x %.2f um, root column at x %.2f um, centre y %.2f um, slice trunk gap at x %.2f um" \
+        [expr {([lindex $clock_pin_box 0] + [lindex $clock_pin_box 2]) / 2.0}] $clock_x $centre_y $gap_x]
 
 # A vertical run is clear where no macro lies across it, because Metal4 is
 # blocked over the macros; horizontal runs take Metal5 over them.
@@ -218,17 +217,6 @@ foreach item [clock_nets $clock_port] {
 set root_gates [lsort -unique -command by_name $root_gates]
 set bank_gates [lsort -unique -command by_name $bank_gates]
 puts "cts: [llength $root_gates] root gates, [llength $bank_gates] bank gates"
-
-proc place_cell {inst x y} {
-  set x [expr {$::site_width * round($x / $::site_width)}]
-  set y [expr {$::row_y0 + $::row_height * round(($y - $::row_y0) / $::row_height)}]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-}
-
-proc width_um {inst} {
-  um [[$inst getMaster] getWidth]
-}
 
 proc place_beside {inst other} {
   lassign [$other getLocation] x y
@@ -373,31 +361,6 @@ proc region_of {iterm} {
   return "band $band"
 }
 
-proc spans {sinks} {
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [pin_xy $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc halve_sinks {sinks} {
-  lassign [spans $sinks] span_x span_y
-  set axis [expr {$span_x >= $span_y ? 0 : 1}]
-  set keyed {}
-  foreach iterm $sinks {
-    lappend keyed [list [lindex [pin_xy $iterm] $axis] [[$iterm getInst] getName] $iterm]
-  }
-  set keyed [lsort -real -index 0 [lsort -index 1 $keyed]]
-  set half [expr {[llength $keyed] / 2}]
-  list [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 2}] \
-       [lmap item [lrange $keyed $half end] {lindex $item 2}]
-}
-
 proc tap_groups {sinks} {
   set regions {}
   foreach iterm $sinks {
@@ -422,33 +385,6 @@ proc tap_groups {sinks} {
     set groups [lreplace $groups $widest $widest {*}[halve_sinks [lindex $groups $widest]]]
   }
   return $groups
-}
-
-# Place of the sink nearest the centroid, which is always on a row.
-proc nearest_sink {sinks point} {
-  lassign $point cx cy
-  set best $point
-  set best_distance 1e12
-  foreach iterm $sinks {
-    lassign [pin_xy $iterm] x y
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [list $x $y]
-    }
-  }
-  return $best
-}
-
-proc centroid {sinks} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $sinks {
-    lassign [pin_xy $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
 }
 
 # Buffers from a path's start to the given pins, the last one at the end.
@@ -624,18 +560,6 @@ proc flop_sinks {net} {
 
 proc flop_arrivals {net} {
   lmap iterm [flop_sinks $net] {pin_arrival $iterm}
-}
-
-# Takes a buffer out, its loads back on its input net.
-proc remove_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [output_net $inst]
-  foreach iterm [input_loads $output] {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
 }
 
 proc balance_taps {pass} {
@@ -946,8 +870,8 @@ proc size_feed {feed gate} {
   foreach master $::gate_feed_buffers {
     if {[[$feed getMaster] getName] ne $master} {
       replace_cell [get_cells [$feed getName]] $master
-      estimate_parasitics -placement
     }
+    estimate_parasitics -placement
     if {[get_property $pin slew_max] <= $::cts_max_sink_slew} {
       break
     }
@@ -989,7 +913,6 @@ foreach gate $bank_gates {
       }
       feed_from $feed $net
       size_feed $feed $gate
-      estimate_parasitics -placement
       set late [gated_latest $gate]
       incr steps
       # the latest net that still meets the aim, else the earliest tried
@@ -1004,7 +927,6 @@ foreach gate $bank_gates {
     if {[$feed findITerm A] ne "NULL" && [[$feed findITerm A] getNet] ne $best_net} {
       feed_from $feed $best_net
       size_feed $feed $gate
-      estimate_parasitics -placement
     }
     set feed_master [[$feed getMaster] getName]
     set late [gated_latest $gate]
@@ -1084,6 +1006,135 @@ foreach item [clock_nets $clock_port] {
   }
 }
 puts "cts: $trunk_count trunk nets on $trunk_layers at $trunk_width_factor x width and spacing"
+
+# ----------------------------------------------------------------------------
+# Strap columns
+# ----------------------------------------------------------------------------
+# Every crossing of a Metal1 rail and a TopMetal1 strap carries a via stack
+# through Metal2 to Metal5, so a trunk pin under a strap has no way up to
+# the trunk layers at the rule's width, and the router tapers the net there
+# (bank_clock_net34444 on route-29, 2.2 um below the trunk layers). Every
+# cell with a pin on a trunk net is moved sideways, by the least distance,
+# until those pins keep the rule's width and spacing from each column.
+# x ranges of a cell's pins on trunk nets
+proc trunk_pin_spans {inst} {
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      lassign [box_um [$iterm getBBox]] x0 - x1 -
+      lappend spans [list $x0 $x1]
+    }
+  }
+  return $spans
+}
+
+# Cell box free of the macros' halos, the core edges and the other cells
+# that hold still.
+proc free_place {inst x y held} {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x1 [expr {$x + $x1 - $x0}]
+  set y1 [expr {$y + $y1 - $y0}]
+  set x0 $x
+  set y0 $y
+  if {$x0 < $::core_x0 || $x1 > $::core_x1} {
+    return 0
+  }
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x1 > $bx0 - $::macro_halo && $x0 < $bx1 + $::macro_halo && $y1 > $by0 - $::macro_halo
+        && $y0 < $by1 + $::macro_halo} {
+      return 0
+    }
+  }
+  foreach other $held {
+    if {$other eq $inst} {
+      continue
+    }
+    lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
+    if {$x1 > $ox0 && $x0 < $ox1 && $y1 > $oy0 && $y0 < $oy1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set trunk_cells {}
+foreach item [clock_nets $clock_port] {
+  lassign $item net leaf
+  if {$leaf} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set trunk_cells [$inst getName] $inst
+    }
+  }
+}
+set trunk_cells [dict values $trunk_cells]
+
+# Places are tried by distance, sideways and up or down by an even number
+# of rows, which keeps the cell's orientation. A cell in a series chain may
+# have to leave the chain's row, and the root buffer the clock notch, whose
+# partial straps leave no room beside them.
+set moved 0
+set stuck {}
+foreach inst $trunk_cells {
+  set spans [trunk_pin_spans $inst]
+  if {![llength [lmap span $spans {if {[in_column {*}$span]} {set span} else continue}]]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x0 y0
+  set shifts {0.0}
+  foreach span $spans {
+    lassign $span p0 p1
+    foreach column $strap_columns {
+      lassign $column c0 c1
+      lappend shifts [expr {$site_width * floor(($c0 - $p1) / $site_width)}] \
+                     [expr {$site_width * ceil(($c1 - $p0) / $site_width)}]
+    }
+  }
+  set candidates {}
+  for {set rows [expr {-$column_search_rows}]} {$rows <= $column_search_rows} {incr rows 2} {
+    set dy [expr {$rows * $row_height}]
+    if {$y0 + $dy < $core_y0 || $y0 + $dy + [um [[$inst getMaster] getHeight]] > $core_y1} {
+      continue
+    }
+    foreach shift [lsort -unique -real $shifts] {
+      if {abs($shift) <= $column_search_um} {
+        lappend candidates [list [expr {abs($shift) + abs($dy)}] $shift $dy]
+      }
+    }
+  }
+  set placed 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate - shift dy
+    set clear 1
+    foreach span $spans {
+      if {[in_column [expr {[lindex $span 0] + $shift}] [expr {[lindex $span 1] + $shift}]]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && [free_place $inst [expr {$x0 + $shift}] [expr {$y0 + $dy}] $trunk_cells]} {
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [dbu [expr {$x0 + $shift}]] [dbu [expr {$y0 + $dy}]]
+      $inst setPlacementStatus $status
+      incr moved
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend stuck [$inst getName]
+  }
+}
+puts "cts: $moved of [llength $trunk_cells] trunk cells moved out of the strap columns"
+if {[llength $stuck]} {
+  puts "cts: no clear place within $column_search_um um for [llength $stuck] trunk cells: [join $stuck { }]"
+}
 
 # The tree stays as built, nets too: later legalizing moved its buffers,
 # the repair rounds then rerouted their nets along with the data nets, and

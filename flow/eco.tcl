@@ -37,21 +37,15 @@ proc cell_state {} {
 
 # Nets of every instance that is new, resized or moved.
 proc touched_nets {before} {
-  set nets {}
+  set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      lappend changed $inst
     }
   }
-  return [dict values $nets]
+  signal_nets $changed
 }
 
 # ----------------------------------------------------------------------------

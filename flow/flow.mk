@@ -49,7 +49,9 @@ inputs_global_place = $(call stage_def,pdn) flow/place.tcl $(layout_scripts) $(k
                       $(call settings,Floorplan Placement)
 inputs_scan_stitch  = $(call stage_def,global_place) flow/scan_stitch.tcl $(layout_scripts) $(kit_settings) \
                       $(call settings,Scan Power)
-inputs_detail_place = $(call stage_def,scan_stitch) flow/detail_place.tcl $(layout_scripts) $(kit_settings) \
+inputs_reset_tree   = $(call stage_def,scan_stitch) flow/reset_tree.tcl $(post_place_scripts) $(kit_settings) \
+                      $(SDC_FILE) $(call settings,Placement Reset)
+inputs_detail_place = $(call stage_def,reset_tree) flow/detail_place.tcl $(layout_scripts) $(kit_settings) \
                       $(SDC_FILE) $(call settings,Placement Power)
 inputs_cts          = $(call stage_def,detail_place) flow/cts.tcl $(post_place_scripts) $(kit_settings) \
                       $(SDC_FILE) constraints/shift.sdc $(call settings,Placement Power Corners Clock)
@@ -114,7 +116,8 @@ stage_input_scan_swap    = $(FLOW_BUILD)/floorplan
 stage_input_pdn          = $(FLOW_BUILD)/scan_swap
 stage_input_global_place = $(FLOW_BUILD)/pdn
 stage_input_scan_stitch  = $(FLOW_BUILD)/global_place
-stage_input_detail_place = $(FLOW_BUILD)/scan_stitch
+stage_input_reset_tree   = $(FLOW_BUILD)/scan_stitch
+stage_input_detail_place = $(FLOW_BUILD)/reset_tree
 stage_input_cts          = $(FLOW_BUILD)/detail_place
 stage_input_route        = $(FLOW_BUILD)/cts
 stage_input_eco_1        = $(FLOW_BUILD)/route
@@ -129,6 +132,7 @@ script_scan_swap    = flow/scan_swap.tcl
 script_pdn          = flow/pdn.tcl
 script_global_place = flow/place.tcl
 script_scan_stitch  = flow/scan_stitch.tcl
+script_reset_tree   = flow/reset_tree.tcl
 script_detail_place = flow/detail_place.tcl
 script_cts          = flow/cts.tcl
 script_route        = flow/route.tcl
@@ -146,7 +150,8 @@ $(FLOW_BUILD)/scan_swap/inputs.sha256:    $(call stage_db,floorplan)
 $(FLOW_BUILD)/pdn/inputs.sha256:          $(call stage_db,scan_swap)
 $(FLOW_BUILD)/global_place/inputs.sha256: $(call stage_db,pdn)
 $(FLOW_BUILD)/scan_stitch/inputs.sha256:  $(call stage_db,global_place)
-$(FLOW_BUILD)/detail_place/inputs.sha256: $(call stage_db,scan_stitch)
+$(FLOW_BUILD)/reset_tree/inputs.sha256:   $(call stage_db,scan_stitch)
+$(FLOW_BUILD)/detail_place/inputs.sha256: $(call stage_db,reset_tree)
 $(FLOW_BUILD)/cts/inputs.sha256:          $(call stage_db,detail_place)
 $(FLOW_BUILD)/route/inputs.sha256:        $(call stage_db,cts)
 $(FLOW_BUILD)/eco_1/inputs.sha256:        $(call stage_db,route)

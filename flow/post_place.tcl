@@ -1,5 +1,5 @@
 # ============================================================================
-# post_place.tcl  corners and clock nets for stages after placement
+# post_place.tcl  corners, clock nets and cell queries after placement
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -71,4 +71,163 @@ proc clock_nets {port} {
     lappend result [list $net $leaf]
   }
   return $result
+}
+
+# ----------------------------------------------------------------------------
+# Net and pin queries
+# ----------------------------------------------------------------------------
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc pin_arrival {iterm} {
+  get_property [sta_pin $iterm] arrival_max_rise
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc load_count {net} {
+  llength [input_loads $net]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Signal nets of the given instances, each once.
+proc signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list [um $x] [um $y]
+}
+
+proc by_name {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+# ----------------------------------------------------------------------------
+# Groups of pins
+# ----------------------------------------------------------------------------
+proc spans {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+       [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc halve_sinks {sinks} {
+  lassign [spans $sinks] span_x span_y
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [pin_xy $iterm] $axis] [[$iterm getInst] getName] $iterm]
+  }
+  set keyed [lsort -real -index 0 [lsort -index 1 $keyed]]
+  set half [expr {[llength $keyed] / 2}]
+  list [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 2}] \
+       [lmap item [lrange $keyed $half end] {lindex $item 2}]
+}
+
+# Place of the sink nearest the centroid, which is always on a row.
+proc nearest_sink {sinks point} {
+  lassign $point cx cy
+  set best $point
+  set best_distance 1e12
+  foreach iterm $sinks {
+    lassign [pin_xy $iterm] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $x $y]
+    }
+  }
+  return $best
+}
+
+proc centroid {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+# ----------------------------------------------------------------------------
+# Cell placement and removal
+# ----------------------------------------------------------------------------
+# Row and site grid of the core, for place_cell.
+proc read_rows {} {
+  global row_height site_width row_y0
+  set first_row [lindex [[ord::get_db_block] getRows] 0]
+  set row_height [um [[$first_row getSite] getHeight]]
+  set site_width [um [[$first_row getSite] getWidth]]
+  set row_y0 [um [lindex [$first_row getOrigin] 1]]
+}
+
+proc place_cell {inst x y} {
+  set x [expr {$::site_width * round($x / $::site_width)}]
+  set y [expr {$::row_y0 + $::row_height * round(($y - $::row_y0) / $::row_height)}]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc width_um {inst} {
+  um [[$inst getMaster] getWidth]
+}
+
+# Takes a buffer out, its loads back on its input net.
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach iterm [input_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }

@@ -34,9 +34,8 @@ foreach {name dx dy orient} $reroute_moves {
   $inst setLocation [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]
   $inst setPlacementStatus $status
   puts "reroute: $name moved by $dx $dy um to $orient"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+  foreach net [signal_nets [list $inst]] {
+    if {$net ni $nets} {
       lappend nets $net
     }
   }

@@ -130,6 +130,20 @@ set max_transition         0.8
 set setup_margin           0.0
 
 # ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+# The synchronized reset gets a tree of its own from the synchronizer's
+# bypass mux, sizes from the list, smallest first, and the slew aim at
+# every load. The groups of each level, from the leaves up, span at most
+# the level's span in um, and longer hops get repeaters.
+set reset_driver           u_reset_sync/u_bypass
+set reset_buffer_pattern   sg13g2_buf_*
+set reset_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_level_spans      {150.0 500.0}
+set reset_buffer_distance  800.0
+set reset_max_slew         0.15
+
+# ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
 set kit_fast_lib           $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -150,6 +164,13 @@ set trunk_width_factor     2
 set trunk_spacing_factor   2
 # wire below the trunk layers allowed at each pin, for the way up from Metal1
 set trunk_pin_access_um    1.0
+# farthest move of a trunk cell out of a TopMetal1 strap column, sideways
+# in um and up or down in rows
+set column_search_um       30.0
+set column_search_rows     64
+# width kept clear of the strap columns around the root column and the slice
+# trunk gap, where the top's cells stand side by side
+set clear_column_um        30.0
 # the kit's fanout limit binds the tree as well
 set cts_cluster_size       8
 set cts_max_skew           0.15
@@ -221,11 +242,7 @@ set eco_cap_margin         10
 # more than their pins' access (trunk report); turning the cell at the long
 # end moved its pin across the track, and the three nets then passed.
 set reroute_nets           {}
-set reroute_moves          {
-  bank_clock35483                                  0 0 MY
-  bank_clock35429                                  0 0 R180
-  u_kernel.u_window.g_pair\[7\].u_gate_pair.u_icg 0 0 R0
-}
+set reroute_moves          {}
 
 # ----------------------------------------------------------------------------
 # Reports
