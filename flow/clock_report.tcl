@@ -282,7 +282,11 @@ close $report
 # The synchronized reset reaches every load within half the period after
 # the synchronizer's clock pin, so that recovery keeps half a period too.
 set reset_mux [find_instance $reset_driver]
+# the synchronizer's flop, through any repair buffer in front of the mux
 set reset_source [[driver_of [[$reset_mux findITerm A0] getNet]] getInst]
+while {[string match $reset_buffer_pattern [[$reset_source getMaster] getName]]} {
+  set reset_source [[driver_of [[$reset_source findITerm A] getNet]] getInst]
+}
 set reset_clock [latency [$reset_source findITerm CLK]]
 set reset_loads {}
 set queue [list [output_net $reset_mux]]

@@ -70,60 +70,7 @@ lassign [box_um [[find_instance u_kernel/u_slice_$first_slice/u_coef_0/u_macro] 
 lassign [box_um [[find_instance u_kernel/u_slice_$first_slice/u_coef_1/u_macro] getBBox]] east_x0
 set gap_x [expr {($west_x1 + $east_x0) / 2.0}]
 
-# TopMetal1 strap columns, widened by the trunk rule's width and spacing on
-# each side (see Strap columns below)
-set tech [ord::get_db_tech]
-set trunk_top [$tech findLayer [lindex [split $trunk_layers -] 0]]
-set column_margin [expr {[um [$trunk_top getWidth]] * $trunk_width_factor
-                         + [um [$trunk_top getSpacing]] * $trunk_spacing_factor}]
-set strap_columns {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} {
-        continue
-      }
-      lassign [box_um $sbox] x0 y0 x1 y1
-      if {$y1 - $y0 > $x1 - $x0} {
-        lappend strap_columns [list [expr {$x0 - $column_margin}] [expr {$x1 + $column_margin}]]
-      }
-    }
-  }
-}
-set strap_columns [lsort -unique -real -index 0 $strap_columns]
-puts [format "cts: %d TopMetal1 strap columns, %.2f um kept clear on each side" [llength $strap_columns] $column_margin]
-
-proc in_column {x0 x1} {
-  foreach column $::strap_columns {
-    lassign $column c0 c1
-    if {$x1 > $c0 && $x0 < $c1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# The root column and the slice trunk gap move to the nearest x whose band
-# of the column width is clear of the strap columns, since the cells of the
-# top stand along them.
-proc clear_x {x} {
-  set half [expr {$::clear_column_um / 2.0}]
-  for {set step 0} {$step < 1000} {incr step} {
-    foreach candidate [list [expr {$x + $step * $::site_width}] [expr {$x - $step * $::site_width}]] {
-      if {![in_column [expr {$candidate - $half}] [expr {$candidate + $half}]]} {
-        return $candidate
-      }
-    }
-  }
-  error "cts: no x clear of the strap columns near $x"
-}
-set clock_x [clear_x $clock_x]
-set gap_x [clear_x $gap_x]
-puts [format "cts: clock pin at x %.2f um, root column at x %.2f um, centre y %.2f um, slice trunk gap at x %.2f um" \
-        [expr {([lindex $clock_pin_box 0] + [lindex $clock_pin_box 2]) / 2.0}] $clock_x $centre_y $gap_x]
+puts [format "cts: clock pin at x %.2f um, centre y %.2f um, slice trunk gap at x %.2f um" $clock_x $centre_y $gap_x]
 
 # A vertical run is clear where no macro lies across it, because Metal4 is
 # blocked over the macros; horizontal runs take Metal5 over them.
@@ -323,43 +270,7 @@ foreach gate $root_gates {
 # row, 1.2 ns from tap to flop after routing. The widest group is then
 # halved at its median while it spans more than the tap span, up to the
 # fanout limit of the head.
-set stack_x0 1e12
-set stack_x1 -1e12
-set stack_rows {}
-foreach kernel $slice_order {
-  foreach coef {0 1 2 3} {
-    lassign [box_um [[find_instance u_kernel/u_slice_$kernel/u_coef_$coef/u_macro] getBBox]] x0 y0 x1 y1
-    set stack_x0 [expr {min($stack_x0, $x0)}]
-    set stack_x1 [expr {max($stack_x1, $x1)}]
-    lappend stack_rows [list $y0 $y1]
-  }
-}
-set stack_bands {}
-foreach row [lsort -real -index 0 $stack_rows] {
-  lassign $row y0 y1
-  if {[llength $stack_bands] && $y0 - [lindex $stack_bands end 1] < 2.0 * $macro_halo + 2.0 * $row_height} {
-    lset stack_bands end 1 [expr {max([lindex $stack_bands end 1], $y1)}]
-  } else {
-    lappend stack_bands [list $y0 $y1]
-  }
-}
-
-proc region_of {iterm} {
-  lassign [pin_xy $iterm] x y
-  if {$x < $::stack_x0} {
-    return west
-  }
-  if {$x > $::stack_x1} {
-    return east
-  }
-  set band 0
-  foreach interval $::stack_bands {
-    if {[lindex $interval 1] <= $y} {
-      incr band
-    }
-  }
-  return "band $band"
-}
+read_stack
 
 proc tap_groups {sinks} {
   set regions {}
@@ -912,6 +823,16 @@ foreach gate $bank_gates {
         continue
       }
       feed_from $feed $net
+      # A feed with a macro row between it and its gate, under both its own
+      # column and the gate's, detours round the row once routed, which the
+      # estimate does not see: on route-33 the sum gate's feed took 1,675 um
+      # of wire for 540 um and its flops came 0.2 ns late. Only the vertical
+      # run counts, since horizontal runs cross the macros on Metal5.
+      lassign [pin_xy [$feed findITerm X]] feed_x feed_y
+      lassign [pin_xy $clock_pin] gate_x gate_y
+      if {![vertical_clear $feed_x $feed_y $gate_y] && ![vertical_clear $gate_x $feed_y $gate_y]} {
+        continue
+      }
       size_feed $feed $gate
       set late [gated_latest $gate]
       incr steps
@@ -1006,135 +927,6 @@ foreach item [clock_nets $clock_port] {
   }
 }
 puts "cts: $trunk_count trunk nets on $trunk_layers at $trunk_width_factor x width and spacing"
-
-# ----------------------------------------------------------------------------
-# Strap columns
-# ----------------------------------------------------------------------------
-# Every crossing of a Metal1 rail and a TopMetal1 strap carries a via stack
-# through Metal2 to Metal5, so a trunk pin under a strap has no way up to
-# the trunk layers at the rule's width, and the router tapers the net there
-# (bank_clock_net34444 on route-29, 2.2 um below the trunk layers). Every
-# cell with a pin on a trunk net is moved sideways, by the least distance,
-# until those pins keep the rule's width and spacing from each column.
-# x ranges of a cell's pins on trunk nets
-proc trunk_pin_spans {inst} {
-  set spans {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-      lassign [box_um [$iterm getBBox]] x0 - x1 -
-      lappend spans [list $x0 $x1]
-    }
-  }
-  return $spans
-}
-
-# Cell box free of the macros' halos, the core edges and the other cells
-# that hold still.
-proc free_place {inst x y held} {
-  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  set x1 [expr {$x + $x1 - $x0}]
-  set y1 [expr {$y + $y1 - $y0}]
-  set x0 $x
-  set y0 $y
-  if {$x0 < $::core_x0 || $x1 > $::core_x1} {
-    return 0
-  }
-  foreach box $::macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x1 > $bx0 - $::macro_halo && $x0 < $bx1 + $::macro_halo && $y1 > $by0 - $::macro_halo
-        && $y0 < $by1 + $::macro_halo} {
-      return 0
-    }
-  }
-  foreach other $held {
-    if {$other eq $inst} {
-      continue
-    }
-    lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
-    if {$x1 > $ox0 && $x0 < $ox1 && $y1 > $oy0 && $y0 < $oy1} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set trunk_cells {}
-foreach item [clock_nets $clock_port] {
-  lassign $item net leaf
-  if {$leaf} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      dict set trunk_cells [$inst getName] $inst
-    }
-  }
-}
-set trunk_cells [dict values $trunk_cells]
-
-# Places are tried by distance, sideways and up or down by an even number
-# of rows, which keeps the cell's orientation. A cell in a series chain may
-# have to leave the chain's row, and the root buffer the clock notch, whose
-# partial straps leave no room beside them.
-set moved 0
-set stuck {}
-foreach inst $trunk_cells {
-  set spans [trunk_pin_spans $inst]
-  if {![llength [lmap span $spans {if {[in_column {*}$span]} {set span} else continue}]]} {
-    continue
-  }
-  lassign [box_um [$inst getBBox]] x0 y0
-  set shifts {0.0}
-  foreach span $spans {
-    lassign $span p0 p1
-    foreach column $strap_columns {
-      lassign $column c0 c1
-      lappend shifts [expr {$site_width * floor(($c0 - $p1) / $site_width)}] \
-                     [expr {$site_width * ceil(($c1 - $p0) / $site_width)}]
-    }
-  }
-  set candidates {}
-  for {set rows [expr {-$column_search_rows}]} {$rows <= $column_search_rows} {incr rows 2} {
-    set dy [expr {$rows * $row_height}]
-    if {$y0 + $dy < $core_y0 || $y0 + $dy + [um [[$inst getMaster] getHeight]] > $core_y1} {
-      continue
-    }
-    foreach shift [lsort -unique -real $shifts] {
-      if {abs($shift) <= $column_search_um} {
-        lappend candidates [list [expr {abs($shift) + abs($dy)}] $shift $dy]
-      }
-    }
-  }
-  set placed 0
-  foreach candidate [lsort -real -index 0 $candidates] {
-    lassign $candidate - shift dy
-    set clear 1
-    foreach span $spans {
-      if {[in_column [expr {[lindex $span 0] + $shift}] [expr {[lindex $span 1] + $shift}]]} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear && [free_place $inst [expr {$x0 + $shift}] [expr {$y0 + $dy}] $trunk_cells]} {
-      set status [$inst getPlacementStatus]
-      $inst setPlacementStatus PLACED
-      $inst setLocation [dbu [expr {$x0 + $shift}]] [dbu [expr {$y0 + $dy}]]
-      $inst setPlacementStatus $status
-      incr moved
-      set placed 1
-      break
-    }
-  }
-  if {!$placed} {
-    lappend stuck [$inst getName]
-  }
-}
-puts "cts: $moved of [llength $trunk_cells] trunk cells moved out of the strap columns"
-if {[llength $stuck]} {
-  puts "cts: no clear place within $column_search_um um for [llength $stuck] trunk cells: [join $stuck { }]"
-}
 
 # The tree stays as built, nets too: later legalizing moved its buffers,
 # the repair rounds then rerouted their nets along with the data nets, and

@@ -62,7 +62,8 @@ eco_inputs          = flow/eco.tcl flow/eco_common.tcl flow/extract.tcl $(post_p
 inputs_eco_1        = $(call stage_def,route) $(eco_inputs)
 inputs_eco_2        = $(call stage_def,eco_1) $(eco_inputs)
 inputs_eco_3        = $(call stage_def,eco_2) $(eco_inputs)
-inputs_reroute      = $(call stage_def,eco_3) flow/reroute.tcl $(post_place_scripts) $(kit_settings) \
+inputs_eco_4        = $(call stage_def,eco_3) $(eco_inputs)
+inputs_reroute      = $(call stage_def,eco_4) flow/reroute.tcl $(post_place_scripts) $(kit_settings) \
                       $(call settings,Routing Reroute)
 inputs_final        = $(call stage_def,reroute) flow/finish.tcl $(post_place_scripts) $(kit_settings) \
                       $(call settings,Routing)
@@ -123,7 +124,8 @@ stage_input_route        = $(FLOW_BUILD)/cts
 stage_input_eco_1        = $(FLOW_BUILD)/route
 stage_input_eco_2        = $(FLOW_BUILD)/eco_1
 stage_input_eco_3        = $(FLOW_BUILD)/eco_2
-stage_input_reroute      = $(FLOW_BUILD)/eco_3
+stage_input_eco_4        = $(FLOW_BUILD)/eco_3
+stage_input_reroute      = $(FLOW_BUILD)/eco_4
 stage_input_final        = $(FLOW_BUILD)/reroute
 stage_input_timing       = $(FLOW_BUILD)/final
 
@@ -139,6 +141,7 @@ script_route        = flow/route.tcl
 script_eco_1        = flow/eco.tcl
 script_eco_2        = flow/eco.tcl
 script_eco_3        = flow/eco.tcl
+script_eco_4        = flow/eco.tcl
 script_reroute      = flow/reroute.tcl
 script_final        = flow/finish.tcl
 script_timing       = flow/final_timing.tcl
@@ -157,7 +160,8 @@ $(FLOW_BUILD)/route/inputs.sha256:        $(call stage_db,cts)
 $(FLOW_BUILD)/eco_1/inputs.sha256:        $(call stage_db,route)
 $(FLOW_BUILD)/eco_2/inputs.sha256:        $(call stage_db,eco_1)
 $(FLOW_BUILD)/eco_3/inputs.sha256:        $(call stage_db,eco_2)
-$(FLOW_BUILD)/reroute/inputs.sha256:      $(call stage_db,eco_3)
+$(FLOW_BUILD)/eco_4/inputs.sha256:        $(call stage_db,eco_3)
+$(FLOW_BUILD)/reroute/inputs.sha256:      $(call stage_db,eco_4)
 $(FLOW_BUILD)/final/inputs.sha256:        $(call stage_db,reroute)
 $(FLOW_BUILD)/timing/inputs.sha256:       $(call stage_db,final)
 

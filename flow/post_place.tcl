@@ -197,6 +197,51 @@ proc centroid {sinks} {
   list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
 }
 
+# Extent of the slice stack and its bands of macro rows, from the
+# coefficient macros, for region_of.
+proc read_stack {} {
+  global stack_x0 stack_x1 stack_bands
+  set stack_x0 1e12
+  set stack_x1 -1e12
+  set stack_rows {}
+  foreach kernel $::slice_order {
+    foreach coef {0 1 2 3} {
+      lassign [box_um [[find_instance u_kernel/u_slice_$kernel/u_coef_$coef/u_macro] getBBox]] x0 y0 x1 y1
+      set stack_x0 [expr {min($stack_x0, $x0)}]
+      set stack_x1 [expr {max($stack_x1, $x1)}]
+      lappend stack_rows [list $y0 $y1]
+    }
+  }
+  set stack_bands {}
+  foreach row [lsort -real -index 0 $stack_rows] {
+    lassign $row y0 y1
+    if {[llength $stack_bands] && $y0 - [lindex $stack_bands end 1] < 2.0 * $::macro_halo + 2.0 * $::row_height} {
+      lset stack_bands end 1 [expr {max([lindex $stack_bands end 1], $y1)}]
+    } else {
+      lappend stack_bands [list $y0 $y1]
+    }
+  }
+}
+
+# Region of a pin: west of the slice stack, east of it, or the band of the
+# stack between two macro rows.
+proc region_of {iterm} {
+  lassign [pin_xy $iterm] x y
+  if {$x < $::stack_x0} {
+    return west
+  }
+  if {$x > $::stack_x1} {
+    return east
+  }
+  set band 0
+  foreach interval $::stack_bands {
+    if {[lindex $interval 1] <= $y} {
+      incr band
+    }
+  }
+  return "band $band"
+}
+
 # ----------------------------------------------------------------------------
 # Cell placement and removal
 # ----------------------------------------------------------------------------

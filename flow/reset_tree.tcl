@@ -10,6 +10,7 @@ read_timing_setup
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_rows
+read_stack
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -40,11 +41,23 @@ puts "reset_tree: [llength $loads] loads on [$reset_net getName], $removed buffe
 # ----------------------------------------------------------------------------
 # Each level takes the loads of the one below in groups of at most the
 # fanout limit, halved at the median of the wider side while a group spans
-# more than its level's span. Leaves span little, so that a leaf never
-# reaches across a macro row. Every buffer stands at the load nearest its
-# group's centroid, and the top buffer beside the driver.
+# more than its level's span. Levels with a span group by region first
+# (west or east of the slice stack, or a band between its macro rows), so
+# that only the levels above them cross a macro row: on route-32 a
+# second-level net across a row read 0.81 ns of slew at its far leaf. Every
+# buffer stands at the load nearest its group's centroid, and the top buffer
+# beside the driver.
 proc split_groups {pins span} {
-  set groups [list $pins]
+  set groups {}
+  if {$span < 1e9} {
+    set regions {}
+    foreach iterm $pins {
+      dict lappend regions [region_of $iterm] $iterm
+    }
+    set groups [lmap key [lsort [dict keys $regions]] {dict get $regions $key}]
+  } else {
+    set groups [list $pins]
+  }
   set done {}
   while {[llength $groups]} {
     set groups [lassign $groups group]
@@ -128,6 +141,17 @@ foreach buffer $tree_buffers {
 }
 puts "reset_tree: $repeaters repeaters on hops over $reset_buffer_distance um"
 
+# Nets between the tree's own buffers keep to the upper layers.
+set upper_nets 0
+foreach net $tree_nets {
+  set loads [input_loads $net]
+  if {[llength $loads] && [llength [lmap iterm $loads {expr {[$iterm getInst] in $tree_buffers ? [continue] : 1}}]] == 0} {
+    keep_net_on_layers [$net getName] $reset_layers
+    incr upper_nets
+  }
+}
+puts "reset_tree: $upper_nets nets between tree buffers kept on $reset_layers"
+
 # ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
@@ -177,7 +201,15 @@ foreach buffer $tree_buffers {
 set source [[driver_of [[$driver findITerm A0] getNet]] getInst]
 set latest -1e9
 set latest_pin ""
-foreach iterm $loads {
+set sinks {}
+foreach net $tree_nets {
+  foreach iterm [input_loads $net] {
+    if {[$iterm getInst] ni $tree_buffers} {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach iterm $sinks {
   set pin [sta_pin $iterm]
   set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
   if {$arrival > $latest} {
@@ -186,6 +218,7 @@ foreach iterm $loads {
   }
 }
 set half_period [expr {[get_property [lindex [all_clocks] 0] period] / 2.0}]
+puts "reset_tree: [llength $sinks] loads below the tree"
 puts "reset_tree: cells [join [lmap {cell count} $cells {format "%s %d" $cell $count}] {, }]"
 puts [format "reset_tree: worst slew at a tree load %.3f ns (aim %.2f)" $worst_slew $reset_max_slew]
 puts [format "reset_tree: latest reset %.3f ns after the ideal clock edge at %s, from %s (half period %.3f)" \

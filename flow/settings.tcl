@@ -142,6 +142,10 @@ set reset_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 set reset_level_spans      {150.0 500.0}
 set reset_buffer_distance  800.0
 set reset_max_slew         0.15
+# Nets of the tree that drive only its own buffers are kept on these layers,
+# since on the lower ones route-31 took them round the crowded trunk gap and
+# their loads saw up to 0.85 ns of slew after routing.
+set reset_layers           Metal4-Metal5
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -164,13 +168,6 @@ set trunk_width_factor     2
 set trunk_spacing_factor   2
 # wire below the trunk layers allowed at each pin, for the way up from Metal1
 set trunk_pin_access_um    1.0
-# farthest move of a trunk cell out of a TopMetal1 strap column, sideways
-# in um and up or down in rows
-set column_search_um       30.0
-set column_search_rows     64
-# width kept clear of the strap columns around the root column and the slice
-# trunk gap, where the top's cells stand side by side
-set clear_column_um        30.0
 # the kit's fanout limit binds the tree as well
 set cts_cluster_size       8
 set cts_max_skew           0.15
@@ -221,8 +218,9 @@ set routed_repair_rounds   2
 set routed_setup_margin    0.0
 set routed_hold_margin     0.1
 # margins of the repair rounds on sign-off's extraction after routing (one
-# stage each, eco_1 to eco_3). Rerouting what a round touched took up to
-# 0.37 ns of setup back, and a hold margin of 0.05 ns put 1,500 buffers in.
+# stage each, eco_1 to eco_4). Rerouting what a round touched took up to
+# 0.37 ns of setup back (0.69 ns on route-31, after a round that ended at
+# +0.004 ns), and a hold margin of 0.05 ns put 1,500 buffers in.
 set eco_setup_margin       0.08
 set eco_hold_margin        0.02
 # Slew and capacitance are repaired to 10% inside their limits, because the
@@ -241,8 +239,17 @@ set eco_cap_margin         10
 # the router tapered three bank-gate feed nets to the default width over
 # more than their pins' access (trunk report); turning the cell at the long
 # end moved its pin across the track, and the three nets then passed.
-set reroute_nets           {}
-set reroute_moves          {}
+set reroute_nets           {
+  net37990
+  clknet_0_clock_u_gate_slice_1_u_icg_tap1_net_233510
+  bank_clock_net33900
+  clknet_2_1_0__001042_
+  clock_u_gate_slice_3_u_icg_tap5_net_233543
+}
+set reroute_moves          {
+  clkbuf_leaf_5_clock_u_gate_slice_1_u_icg_tap1_net_233510 -2.4 7.56 MX
+  clkbuf_leaf_6_clock_u_gate_slice_1_u_icg_tap1_net_233510 -2.4 0    R0
+}
 
 # ----------------------------------------------------------------------------
 # Reports
