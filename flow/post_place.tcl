@@ -223,8 +223,11 @@ proc read_stack {} {
   }
 }
 
-# Region of a pin: west of the slice stack, east of it, or the band of the
-# stack between two macro rows.
+# Region of a pin: west of the slice stack, east of it, the band of the
+# stack between two macro rows, or the trunk gap beside a macro row. Cells
+# in the gap at a row's height counted with the band below, and on route-35
+# a tap net from that band to two leaves high in the gap tapered to the
+# default width in the crowded gap.
 proc region_of {iterm} {
   lassign [pin_xy $iterm] x y
   if {$x < $::stack_x0} {
@@ -235,7 +238,11 @@ proc region_of {iterm} {
   }
   set band 0
   foreach interval $::stack_bands {
-    if {[lindex $interval 1] <= $y} {
+    lassign $interval low high
+    if {$y > $low && $y < $high} {
+      return "row $band"
+    }
+    if {$high <= $y} {
       incr band
     }
   }

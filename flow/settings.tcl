@@ -240,16 +240,10 @@ set eco_cap_margin         10
 # more than their pins' access (trunk report); turning the cell at the long
 # end moved its pin across the track, and the three nets then passed.
 set reroute_nets           {
-  net37990
-  clknet_0_clock_u_gate_slice_1_u_icg_tap1_net_233510
-  bank_clock_net33900
-  clknet_2_1_0__001042_
-  clock_u_gate_slice_3_u_icg_tap5_net_233543
+  bank_clock_net33775
+  clock_u_gate_slice_3_u_icg_tap8_334384_delay_net33709
 }
-set reroute_moves          {
-  clkbuf_leaf_5_clock_u_gate_slice_1_u_icg_tap1_net_233510 -2.4 7.56 MX
-  clkbuf_leaf_6_clock_u_gate_slice_1_u_icg_tap1_net_233510 -2.4 0    R0
-}
+set reroute_moves          {}
 
 # ----------------------------------------------------------------------------
 # Reports
