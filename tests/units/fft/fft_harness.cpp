@@ -104,8 +104,9 @@ int main(int argc, char** argv) {
   for (int transform = 0; transform < transforms; ++transform) {
     std::vector<uint32_t> samples(kWords);
     int idle_gap = 0;
-    if (std::fscanf(input, "%d", &idle_gap) != 1) {
-      std::fprintf(stderr, "bad idle gap in transform %d\n", transform);
+    int reset_at = 0;
+    if (std::fscanf(input, "%d %d", &idle_gap, &reset_at) != 2) {
+      std::fprintf(stderr, "bad idle gap or reset cycle in transform %d\n", transform);
       return 2;
     }
     for (int index = 0; index < kWords; ++index) {
@@ -144,6 +145,29 @@ int main(int argc, char** argv) {
     bench.clear_requests();
     for (int step = 0; step < idle_gap; ++step) {
       bench.tick();
+    }
+
+    // ------------------------------------------------------------------------
+    // Reset in mid-transform
+    // ------------------------------------------------------------------------
+    // A reset so many cycles after start, while pass 1 reads the head buffer
+    // and before its first write, must leave every request idle. The
+    // transform then runs again from the unchanged memories.
+    if (reset_at > 0) {
+      bench.top->start = 1;
+      bench.tick();
+      bench.top->start = 0;
+      for (int step = 1; step < reset_at; ++step) {
+        bench.tick();
+      }
+      bench.top->rst_n = 0;
+      for (int step = 0; step < 4; ++step) {
+        bench.tick();
+      }
+      bench.top->rst_n = 1;
+      for (int step = 0; step < 8; ++step) {
+        bench.tick();
+      }
     }
 
     // ------------------------------------------------------------------------

@@ -64,6 +64,10 @@ MUTANTS = {
 }
 SEQUENCER_PASS = "sequencer bench: 6 lines, 0 failed checks"
 
+# Cases reset so many cycles after their first start, while pass 1 reads the
+# head buffer, and then transformed from the start again.
+RESET_CYCLES = {"reset_in_head_read": 6}
+
 
 # ============================================================================
 # Cases
@@ -121,6 +125,8 @@ def cases():
     impulse[255] = word(-32768, 12345)
     result.append(("impulse_pair", impulse))
     result.append(("zeros", [0] * fft_model.WORDS))
+    result.append(("reset_in_head_read", [word(generator.randint(-32768, 32767), generator.randint(-32768, 32767))
+                                          for _ in range(fft_model.WORDS)]))
     return result
 
 
@@ -204,8 +210,8 @@ def simulate(binary, build_dir, case_list, idle_gaps):
     output_path = build_dir / "fft_output.txt"
     with input_path.open("w") as handle:
         handle.write(f"{len(case_list)}\n")
-        for (_, samples), gap in zip(case_list, idle_gaps):
-            handle.write(f"{gap}\n")
+        for (name, samples), gap in zip(case_list, idle_gaps):
+            handle.write(f"{gap} {RESET_CYCLES.get(name, 0)}\n")
             handle.write("\n".join(f"{value:08x}" for value in samples))
             handle.write("\n")
     if output_path.exists():
@@ -290,6 +296,8 @@ def main():
     parser.add_argument("--mutant", choices=sorted(MUTANTS),
                         help="build a copy of the RTL with a deliberate fault")
     parser.add_argument("--skip-lint", action="store_true")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl",
+                        help="folder holding the FFT and sequencer sources")
     arguments = parser.parse_args()
 
     sram_dir = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" \
@@ -311,13 +319,13 @@ def main():
         failures += 1
 
     build_dir = arguments.build_dir
-    rtl_dir = ROOT / "rtl"
+    rtl_dir = arguments.rtl
     if arguments.mutant:
         build_dir = build_dir / f"mutant_{arguments.mutant}"
         rtl_dir = build_dir / "rtl"
         rtl_dir.mkdir(parents=True, exist_ok=True)
         for name in RTL_FILES + SEQUENCER_FILES:
-            shutil.copy(ROOT / "rtl" / name, rtl_dir / name)
+            shutil.copy(arguments.rtl / name, rtl_dir / name)
         file_name, old, new = MUTANTS[arguments.mutant]
         text = (rtl_dir / file_name).read_text()
         if text.count(old) != 1:

@@ -26,6 +26,10 @@ constexpr long kStallLimit = 50000;
 constexpr int kReportLimit = 12;
 // a lane's clock runs at most this many cycles for each sample it takes
 constexpr long kClockWindow = 6;
+// At 4 lanes the block can take one beat every cycle (interface
+// specification, section 3.1), so head beats 1 to 255 offered without a gap
+// are taken on consecutive cycles once the head is open.
+constexpr int kLastHeadBeat = 255;
 
 struct Beat {
   int gap;
@@ -60,6 +64,9 @@ struct Observed {
   bool head_done = false;
   long start_cycle = 0;
   long done_cycle = 0;
+  long first_head_cycle = -1;
+  long last_head_cycle = -1;
+  bool head_gapless = true;
   int load_zero = -1;
   std::vector<long> lane_on = std::vector<long>(FE_LANES, 0);
 };
@@ -213,6 +220,8 @@ class Bench {
   long faults_ = 0;
   long dropped_ = 0;
   long gate_cycles_ = 0;
+  long head_span_shortest_ = -1;
+  long head_span_longest_ = -1;
 };
 
 void Bench::fail(const std::string& message) {
@@ -384,6 +393,16 @@ void Bench::finish_line(int instance) {
   }
   if (!seen.head_done) {
     fail("line " + std::to_string(instance) + ": load_done without head_done");
+  }
+  if (seen.first_head_cycle >= 0 && seen.last_head_cycle >= 0 && seen.head_gapless) {
+    const long span = seen.last_head_cycle - seen.first_head_cycle;
+    head_span_shortest_ = (head_span_shortest_ < 0 || span < head_span_shortest_) ? span : head_span_shortest_;
+    head_span_longest_ = span > head_span_longest_ ? span : head_span_longest_;
+    if (FE_LANES == 4 && span != kLastHeadBeat - 1) {
+      fail("line " + std::to_string(instance) + ": head beats 1 to " + std::to_string(kLastHeadBeat) +
+           " offered without a gap taken over " + std::to_string(span) + " cycles, expected " +
+           std::to_string(kLastHeadBeat - 1) + " at 4 lanes");
+    }
   }
   for (int index = 0; index < kOutputs; index++) {
     if (seen.output_writes[index] != 1) {
@@ -557,6 +576,17 @@ void Bench::cycle() {
     check_transfer();
     last_progress_ = cycle_;
     const Beat& beat = beats_[next_beat_];
+    if (beat.instance >= 0 && beat.instance < static_cast<int>(observed_.size())) {
+      Observed& seen = observed_[beat.instance];
+      if (beat.index == 1) {
+        seen.first_head_cycle = cycle_;
+      } else if (beat.index > 1 && beat.index <= kLastHeadBeat) {
+        seen.head_gapless = seen.head_gapless && beat.gap == 0;
+        if (beat.index == kLastHeadBeat) {
+          seen.last_head_cycle = cycle_;
+        }
+      }
+    }
     if (beat.instance >= 0 && beat.index == 0) {
       if (claim_expected_) {
         fail("first beat of line " + std::to_string(beat.instance) + " taken while a claim is open");
@@ -578,9 +608,12 @@ void Bench::cycle() {
 }
 
 int Bench::run(long expected_faults, long expected_dropped) {
+  // rst_n starts high, so that the first cycle gives it a falling edge. The
+  // flops behind closed clock gates are reset by that edge alone, since a
+  // two-state start in reset gives them no event.
   top_->clk = 0;
   top_->lane_clk = 0;
-  top_->rst_n = 0;
+  top_->rst_n = 1;
   top_->scan_mode = 0;
   top_->eval();
 
@@ -637,6 +670,10 @@ int Bench::run(long expected_faults, long expected_dropped) {
   std::printf("  %d lines, %ld cycles, lane clocks on %ld cycles, line start to load_done %ld..%ld cycles, "
               "claim %ld cycles\n",
               finished_, cycle_, gate_cycles_, shortest, longest, claim_cycles_);
+  if (head_span_longest_ >= 0) {
+    std::printf("  head beats 1 to %d offered without a gap: taken over %ld..%ld cycles\n", kLastHeadBeat,
+                head_span_shortest_, head_span_longest_);
+  }
   return errors_;
 }
 

@@ -82,6 +82,17 @@ module kernel_bench (
         && (enable_latched[1] || u_kernel.cancel_real[1] == '0 && u_kernel.cancel_imag[1] == '0)
         && (enable_latched[2] || u_kernel.cancel_real[2] == '0 && u_kernel.cancel_imag[2] == '0)));
 
+  // A stored residue or error is never read, by the late cancellation or by
+  // an update, in the cycle that loads it, so its load may come at either
+  // clock edge of that cycle.
+  logic [15:0] value_loads;
+
+  assign value_loads = u_kernel.u_window.load_residue | u_kernel.u_window.load_error;
+
+  value_read_apart_from_load : assert property (@(posedge clk) disable iff (!rst_n)
+    !(u_kernel.u_sequencer.rx_cancel_late && value_loads[u_kernel.u_window.rx_pointer[3:0]])
+    && !(u_kernel.u_sequencer.update_issue && value_loads[u_kernel.u_window.update_tag]));
+
   // macro enables asked for by the slices and seen at the macro pins
   assign slice_macro_request = u_kernel.u_slice_1.macro_enable != '0 || u_kernel.u_slice_3.macro_enable != '0
                                || u_kernel.u_slice_5.macro_enable != '0;

@@ -128,6 +128,8 @@ class Scenario:
         self.image = {}
         self.passes = []
         self.held_beats = []
+        self.waiting_beats = []
+        self.short_passes = []
         self.clock_probes = []
         self.pass_tones = {}
 
@@ -485,6 +487,53 @@ def admission_section(scenario):
     s.check_counters()
 
 
+def blocked_pass_section(scenario):
+    """A received tone taken as the pass ends waits inside and ends the next pass."""
+    s = scenario
+    line, other = 1, 2
+
+    # Lines 1 (its next symbol) and 2 stay in process through the pass of line 1.
+    s.command("waiting 06")
+    s.command(f"pass {line} 3 0")
+    s.command("mark blocked first pass start")
+    s.command(f"tx 0 {line} 0 {s.random_word():08x}")
+    s.command("until_tx")
+    s.command("wait 10")
+
+    # Received tone 0 of line 1 and a tone of line 2 are offered in one cycle.
+    # The tone is taken first and ends the pass (the entry of tone 0 is
+    # retired unanswered), and the received tone, admitted a cycle earlier,
+    # is taken after the end. Its line is in process but not the pass line,
+    # so it waits in the block.
+    received = s.random_word()
+    s.command(f"rx {line} 0 {received:08x} -1")
+    s.command(f"tx 0 {other} 0 {s.random_word():08x}")
+    s.command("wait 20")
+    s.command("mark blocked first pass end")
+    s.counters["PASS_ENDED"] += 1
+    s.counters["LINES_DONE"] += 1
+    s.counters["TONE_UNANSWERED"] += 1
+
+    # The pass of line 2 takes its waiting tone and is ended at once by the
+    # waiting received tone of line 1 (interface specification, section 4.1).
+    s.command(f"pass {other} 4 0")
+    s.command("waiting 02")
+    s.command("mark blocked pass start")
+    s.short_passes.append(("blocked pass start", 1))
+    s.command("wait 20")
+    s.counters["PASS_ENDED"] += 1
+    s.counters["LINES_DONE"] += 1
+    s.counters["TONE_UNANSWERED"] += 1
+
+    # once line 1 leaves the process, the waiting tone is passed uncancelled
+    s.command("waiting 00")
+    s.expected_tones.append((1, line, 0, received, "blocked received tone"))
+    s.waiting_beats.append((line, 0))
+    s.counters["TONE_PASSED"] += 1
+    s.command("drain 20")
+    s.check_counters()
+
+
 def negative_section(scenario):
     """Small updates at the reset step, many of them just below zero."""
     s = scenario
@@ -644,6 +693,7 @@ def build(seed):
     s.read_line(7, tones=range(0, 4))
 
     admission_section(s)
+    blocked_pass_section(s)
     negative_section(s)
     zero_section(s)
     scan_section(s)
@@ -750,8 +800,9 @@ def check(scenario, events):
         entry["tones"] += 1
         if gap is not None:
             entry["smallest_gap"] = gap if entry["smallest_gap"] is None else min(entry["smallest_gap"], gap)
-        # out_tone_ready is held high outside pass 2
-        if name != "pass2" and latency > 8:
+        # out_tone_ready is held high outside pass 2, and a received tone that
+        # waits in the block for another line's pass has no bound
+        if name != "pass2" and latency > 8 and key not in scenario.waiting_beats:
             failures.append(f"{name}: tone {key} valid {latency} cycles after its received tone")
 
     # received tones of a line in process wait at the port until its pass
@@ -766,6 +817,13 @@ def check(scenario, events):
     rises = [edge for edge, value in pass_edges if value == "1"]
     falls = [edge for edge, value in pass_edges if value == "0"]
     report["passes"] = list(zip(rises, falls))
+
+    # passes that a beat already waiting in the block ends at once
+    for mark, length in scenario.short_passes:
+        start = marks.get(mark)
+        later = [edge for edge in falls if start is not None and edge > start]
+        if start not in rises or not later or later[0] - start != length:
+            failures.append(f"pass from '{mark}' ({start}) ended at {later[:1]}, expected {length} edge after")
     pass1_tx = [int(e[1]) for e in events if e[0] == "tx" and e[2] == "0" and e[3] == "2"][:512]
     report["pass1_tx_span"] = pass1_tx[-1] - pass1_tx[0]
 
