@@ -20,7 +20,7 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad idle-power-judge-bad bench bench-lanes2 bench-lanes4 \
     place check-layout check-layout-negative check-layout-gate-bad early layout-picture timing-report \
-    route route-gate equivalence equivalence-bad
+    route route-gate equivalence equivalence-bad mutant-proof mutant-proof-bad
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -48,6 +48,8 @@ unit-tests:
 	$(PYTHON) tests/units/front_end/run_tests.py
 	$(MAKE) -C tests/units/kernel test
 	$(MAKE) -C tests/units/top
+	$(MAKE) -C tests/units/formal
+	$(MAKE) mutant-proof mutant-proof-bad
 
 signoff-lock:
 	$(SIGNOFF) validate signoff/ektara_ec.limits.toml
