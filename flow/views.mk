@@ -34,7 +34,7 @@ COMMITTED_VIEWS := $(VIEWS_COMMITTED)/$(DESIGN).lef \
 # Layout sessions of the views take fewer threads than the stages. The
 # setting is private, so that a stage rebuilt on their behalf keeps its own
 # count and its input stamp.
-$(view_lef) $(view_netlist) $(view_physical) $(view_libs): private LAYOUT_THREADS = $(VIEWS_THREADS)
+$(view_lef) $(view_netlist) $(view_physical) $(view_libs) $(VIEWS_SETUP_LIBS): private LAYOUT_THREADS = $(VIEWS_THREADS)
 
 # ----------------------------------------------------------------------------
 # All views
@@ -142,6 +142,33 @@ $(VIEWS_BUILD)/$(DESIGN)_%.lib: $(VIEWS_FINAL_DB) $(VIEWS_BUILD)/$(DESIGN)_%.spe
 	@export VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_BUILD)/$(DESIGN)_$*.spef VIEWS_SDC=$(VIEWS_FUNC_SDC) VIEWS_LIB=$@; \
 	$(call run_layout,flow/views.tcl,$(FLOW_BUILD)/final,$(VIEWS_WORK)/lib_$*)
 	@grep '^views' $(VIEWS_WORK)/lib_$*/stage.log
+
+# ----------------------------------------------------------------------------
+# What the set-up adds to the models
+# ----------------------------------------------------------------------------
+# The slow model is written again from the views' constraints less their
+# set_clock_uncertainty lines and less their set_timing_derate lines, and
+# the three models' figures are printed side by side.
+VIEWS_SETUP_WORK := $(VIEWS_WORK)/setup
+VIEWS_SETUP_LIBS := $(VIEWS_SETUP_WORK)/no_uncertainty.lib $(VIEWS_SETUP_WORK)/no_derates.lib
+
+.PHONY: views-setup-table
+.SECONDARY: $(VIEWS_SETUP_LIBS:.lib=.sdc)
+views-setup-table: $(VIEWS_BUILD)/$(DESIGN)_slow.lib $(VIEWS_SETUP_LIBS) scripts/lib_figures.py
+	$(PYTHON) scripts/lib_figures.py $(VIEWS_BUILD)/$(DESIGN)_slow.lib $(VIEWS_SETUP_LIBS) | tee $(VIEWS_SETUP_WORK)/table.txt
+
+$(VIEWS_SETUP_WORK)/no_uncertainty.sdc: setup_pattern = set_clock_uncertainty
+$(VIEWS_SETUP_WORK)/no_derates.sdc:     setup_pattern = set_timing_derate
+$(VIEWS_SETUP_WORK)/%.sdc: $(VIEWS_FUNC_SDC)
+	@mkdir -p $(@D)
+	@grep -q '^[[:space:]]*$(setup_pattern)' $< || { echo "views: no $(setup_pattern) line in $<" >&2; exit 1; }
+	sed '/^[[:space:]]*$(setup_pattern)/d' $< > $@
+
+$(VIEWS_SETUP_WORK)/%.lib: $(VIEWS_SETUP_WORK)/%.sdc $(VIEWS_FINAL_DB) $(VIEWS_BUILD)/$(DESIGN)_slow.spef flow/views.tcl \
+    flow/common.tcl $(LAYOUT_HOOKS) $(FLOW_SETTINGS)
+	@export VIEWS_CORNER=slow VIEWS_SPEF=$(VIEWS_BUILD)/$(DESIGN)_slow.spef VIEWS_SDC=$< VIEWS_LIB=$@; \
+	$(call run_layout,flow/views.tcl,$(FLOW_BUILD)/final,$(VIEWS_SETUP_WORK)/$*)
+	@grep '^views' $(VIEWS_SETUP_WORK)/$*/stage.log
 
 # ----------------------------------------------------------------------------
 # Constraints and the trunk report
