@@ -106,3 +106,53 @@ the bench that stays listed:
   enable, which only lets a simulation that starts in reset load the reset
   values), ``ektara_fft.sv:120`` (``head_rd_en`` without reset) and
   ``ektara_front_end.sv:290`` (a ready look-ahead term).
+
+Survivors of the draw at 4531fe1
+================================
+
+Commit 4531fe1 took ``|| !rst_n`` out of twelve clock-gate enables, which
+changed the draw. ``make bench`` at that commit (sign-off 1.6d) caught 26
+of 30 mutants in the general draw and 18 of 20 in the control draw, with
+bench 16 of 16 and coverage 3 of 3. The survivors are the four general ones
+listed above and two control ones. The control survivor at
+``ektara_error_window.sv:320`` went with the term. Each survivor now has a
+test or a proof outside the bench, so the sign-off step, which counts only
+the bench's runs, still lists all six (the same command at b73199c gave
+the same six).
+
+.. table:: Survivors of the draw at 4531fe1 and what settles each
+
+   ================================ ====================================== =======================================
+   Survivor                         Test or proof                          Result on the mutant
+   ================================ ====================================== =======================================
+   ektara_sequencer.sv:195 (2)      k-induction proof in tests/units/      unreachable: no line start meets a
+   newer_freeze snapshot            formal (``line-handoff``, 2 and 4      pass start with a newer line waiting;
+                                    lanes)                                 the proof fails on a front end whose
+                                                                           body load ignores the working memory
+   ektara_tone_sequencer.sv:307 (6) kernel unit test section              killed: the pass stays open where the
+   rx_blocks_pass                   ``blocked_pass_section``               waiting beat must end it (the
+                                                                           assertion ``pass_start_when_idle``
+                                                                           fires)
+   ektara_clock_gate.sv:11 (19)     kernel bench assertion                 open: taken as equivalent by
+   pair 3 value gate on the         ``value_read_apart_from_load``          reasoning (no entry is read in the
+   inverted clock                                                          cycle that loads it); the property
+                                                                           proof stayed undecided after 30 min
+   ektara_fft_twiddle.sv:135 (25)   ``make mutant-proof``                  equivalent, proved: both legs
+   bit 8 below the rounding point                                          EQUIVALENT; with bit 15 the frozen
+                                                                           leg finds the difference
+   ektara_fft.sv:120 (103, control) FFT unit case ``reset_in_head_read``    killed: memory requests not idle
+   head_rd_en without reset                                                after a reset during the head read
+   ektara_front_end.sv:289 (104,    front-end unit test, head beats 1 to  killed at 4 lanes: 508 cycles for
+   control) ready look-ahead        255 taken on consecutive cycles        254; at 2 lanes the mutant changes
+                                                                           only port timing within the
+                                                                           specification
+   ================================ ====================================== =======================================
+
+Each kill was seen on a scratch copy of the RTL with the mutation applied,
+and each test passed on the frozen RTL (``make unit-tests`` at d942dd7: the
+FFT test 37 transforms, the front-end test 20 of 20, the kernel test and
+the smoke tests pass). The survivor at ``ektara_clock_gate.sv:11`` stays a
+weakness of the bench: a test is owed, and none was found that tells it
+apart. The front-end harness had failed 2 of its 20 cases since 4531fe1,
+because the flops behind closed clock gates saw no reset edge in its
+two-state start; it now gives ``rst_n`` a falling edge.

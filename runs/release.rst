@@ -1,11 +1,93 @@
 ..
    ===========================================================================
-   release.rst  release 1.0 of Ektara-EC
+   release.rst  releases of Ektara-EC
    ===========================================================================
 
-=============
+=========
+Releases
+=========
+
+Each release is one clean-clone build, recorded below with its commit,
+both sign-off verdicts and every own check.
+
+Release 1.1
+===========
+
+Release 1.1 is the layout of route-36 at commit 96ad2d0, whose LEF and
+models ``make views`` had built from route-36 in the working build. A clean
+clone of that commit, with build/ linked to an empty folder and an empty
+HOME, ran ``make signoff SIGNOFF_FLAGS=--record`` (the layout from
+synthesis to GDS, the views, the whole sign-off and the own checks, 59
+minutes) and then ``signoff run signoff/ektara_ec.toml --release`` on the
+same build (23 minutes). runs/signoff.csv is the record that the first run
+wrote.
+
+.. table:: Verdicts of release 1.1 (commit 96ad2d0)
+
+   ============================== =============================================
+   Run                            Verdict
+   ============================== =============================================
+   whole sign-off, --record       SIGNOFF PASS, 30 checks, both modes, slow,
+                                  typical and fast
+   sign-off, --release            SIGNOFF PASS, 31 checks (record: 23 of 23
+                                  figures equal runs/signoff.csv; rebuilt: 3
+                                  of 3 views equal the committed ones)
+   own checks                     10 of 10 pass
+   ============================== =============================================
+
+The own checks of that run follow.
+
+.. table:: Own checks of release 1.1
+
+   ==================== ==========================================================
+   Check                Result
+   ==================== ==========================================================
+   check-layout         floorplan and placed design, 0 misses each
+   clock-report         PASS: skew 0.497 ns, insertion 2.669 ns, macro leads
+                        0.428 to 1.157 ns, reset 3.181 ns after the
+                        synchronizer's clock pin (limit 3.906 ns)
+   trunk-report         PASS, all 1,315 trunk nets
+   check-sdc            PASS in both modes
+   route-gate           PASS: setup +0.018 ns, hold +0.082 ns func and +0.096
+                        ns shift, no router DRC violation or unrouted net
+   scan-shift-final     PASS, 16 chains, 1,144 shift cycles
+   reset-x-final        PASS, control outputs known from reset cycle 4 on
+   idle-power-final     PASS: zero symbols 14.4% (typical) and 14.2% (slow),
+                        no traffic 6.1% at both corners
+   idle-gates           PASS, every root gate closed in 29,704 idle and 4,000
+                        quiet cycles
+   views-wrapper        PASS: 0.163 ns slow and 0.078 ns fast at most, margin
+                        0.200 ns
+   ==================== ==========================================================
+
+The main figures of the release build follow.
+
+.. table:: Main figures (route-36)
+
+   =================================== ==========================================
+   Figure                              Value
+   =================================== ==========================================
+   Setup slack, func, slow corner      +0.014 ns
+   Hold slack, both modes, fast        +0.081 ns func, +0.096 ns shift
+   Port skew                           0.252 ns
+   Clock skew over every flop          0.497 ns (own clock report)
+   Insertion delay                     2.669 ns
+   Die                                 3,229.04 x 2,151.68 um, 6.948 mm2, 62.02%
+   Synthesized cells                   118,142
+   Static IR drop                      0.877 mV, 0.07%
+   Power, load window (sign-off)       76.1 mW, cells and macros
+   Symbol, 8 lines, LANES = 2          29,704 cycles
+   Mutants                             26 of 30, 18 of 20 control
+   =================================== ==========================================
+
+Both verdicts are SIGNOFF PASS and every own check passes, so release 1.1
+is signed off. The release run left out the kit's extra DRC rules, as it
+does above 10,000 cells. The setup slack of +0.014 ns is thin, and one
+mutant survivor (``ektara_clock_gate.sv:11``) has neither a test that kills
+it nor a proof (runs/bench.rst).
+
 Release 1.0
-=============
+===========
 
 Release 1.0 is the layout of route-26, made in a clean clone with build/
 linked to an empty folder. At commit 63b863e the clone ran ``make route gds

@@ -47,6 +47,13 @@ modes).
    route-27 ebf777b GDS          +0.072 0        +0.084 not kept 0      die 6.948      closure_3.rst
    route-28 c8bc533 final        +0.081 0        +0.081 4,373    0      die 6.948      closure_3.rst
    route-29 294f717 GDS          +0.063 0        +0.081 4,373    0      die 6.948      closure_3.rst
+   route-30 8db6170 final        -0.083 not kept +0.080 not kept n/k    die 6.948      closure_4.rst
+   route-31 (work)  final        -0.023 not kept +0.088 9,488    0      die 6.948      closure_4.rst
+   route-32 (work)  final        +0.085 0        +0.089 not kept n/k    die 6.948      closure_4.rst
+   route-33 (work)  final        +0.085 0        +0.080 not kept 0      die 6.948      closure_4.rst
+   route-34 (work)  final        +0.079 0        +0.082 not kept n/k    die 6.948      closure_4.rst
+   route-35 defd294 final        +0.100 0        +0.078 not kept n/k    die 6.948      closure_4.rst
+   route-36 95e2651 GDS          +0.018 0        +0.082 9,220    0      die 6.948      closure_4.rst
    ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
@@ -71,3 +78,12 @@ total of gcell-edge overflow on Metal1 to Metal5 (route-9: 2,083, 0.0% of the
 die over 100%; route-18: 2,895, 0.3%); detailed routing ended with no
 violation in every run. Area is the cell area of the final stage in mm2, fill
 excluded, at a die of 8.296 mm2 from route-6 on.
+
+Routes 30 to 36 give the flow's final reading on sign-off's extraction
+(``final_timing``), hold as the worst of the two modes at the fast corner.
+Their overflow is the global router's remaining gcell-edge overflow after
+its last iteration in the route stage, kept only for route-31 and route-36;
+the router's DRC count was read from the final stage's report on route-31
+and by ``make route-gate`` on route-33 and route-36 (none), and was not
+kept for the others (n/k). Route-31 to route-34 ran
+from the working tree between 8db6170 and 95e2651.

@@ -7,16 +7,16 @@ ektara_ec,bench_quiet_end_ns,1.20044e+06
 ektara_ec,bench_quiet_start_ns,1.16919e+06
 ektara_ec,bench_rx_latency_cycles,7
 ektara_ec,bench_symbol_cycles,29704
-ektara_ec,cell_area_um2,2.09876e+06
+ektara_ec,cell_area_um2,2.11593e+06
 ektara_ec,core_area_um2,6.68132e+06
 ektara_ec,die_area_um2,6.94786e+06
-ektara_ec,excepted_endpoints,1896
+ektara_ec,excepted_endpoints,1854
 ektara_ec,exceptions,8
-ektara_ec,hold_slack_ns,0.080711
+ektara_ec,hold_slack_ns,0.081328
 ektara_ec,max_delays_ns,27.8125
 ektara_ec,period_ns,7.8125
-ektara_ec,power_mw,74.2735
-ektara_ec,setup_slack_ns,0.066134
-ektara_ec,synth_cells,118190
+ektara_ec,power_mw,76.0965
+ektara_ec,setup_slack_ns,0.014255
+ektara_ec,synth_cells,118142
 ektara_ec,timed_endpoints,60708
-ektara_ec,wire_length_um,7.84577e+06
+ektara_ec,wire_length_um,8.16285e+06
