@@ -44,11 +44,11 @@ along their whole length. The SRAM array supply (``VDDARRAY!``) is tied to
 stripes over every macro.
 
 The static drop inside the block, from its TopMetal1 pins with ideal supplies
-there, is 0.676 mV (0.06% of 1.2 V) at the workload's power (sign-off's ir
-check on route-29, commit 75c9bf2). The specification's limit of 2% a rail
+there, is 0.877 mV (0.07% of 1.2 V) at the workload's power (sign-off's ir
+check on route-36, release 1.1). The specification's limit of 2% a rail
 covers the whole supply path, and in a hierarchy the drops of the levels add,
 so the chip's grid down to the block's pins may drop at most the remaining
-1.94% (23.3 mV) on each rail.
+1.93% (23.1 mV) on each rail.
 
 3. Clock
 ========
@@ -57,14 +57,14 @@ so the chip's grid down to the block's pins may drop at most the remaining
 the first coefficient macro, directly above the root of the block's tree at
 the die centre; its pin is on Metal4, the lower clock trunk layer. The chip
 should drive it from the north with a balanced branch. At the slow corner on
-sign-off's extraction the registers are clocked from 2.155 to 2.602 ns after
-the pin, a skew of 0.447 ns, and the latest sink is 2.602 ns (``make
-clock-report`` on route-29, commit 75c9bf2), within the specification's 3.0
-ns. Every macro's clock pin leads its capture flops by 0.419 to 0.957 ns.
-Chip-level balancing should take the mean arrival at the port registers,
-2.231 ns at the slow corner, 1.458 ns at the typical and 1.011 ns at the
+sign-off's extraction the registers are clocked from 2.172 to 2.669 ns after
+the pin, a skew of 0.497 ns, and the latest sink is 2.669 ns (``make
+clock-report`` on route-36, release 1.1), within the specification's 3.0
+ns. Every macro's clock pin leads its capture flops by 0.428 to 1.157 ns,
+with setup and hold into its inputs met. Chip-level balancing should take the mean arrival at the port registers,
+2.290 ns at the slow corner, 1.492 ns at the typical and 1.034 ns at the
 fast corner (sign-off's clock arrival figures on the same layout, whose port
-skew is 0.212 ns). ``scan_clk`` enters beside ``clk`` and reaches the same tree
+skew is 0.252 ns). ``scan_clk`` enters beside ``clk`` and reaches the same tree
 through the clock mux.
 
 4. Reset and test mode
@@ -73,7 +73,10 @@ through the clock mux.
 ``rst_n`` may be asserted asynchronously and must stay low for at least 4
 ``clk`` cycles. A reset clears every register and counter to its reset value
 and ends any transfer in flight; coefficients and tails are then swept to
-zero. Its release is synchronized inside the block. Ready outputs rise 516
+zero. Its release is synchronized inside the block and reaches every
+register through a planned buffer tree within 3.181 ns of the synchronizer's
+clock pin (route-36), so the chip needs no timing of its own beyond the
+``set_max_delay`` of ``rst_n`` to the synchronizer. Ready outputs rise 516
 cycles after the release, once the post-reset sweep has cleared the
 coefficient and tail memories, and the first beat on any stream is taken
 then. A beat presented in the first cycle after release simply waits. The
@@ -85,7 +88,7 @@ Test mode is entered only while ``rst_n`` is low. For scan shift, set
 ``rst_n`` and hold it high while ``scan_clk`` shifts at up to 50 MHz (the
 order that the scan shift check on the final netlist uses). There are 16
 chains, ``scan_in[n]`` to ``scan_out[n]``, of equal length, stitched by
-location after global placement; the shift check on the final netlist flushes every chain (``make scan-shift-final``, 1,144 shift cycles on route-29). In ``scan_mode`` the memories are
+location after global placement; the shift check on the final netlist flushes every chain (``make scan-shift-final`` in release 1.1). In ``scan_mode`` the memories are
 disabled, every clock gate is open and the reset synchronizer is bypassed,
 so ``rst_n`` acts on the flops directly. To leave test mode, stop
 ``scan_clk`` low, set ``scan_en`` and ``scan_mode`` to 0 with ``rst_n`` low,
@@ -207,50 +210,51 @@ check arcs already carry the block's derates and must not be derated again
 (no ``-cell_check`` derate on the ``ektara_ec`` cell). The figures below
 show the effect at the slow corner.
 
-.. table:: Slow-corner figures with and without the set-up (make views on route-18)
+.. table:: Slow-corner figures with and without the set-up (make views-setup-table, release 1.1)
 
    ================================= ========== ================= ===============
    Figure                            As built   No uncertainty    No derates
    ================================= ========== ================= ===============
-   Minimum period of clk             7.730 ns   7.496 ns          7.106 ns
-   Setup of tx_smp_valid, rise       -0.806 ns  -0.806 ns         -1.003 ns
-   Hold of tx_smp_valid, rise        1.322 ns   1.322 ns          1.080 ns
-   Clock to dec_err_ready, rise      3.153 ns   3.153 ns          3.153 ns
-   Clock tree path, latest           2.937 ns   2.937 ns          2.937 ns
+   Minimum period of clk             7.734 ns   7.499 ns          7.104 ns
+   Setup of tx_smp_valid, rise       0.566 ns   0.566 ns          0.399 ns
+   Hold of tx_smp_valid, rise        0.435 ns   0.435 ns          0.157 ns
+   Clock to dec_err_ready, rise      3.107 ns   3.107 ns          3.107 ns
+   Clock tree path, latest           2.407 ns   2.407 ns          2.407 ns
    ================================= ========== ================= ===============
 
 Setup and hold are read at the smallest input and clock slew of each table,
-and the clock arcs at the smallest load. The minimum period equals the
-period less the slow corner's setup slack (0.082 ns), as the final timing
-reports it.
+and the clock arcs at the smallest load. The minimum period is the period
+less the setup slack of the model's own session (0.079 ns). ``make
+views-setup-table`` wrote the two other models on the release build of
+release 1.1 and printed these figures.
 
 6.4 Build record
 ----------------
 
 The committed LEF and models were built by ``make views`` from the final
-stage of route-29 (commit 294f717) and committed at 0f6250b. The whole run
-of ``make signoff`` in a clean clone at commit 75c9bf2 built the layout and
-the views again, and sign-off's ``rebuilt`` check found them equal to the
-committed files (3 of 3 items). The sizes of that build follow. Release 1.0
-carries the views of route-26 (runs/release.rst).
+stage of route-36 and committed at 96ad2d0, the commit of release 1.1. The
+release run of ``make signoff`` in a clean clone of that commit built the
+layout and the views again, and sign-off's ``rebuilt`` check found them
+equal to the committed files (3 of 3 items). The sizes of that build follow.
+Release 1.0 carries the views of route-26 (runs/release.rst).
 
-.. table:: View sizes (route-29)
+.. table:: View sizes (release 1.1)
 
    ========================== ============
    File                       Bytes
    ========================== ============
-   ektara_ec.gds              178,275,244
-   ektara_ec.lef              135,055
-   ektara_ec_slow.lib         893,491
-   ektara_ec_fast.lib         895,406
-   ektara_ec.v                18,756,662
-   ektara_ec_physical.v       39,061,319
-   ektara_ec_slow.spef        161,993,678
-   ektara_ec_fast.spef        161,993,678
+   ektara_ec.gds              178,673,112
+   ektara_ec.lef              141,081
+   ektara_ec_slow.lib         899,825
+   ektara_ec_fast.lib         898,788
+   ektara_ec.v                18,843,856
+   ektara_ec_physical.v       39,125,058
+   ektara_ec_slow.spef        162,534,284
+   ektara_ec_fast.spef        162,534,284
    ========================== ============
 
-The trunk report of this layout fails on 1 of 1,140 trunk nets, by wire at
-its pins, a miss that is listed as open.
+Every trunk net of this layout keeps to Metal4 and Metal5 at double width
+and spacing (trunk report, 1,315 nets).
 
 6.5 Wrapper check
 -----------------
@@ -276,18 +280,21 @@ can't be carried by the model. The model counts from the clock pin and takes
 the flops' latency off, so the wrapper shows 4.31 ns (slow) more slack than
 the flat block, and the chip can't time ``rst_n`` from the model. ``make views-wrapper-bad`` reads the fast model as the slow
 one, and the check must fail on the slacks. The figures from
-``make views-wrapper`` on route-29 (clean clone at 75c9bf2) follow.
+``make views-wrapper`` in the release run of release 1.1 follow.
 
-.. table:: Wrapper less flat slack, worst port (make views-wrapper on route-29)
+.. table:: Wrapper less flat slack, worst port (make views-wrapper, release 1.1)
 
-   ====== ======= ================= ================= ==========================
-   Corner Ports   Setup             Hold              Reference arrival
-   ====== ======= ================= ================= ==========================
-   slow   inputs  +0.147 ns         +0.146 ns         2.030 early, 2.321 late
-   slow   outputs -0.170 ns         -0.148 ns
-   fast   inputs  +0.067 ns         +0.067 ns         0.926 early, 1.057 late
-   fast   outputs -0.084 ns         -0.067 ns
-   ====== ======= ================= ================= ==========================
+   ====== ======= ================= =================
+   Corner Ports   Setup             Hold
+   ====== ======= ================= =================
+   slow   inputs  +0.152 ns         +0.153 ns
+   slow   outputs -0.163 ns         -0.154 ns
+   fast   inputs  +0.068 ns         +0.068 ns
+   fast   outputs -0.078 ns         -0.068 ns
+   ====== ======= ================= =================
+
+The setup of ``rst_n`` read 1.864 ns flat and 6.388 ns on the wrapper at the
+slow corner, and is not judged.
 
 With the fast model read as the slow one the check failed by up to 3.121 ns
 (``make views-wrapper-bad``), as it must.
@@ -295,24 +302,27 @@ With the fast model read as the slow one the check failed by up to 3.121 ns
 7. Power
 ========
 
-Standard-cell power at the typical corner, from the workload's activity on
-the routed layout of route-29 (``make idle-power-final`` in the whole run of
-a clean clone at 75c9bf2), is given below. The macros add 6.2 mW at full
-load. Sign-off's power check reads 74.3 mW for cells and macros in the same
-load window.
+Standard-cell power from the workload's activity on the routed layout of
+route-36 (``make idle-power-final`` in the release run of release 1.1)
+follows, at the typical and at the slow corner, where the specification
+states its target, each window against full load at the same corner. The
+macros add 6.2 mW at full load at the typical corner. Sign-off's power
+check reads 76.1 mW for cells and macros in the same load window.
 
-.. table:: Standard-cell power by window (route-29)
+.. table:: Standard-cell power by window (release 1.1)
 
-   ======================== ========== ====================================
-   Window                   Power      Share of full load
-   ======================== ========== ====================================
-   full load                64.727 mW  100%
-   zero symbols, frozen     9.180 mW   14.2% (the limit is 15%)
-   no traffic               3.988 mW   6.2%
-   ======================== ========== ====================================
+   ======================== ============ ============ ============ ============
+   Window                   Typical      Share        Slow         Share
+   ======================== ============ ============ ============ ============
+   full load                66.233 mW    100%         54.188 mW    100%
+   zero symbols, frozen     9.525 mW     14.4%        7.718 mW     14.2%
+   no traffic               4.060 mW     6.1%         3.329 mW     6.1%
+   ======================== ============ ============ ============ ============
 
-In the zero-symbol window every line sends zero samples and tones at the
-normal rate, received tones keep arriving and every line is frozen.
+The limit is 15% in each window, and the zero-symbol window at the typical
+corner binds. Both corners use placement estimates of the wires. In the zero-symbol window every line sends zero
+samples and tones at the normal rate, received tones keep arriving and
+every line is frozen.
 
 8. What was not checked
 =======================
@@ -323,5 +333,5 @@ normal rate, received tones keep arriving and every line is frozen.
 - IR drop with the chip's grid: the block's drop is taken with ideal
   supplies at its TopMetal1 pins.
 - Antennas of nets that cross into the block are judged only inside it.
-- The trunk report fails on 1 of 1,140 trunk nets, whose two pins carry
-  2.2 um of wire below the trunk layers against 2.0 um (listed open).
+- Power at the slow corner uses the same wire estimates as the typical
+  corner, without sign-off's 12% more capacitance at that corner.

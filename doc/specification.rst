@@ -435,11 +435,40 @@ minimum rests on the asynchronous clear alone, with ``scan_clk`` stopped low
 during the ``rst_n`` pulse. To leave shift mode, ``scan_mode`` falls while
 ``rst_n`` is still asserted, before its release.
 
+The synchronized reset reaches its 922 loads through a buffer tree that
+the flow builds from the synchronizer's bypass mux after placement, as the
+clock's top is built. Each level groups the loads below it by place in
+groups of at most 8, the two lowest by region first (west or east of the
+slice stack, or a band between its macro rows) and within 150 um and
+500 um. Every buffer stands at the load nearest its group's centroid, hops
+over 800 um get repeaters, and each buffer is the smallest that keeps the
+slew at its loads near 0.15 ns on placement estimates. Nets between the
+tree's own buffers are routed on Metal4 and Metal5. The tree is held from
+repair, so no reset path is left to it, and no clock-gate enable carries
+the reset. The latest reset arrives at most half a period (3.906 ns) after
+the synchronizer's clock pin at the slow corner, which the clock report
+checks, so recovery keeps about half a period of slack. On route-36 the
+tree has 267 buffers, at most 6 in series, and the latest reset arrives
+3.181 ns after that clock pin, with a worst recovery slack of +3.885 ns
+(``make clock-report`` at commit 95e2651).
+
+A local retiming stage in each unit (a flop asserted asynchronously and
+released one cycle later) was not chosen. It would add a release cycle and
+move the first access by one cycle, and it would still need a tree from
+each unit's flop to the unit's loads, while the single tree meets half a
+period with margin. The minimum reset length and the first access after
+release are therefore unchanged.
+
 The bench runs ``reset_access`` and ``reset_shift`` start from a random
 state. Each holds ``rst_n`` low for exactly 4 cycles, presents a beat on
 every input stream in the first cycle after release, checks that no port
 accepts it before the sweep ends, and then checks the results against the
-reference model. ``reset_shift`` makes every reset in shift mode.
+reference model. ``reset_shift`` makes every reset in shift mode. Every
+bench run starts with ``scan_mode`` at 1 and ``rst_n`` falling 1 ns after
+time zero, so that the asynchronous reset acts through the synchronizer's
+bypass whatever the synchronizer's start state, and ``scan_mode`` falls
+1 ns later unless the run shifts first. The clock gates stay closed in
+reset, since the flops behind them reset asynchronously.
 
 8.4 Modes and scan
 ------------------
@@ -553,7 +582,11 @@ spine are also the only vertical signal paths across the macro rows; at a
 30 um gap and a 105 um spine global routing overflowed. Each bank gate is
 fed by a buffer of its own from its tap's trunk, so that its flops meet the
 other flops' latency. That feed is the smallest buffer that keeps the gate's
-clock pin within 0.15 ns of slew, because it toggles in idle. Where the feed
+clock pin within 0.15 ns of slew, because it toggles in idle, and it is
+taken only from a place with a vertical run clear of the macros to its
+gate, since a feed round a macro row came 0.2 ns late once routed. Taps
+group their sinks by region: west or east of the slice stack, each band
+between its macro rows, and the trunk gap beside each macro row. Where the feed
 brings the clock too early, buffers in series after the gate take the lead
 back, so that they stop with the gate.
 
@@ -630,18 +663,19 @@ every tone in flight for the update.
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit ``0a6b70e``, which gave the front end's feed
-flags a reset (the four-state reset check of route-26 found two scan
-outputs unknown after the sweep). The frozen floorplan is a die of 3,229.04
-x 2,151.68 um (6.948 mm2), with a core of 3,179.04 x 2,101.68 um at 62.02%
-utilization and 1.890 mm2 of cells (``make check-layout`` at the floorplan,
-in the whole run of commit 75c9bf2).
+The RTL is frozen at commit ``4531fe1``, which took ``|| !rst_n`` out of
+twelve clock-gate enables (the sign-off of route-29 found the reset net on
+the gates' enable paths, at +0.066 ns). The frozen floorplan is a die of
+3,229.04 x 2,151.68 um (6.948 mm2), with a core of 3,179.04 x 2,101.68 um
+at 62.02% utilization and 1.891 mm2 of cells (``make check-layout`` at the
+floorplan of route-36, commit 95e2651).
 Every later change to ``rtl/`` gives in its commit message the report,
 review finding or failing test that calls for it.
 
 The first freeze, at commit ``fa14cc1`` with a die of 8.296 mm2, was lifted
 for the outline and for idle power with quiet lines. The second, at
 ``a8fc0a6`` with a die of 6.965 mm2, was lifted for the idle gating, and
-the third, at ``fbbbda4``, for the reset of the feed flags. The
+the third, at ``fbbbda4``, for the reset of the feed flags, and the
+fourth, at ``0a6b70e``, for the reset net on the clock-gate enables. The
 changes, and the report behind each, are in the commit log from 628087a to
-fbbbda4, and the area of each attempt is recorded in runs/area_attempts.rst.
+4531fe1, and the area of each attempt is recorded in runs/area_attempts.rst.

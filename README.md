@@ -11,65 +11,68 @@ its flat timing is the level's own.
 
 ![Routed layout](doc/figures/ektara_ec_routed.png)
 
-The picture shows the routed design of route-29 (commit 75c9bf2, 6.948
-mm2): the tail memory at the south-west corner, the FFT column with FFT-A
-(north) and FFT-B (south), the three kernel slices of four coefficient
-macros each with their channels and the 60 um trunk gap between the two
-macro columns, and the 140 um spine on the east edge. The placed design is
-in [doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
+The picture shows the routed design of route-36 (release 1.1, 6.948 mm2):
+the tail memory at the south-west corner, the FFT column with FFT-A (north)
+and FFT-B (south), the three kernel slices of four coefficient macros each
+with their channels and the 60 um trunk gap between the two macro columns,
+and the 140 um spine on the east edge. The placed design is in
+[doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
 
 ## Status
 
-The design is **not signed off**. One `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone at commit 75c9bf2 (route-29), with build/ linked to an
-empty folder, gave **SIGNOFF PASS** in both modes at the slow, typical and
-fast corners, with 30 checks passing (runs/closure_3.rst, runs/signoff.csv).
-Nine of the project's ten own checks passed in the same run. The clock
-trunk report fails on 1 of 1,140 nets, whose two pins carry 2.2 um of wire
-below the trunk layers against 2.0 um. It stands in `signoff/pending` after
-three attempts. Release 1.0 was cut earlier from route-26 (section Release).
+**Release 1.1 is signed off.** It is commit 96ad2d0 (route-36), built once
+in a clean clone with build/ linked to an empty folder and an empty HOME:
+`make signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** in both modes at
+the slow, typical and fast corners (30 checks), all ten of the project's own
+checks passed, and `signoff run signoff/ektara_ec.toml --release` on the
+same build gave **SIGNOFF PASS** (runs/release.rst, runs/signoff.csv).
+Release 1.0 (f3e5683) stays recorded as it was, not signed off.
 
-**RTL freeze.** The RTL is frozen at commit `0a6b70e` (specification section
-13); the frozen floorplan is a die of 3,229.04 x 2,151.68 um (6.948 mm2) at
-62.02% utilization. The cell area came down from 2.718 to 1.890 mm2 at the
-floorplan (runs/area_attempts.rst and `make check-layout` in the same run).
+**RTL freeze.** The RTL is frozen at commit `4531fe1` (specification section
+13), which took the reset off twelve clock-gate enables. The frozen
+floorplan is a die of 3,229.04 x 2,151.68 um (6.948 mm2) at 62.02%
+utilization.
 
-Figures below come from that run of route-29 at commit 75c9bf2, unless
-another run is named.
+Figures below come from that release run of route-36 at commit 96ad2d0,
+unless another run is named.
 
-| Target (specification) | Limit | Measured | Run | Commit |
-| --- | --- | --- | --- | --- |
-| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.066 ns, TNS 0 | sign-off slack (39 of 39) | 75c9bf2 |
-| Hold, both modes, all corners | >= 0 | +0.081 ns func, +0.095 ns shift (fast corner) | sign-off slack | 75c9bf2 |
-| Port registers at the mean clock arrival | within 0.5 ns | 0.212 ns | sign-off clocks | 75c9bf2 |
-| Throughput, 8 lines | 32,000 cycles a symbol | 29,704 (LANES = 2), 23,680 (LANES = 4) | sign-off bench, `make bench-lanes4` in CI | 75c9bf2 |
-| Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) | 75c9bf2 |
-| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 62.02%, 6.948 mm2 | `make check-layout`, sign-off goals | 75c9bf2 |
-| Cell area at the floorplan | 1.92 mm2 | 1.890 mm2 (14,198 registers) | `make check-layout` | 75c9bf2 |
-| Static IR drop | 2% a rail | 0.06% (0.676 mV) inside the block | sign-off ir | 75c9bf2 |
-| Scan | 16 equal chains, every flop | 16 chains flushed through | `make scan-shift-final` | 75c9bf2 |
-| Reset | no control output unknown | known from reset cycle 4 on | `make reset-x-final` | 75c9bf2 |
-| Clock skew over every flop | 0.6 ns | 0.447 ns | `make clock-report` | 75c9bf2 |
-| Insertion delay | 3.0 ns | 2.602 ns | `make clock-report` | 75c9bf2 |
-| Macro clock lead | at least 0.3 ns | 0.419 to 0.957 ns, input slack met | `make clock-report` | 75c9bf2 |
-| Clock trunks | Metal4/Metal5, 2x width and spacing | **1,139 of 1,140 nets (open)** | `make trunk-report` | 75c9bf2 |
-| Idle power, zero symbols | 15% of full load | 14.2% (9.180 of 64.727 mW); root gates closed (`make idle-gates`) | `make idle-power-final` | 75c9bf2 |
-| Idle power, no traffic | 15% of full load | 6.2% (3.988 mW) | `make idle-power-final` | 75c9bf2 |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | sign-off mutants | 75c9bf2 |
-| Timing models | wrapper within the stated margin | 0.170 ns slow, 0.084 ns fast, margin 0.200 ns | `make views-wrapper` | 75c9bf2 |
-| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF PASS**, 30 checks | runs/closure_3.rst | 75c9bf2 |
-| Release 1.0 | `signoff run --release` | **SIGNOFF PASS**, 31 checks; own checks 7 of 10 pass | runs/release.rst | f3e5683 |
+| Target (specification) | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.014 ns, TNS 0 | sign-off slack (39 of 39) |
+| Hold, both modes, all corners | >= 0 | +0.081 ns func, +0.096 ns shift (fast corner) | sign-off slack |
+| Port registers at the mean clock arrival | within 0.5 ns | 0.252 ns | sign-off clocks |
+| Throughput, 8 lines | 32,000 cycles a symbol | 29,704 (LANES = 2), 23,680 (LANES = 4) | sign-off bench, `make bench-lanes4` in CI |
+| Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) |
+| Outline | 3:2, 62%, at most 7 mm2 | 3:2, 62.02%, 6.948 mm2 | `make check-layout`, sign-off goals |
+| Cell area at the floorplan | 1.92 mm2 | 1.891 mm2 (118,142 cells synthesized) | `make check-layout`, sign-off size |
+| Static IR drop | 2% a rail | 0.07% (0.877 mV) inside the block | sign-off ir |
+| Scan | 16 equal chains, every flop | 16 chains flushed, 1,144 shift cycles | `make scan-shift-final` |
+| Reset | no control output unknown | known from reset cycle 4 on | `make reset-x-final` |
+| Reset arrival | half a period after the synchronizer's clock | 3.181 ns (limit 3.906), recovery +3.885 ns | `make clock-report` |
+| Clock skew over every flop | 0.6 ns | 0.497 ns | `make clock-report` |
+| Insertion delay | 3.0 ns | 2.669 ns | `make clock-report` |
+| Macro clock lead | at least 0.3 ns | 0.428 to 1.157 ns, input slack met | `make clock-report` |
+| Clock trunks | Metal4/Metal5, 2x width and spacing | all 1,315 nets | `make trunk-report` |
+| Idle power, zero symbols | 15% of full load | 14.4% typical, 14.2% slow; root gates closed (`make idle-gates`) | `make idle-power-final` |
+| Idle power, no traffic | 15% of full load | 6.1% typical, 6.1% slow | `make idle-power-final` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20; each survivor settled outside the bench but one (runs/bench.rst) | sign-off mutants |
+| Timing models | wrapper within the stated margin | 0.163 ns slow, 0.078 ns fast, margin 0.200 ns | `make views-wrapper` |
+| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF PASS**, 30 checks | runs/closure_4.rst |
+| Release 1.1 | `signoff run --release` | **SIGNOFF PASS** | runs/release.rst |
+
+The setup margin of +0.014 ns is thin. The worst path runs from the
+`out_tone_ready` port, at its 3.5 ns budget, into a window status gate's
+enable. The survivor at `ektara_clock_gate.sv:11` has no test that tells
+it apart, and its proof stayed undecided (runs/bench.rst).
 
 ## Release
 
-Release 1.0 is commit f3e5683, built in a clean clone with build/ linked to
-an empty folder: `make route gds views`, then the whole sign-off with
-`--record`, the own checks, and `signoff run signoff/ektara_ec.toml
---release` on the same build. Both sign-off verdicts are SIGNOFF PASS (30
-and 31 checks). Idle power with zero symbols, the trunk report and the
-four-state reset check stay open, so the release is **not signed off**
-(runs/release.rst). The views are built by `make views` into `build/views`;
-the LEF and both timing models are committed in `views/`, and the
+Release 1.1 is commit 96ad2d0. Its LEF and both timing models were built by
+`make views` from route-36 and committed; a clean clone of that commit then
+ran the whole sign-off with `--record`, the own checks and `signoff run
+signoff/ektara_ec.toml --release` on one build, and sign-off's `rebuilt`
+check held the committed views to that build. The views are built by `make
+views` into `build/views`, the LEF and both models are in `views/`, and the
 integration notes are in doc/integration.rst.
 
 ## Building and testing
@@ -87,7 +90,11 @@ sign-off's extraction, fill and the final timing, fails on a router DRC
 violation, an unrouted net or a negative slack that `signoff/pending` does
 not list (`make route-gate`), proves the final netlist equal to the RTL in two
 steps through the synthesized netlist (`make equivalence`), and shows that
-proof finding a changed cell (`make equivalence-bad`).
+proof finding a changed cell (`make equivalence-bad`), and proves the bench's
+twiddle mutant equal to the frozen unit (`make mutant-proof`) and that proof
+failing on a change above the rounding point (`make mutant-proof-bad`). It
+also holds the idle-power judge to hand-written reports
+(`make idle-power-judge-bad`).
 
 | Target | What it does |
 | --- | --- |
@@ -108,10 +115,12 @@ proof finding a changed cell (`make equivalence-bad`).
 | `make views` | release views into `build/views`: GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF at both corners, SDC of each mode, trunk report |
 | `make views-commit` | copies the LEF and both Liberty models into `views/`, which sign-off holds to the rebuilt ones |
 | `make views-wrapper`, `make views-wrapper-bad` | a top of only the block, timed on the LEF and each corner's model, against the flat block's port slacks; the bad case reads the fast model as the slow one |
-| `make unit-tests` | unit tests of the FFT, front end, kernel engine and top |
+| `make unit-tests` | unit tests of the FFT, front end, kernel engine and top, the property proof of `tests/units/formal` (needs `sby`) and the mutant proof |
+| `make views-setup-table` | the slow model written again without uncertainties and without derates, and the figures of the three side by side |
 
-The layout stages after placement are `cts`, `route` (global and detailed
-routing, antennas, routed repair), `eco_1` to `eco_3` (each extracts its
+Placement ends with `reset_tree` (the synchronized reset's buffer tree,
+held from repair) and `detail_place`. The layout stages after placement are `cts`, `route` (global and detailed
+routing, antennas, routed repair), `eco_1` to `eco_4` (each extracts its
 input as sign-off does, repairs slew, setup and hold in both modes and
 reroutes what it touched), `reroute` (listed cells moved or mirrored and
 listed nets routed again, for markers of sign-off's router check), `final`
@@ -123,7 +132,8 @@ go to `build/`, which may be a link to a scratch folder.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only SIGNOFF PASS is signed off. It also needs Verilator, OpenROAD (reports
-and pictures), Python 3 with NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
+and pictures), Python 3 with NumPy, the IHP SG13G2 kit under `$PDK_ROOT`, and
+SymbiYosys (`sby`) for the property proof outside CI.
 The synthesis, layout, simulation and equivalence tools, their versions and
 the step each runs are listed in [tools/README.rst](tools/README.rst).
 
