@@ -188,3 +188,10 @@ worst recovery slack is +3.885 ns (clock report). The worst setup path is
 no longer on the reset. It runs from the ``out_tone_ready`` port, at its
 3.5 ns budget, into a window status gate's enable, and leaves +0.014 ns.
 Release 1.1 is signed off with that margin.
+
+``.ci/run`` in a clean clone at d3b0b67 with an empty HOME passed in 1,692 s
+(about 28 minutes): the bench with coverage and mutants, both ``LANES``
+workloads, the idle-power judge's bad inputs, the flow through detailed
+routing with its four repair rounds (``ROUTEGATE PASS``, setup +0.018 ns),
+both equivalence jobs, ``make equivalence-bad``, and the mutant proof with
+its bad input.
