@@ -810,6 +810,7 @@ foreach gate $bank_gates {
   set feed_master none
   if {$late > $balance_aim + $balance_tolerance} {
     set candidates [lrange [gate_climb_nets $gate] 1 end]
+    lassign [pin_xy $clock_pin] gate_x gate_y
     set feed [insert_buffer -buffer_cell [lindex $gate_feed_buffers 0] -load_pins [get_pins [$gate getName]/CLK] \
                 -buffer_name bank_clock -net_name bank_clock_net]
     set feed [$block findInst [get_full_name $feed]]
@@ -829,7 +830,6 @@ foreach gate $bank_gates {
       # of wire for 540 um and its flops came 0.2 ns late. Only the vertical
       # run counts, since horizontal runs cross the macros on Metal5.
       lassign [pin_xy [$feed findITerm X]] feed_x feed_y
-      lassign [pin_xy $clock_pin] gate_x gate_y
       if {![vertical_clear $feed_x $feed_y $gate_y] && ![vertical_clear $gate_x $feed_y $gate_y]} {
         continue
       }

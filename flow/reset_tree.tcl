@@ -145,7 +145,14 @@ puts "reset_tree: $repeaters repeaters on hops over $reset_buffer_distance um"
 set upper_nets 0
 foreach net $tree_nets {
   set loads [input_loads $net]
-  if {[llength $loads] && [llength [lmap iterm $loads {expr {[$iterm getInst] in $tree_buffers ? [continue] : 1}}]] == 0} {
+  set upper [llength $loads]
+  foreach iterm $loads {
+    if {[$iterm getInst] ni $tree_buffers} {
+      set upper 0
+      break
+    }
+  }
+  if {$upper} {
     keep_net_on_layers [$net getName] $reset_layers
     incr upper_nets
   }
