@@ -41,7 +41,7 @@ unless another run is named.
 | Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.014 ns, TNS 0 | sign-off slack (39 of 39) |
 | Hold, both modes, all corners | >= 0 | +0.081 ns func, +0.096 ns shift (fast corner) | sign-off slack |
 | Port registers at the mean clock arrival | within 0.5 ns | 0.252 ns | sign-off clocks |
-| Throughput, 8 lines | 32,000 cycles a symbol | 29,704 (LANES = 2), 23,680 (LANES = 4) | sign-off bench, `make bench-lanes4` in CI |
+| Throughput, 8 lines | 32,000 cycles a symbol | 29,704 (LANES = 2), 23,680 (LANES = 4) | sign-off bench; `make bench-lanes4` in CI at d3b0b67 |
 | Latency, received to cancelled tone | 8 cycles | 7 | sign-off bench (`test=workload`) |
 | Outline | 3:2, 62%, at most 7 mm2 | 3:2, 62.02%, 6.948 mm2 | `make check-layout`, sign-off goals |
 | Cell area at the floorplan | 1.92 mm2 | 1.891 mm2 (118,142 cells synthesized) | `make check-layout`, sign-off size |
