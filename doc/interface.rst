@@ -102,9 +102,11 @@ follows.
    0x000   STEP             3:0   8        LMS step shift
    0x001   CLIP             14:0  0x7FFF   clip level
    0x002   FREEZE           7:0   0x00     bit l freezes the kernels of line l
-   0x003   BUILD            11:0  (build)  read-only: [3:0] ``LANES``, [11:4] window entries (16)
-   0x010   ERR_MATCHED      15:0  0        errors matched and written
-   0x011   ERR_FROZEN       15:0  0        errors matched for a frozen line, not written
+   0x003   BUILD            15:0  (build)  read-only: [3:0] ``LANES``, [11:4] window entries (16),
+                                           [15:12] design revision (rev. 1)
+   0x004   KERNEL_FREEZE    2:0   0        bit k freezes kernel k on every line (rev. 1)
+   0x010   ERR_MATCHED      15:0  0        errors matched to an entry with a kernel not frozen
+   0x011   ERR_FROZEN       15:0  0        errors matched to an entry with every kernel frozen
    0x012   ERR_UNMATCHED    15:0  0        errors that matched no entry, dropped
    0x013   ENTRY_SKIPPED    15:0  0        entries retired without update by a later error
    0x014   ENTRY_EXPIRED    15:0  0        entries retired with no error within 16 cycles
@@ -117,17 +119,30 @@ follows.
    0x01B   LINES_DONE       15:0  0        tone passes ended, in any way
    ======= ================ ===== ======== ===================================================
 
+Rows marked (rev. 1) are new in revision 1, the kernel-freeze change made to
+release 1.1 as an ECO. Revision 1 reads 1 in BUILD[15:12]. Release 1.1 reads
+0 there and treats 0x004 as an unused address. In KERNEL_FREEZE, kernel 0 is
+the linear kernel, 1 the third-order kernel and 2 the fifth-order kernel.
+
 Unused bits read as zero. A write to any other address is ignored, and a read
 of it returns zero. The status counters (0x010 to 0x01B) saturate at 0xFFFF.
 Writing a counter clears it, whatever the data. When a clear and an
 increment meet in one cycle, the clear wins and the event is not counted.
 
-STEP, CLIP and FREEZE read back the value last written. The block samples
-all three when a line's front end starts (its first beat after the previous
-line's end). The clip level applies to that line's samples, and the step
-shift and the line's freeze bit stay with the line through its tone pass and
-its outstanding errors. A write in mid-line, or a freeze toggled in mid-pass,
-therefore takes effect from the next line start, and never splits a line.
+STEP, CLIP, FREEZE and KERNEL_FREEZE read back the value last written. The
+block samples all four when a line's front end starts (its first beat after
+the previous line's end). The clip level applies to that line's samples, and
+the step shift, the line's freeze bit and the kernel mask stay with the line
+through its tone pass and its outstanding errors. A write in mid-line, or a
+freeze toggled in mid-pass, therefore takes effect from the next line start,
+and never splits a line. A KERNEL_FREEZE write made while one line's pass
+runs and the next line's front end has already started reaches neither of
+them.
+
+Kernel ``k`` of line ``l`` is frozen when FREEZE bit ``l`` or KERNEL_FREEZE
+bit ``k`` was set at the line's start (rev. 1). A frozen kernel keeps its
+coefficients. Cancellation and read-back use the stored coefficients as
+before, frozen or not.
 
 3. Streams
 ==========
@@ -266,9 +281,13 @@ frees the working memory. Entries awaiting errors stay in the window.
 An error is compared, by line and index, with the entries whose cancelled
 tone has been transferred and which have not expired:
 
-* It matches an entry: that entry is updated (ERR_MATCHED), or not written if
-  its line was frozen at its line start (ERR_FROZEN), and every older entry
-  awaiting its error is retired without an update (ENTRY_SKIPPED each).
+* It matches an entry: every kernel of that entry that is not frozen is
+  updated, and the frozen ones are left as they are. The error counts in
+  ERR_FROZEN when all three kernels of the entry are frozen, and in
+  ERR_MATCHED otherwise, whatever the entry's bases (a zero line's errors
+  with no kernel frozen count in ERR_MATCHED, as in release 1.1). Every older
+  entry awaiting its error is retired without an update (ENTRY_SKIPPED
+  each).
 * It matches none: it is dropped (ERR_UNMATCHED). Late, duplicated and
   unexpected errors end here.
 
@@ -294,6 +313,7 @@ The outcomes below hold where requests meet.
    read-back in mid-pass                    served in an inserted empty tone slot, the pass resumes after it
    configuration write in mid-line          takes effect at the next line start
    freeze toggled in mid-pass               takes effect at that line's next line start
+   KERNEL_FREEZE written in mid-line        takes effect at the next line start (rev. 1)
    counter clear against increment          the clear wins
    back-pressure on any stream              the stream waits; no beat is lost or repeated
    ======================================== ===========================================================

@@ -281,7 +281,7 @@ received tone ``Y``:
 
 The decision error ``e`` of a tone is its cancelled tone minus its decision,
 in the cancelled tone's scale. When ``e`` is matched to its tone, each kernel
-``k`` of a line that is not frozen is written as:
+``k`` that is not frozen is written as:
 
 * ``D = cm(e, conj(Bk))`` (exact)
 * ``Hk = sat16(Hk + rnd(D, 15 + step))`` on each component
@@ -289,11 +289,24 @@ in the cancelled tone's scale. When ``e`` is matched to its tone, each kernel
 ``step`` is the step shift (0 to 15) and ``Hk`` is the value read when the
 tone was fetched. Larger ``step`` values adapt more slowly.
 
+Kernel ``k`` of line ``l`` is frozen when the line's FREEZE bit or, from
+revision 1, KERNEL_FREEZE bit ``k`` (0 for ``H1``, 1 for ``H3``, 2 for
+``H5``) was set at the line's start. A frozen kernel is not written. A
+matched error counts in ERR_FROZEN when all three kernels of its tone are
+frozen and in ERR_MATCHED otherwise, whatever the bases. Release 1.1 has no
+KERNEL_FREEZE, and there the rule reduces to the line's FREEZE bit.
+
 5.4 Error window
 ----------------
 
 The window holds up to 16 tones in flight, each with its line, index, bases,
-coefficients, step and freeze flag. An entry is taken when its transmit tone
+coefficients, step, freeze flag and one zero bit per kernel. A kernel's zero
+bit is set when its basis is zero or its slice was closed for the tone, and
+it suppresses only that kernel's update, never the product of the
+cancellation. In revision 1 an entry's zero bits start from the line's
+kernel mask when the entry is taken, the zero bits of the bases are added to
+them, and the freeze flag is set when the line is frozen or all three bits
+of the mask are set. The window therefore needs no new register. An entry is taken when its transmit tone
 is accepted, and retired when its error is matched, when a later error is
 matched, when it expires, or when its pass ends before its received tone
 arrived. The rules for matching are given in the interface specification.
@@ -355,13 +368,17 @@ stagger and pipeline to its 512 cycles.
 7. Configuration
 ================
 
-Typed beats on the transmit-tone stream write the step shift, the clip level
-and the freeze mask, and request coefficient and register read-back. Clip
-level, step shift and the line's freeze bit are sampled together when a
-line's front end starts. The clip level applies to that line's samples, and
-step and freeze travel with the line through its tone pass and its
-outstanding errors. A write therefore takes effect from the next line start
-and never in the middle of a line.
+Typed beats on the transmit-tone stream write the step shift, the clip level,
+the freeze mask and, from revision 1, the kernel mask (KERNEL_FREEZE), and
+request coefficient and register read-back. Clip level, step shift, the
+line's freeze bit and the kernel mask are sampled together when a line's
+front end starts. The clip level applies to that line's samples, and step,
+freeze and the kernel mask travel with the line through its tone pass and
+its outstanding errors. The sequencer's two line snapshots and the tone
+sequencer's pass register carry them, because the sequencer replaces its
+older snapshot when a pass starts while the pass still has tones to fetch.
+A write therefore takes effect from the next line start and never in the
+middle of a line.
 
 8. Clocks, reset, modes and test
 ================================
@@ -679,3 +696,74 @@ the third, at ``fbbbda4``, for the reset of the feed flags, and the
 fourth, at ``0a6b70e``, for the reset net on the clock-gate enables. The
 changes, and the report behind each, are in the commit log from 628087a to
 4531fe1, and the area of each attempt is recorded in runs/area_attempts.rst.
+
+14. Revision 1
+==============
+
+Revision 1 adds the kernel mask of section 5.3 (KERNEL_FREEZE at 0x004) and
+the design revision in BUILD[15:12]. It is made as an ECO on the routed
+database of release 1.1, which stays as it is and is rebuilt by ``make``.
+The RTL, model, case and bench changes are patches in ``eco/rev1/``, which
+``make`` applies to a copy of the tree under ``build/rev1/``. Everything
+else (cancellation, read-back, reset, port timing, the latency of 7 cycles
+and 29,704 cycles a symbol at ``LANES`` = 2) is release 1.1's, and with
+KERNEL_FREEZE at 0 every output and counter equals release 1.1's,
+BUILD[15:12] aside.
+
+14.1 Logic change
+-----------------
+
+The change follows the path of the FREEZE bit. The new registers are listed
+below.
+
+.. table:: Registers added in revision 1
+
+   ============================= ======= ============ ==========================================
+   Register                      Flops   Clock        Loaded
+   ============================= ======= ============ ==========================================
+   KERNEL_FREEZE                 3       settings     register write to 0x004
+   older and newer snapshots     6       ``clk``      with the line's FREEZE bit at line start
+   pass register                 3       ``clk``      with the pass's FREEZE bit at pass start
+   ============================= ======= ============ ==========================================
+
+Every new flop has a reset and is a scan flop. The settings gate opens for
+a write to 0x004 too. At allocation the window loads the kernel mask into
+the entry's zero bits and ORs the line's FREEZE bit with the AND of the
+mask into the entry's freeze flag. When the basis split writes the zero
+bits of the bases, they are ORed into the stored bits instead of replacing
+them. Read-back returns the mask at 0x004 and 1 in BUILD[15:12].
+
+14.2 ECO plan
+-------------
+
+The ECO script edits the routed netlist of release 1.1 by name. Each
+changed register's next-state logic is taken from a synthesis of the
+patched RTL, down to the nets that already exist in the release netlist
+with the same function, so only the difference is added, and logic left
+without loads is removed. New cells stand in free sites near their loads.
+Every unchanged cell is locked while new and resized cells are legalized,
+so no start cell moves. New flops take the clock net of the flops beside
+them that share their clock gate. Each new flop is stitched into a chain of
+887 flops after the chain flop nearest to it, so every chain stays within
+one flop of the others and none ends on a new flop. Only the touched nets
+are routed again. Repair of slew, setup and hold then runs on sign-off's
+extraction, followed by fill, the final timing in a session of its own and
+the GDS.
+
+The estimates below were made from the logic change, before the ECO script
+was written, and the sign-off configuration of revision 1 bounds the
+figures at twice each estimate (the cells moved at the count of resized
+cells).
+
+.. table:: ECO estimates
+
+   ================ ========= ==============================================================
+   Figure           Estimate  Derivation
+   ================ ========= ==============================================================
+   cells added      160       12 flops, 48 zero-bit inputs at 2 cells, 16 freeze-flag inputs
+                              at 1, 24 cells of decode, snapshots, read-back and mask
+   cells removed    60        the zero-bit load logic that the new inputs replace
+   cells resized    30        setup and hold repair around the new loads of the mask nets
+   nets rerouted    450       3 nets a new cell, the scan links and the repair's nets
+   ================ ========= ==============================================================
+
