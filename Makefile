@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/cases/sdc/check.mk
 include scripts/checks.mk
+include eco/rev1/rev1.mk
 
 .PHONY: ci model-test cases cases-check unit-tests bench bench-lanes2 bench-lanes4 mutants early signoff-lock \
         route-gate route-gate-bad signoff signoff-run own-checks
