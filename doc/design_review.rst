@@ -25,31 +25,41 @@ The findings of the first review are listed below.
    ===== ================================================== ======== ================================================ ===============================================
    Item  Failing case                                       Severity Fix                                              Cover
    ===== ================================================== ======== ================================================ ===============================================
-   R1    a read request for the line pair in process sits   serious  every read-back is served when taken, in an      bench run ``test=readback`` (passes, commit 001527a)
-         before a tone and deadlocks the pass                        inserted empty tone slot
-   R2    the macro read path had 0.05 to 0.2 ns of margin,  serious  capture flop at every macro pin (in the          ``make clock-report`` on route-29 (commit
-         not 0.43 ns                                                 wrapper), 0.3 to 0.5 ns clock lead, 0.15 ns      75c9bf2): every macro leads by 0.419 to 0.957
-                                                                     clock transition at macro pins                   ns, its input paths' worst setup 2.142 ns and
-                                                                                                                      hold 0.081 ns; setup into and out of the macros
-                                                                                                                      met at sign-off (runs/closure_3.rst)
-   R3    the front-end region was 90% full                  serious  lanes extend into the west half of the FFT       density by region at placement: 52% in the front end, 50 to 53% in the FFT column (runs/first_placement.rst)
-                                                                     column
-   R4    no ``LANES`` below 4 fitted the symbol             serious  head buffer in the tail macro lets the front     bench workload at the 2-lane default: 29,840 cycles (runs/bench.rst)
-                                                                     end overlap the previous pass; 3 is rejected
-   R5    one missing error stopped all eight lines          serious  match by line and index, a later error retires   bench runs ``test=errors`` and ``test=roundtrip`` (pass, commit 001527a)
-                                                                     older entries, unmatched errors are dropped,
-                                                                     every case counted
-   R6    a truncated line or a reset in mid-traffic never   serious  another line's tone beat ends the pass, a beat   bench runs ``test=truncated`` and ``test=reset`` (pass, commit 001527a)
-         resynchronized                                              for a line not in process passes through, and
-                                                                     sample beats after reset are dropped up to the
+   R1    a read request for the line pair in process sits   serious  every read-back is served when taken, in an      bench run ``test=readback`` (passes in the
+         before a tone and deadlocks the pass                        inserted empty tone slot                         whole sign-off of release 1.1, route-36, commit
+                                                                                                                      96ad2d0)
+   R2    the macro read path had 0.05 to 0.2 ns of margin,  serious  capture flop at every macro pin (in the          ``make clock-report`` in the release 1.1 run
+         not 0.43 ns                                                 wrapper), 0.3 to 0.5 ns clock lead, 0.15 ns      (route-36, commit 96ad2d0): every macro leads
+                                                                     clock transition at macro pins                   by 0.428 to 1.157 ns, input slack met; the
+                                                                                                                      input paths' worst setup and hold are not
+                                                                                                                      recorded for that run (route-29 was the last to
+                                                                                                                      record them, 2.142 ns and 0.081 ns); the same
+                                                                                                                      run's sign-off met setup (worst +0.014 ns, func
+                                                                                                                      slow, not on a macro path) and hold (worst
+                                                                                                                      +0.081 ns, func fast, on a path into a
+                                                                                                                      coefficient macro's data pin)
+   R3    the front-end region was 90% full                  serious  lanes extend into the west half of the FFT       density by region at placement: 52% in the
+                                                                     column                                           front end, 50 to 53% in the FFT column
+                                                                                                                      (runs/first_placement.rst)
+   R4    no ``LANES`` below 4 fitted the symbol             serious  head buffer in the tail macro lets the front     bench workload at the 2-lane default: 29,704
+                                                                     end overlap the previous pass; 3 is rejected     cycles (whole sign-off of release 1.1,
+                                                                                                                      route-36)
+   R5    one missing error stopped all eight lines          serious  match by line and index, a later error retires   bench runs ``test=errors`` and
+                                                                     older entries, unmatched errors are dropped,     ``test=roundtrip`` (pass in the whole sign-off
+                                                                     every case counted                               of release 1.1, route-36)
+   R6    a truncated line or a reset in mid-traffic never   serious  another line's tone beat ends the pass, a beat   bench runs ``test=truncated`` and
+         resynchronized                                              for a line not in process passes through, and    ``test=reset`` (pass in the whole sign-off of
+                                                                     sample beats after reset are dropped up to the   release 1.1, route-36)
                                                                      next ``last``
-   R7    the slice stack fitted only a narrow range of      serious  channels of (H - 1,178)/3 um, every position     floorplan script at 2 lanes: channels 373.56 um, no miss (runs/first_placement.rst); 4 lanes not run
-         cell area                                                   derived from W and H
+   R7    the slice stack fitted only a narrow range of      serious  channels of (H - 1,178)/3 um, every position     floorplan script at 2 lanes in the release 1.1
+         cell area                                                   derived from W and H                             run, checked by ``make check-layout`` (0
+                                                                                                                      misses, each slice channel one of its items);
+                                                                                                                      the channel width is not recorded for that run;
+                                                                                                                      4 lanes not run
    R8    nothing held the long-life set-up in the SDC       serious  ``scripts/check_sdc.py`` in CI, seen to fail on  ``make check-sdc check-sdc-bad`` in CI
                                                                      an SDC without it
-   R9    macro input hold up to 1.0 ns at the slow corner   minor    hold repair budget of about 2,000 delay cells,   sign-off slack check on route-29: hold +0.081
-                                                                     eased by the clock lead                          ns func fast, +0.095 ns shift fast
-                                                                                                                      (runs/closure_3.rst)
+   R9    macro input hold up to 1.0 ns at the slow corner   minor    hold repair budget of about 2,000 delay cells,   sign-off slack check of release 1.1 (route-36):
+                                                                     eased by the clock lead                          hold +0.081 ns func fast, +0.096 ns shift fast
    R10   sizes and margins inconsistent                     minor    3:2 outline from 120,000 cells, 686 um columns   floorplan script
    R11   basis split placed in two places                   minor    east half of the FFT column                      floorplan
    R12   clock pin about 1,040 um from the root             minor    clock entry notch above the root                 floorplan script
@@ -57,9 +67,9 @@ The findings of the first review are listed below.
    R14   a round trip over 16 cycles stretches the pass     minor    the interface bounds it at 16 cycles             ``test=roundtrip``
    R15   locked ``cells`` of 230,000 read as the plan       none     kept as a ceiling; the plan's 115,000 stands in  cell count by unit in the runs records
                                                                      the specification
-   R16   skew and insertion as locked goals miss macro      none     own skew, insertion and lead script              ``make clock-report`` on route-29: skew 0.447
-         pins                                                                                                         ns, insertion 2.602 ns, both met
-                                                                                                                      (runs/closure_3.rst)
+   R16   skew and insertion as locked goals miss macro      none     own skew, insertion and lead script              ``make clock-report`` in the release 1.1 run
+         pins                                                                                                         (route-36): skew 0.497 ns, insertion 2.669 ns,
+                                                                                                                      both met
    ===== ================================================== ======== ================================================ ===============================================
 
 2. Second review
@@ -77,18 +87,18 @@ The cases of the second reading, and what became of each, are listed below.
    R18   a lost last received tone deadlocks the pass       serious  the pass ends when the next line's samples wait  ``test=truncated`` (missing last tone; passes)
          against the next line's samples                             for the working memory and the pass line has
                                                                      sent no tone for 64 cycles
-   R19   8 entries cannot sustain one tone every 2 cycles   serious  16 entries, sized for the whole round trip       ``test=roundtrip`` (errors at exactly 16 cycles; passes)
-         over a 24-cycle round trip
-   R20   quiet lines that keep sending zero symbols open    serious  fixed: gates at the lanes, FFT and slices        idle power with zero symbols 14.2% on route-29
-         the root gates as at full load                              follow the data (R23, R24), 65 bank gates hold   (make idle-power-final, runs/closure_3.rst)
-                                                                     the idle banks, and each bank gate's feed is
+   R19   8 entries cannot sustain one tone every 2 cycles   serious  16 entries, sized for the whole round trip       ``test=roundtrip`` (errors at exactly 16
+         over a 24-cycle round trip                                                                                   cycles; passes)
+   R20   quiet lines that keep sending zero symbols open    serious  fixed: gates at the lanes, FFT and slices        idle power with zero symbols 14.4% (typical)
+         the root gates as at full load                              follow the data (R23, R24), 65 bank gates hold   and 14.2% (slow) in the release 1.1 run
+                                                                     the idle banks, and each bank gate's feed is     (make idle-power-final, route-36)
                                                                      the smallest buffer for its wire, with its
                                                                      series buffers after the gate
    R21   a configuration write during a tone pass had two   minor    clip, step and freeze are sampled together at    ``test=config`` (passes)
          readings of "next line start"                               a line's front-end start and travel with the
                                                                      line
-   R22   the sign of the decision error was not defined     serious  the error is the cancelled tone minus its        model's convergence test; every bench run returns
-                                                                     decision                                         errors with this sign
+   R22   the sign of the decision error was not defined     serious  the error is the cancelled tone minus its        model's convergence test; every bench run
+                                                                     decision                                         returns errors with this sign
    ===== ================================================== ======== ================================================ ===============================================
 
 3. Revision after the first full pass
@@ -104,21 +114,24 @@ below.
    ===== ================================================== ======== ================================================ ===============================================
    R23   a zero line whose FFT is skipped leaves another    serious  lanes gated beat by beat and cleared at a line   bench runs ``test=zeros`` and
          line's bins at working-memory addresses 0 to 255,           start; a zero flag at the line's last beat       ``test=idle_reset`` (pass in the whole sign-off
-         which the basis split then reads                            skips the FFT; the basis split gives zero bases  of route-29)
+         which the basis split then reads                            skips the FFT; the basis split gives zero bases  of release 1.1, route-36)
                                                                      for a flagged line without reading the memory
    R24   a per-tone slice gate drops the update of an       serious  slice enable is the OR of fetch, update,         ``test=zeros`` with isolated nonzero tones and
          older tone and leaves a stale product in the next           read-back and sweep needs; a closed slice's      their updates read back (passes in the whole
-         slot                                                        product is masked; a zero bit per kernel         sign-off of route-29)
-   R25   zero symbols put traffic on ungated paths, so the  serious  idle budgeted by unit from the routed power      idle power in both windows on route-29: zero
-         idle budget was never closed                                report; enable-based gates beside the banks      symbols 14.2%, no traffic 6.2%
-                                                                     that hold still; root gates stay at the root     (runs/closure_3.rst)
-   R26   the first three area measures could not reach      serious  registers counted and reduced too; exact         area record of each attempt
-         1.92 mm2                                                    three-multiplication products in the FFT and     (runs/area_attempts.rst)
-                                                                     the slices; unit targets from counts
+         slot                                                        product is masked; a zero bit per kernel         sign-off of release 1.1, route-36)
+   R25   zero symbols put traffic on ungated paths, so the  serious  idle budgeted by unit from the routed power      idle power in both windows in the release 1.1
+         idle budget was never closed                                report; enable-based gates beside the banks      run (route-36): zero symbols 14.4% typical and
+                                                                     that hold still; root gates stay at the root     14.2% slow, no traffic 6.1% at both corners
+   R26   the first three area measures could not reach      serious  registers counted and reduced too; exact         cell area at the floorplan 1.891 mm2 in the
+         1.92 mm2                                                    three-multiplication products in the FFT and     release 1.1 run (make check-layout, 118,142
+                                                                     the slices; unit targets from counts             cells synthesized); each attempt in the area
+                                                                                                                      record (runs/area_attempts.rst)
    R27   a clock gate inferred after scan breaks shift      serious  every gate is the wrapper's kit ICG with its     ``make check-layout`` lists gates whose test
-                                                                     test enable on ``scan_mode``                     enable is elsewhere, and fails on such a gate
+                                                                     test enable on ``scan_mode``                     enable is elsewhere (0 misses in the release
+                                                                                                                      1.1 run), and fails on such a gate
                                                                                                                       (``make check-layout-gate-bad``); scan shift on
-                                                                                                                      the final netlist of route-29 (16 chains, pass)
+                                                                                                                      the final netlist of release 1.1 (16 chains,
+                                                                                                                      1,144 shift cycles, pass)
    ===== ================================================== ======== ================================================ ===============================================
 
 4. Review of the area and idle change
@@ -134,31 +147,40 @@ the review.
    ===== ================================================== ======== ================================================ ===============================================
    Item  Failing case                                       Severity Fix                                              Cover
    ===== ================================================== ======== ================================================ ===============================================
-   R28   two lines go to zero in one symbol; the second     serious  the history count takes every sample that        ``test=zeros`` and the front-end unit test
-         line's nonzero tail is primed into a closed lane            enters it, priming included, and starts at       ``zero_lines`` (pass; make unit-tests at
-         whose count still says zero, so z[0..14] and the            "nonzero"; priming is gated on the tail's zero   0a6b70e)
-         whole line's bases are wrong                                flag
+   R28   two lines go to zero in one symbol; the second     serious  the history count takes every sample that        ``test=zeros`` (passes in the whole sign-off of
+         line's nonzero tail is primed into a closed lane            enters it, priming included, and starts at       release 1.1) and the front-end unit test
+         whose count still says zero, so z[0..14] and the            "nonzero"; priming is gated on the tail's zero   ``zero_lines`` (passes; make unit-tests at
+         whole line's bases are wrong                                flag                                             d942dd7, on release 1.1's RTL)
    R29   the valid, prime and phase tags sit inside the     serious  tags move to the ungated front end with a zero   front-end unit tests at 2 and 4 lanes, whose
          gated lanes; a beat with lane 0 zero and lane 2             tag per lane; each lane's tag selects its sum    beats carry zeros in random lanes (20 of 20
-         not loses its write and the line never ends                                                                  pass, make unit-tests at 0a6b70e)
-   R30   mirror pairing feeds sample 4b + 2 to the lane     minor    the two sample halves swap in the second feed    the sign-off bench at the 2-lane default (16 of
-         that now holds phase 3, and the tail words would            cycle and in the second tail word of a beat      16 items, route-29's whole run)
-         leave the tail map
-   R31   the zero bits of X3 and X5 exist 3 cycles after    serious  slices 3 and 5 open for every fetch of a line    kernel unit test (make unit-tests at 0a6b70e)
-         the macro read that they would have to enable               not flagged zero; the zero bits serve the        and ``test=zeros`` (pass)
-                                                                     update and the product mask only
-   R32   the product mask and the pre-adds land on the      minor    mask at the input of each slice's product        sign-off slack on route-29 (setup +0.066 ns)
-         tightest cross-die paths and could add a stage              register; pre-add paths timed first; latency     and the bench's latency figure of 7 cycles
-                                                                     stays at most 8 cycles
+         not loses its write and the line never ends                                                                  pass, make unit-tests at d942dd7, on release
+                                                                                                                      1.1's RTL)
+   R30   mirror pairing feeds sample 4b + 2 to the lane     minor    the two sample halves swap in the second feed    the sign-off bench at the 2-lane default
+         that now holds phase 3, and the tail words would            cycle and in the second tail word of a beat      (passes in the whole sign-off of release 1.1;
+         leave the tail map                                                                                           its item count is not recorded for that run,
+                                                                                                                      and was 16 of 16 in make bench at 4531fe1, the
+                                                                                                                      RTL freeze)
+   R31   the zero bits of X3 and X5 exist 3 cycles after    serious  slices 3 and 5 open for every fetch of a line    kernel unit test (passes, make unit-tests at
+         the macro read that they would have to enable               not flagged zero; the zero bits serve the        d942dd7, on release 1.1's RTL) and
+                                                                     update and the product mask only                 ``test=zeros`` (passes in the whole sign-off of
+                                                                                                                      release 1.1)
+   R32   the product mask and the pre-adds land on the      minor    mask at the input of each slice's product        sign-off slack of release 1.1 (setup +0.014 ns,
+         tightest cross-die paths and could add a stage              register; pre-add paths timed first; latency     route-36) and the bench's latency figure of 7
+                                                                     stays at most 8 cycles                           cycles in the same run
    R33   the unit targets had no measure behind them for    minor    targets reset from trial synthesis of each       area record of each attempt
          the slices and three units, and the window holds            measure, gating logic included                   (runs/area_attempts.rst)
          no basis to keep in one place
-   R34   route-18's no-traffic idle is already near the     serious  budget by unit before the RTL; enable-based      idle power in both windows on route-29: 14.2%
-         limit once full load falls with the lanes                   gates on every bank that holds still in idle     and 6.2% (runs/closure_3.rst)
-   R35   bank gates like the reverted slot gates congest    minor    banks sized to what one kit ICG drives, gates    global route after each change: 8,205 tracks of
-         the spine and add 0.4 to 0.56 ns of gate delay              beside their banks, gate delay in the subtree    overflow on route-26 and 4,373 on route-29,
-                                                                     latency target                                   detailed routing clean (runs/runs.rst)
+   R34   route-18's no-traffic idle is already near the     serious  budget by unit before the RTL; enable-based      idle power in both windows in the release 1.1
+         limit once full load falls with the lanes                   gates on every bank that holds still in idle     run (route-36): 14.4% typical and 14.2% slow
+                                                                                                                      with zero symbols, 6.1% at both corners with no
+                                                                                                                      traffic
+   R35   bank gates like the reverted slot gates congest    minor    banks sized to what one kit ICG drives, gates    global route of route-36 (commit 95e2651):
+         the spine and add 0.4 to 0.56 ns of gate delay              beside their banks, gate delay in the subtree    9,220 tracks of remaining overflow, not
+                                                                     latency target                                   recorded for the release 1.1 run itself;
+                                                                                                                      detailed routing clean in the release 1.1 run
+                                                                                                                      (route gate: no router DRC violation or
+                                                                                                                      unrouted net)
    R36   "the pass starts when it would have" could start   minor    a counter stands in for the skipped FFT, so a    ``test=zeros`` against the model's timing
-         a zero line's 64-cycle pass time-out 1,138 cycles           zero line's pass starts in the same cycle as a   (passes in the whole sign-off of route-29)
-         early                                                       nonzero line's
+         a zero line's 64-cycle pass time-out 1,138 cycles           zero line's pass starts in the same cycle as a   (passes in the whole sign-off of release 1.1,
+         early                                                       nonzero line's                                   route-36)
    ===== ================================================== ======== ================================================ ===============================================
