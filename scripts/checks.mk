@@ -121,14 +121,17 @@ reset-x-bad:
 # ----------------------------------------------------------------------------
 # Idle power
 # ----------------------------------------------------------------------------
-# The workload runs on the placed netlist once whole, for its verdict and
+# The workload runs on the routed netlist once whole, for its verdict and
 # its windows, then once for the activity of each window: load (full load),
-# idle (zero symbols on every frozen line) and quiet (no traffic).
-POWER_DEF     ?= $(call stage_def,detail_place)
-POWER_NETLIST ?= $(PLACED_NETLIST)
+# idle (zero symbols on every frozen line) and quiet (no traffic). Power is
+# taken on the extracted parasitics of the routed DEF, so a placed DEF,
+# which has no wires to extract, can't pass.
+POWER_DEF     ?= $(call stage_def,final)
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_BUILD   ?= $(CHECKS_BUILD)/idle_power_final
+POWER_SPEF    ?= $(POWER_BUILD)/extract/$(patsubst /%,%,$(POWER_DEF:.def=.spef))
 POWER_CASES   := tests/cases/idle_power
 POWER_RUN     := +test=workload +period_ns=7.8125
-POWER_BUILD   := $(CHECKS_BUILD)/idle_power
 POWER_WINDOWS := load idle quiet
 POWER_CORNERS := typical slow
 
@@ -166,7 +169,8 @@ sessions=""; \
 for corner in $(POWER_CORNERS); do \
   ( for window in $(POWER_WINDOWS); do \
       log=$(2)/power_$${window}_$$corner.log; \
-      FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(SDC_FILE) POWER_DEF=$(POWER_DEF) POWER_SCOPE=ektara_tb/dut \
+      FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(SDC_FILE) POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) \
+        POWER_SCOPE=ektara_tb/dut \
         POWER_WINDOWS="$$window=$(2)/$$window.saif" POWER_CORNER=$$corner \
         timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads 4 scripts/window_power.tcl > $$log 2>&1 \
         || { echo "idle-power: $$window window at the $$corner corner did not finish"; tail -20 $$log; exit 1; }; \
@@ -186,13 +190,23 @@ $(POWER_BUILD)/windows.txt: $(POWER_NETLIST) tb/ektara_tb.sv tests/cases/workloa
 	@mkdir -p $(@D)
 	@$(call workload_windows,$(POWER_NETLIST),$(@D))
 
-idle-power: $(POWER_BUILD)/windows.txt
+# Parasitics of the routed DEF, extracted as sign-off extracts them. The
+# folder follows the DEF's own path, so another layout's DEF never reads
+# this one's parasitics.
+$(POWER_SPEF): $(POWER_DEF) flow/extract.tcl flow/common.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	@echo "idle-power: extraction of $(POWER_DEF)"
+	@FLOW_SETTINGS=$(FLOW_SETTINGS) EXTRACT_DEF=$(POWER_DEF) EXTRACT_SPEF=$@ \
+	  timeout 1800 $(OPENROAD) -exit -no_init -no_splash -threads 8 flow/extract.tcl > $(@:.spef=.log) 2>&1 \
+	  || { echo "idle-power: extraction of $(POWER_DEF) failed"; tail -20 $(@:.spef=.log); exit 1; }
+
+idle-power: $(POWER_BUILD)/windows.txt $(POWER_SPEF)
 	@$(call window_power,$(POWER_NETLIST),$(POWER_BUILD),$(POWER_BUILD)/windows.txt)
 
 # The bad netlist runs in the good run's windows, since its bench may fail,
 # and its power is taken on the good layout's parasitics. It must fail on
 # the idle window's limit at each corner, not on a missing or broken report.
-idle-power-bad: $(POWER_BUILD)/windows.txt
+idle-power-bad: $(POWER_BUILD)/windows.txt $(POWER_SPEF)
 	@mkdir -p $(CHECKS_BUILD)/idle_power_bad
 	@$(PYTHON) scripts/tie_cell_pins.py $(POWER_NETLIST) $(POWER_CASES)/gates_open.txt \
 	  $(CHECKS_BUILD)/idle_power_bad/$(DESIGN).v
@@ -229,12 +243,13 @@ idle-power-judge-bad:
 	judge_case pass pass $$cases/pass_typical.log $$cases/pass_slow.log; \
 	judge_case no_slow fail $$cases/pass_typical.log; \
 	judge_case over_slow fail $$cases/pass_typical.log $$cases/over_slow.log; \
-	judge_case no_corner fail $$cases/no_corner.log
+	judge_case no_corner fail $$cases/no_corner.log; \
+	judge_case placement_slow fail $$cases/pass_typical.log $$cases/placement_slow.log
 
-# The same check on the routed layout and its netlist, clock tree included.
-idle-power-final: $(call stage_db,final)
-	@$(MAKE) --no-print-directory idle-power POWER_DEF=$(call stage_def,final) POWER_NETLIST=$(FINAL_NETLIST) \
-	  POWER_BUILD=$(CHECKS_BUILD)/idle_power_final
+# The check after the layout's database is built. Another layout is judged
+# with POWER_DEF, POWER_NETLIST and POWER_BUILD on the command line.
+idle-power-final: $(POWER_DEF:.def=.odb)
+	@$(MAKE) --no-print-directory idle-power
 
 # ----------------------------------------------------------------------------
 # Idle gates

@@ -11,7 +11,8 @@ WINDOW FROM TO' checks that an activity file covers exactly its window.
 'judge LOG...' reads the window_power lines of the power reports and holds
 the standard-cell power of the idle and the quiet window each to the limit,
 as a share of full load at the same corner. Every window must be reported at
-every corner of --corners (typical and slow unless given).
+every corner of --corners (typical and slow unless given), on extracted
+parasitics (SPEF) and not on placement estimates.
 """
 import argparse
 import math
@@ -69,7 +70,8 @@ def read_power(logs, corners):
     power = {}
     annotation = {}
     annotation_form = re.compile(
-        r"^window_power_annotation (\w+) (\w+) nets (\d+) annotated (\d+) missing (\d+)$")
+        r"^window_power_annotation (\w+) (\w+) nets (\d+) annotated (\d+) missing (\d+) "
+        r"parasitics (\w+) (\d+)$")
     line_form = re.compile(r"^window_power (\w+) (\w+) cells((?: \S+){4}) macros((?: \S+){4})$")
     for log in logs:
         try:
@@ -94,7 +96,8 @@ def read_power(logs, corners):
             if (window, corner) in table:
                 sys.exit(f"idle-power: {window} window at the {corner} corner twice, again in {log}")
             if table is annotation:
-                annotation[window, corner] = [int(value) for value in match.group(3, 4, 5)]
+                annotation[window, corner] = [int(value) for value in match.group(3, 4, 5)] + \
+                    [match.group(6), int(match.group(7))]
                 continue
             try:
                 cells = [float(value) for value in match.group(3).split()]
@@ -121,14 +124,29 @@ def judge(logs, corners, limit):
         print(f"idle-power: no power of the {window} window at the {corner} corner", file=sys.stderr)
     if missing:
         return 1
+
+    # wires from the extraction of the routed layout
+    estimated = [(window, corner) for corner in corners for window in WINDOWS
+                 if annotation[window, corner][3] != "spef" or annotation[window, corner][4] == 0]
+    for window, corner in estimated:
+        source = annotation[window, corner][3]
+        if source == "spef":
+            print(f"idle-power: the {window} window at the {corner} corner has no driver on "
+                  f"extracted parasitics", file=sys.stderr)
+        else:
+            print(f"idle-power: the {window} window at the {corner} corner was taken on {source} "
+                  f"parasitics, not on extracted ones", file=sys.stderr)
+    if estimated:
+        return 1
+
     for corner in corners:
         for window in WINDOWS:
-            nets, annotated, unfound = annotation[window, corner]
+            nets, annotated, unfound, source, wired = annotation[window, corner]
             if unfound or annotated == 0:
                 sys.exit(f"idle-power: {unfound} of {nets} nets of the {window} window at the "
                          f"{corner} corner found no driver")
             print(f"{window} window at the {corner} corner: {annotated} of {nets} nets annotated "
-                  f"at their driver")
+                  f"at their driver, {wired} drivers on extracted parasitics")
         load_total = power["load", corner][0][3]
         if not load_total > 0.0:
             sys.exit(f"idle-power: full-load cell power at the {corner} corner is {load_total} W")

@@ -37,8 +37,112 @@ foreach lib $libraries {
 
 read_def $::env(POWER_DEF)
 read_sdc $::env(FLOW_SDC)
-source $kit_rc_script
-estimate_parasitics -placement
+
+# driver pins without parasitics, full and partial
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set drivers [dict create full {} partial {}]
+  set counts [dict create]
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set section full
+      dict set counts full $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+      dict set counts partial $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && $section ne ""} {
+      dict lappend drivers $section $pin
+    } elseif {[string trim $line] ne ""} {
+      error "window_power: unparsed parasitic annotation line '$line'"
+    }
+  }
+  foreach section {full partial} {
+    if {![dict exists $counts $section] || [dict get $counts $section] != [llength [dict get $drivers $section]]} {
+      error "window_power: parasitic annotation report without its $section count or list"
+    }
+  }
+  return $drivers
+}
+
+# Extracted parasitics
+if {![info exists ::env(POWER_SPEF)] || ![file readable $::env(POWER_SPEF)]} {
+  error "window_power: no extracted parasitics (POWER_SPEF unset or unreadable)"
+}
+set spef $::env(POWER_SPEF)
+set driver_count [llength [dict get [unannotated_drivers] full]]
+set scale 1.0
+if {[dict exists $extraction_c_scale $corner]} {
+  set scale [dict get $extraction_c_scale $corner]
+}
+
+# A corner with a scale reads a copy whose capacitance unit is scaled, as
+# sign-off scales its extraction, because read_spef takes no scale.
+if {$scale != 1.0} {
+  set copy $spef.$corner.[pid]
+  set input [open $spef]
+  set output [open $copy w]
+  fconfigure $input -translation binary
+  fconfigure $output -translation binary
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      puts $output "*C_UNIT $scale PF"
+      set scaled 1
+      break
+    }
+    puts $output $line
+    if {[string match {\*NAME_MAP*} $line] || [string match {\*D_NET *} $line]} {
+      break
+    }
+  }
+  if {$scaled} {
+    fcopy $input $output
+  }
+  close $input
+  close $output
+  if {!$scaled} {
+    file delete $copy
+    error "window_power: no '*C_UNIT 1 PF' line in the header of $spef"
+  }
+  set status [catch {read_spef $copy} message]
+  file delete $copy
+  if {$status} {
+    error "window_power: $spef not read: $message"
+  }
+} else {
+  read_spef $spef
+}
+puts "window_power: $corner corner, parasitics of $spef, capacitance scaled by $scale"
+
+# Every driver must be annotated but those of nets with neither loads nor
+# wires (unused macro outputs), which the extraction leaves out.
+set block [ord::get_db_block]
+set unannotated [unannotated_drivers]
+set bare [dict get $unannotated partial]
+set unloaded 0
+foreach name [dict get $unannotated full] {
+  set iterm [$block findITerm $name]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  if {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0 && [$net getWire] eq "NULL"} {
+    incr unloaded
+  } else {
+    lappend bare $name
+  }
+}
+foreach name [lrange $bare 0 19] {
+  puts "window_power: no parasitics at $name"
+}
+if {[llength $bare] > 0} {
+  error "window_power: [llength $bare] drivers without parasitics from $spef"
+}
+set wired [expr {$driver_count - [llength [dict get $unannotated full]]}]
+if {$wired <= 0} {
+  error "window_power: no driver annotated from $spef"
+}
+puts "window_power: $wired drivers annotated from $spef, $unloaded without loads or wires"
 
 # The simulator's SAIF lists the nets of the flat netlist, which read_saif
 # does not take, since it matches names to pins. Each net's activity is set
@@ -149,5 +253,5 @@ foreach window $::env(POWER_WINDOWS) {
       puts [format "window_power_unit %s %s %s %.6f" $name $corner $unit [expr {$total * 1e3}]]
     }
   }
-  puts "window_power_annotation $name $corner nets $nets annotated $annotated missing $missing"
+  puts "window_power_annotation $name $corner nets $nets annotated $annotated missing $missing parasitics spef $wired"
 }
