@@ -21,7 +21,8 @@ include eco/rev1/rev1.mk
 # ----------------------------------------------------------------------------
 ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad idle-power-judge-bad bench bench-lanes2 bench-lanes4 \
     place check-layout check-layout-negative check-layout-gate-bad early layout-picture timing-report \
-    route route-gate equivalence equivalence-bad mutant-proof mutant-proof-bad
+    route route-gate equivalence equivalence-bad mutant-proof mutant-proof-bad rev1-cases-check rev1-bench \
+    rev1-layout rev1-equivalence-bad
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -123,8 +124,10 @@ own-checks: route gds
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
+# Release 1.1 first, then revision 1's ECO on its final layout.
 signoff: route gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory rev1-signoff || status=1; \
 	exit $$status

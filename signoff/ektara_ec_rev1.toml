@@ -1,7 +1,7 @@
 # ============================================================================
 # ektara_ec_rev1.toml  sign-off configuration of revision 1
 # ============================================================================
-include = "signoff/ektara_ec.limits.toml"
+include = ["signoff/ektara_ec.limits.toml", "signoff/ektara_ec_rev1.frozen.toml"]
 design  = "eco/rev1/design.json"
 
 # flow results; -D layout=FOLDER judges a saved copy of them
@@ -133,3 +133,29 @@ reason = "rst_n is asserted asynchronously and released through the two-flop syn
 # a release leaves them out above 10,000 cells too.
 [decks]
 extra_rules = false
+
+# ============================================================================
+# Frozen layout and ECO bounds
+# ============================================================================
+# Revision 1 starts from release 1.1's final layout. The [frozen] table,
+# with its exceptions (removed and resized cells, and the new registers as
+# added clock sinks), is written by eco/rev1/frozen_except.py into the
+# second included file.
+
+# Twice the estimates of the ECO plan (specification section 14.2), and the
+# cells moved at its count of resized cells.
+[[goal]]
+figure = "cells_added"
+max = 320
+
+[[goal]]
+figure = "cells_removed"
+max = 120
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
+
+[[goal]]
+figure = "cells_moved"
+max = 30
