@@ -26,7 +26,9 @@ define eqcheck_step
 	  if [ $$status -ne 0 ]; then echo "equivalence, $(1): $(EQCHECK_TOOL) ended with $$status, which is no pass" >&2; exit 1; fi
 endef
 
-equivalence: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+# The first step alone needs no layout.
+.PHONY: equivalence-synth
+equivalence-synth: $(SYNTH_NETLIST)
 	@command -v $(EQCHECK_TOOL) > /dev/null || { echo "$(EQCHECK_TOOL) is not installed" >&2; exit 1; }
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in/stages
 	FLOW_SETTINGS=$(FLOW_SETTINGS) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_SDC_DIR=$(SDC_DIR) \
@@ -40,8 +42,10 @@ equivalence: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	  --remove-port scan_out --findings $(EQCHECK_DIR)/ref_findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log >&2; exit 1; }
 	python3 tools/strip_ports.py $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/synth.v scan_out
-	python3 tools/strip_ports.py $(FINAL_NETLIST) $(EQCHECK_DIR)/in/final.v scan_out
 	$(call eqcheck_step,rtl_synth,in/ref.v,in/synth.v,in/stages)
+
+equivalence: equivalence-synth $(FINAL_NETLIST)
+	python3 tools/strip_ports.py $(FINAL_NETLIST) $(EQCHECK_DIR)/in/final.v scan_out
 	$(call eqcheck_step,synth_final,in/synth.v,in/final.v,)
 
 # The second step must find the difference once one logic cell of the
