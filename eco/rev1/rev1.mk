@@ -125,10 +125,13 @@ rev1-route: $(call rev1_db,timing)
 
 REV1_GDS := $(REV1_FLOW)/final/$(DESIGN).gds
 
+# In the checks of revision 1, flow.mk's own rule serves this file.
+ifneq ($(FLOW_BUILD),$(REV1_FLOW))
 $(REV1_GDS): $(call rev1_db,final) flow/gds.py $(FLOW_SETTINGS)
 	FLOW_SETTINGS=$(FLOW_SETTINGS) timeout 1200 $(PYTHON_EXE) flow/gds.py --def $(call rev1_def,final) --out $@ \
 	  > $(REV1_FLOW)/final/gds.log 2>&1 || { grep -v '^Warning: No mapping' $(REV1_FLOW)/final/gds.log | tail -20; exit 1; }
 	@grep '^gds:' $(REV1_FLOW)/final/gds.log
+endif
 
 rev1-gds: $(REV1_GDS)
 
@@ -144,7 +147,7 @@ REV1_MAKE    = $(MAKE) --no-print-directory FLOW_BUILD=$(REV1_FLOW) RTL_FILES="$
                SIGNOFF_CONFIG=$(REV1_CONFIG) SIGNOFF_OUT=build/signoff/rev1 \
                -o $(REV1_SYNTH) -o $(REV1_GDS) $(foreach stage,$(REV1_STAGES) pdn detail_place,-o $(call rev1_db,$(stage)))
 
-.PHONY: rev1-layout rev1-own-checks rev1-equivalence rev1-equivalence-bad rev1-views rev1-views-commit \
+.PHONY: rev1-layout rev1-own-checks rev1-equivalence rev1-equivalence-synth rev1-equivalence-bad rev1-views rev1-views-commit \
         rev1-signoff-run rev1-signoff
 
 rev1-layout: $(call rev1_db,timing) $(REV1_GDS)
@@ -163,6 +166,10 @@ rev1-own-checks: rev1-layout
 rev1-equivalence: rev1-layout
 	$(REV1_MAKE) equivalence
 
+# The RTL against the synthesized netlist of the copy, without the ECO.
+rev1-equivalence-synth: rev1-synth
+	$(REV1_MAKE) equivalence-synth
+
 # The proof and, in the same run, its failure on a changed cell.
 rev1-equivalence-bad: rev1-layout
 	$(REV1_MAKE) equivalence equivalence-bad
@@ -178,6 +185,7 @@ rev1-signoff-run: rev1-layout
 
 rev1-signoff: rev1-layout rev1-frozen-check
 	@status=0; \
+	$(MAKE) --no-print-directory rev1-equivalence-bad || status=1; \
 	$(MAKE) --no-print-directory rev1-signoff-run || status=1; \
 	$(MAKE) --no-print-directory rev1-own-checks || status=1; \
 	exit $$status
