@@ -130,8 +130,14 @@ Writing a counter clears it, whatever the data. When a clear and an
 increment meet in one cycle, the clear wins and the event is not counted.
 
 STEP, CLIP, FREEZE and KERNEL_FREEZE read back the value last written. The
-block samples all four when a line's front end starts (its first beat after
-the previous line's end). The clip level applies to that line's samples, and
+block samples all four at the line start, when its front end starts the
+line. That is not the cycle of the line's first beat but later: a write
+transferred 1 cycle after the first beat still applies to the line, or up
+to 15 cycles after it when the first beat directly follows the previous
+line's last beat, because the front end first finishes that line (figures
+of the bench case ``mask_edge`` at ``LANES`` = 2, not measured at 4 lanes).
+Release 1.1 takes STEP, CLIP and FREEZE at the same point. The clip level
+applies to that line's samples, and
 the step shift, the line's freeze bit and the kernel mask stay with the line
 through its tone pass and its outstanding errors. A write in mid-line, or a
 freeze toggled in mid-pass, therefore takes effect from the next line start,
