@@ -77,6 +77,13 @@ files    = ["build/rev1/tree/tb/ektara_tb.sv"]
 plusargs = ["+test=reset_access +verilator+rand+reset+2 +verilator+seed+5 +cases=build/rev1/tree/tests/cases",
             "+test=reset_shift +verilator+rand+reset+2 +verilator+seed+6 +cases=build/rev1/tree/tests/cases"]
 
+# The release run that the twelve-run bench no longer holds beside the
+# revision-1 runs, unchanged.
+[[extra_bench]]
+top      = "ektara_tb"
+files    = ["build/rev1/tree/tb/ektara_tb.sv"]
+plusargs = ["+test=stalls +seed=2 +cases=build/rev1/tree/tests/cases"]
+
 # ============================================================================
 # Power
 # ============================================================================

@@ -63,7 +63,8 @@
       "build/rev1/tree/tests/cases/zeros",
       "build/rev1/tree/tests/cases/idle_reset",
       "build/rev1/tree/tests/cases/reset_access",
-      "build/rev1/tree/tests/cases/reset_shift"
+      "build/rev1/tree/tests/cases/reset_shift",
+      "build/rev1/tree/tests/cases/kernel_mask"
     ],
     "seconds": 40,
     "plusargs": [
@@ -75,10 +76,10 @@
       "+test=reset +cases=build/rev1/tree/tests/cases",
       "+test=config +cases=build/rev1/tree/tests/cases",
       "+test=stalls +seed=1 +cases=build/rev1/tree/tests/cases",
-      "+test=stalls +seed=2 +cases=build/rev1/tree/tests/cases",
       "+test=scan +cases=build/rev1/tree/tests/cases",
       "+test=zeros +cases=build/rev1/tree/tests/cases",
-      "+test=idle_reset +cases=build/rev1/tree/tests/cases"
+      "+test=idle_reset +cases=build/rev1/tree/tests/cases",
+      "+test=kernel_mask +cases=build/rev1/tree/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -209,3 +209,20 @@ rev1-frozen-check: rev1-layout
 	@cmp -s $(REV1_DIR)/frozen.toml $(REV1_FROZEN) \
 	  || { diff $(REV1_DIR)/frozen.toml $(REV1_FROZEN) | head -20; echo "rev1-frozen-check: $(REV1_FROZEN) is not what the layouts give" >&2; exit 1; }
 	@echo "rev1-frozen-check: $(REV1_FROZEN) equals what the layouts give"
+
+# ----------------------------------------------------------------------------
+# Settings written at a line's first beat
+# ----------------------------------------------------------------------------
+# The case mask_edge writes the settings one cycle after a line's first beat
+# and expects them to apply from the next line only. The block takes them
+# at its line start, later than that beat, so the run fails; it runs here,
+# outside the sign-off bench, and signoff/pending lists it.
+REV1_EDGE_RUN := $(REV1_DIR)/mask_edge
+
+.PHONY: rev1-mask-edge
+rev1-mask-edge: rev1-tree
+	@$(call file_list,$(REV1_EDGE_RUN)/files.f,$(KIT_CELLS) $(KIT_MACROS) $(REV1_RTL) $(REV1_TREE)/tb/ektara_tb.sv)
+	@$(call run_simulation,$(REV1_EDGE_RUN)/files.f,ektara_tb,$(REV1_EDGE_RUN)/mask_edge.log,+test=mask_edge +cases=$(REV1_TREE)/tests/cases)
+	@grep -E "BENCH (PASS|FAIL)" $(REV1_EDGE_RUN)/mask_edge.log | tail -1
+	@tail -1 $(REV1_EDGE_RUN)/mask_edge.log | grep -q '^simulation exit 0 ' && grep -q '^BENCH PASS' $(REV1_EDGE_RUN)/mask_edge.log \
+	  || { echo "rev1-mask-edge: the run fails (signoff/pending)"; exit 1; }
