@@ -225,12 +225,28 @@ foreach inst $new_cells {
 # ----------------------------------------------------------------------------
 # Clock, reset and scan enable of the new registers
 # ----------------------------------------------------------------------------
-# A new register takes the leaf clock net, the reset net and the scan
-# enable of the nearest register that shares its clock gate and reset.
+# A new register takes the clock, reset and scan enable of the nearest
+# register that shares its clock gate and reset. The kit's fanout limit of
+# 8 binds every buffer of those trees, so where that register's net is full
+# the new one joins the net one buffer above it, or higher.
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
   expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc net_with_room {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getITerms]] - 1 < $::max_fanout} {
+      return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+      return "NULL"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return "NULL"
 }
 
 foreach item $new_flops {
@@ -239,13 +255,23 @@ foreach item $new_flops {
   foreach name $siblings {
     set sibling [find_inst $name]
     if {$best eq "" || [distance $inst $sibling] < [distance $inst $best]} {
-      set best $sibling
+      set room {}
+      foreach pin {CLK RESET_B SCE} {
+        lappend room [net_with_room [[$sibling findITerm $pin] getNet]]
+      }
+      if {"NULL" ni $room} {
+        set best $sibling
+        set best_nets $room
+      }
     }
   }
-  foreach pin {CLK RESET_B SCE} {
-    pin_connect $inst $pin [[$best findITerm $pin] getNet]
+  if {$best eq ""} {
+    error "eco_edit: no register beside [$inst getName] has room on its clock, reset and scan enable trees"
   }
-  puts "eco_edit: [$inst getName] clocked beside [$best getName]"
+  foreach pin {CLK RESET_B SCE} net $best_nets {
+    pin_connect $inst $pin $net
+  }
+  puts "eco_edit: [$inst getName] clocked beside [$best getName] on [join [lmap net $best_nets {$net getName}] {, }]"
 }
 
 # ----------------------------------------------------------------------------

@@ -619,7 +619,7 @@ def main():
         siblings = [other for other, (other_cell, other_pins) in new["instances"].items()
                     if other_pins.get("CLK") == pins["CLK"] and register_key(other) in old_registers
                     and other_pins.get("RESET_B") == pins.get("RESET_B")]
-        old_siblings = sorted({next(o for o in old["instances"] if register_key(o) == register_key(s)) for s in siblings[:40]})
+        old_siblings = sorted({old_register(old, register_key(s)) for s in siblings} - {None})
         if not old_siblings:
             raise SystemExit(f"eco_netlist: new register {name} has no register of its clock and reset in both netlists")
         flop_data.append((name, pins["Q"], data, old_siblings))
