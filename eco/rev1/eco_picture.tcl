@@ -24,7 +24,7 @@ if {[catch {
   puts "picture: $count new cells highlighted"
   set die [[ord::get_db_block] getDieArea]
   set area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
-  save_image -area $area -width 1600 [file normalize $::env(PICTURE)]
+  save_image -area $area -width 800 [file normalize $::env(PICTURE)]
 } message]} {
   puts "picture: $message"
   exit 1

@@ -226,3 +226,15 @@ rev1-mask-edge: rev1-tree
 	@grep -E "BENCH (PASS|FAIL)" $(REV1_EDGE_RUN)/mask_edge.log | tail -1
 	@tail -1 $(REV1_EDGE_RUN)/mask_edge.log | grep -q '^simulation exit 0 ' && grep -q '^BENCH PASS' $(REV1_EDGE_RUN)/mask_edge.log \
 	  || { echo "rev1-mask-edge: the run fails (signoff/pending)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Picture of the new cells
+# ----------------------------------------------------------------------------
+.PHONY: rev1-picture
+rev1-picture: rev1-layout
+	@mkdir -p $(REV1_FLOW)/reports
+	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(call rev1_def,final) PICTURE=$(REV1_FLOW)/reports/eco_cells.png \
+	  PICTURE_CELLS='eco_rev1_* *kernel_freeze*' QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init -no_splash \
+	  eco/rev1/eco_picture.tcl > $(REV1_FLOW)/reports/eco_picture.log 2>&1 || { tail -20 $(REV1_FLOW)/reports/eco_picture.log; exit 1; }
+	@grep '^picture:' $(REV1_FLOW)/reports/eco_picture.log
+	@test -s $(REV1_FLOW)/reports/eco_cells.png
