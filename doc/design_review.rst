@@ -12,8 +12,11 @@ reviewers who had only the requirements and the plan. A second reading of the
 plan later added cases R17 to R22. The plan's revision after the first full
 pass was read again (R23 to R27), and the change for area and idle that
 follows from it was reviewed by reading before its RTL was written (R28 to
-R36). Each row gives the failing case, its severity, the fix or the reason for
-none, and the test or run that covers it.
+R36). The plan of revision 1, the kernel-freeze ECO, was reviewed by reading
+(R37 to R41), and its RTL patch was read against the specification before
+it was committed (R42 to R46). Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it.
 
 1. First review
 ===============
@@ -121,7 +124,9 @@ below.
          slot                                                        product is masked; a zero bit per kernel         sign-off of release 1.1, route-36)
    R25   zero symbols put traffic on ungated paths, so the  serious  idle budgeted by unit from the routed power      idle power in both windows in the release 1.1
          idle budget was never closed                                report; enable-based gates beside the banks      run (route-36): zero symbols 14.4% typical and
-                                                                     that hold still; root gates stay at the root     14.2% slow, no traffic 6.1% at both corners
+                                                                     that hold still; root gates stay at the root     14.2% slow, no traffic 6.1% at both corners;
+                                                                                                                      on extracted parasitics 15.9% and 7.6%, a miss
+                                                                                                                      (make idle-power at c93e4be)
    R26   the first three area measures could not reach      serious  registers counted and reduced too; exact         cell area at the floorplan 1.891 mm2 in the
          1.92 mm2                                                    three-multiplication products in the FFT and     release 1.1 run (make check-layout, 118,142
                                                                      the slices; unit targets from counts             cells synthesized); each attempt in the area
@@ -173,7 +178,10 @@ the review.
    R34   route-18's no-traffic idle is already near the     serious  budget by unit before the RTL; enable-based      idle power in both windows in the release 1.1
          limit once full load falls with the lanes                   gates on every bank that holds still in idle     run (route-36): 14.4% typical and 14.2% slow
                                                                                                                       with zero symbols, 6.1% at both corners with no
-                                                                                                                      traffic
+                                                                                                                      traffic, on placement estimates; on extracted
+                                                                                                                      parasitics (make idle-power at c93e4be) 15.9%
+                                                                                                                      at both corners, a miss listed in
+                                                                                                                      signoff/pending
    R35   bank gates like the reverted slot gates congest    minor    banks sized to what one kit ICG drives, gates    global route of route-36 (commit 95e2651):
          the spine and add 0.4 to 0.56 ns of gate delay              beside their banks, gate delay in the subtree    9,220 tracks of remaining overflow, not
                                                                      latency target                                   recorded for the release 1.1 run itself;
@@ -183,4 +191,73 @@ the review.
    R36   "the pass starts when it would have" could start   minor    a counter stands in for the skipped FFT, so a    ``test=zeros`` against the model's timing
          a zero line's 64-cycle pass time-out 1,138 cycles           zero line's pass starts in the same cycle as a   (passes in the whole sign-off of release 1.1,
          early                                                       nonzero line's                                   route-36)
+   ===== ================================================== ======== ================================================ ===============================================
+
+5. Review of revision 1
+=======================
+
+The plan of revision 1 (the kernel-freeze ECO on release 1.1) was read
+against the requirements, the interface and block specifications, the RTL of
+the freeze path and the release records. Nothing was run for the review.
+
+.. table:: Review of revision 1
+
+   ===== ================================================== ======== ================================================ ===============================================
+   Item  Failing case                                       Severity Fix                                              Cover
+   ===== ================================================== ======== ================================================ ===============================================
+   R37   new flops stitched into their nearest chains make  serious  few new flops (the window's zero bits carry the  ``eco_edit``: 12 new scan flops with reset,
+         some chains 10 longer, and both scan checks accept          mask), each with a reset, chains re-stitched     chains of 888 and 889 flops, none ending on a
+         only lengths within one; a new flop without reset           within one of each other, none ending on a new   new flop (runs/eco_rev1.rst); scan shift
+         at a chain's end leaves scan_out unknown                    flop                                             through all 16 chains (1,145 cycles, pass) and
+                                                                                                                      check-layout's chain items on the revision 1
+                                                                                                                      layout (main build at da1a3b0)
+   R38   the revision's sign-off would judge release 1.1's  serious  a design description of its own for the copy's   revision 1's bench, coverage and mutants (make
+         RTL and bench, and never simulate the patched RTL           RTL, bench and cases                             rev1-bench at a93b52d: 16 of 16, 3 of 3, 26 of
+                                                                                                                      30 and 18 of 20); equivalence of the patched
+                                                                                                                      RTL to the final netlist (make
+                                                                                                                      rev1-equivalence, both steps EQUIVALENT)
+   R39   "ERR_MATCHED when a kernel is written" changes the serious  ERR_FROZEN when all three kernels are frozen,    ``test=kernel_mask``: counters with the mask at
+         counters of unfrozen zero lines                             ERR_MATCHED otherwise, whatever the bases        0 and with partial masks on zero and nonzero
+                                                                                                                      lines (passes in make rev1-bench at a93b52d)
+   R40   the placement keep and no moved cells conflict     serious  release cells locked around each legalization,   frozen check on the revision 1 layout: 7 of 7
+         with the repair that the thin slack calls for; a            cells moved bounded by the plan's count of       items, 4 cells moved (bound 30); nets rerouted
+         200-cell bound also caps the nets too low                   resized cells, nets estimated on their own       1,464 against 900, a miss listed in
+                                                                                                                      signoff/pending (runs/eco_rev1.rst)
+   R41   the line snapshot alone does not carry the mask    serious  the tone sequencer's pass register carries the   ``test=kernel_mask``: writes in mid-pass 2
+         through a pass, since the sequencer replaces it             mask, and the estimate counts it                 cycles after the next line's start, each line
+         when the pass starts                                                                                         keeps its mask (passes in make rev1-bench at
+                                                                                                                      a93b52d)
+   ===== ================================================== ======== ================================================ ===============================================
+
+6. Review of the revision 1 RTL patch
+=====================================
+
+The RTL patch of revision 1 was read against the specification by a
+reviewer who had no part in it, before it was committed. The reviewer also
+ran the kernel unit test on the patched RTL with the mask tied to fixed
+values, and two property proofs that the mask follows the FREEZE bit's path
+through the sequencer and the tone sequencer. No fault of the RTL was found.
+The last row comes from the revision's bench.
+
+.. table:: Review of the revision 1 RTL patch
+
+   ===== ================================================== ======== ================================================ ===============================================
+   Item  Failing case                                       Severity Fix                                              Cover
+   ===== ================================================== ======== ================================================ ===============================================
+   R42   the unit benches leave the new ports open; the     hazard   connect the new ports and expect the new BUILD   not mended: the unit tests are not run on
+         kernel unit test on the patched RTL then fails              value in the unit benches                        revision 1's copy (its tree holds no
+         with 4,208 mismatches from a random mask                                                                     tests/units); the reviewer's run with the mask
+                                                                                                                      tied to 0 differs from release 1.1 only in the
+                                                                                                                      2 BUILD reads
+   R43   a zero write in the cycle of a discard or of a     note     bench cases for both meetings                    not covered: argued from the RTL (a discard
+         retire of its own entry is never reached by the                                                              comes only with a pass end, which stops
+         kernel scenario                                                                                              allocation and clears the fetch stages)
+   R44   the new assertion was not seen to fail, and its    note     rename, and a negative run                       renamed ``zero_apart_from_allocation``; the
+         name said "after" where it checks "not in the same                                                           negative run is owed
+         cycle"
+   R45   the added lines break the column alignment         note     realign                                          not mended
+   R46   the interface said the settings are sampled at a   serious  the specification states the line start (1 cycle `make rev1-mask-edge``: the case as written
+         line's first beat; the block takes them at its              after the first beat, or up to 15 when that beat fails and is listed in signoff/pending; release
+         line start, up to 15 cycles later, in release 1.1           follows the previous line's last beat), since    1.1's FREEZE was seen to behave the same
+         too (case ``mask_edge``)                                    the ECO can't change it
    ===== ================================================== ======== ================================================ ===============================================
