@@ -156,3 +156,55 @@ weakness of the bench: a test is owed, and none was found that tells it
 apart. The front-end harness had failed 2 of its 20 cases since 4531fe1,
 because the flops behind closed clock gates saw no reset edge in its
 two-state start; it now gives ``rst_n`` a falling edge.
+
+Revision 1
+==========
+
+Revision 1's bench is release 1.1's bench with the patch of ``eco/rev1``
+applied to a copy (``make rev1-tree``). Its description holds twelve main
+runs: the release's ten, apart from ``stalls`` with seed 2, and
+``kernel_mask``. The release run ``stalls`` with seed 2 and the two reset
+runs are extra runs of the same bench, unchanged. ``make rev1-bench`` at
+a93b52d (sign-off 1.6d, configuration ``ektara_ec_rev1``) gave:
+
+.. table:: Revision 1's bench at a93b52d
+
+   ================ ============================================================
+   Check            Result
+   ================ ============================================================
+   design           pass
+   bench            16 of 16 items (every run passes; ``kernel_mask`` 5 to 11 s)
+   coverage         3 of 3: lines 96.4%, branches 93.4% by the main runs alone
+   mutants          26 of 30 in the general draw and 18 of 20 in the control
+                    draw
+   ================ ============================================================
+
+The draw holds one mutant of the revision's own logic, ``pass_start``
+stuck at 0 in the older snapshot's mask (``ektara_sequencer.sv:191``), and
+``kernel_mask`` kills it. The six survivors are release 1.1's, at shifted
+lines, and are settled as that release's table says, with one change:
+``ektara_clock_gate.sv:11`` is now proved at the error window (below). The
+line-handoff proof that settles ``ektara_sequencer.sv:203`` (release line
+195) was run on release 1.1's RTL and not again on revision 1's.
+
+The case ``mask_edge`` writes the settings 1 cycle after a line's first
+beat and expects them to apply from the next line only, as the interface
+specification then said. The block takes them at its line start, later, in
+release 1.1 too, so the run fails (reads 17 on: line 1's coefficients zero
+where they should have adapted). It stays as written, runs in
+``make rev1-mask-edge`` and is listed in signoff/pending.
+
+The window value proof
+======================
+
+``make -C tests/units/formal window-value`` proves at the error window alone
+that no entry's value field is read in the cycle that loads it (k-induction
+with yices, base 12 steps, induction closed at 11, 141 s), with the window's
+entry invariants as strengthening and a copy of the tone sequencer's fetch
+stages for the residue writes. ``window-value-bad`` fails on a window that
+offers a residue in its write cycle (base case at step 17). So mutant 19,
+which clocks pair 3's value flops on the falling edge, changes no output of
+the window. The proof rests on six assumptions on the window's inputs, each
+argued from the RTL of the tone sequencer and the output buffer and not
+proved at the kernel engine. That last step is reasoning, and a bench test
+that tells the mutant apart is still owed if one exists.
