@@ -188,6 +188,7 @@ rev1-signoff: rev1-layout rev1-frozen-check
 	$(MAKE) --no-print-directory rev1-equivalence-bad || status=1; \
 	$(MAKE) --no-print-directory rev1-signoff-run || status=1; \
 	$(MAKE) --no-print-directory rev1-own-checks || status=1; \
+	$(MAKE) --no-print-directory rev1-mask-edge || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
