@@ -157,3 +157,7 @@ An edit of the second layout whose incremental global route accepted the
 spine's overflow (``-allow_congestion``) changed the same 919 nets as the
 plain one, so the neighbours are rerouted by the detailed router, not by
 the global one.
+
+A third edit, with one site of padding on each side of every cell being
+legalized, so that new cells stand apart, changed 954 nets against 964.
+Neither attempt touched the cause, so the rerouted nets stay listed.
