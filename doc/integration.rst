@@ -303,26 +303,33 @@ With the fast model read as the slow one the check failed by up to 3.121 ns
 ========
 
 Standard-cell power from the workload's activity on the routed layout of
-route-36 (``make idle-power-final`` in the release run of release 1.1)
-follows, at the typical and at the slow corner, where the specification
-states its target, each window against full load at the same corner. The
-macros add 6.2 mW at full load at the typical corner. Sign-off's power
-check reads 76.1 mW for cells and macros in the same load window.
+route-36 follows, at the typical and at the slow corner, where the
+specification states its target, each window against full load at the same
+corner. The wires are read from the layout's own extraction, as sign-off
+extracts it, with the capacitance scaled by 1.12 at the slow corner
+(``make idle-power`` on the final layout at c93e4be). The macros add
+6.2 mW at full load at the typical corner. Sign-off's power check reads
+76.1 mW for cells and macros in the same load window, and this run reads
+76.06 mW.
 
-.. table:: Standard-cell power by window (release 1.1)
+.. table:: Standard-cell power by window (release 1.1, extracted)
 
    ======================== ============ ============ ============ ============
    Window                   Typical      Share        Slow         Share
    ======================== ============ ============ ============ ============
-   full load                66.233 mW    100%         54.188 mW    100%
-   zero symbols, frozen     9.525 mW     14.4%        7.718 mW     14.2%
-   no traffic               4.060 mW     6.1%         3.329 mW     6.1%
+   full load                69.841 mW    100%         58.391 mW    100%
+   zero symbols, frozen     11.110 mW    15.9%        9.269 mW     15.9%
+   no traffic               5.301 mW     7.6%         4.453 mW     7.6%
    ======================== ============ ============ ============ ============
 
-The limit is 15% in each window, and the zero-symbol window at the typical
-corner binds. Both corners use placement estimates of the wires. In the zero-symbol window every line sends zero
-samples and tones at the normal rate, received tones keep arriving and
-every line is frozen.
+The limit is 15% in each window, and the zero-symbol window misses it at
+both corners. The release was signed off on placement estimates of the
+wires, which gave 14.4% and 14.2%. The extraction adds most to the clock
+network's switching power, from 1.29 to 2.76 mW in the zero-symbol window
+and from 5.79 to 9.20 mW at full load at the typical corner, and the clock
+is a larger share of the idle window. The miss is listed in signoff/pending.
+In the zero-symbol window every line sends zero samples and tones at the
+normal rate, received tones keep arriving and every line is frozen.
 
 8. What was not checked
 =======================
@@ -333,5 +340,35 @@ every line is frozen.
 - IR drop with the chip's grid: the block's drop is taken with ideal
   supplies at its TopMetal1 pins.
 - Antennas of nets that cross into the block are judged only inside it.
-- Power at the slow corner uses the same wire estimates as the typical
-  corner, without sign-off's 12% more capacitance at that corner.
+
+9. Revision 1
+=============
+
+Revision 1 adds the kernel mask (KERNEL_FREEZE at 0x004) and the design
+revision in BUILD[15:12] as an ECO on release 1.1's layout (interface
+specification section 2, block specification section 14). For integration
+nothing changes at the ports or pins. Its LEF equals release 1.1's byte for
+byte, and the outline, the pin places and the port budgets are the same.
+Its views are in ``views/rev1`` and are built by ``make rev1-views``.
+
+The timing models differ from release 1.1's where the ECO's repair touched
+a port's path or its clock leaf. A comparison of every table value of each
+pin in the committed models (``views`` against ``views/rev1`` at d34061f)
+gives the differences below. Most pins differ by a few picoseconds.
+
+.. table:: Timing model differences, revision 1 against release 1.1
+
+   ========= ============ =========================================== ==================
+   Corner    Median pin   Largest                                     Pins over 0.05 ns
+   ========= ============ =========================================== ==================
+   slow      0.003 ns     0.218 ns ``dec_err_ready``, 0.147 ns        10 of 295
+                          ``out_tone_ready``, 0.108 ns
+                          ``tx_tone_valid``
+   fast      0.002 ns     0.112 ns ``out_tone_kind[1]``               1 of 295
+   ========= ============ =========================================== ==================
+
+A line card that writes STEP, CLIP, FREEZE or KERNEL_FREEZE must do so
+before the line start, which follows the line's first sample beat by 1
+cycle, or by up to 15 cycles when the line directly follows the previous
+one (interface specification section 2). Release 1.1 behaves the same.
+
