@@ -90,7 +90,7 @@ plusargs = ["+test=stalls +seed=2 +cases=build/rev1/tree/tests/cases"]
 
 # full-load window of the workload run, as the testbench prints it
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/rev1/tree/tests/cases"
 mode     = "func"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
