@@ -215,7 +215,9 @@ the freeze path and the release records. Nothing was run for the review.
          RTL and bench, and never simulate the patched RTL           RTL, bench and cases                             rev1-bench at a93b52d: 16 of 16, 3 of 3, 26 of
                                                                                                                       30 and 18 of 20); equivalence of the patched
                                                                                                                       RTL to the final netlist (make
-                                                                                                                      rev1-equivalence, both steps EQUIVALENT)
+                                                                                                                      rev1-equivalence-bad in the release 1.2 run,
+                                                                                                                      both steps EQUIVALENT); its sign-off's design,
+                                                                                                                      bench, gatesim, equiv and rtl pass in that run
    R39   "ERR_MATCHED when a kernel is written" changes the serious  ERR_FROZEN when all three kernels are frozen,    ``test=kernel_mask``: counters with the mask at
          counters of unfrozen zero lines                             ERR_MATCHED otherwise, whatever the bases        0 and with partial masks on zero and nonzero
                                                                                                                       lines (passes in make rev1-bench at a93b52d)

@@ -372,3 +372,18 @@ before the line start, which follows the line's first sample beat by 1
 cycle, or by up to 15 cycles when the line directly follows the previous
 one (interface specification section 2). Release 1.1 behaves the same.
 
+Idle power of revision 1 on its own extracted layout (``make
+idle-power-final`` in the release 1.2 run) follows. The ECO keeps release
+1.1's clock network, and its zero-symbol window misses the 15% limit as
+release 1.1's does.
+
+.. table:: Standard-cell power by window (revision 1, extracted)
+
+   ======================== ============ ============ ============ ============
+   Window                   Typical      Share        Slow         Share
+   ======================== ============ ============ ============ ============
+   full load                69.954 mW    100%         58.486 mW    100%
+   zero symbols, frozen     11.218 mW    16.0%        9.361 mW     16.0%
+   no traffic               5.378 mW     7.7%         4.518 mW     7.7%
+   ======================== ============ ============ ============ ============
+

@@ -54,6 +54,9 @@ modes).
    route-34 (work)  final        +0.079 0        +0.082 not kept n/k    die 6.948      closure_4.rst
    route-35 defd294 final        +0.100 0        +0.078 not kept n/k    die 6.948      closure_4.rst
    route-36 95e2651 GDS          +0.018 0        +0.082 9,220    0      die 6.948      closure_4.rst
+   rev1-a   0f8af70 GDS          +0.080 0        +0.082 n/a      0      die 6.948      eco_rev1.rst
+   rev1-b   (work)  GDS          +0.082 0        +0.082 n/a      0      die 6.948      eco_rev1.rst
+   rev1-c   da1a3b0 GDS          +0.082 0        +0.082 n/a      0      die 6.948      eco_rev1.rst, release.rst
    ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
@@ -86,4 +89,9 @@ its last iteration in the route stage, kept only for route-31 and route-36;
 the router's DRC count was read from the final stage's report on route-31
 and by ``make route-gate`` on route-33 and route-36 (none), and was not
 kept for the others (n/k). Route-31 to route-34 ran
-from the working tree between 8db6170 and 95e2651.
+from the working tree between 8db6170 and 95e2651. Rev1-a to rev1-c are
+revision 1's ECO on route-36 (the first edit, stopped at -18 ns, has no
+row): rev1-a put the new registers on the nearest register's nets, rev1-b
+on nets with room under the fanout limit, and rev1-c is rev1-b's scripts
+as committed; their slack is the final timing stage's, and the ECO's
+incremental routes report no overflow figure.

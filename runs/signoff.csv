@@ -20,3 +20,24 @@ ektara_ec,setup_slack_ns,0.014255
 ektara_ec,synth_cells,118142
 ektara_ec,timed_endpoints,60708
 ektara_ec,wire_length_um,8.16285e+06
+ektara_ec_rev1,bench_idle_end_ns,1.16891e+06
+ektara_ec_rev1,bench_idle_start_ns,936862
+ektara_ec_rev1,bench_load_end_ns,704564
+ektara_ec_rev1,bench_load_start_ns,240469
+ektara_ec_rev1,bench_quiet_end_ns,1.20044e+06
+ektara_ec_rev1,bench_quiet_start_ns,1.16919e+06
+ektara_ec_rev1,bench_rx_latency_cycles,7
+ektara_ec_rev1,bench_symbol_cycles,29704
+ektara_ec_rev1,cell_area_um2,2.11945e+06
+ektara_ec_rev1,core_area_um2,6.68132e+06
+ektara_ec_rev1,die_area_um2,6.94786e+06
+ektara_ec_rev1,excepted_endpoints,1878
+ektara_ec_rev1,exceptions,8
+ektara_ec_rev1,hold_slack_ns,0.081328
+ektara_ec_rev1,max_delays_ns,27.8125
+ektara_ec_rev1,period_ns,7.8125
+ektara_ec_rev1,power_mw,76.2069
+ektara_ec_rev1,setup_slack_ns,0.083258
+ektara_ec_rev1,synth_cells,118675
+ektara_ec_rev1,timed_endpoints,60780
+ektara_ec_rev1,wire_length_um,8.21847e+06
