@@ -95,8 +95,8 @@ The cases of the second reading, and what became of each, are listed below.
    R20   quiet lines that keep sending zero symbols open    serious  fixed: gates at the lanes, FFT and slices        idle power with zero symbols 14.4% (typical)
          the root gates as at full load                              follow the data (R23, R24), 65 bank gates hold   and 14.2% (slow) in the release 1.1 run
                                                                      the idle banks, and each bank gate's feed is     (make idle-power-final, route-36)
-                                                                     the smallest buffer for its wire, with its
-                                                                     series buffers after the gate
+                                                                     the smallest buffer for its wire, with its       on placement estimates; 15.9% at both corners
+                                                                     series buffers after the gate                    on extracted parasitics, a listed miss
    R21   a configuration write during a tone pass had two   minor    clip, step and freeze are sampled together at    ``test=config`` (passes)
          readings of "next line start"                               a line's front-end start and travel with the
                                                                      line
