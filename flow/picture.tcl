@@ -18,10 +18,20 @@ if {[catch {
   gui::set_display_controls "Layers/TopMetal1" visible false
   gui::set_display_controls "Layers/TopMetal2" visible false
   gui::set_display_controls "Misc/Instances/*" visible true
+  # cells named by PICTURE_CELLS highlighted over the macros, signals off
+  if {[info exists ::env(PICTURE_CELLS)]} {
+    gui::set_display_controls "Layers/*" visible false
+    set count 0
+    foreach pattern $::env(PICTURE_CELLS) {
+      incr count [select -type Inst -name $pattern -highlight 0]
+    }
+    puts "picture: $count cells highlighted"
+  }
   # Without -area the offscreen view has no extent and no image is written.
   set die [[ord::get_db_block] getDieArea]
   set area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
-  save_image -area $area -width 2400 [file normalize $::env(PICTURE)]
+  set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
+  save_image -area $area -width $width [file normalize $::env(PICTURE)]
 } message]} {
   puts "picture: $message"
   exit 1

@@ -235,7 +235,8 @@ rev1-mask-edge: rev1-tree
 rev1-picture: rev1-layout
 	@mkdir -p $(REV1_FLOW)/reports
 	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(call rev1_def,final) PICTURE=$(REV1_FLOW)/reports/eco_cells.png \
-	  PICTURE_CELLS='eco_rev1_* *kernel_freeze*' QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init -no_splash \
-	  eco/rev1/eco_picture.tcl > $(REV1_FLOW)/reports/eco_picture.log 2>&1 || { tail -20 $(REV1_FLOW)/reports/eco_picture.log; exit 1; }
+	  PICTURE_CELLS='eco_rev1_* *kernel_freeze*' PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen timeout 600 \
+	  $(OPENROAD) -gui -no_init -no_splash flow/picture.tcl > $(REV1_FLOW)/reports/eco_picture.log 2>&1 \
+	  || { tail -20 $(REV1_FLOW)/reports/eco_picture.log; exit 1; }
 	@grep '^picture:' $(REV1_FLOW)/reports/eco_picture.log
 	@test -s $(REV1_FLOW)/reports/eco_cells.png
