@@ -10,6 +10,101 @@ Releases
 Each release is one clean-clone build, recorded below with its commit,
 both sign-off verdicts and every own check.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's layout and revision 1, the kernel-freeze ECO
+on it (runs/eco_rev1.rst). A clean clone of commit da1a3b0, with build/
+linked to an empty folder and an empty HOME, ran ``make signoff
+SIGNOFF_FLAGS=--record``: release 1.1 from synthesis to GDS, its views,
+sign-off and own checks, then revision 1's ECO, its equivalence, views,
+sign-off and own checks (2 hours 10 minutes). Two steps were run again on
+the same build, each for a stated cause:
+
+- Release 1.1's sign-off was stopped by the out-of-memory killer at 1,137 s
+  (its checks until then had passed), while an experiment of the ECO ran
+  on the machine. It was run again with ``--record`` (``make signoff-run``).
+- Revision 1's configuration named its power workload ``test=workload``,
+  which no run is called, since the runs' names carry the cases folder, so
+  power and ir ended in an error. The clone was moved to 2c17218, which
+  names the workload by its plusargs and changes nothing else that the
+  build reads, and ``--only power,ir --record`` ran.
+
+runs/signoff.csv is the record of those runs. Then ``signoff run`` with
+``--release`` ran on each configuration on the same build.
+
+.. table:: Verdicts of release 1.2
+
+   ============================== =============================================
+   Run                            Verdict
+   ============================== =============================================
+   release 1.1, --record          SIGNOFF PASS, 30 checks (second run)
+   release 1.1, --release         SIGNOFF PASS, 31 checks (record 23 of 23,
+                                  rebuilt 3 of 3)
+   release 1.1, own checks        9 of 10: idle power fails (15.9%)
+   revision 1, --record           28 checks passed; goals open (nets
+                                  rerouted 1,464, at most 900); power and ir
+                                  in error, then passed in their own run
+                                  (76.207 mW, drop within the limit)
+   revision 1, --release          SIGNOFF FAIL: 31 checks passed, goals
+                                  failed (nets rerouted 1,464, at most 900;
+                                  a release takes no pending row)
+   revision 1, own checks         9 of 10: idle power fails (16.0%)
+   revision 1, equivalence        both steps EQUIVALENT, and a changed cell
+                                  is found (make rev1-equivalence-bad)
+   revision 1, frozen table       equals what the layouts give
+                                  (make rev1-frozen-check)
+   revision 1, mask_edge          fails, as listed (make rev1-mask-edge, run
+                                  afterwards on the same build)
+   ============================== =============================================
+
+The own checks of both layouts follow.
+
+.. table:: Own checks of release 1.2
+
+   ==================== ================================ ================================
+   Check                Release 1.1                      Revision 1
+   ==================== ================================ ================================
+   check-layout         0 misses at floorplan and        0 misses, chains of 888 and 889
+                        placement
+   clock-report         PASS: skew 0.497 ns, insertion   PASS: skew 0.513 ns, insertion
+                        2.669 ns, reset 3.181 ns after   2.689 ns, reset 3.204 ns after
+                        the synchronizer                 the synchronizer
+   trunk-report         PASS, 1,315 nets                 PASS, 1,313 nets
+   check-sdc            PASS in both modes               PASS in both modes
+   route-gate           PASS                             PASS
+   scan-shift-final     PASS, 16 chains, 1,144 cycles    PASS, 16 chains, 1,145 cycles
+   reset-x-final        PASS                             PASS
+   idle-power-final     FAIL: zero symbols 15.9% at      FAIL: zero symbols 16.0% at
+                        both corners, no traffic 7.6%    both corners, no traffic 7.7%
+   idle-gates           PASS                             PASS
+   views-wrapper        PASS                             PASS
+   ==================== ================================ ================================
+
+The main figures of the two layouts follow, from sign-off unless named.
+
+.. table:: Main figures of release 1.2
+
+   =================================== ===================== =====================
+   Figure                              Release 1.1           Revision 1
+   =================================== ===================== =====================
+   Setup slack, func, slow corner      +0.014 ns             +0.083 ns
+   Hold slack, fast corner             +0.081 ns func        +0.081 ns func,
+                                                             +0.097 ns shift
+   Synthesized cells                   118,142               118,675
+   Power, load window                  76.1 mW               76.2 mW
+   Die                                 6.948 mm2             6.948 mm2
+   Cells added, removed, moved         n/a                   256, 0, 4
+   Nets rerouted                       n/a                   1,464 (bound 900)
+   =================================== ===================== =====================
+
+The kit's extra DRC rules, which a release leaves out above 10,000 cells,
+ran once on release 1.1's GDS from the working build of route-36 (same
+layout) with ``signoff/ektara_ec_extra_drc.toml --only drc``: PASS, 862
+rules, no marker, 93 minutes. The same run on revision 1's GDS was stopped
+after about 40 minutes, because beside the release runs it ran the machine
+out of memory, and it is not run.
+
 Release 1.1
 ===========
 

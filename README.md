@@ -20,21 +20,41 @@ and the 140 um spine on the east edge. The placed design is in
 
 ## Status
 
-**Release 1.1 is signed off.** It is commit 96ad2d0 (route-36), built once
-in a clean clone with build/ linked to an empty folder and an empty HOME:
-`make signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** in both modes at
-the slow, typical and fast corners (30 checks), all ten of the project's own
-checks passed, and `signoff run signoff/ektara_ec.toml --release` on the
-same build gave **SIGNOFF PASS** (runs/release.rst, runs/signoff.csv).
-Release 1.0 (f3e5683) stays recorded as it was, not signed off.
+**Release 1.2 is in progress and not signed off.** It holds release 1.1
+(route-36) and revision 1, which adds the kernel mask KERNEL_FREEZE
+(specification section 14) as an ECO on release 1.1's routed database
+(runs/eco_rev1.rst). One clean clone at commit da1a3b0, with build/ linked
+to an empty folder and an empty HOME, ran `make signoff
+SIGNOFF_FLAGS=--record`, which rebuilt release 1.1 from synthesis to GDS
+and then revision 1's ECO on it (runs/release.rst). On that build:
+
+- Release 1.1's sign-off gave **SIGNOFF PASS** (30 checks) once it was run
+  again: its first run was stopped by the out-of-memory killer while
+  another job ran on the machine. Nine of its ten own checks pass. Idle
+  power, now taken on the layout's extracted parasitics, is 15.9% of full
+  load in the zero-symbol window at both corners, over the 15% limit
+  (14.4% and 14.2% on the placement estimates that release 1.1 was signed
+  off with). Release 1.1 is therefore no longer signed off by this
+  project's own checks.
+- Revision 1's sign-off passed 28 checks, with its rerouted nets open
+  (1,464 against the plan's bound of 900), and power and ir in error for a
+  fault of its configuration. Mended at 2c17218, they passed in their own
+  run on the same build. Its idle power is 16.0%, and the case
+  `mask_edge`, written to the interface's earlier wording of when settings
+  are taken, fails. With `--release` it gave SIGNOFF FAIL on that goal
+  alone (31 checks passed), and release 1.1 gave SIGNOFF PASS (31 checks).
+  Revision 1 is not signed off.
+
+Every miss is listed in signoff/pending. Release 1.1 (96ad2d0) and release
+1.0 (f3e5683) stay recorded as they were.
 
 **RTL freeze.** The RTL is frozen at commit `4531fe1` (specification section
 13), which took the reset off twelve clock-gate enables. The frozen
 floorplan is a die of 3,229.04 x 2,151.68 um (6.948 mm2) at 62.02%
 utilization.
 
-Figures below come from that release run of route-36 at commit 96ad2d0,
-unless another run is named.
+Figures below are release 1.1's (route-36), from the release 1.2 run at
+commit da1a3b0, which rebuilt the same layout, unless another run is named.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -53,17 +73,36 @@ unless another run is named.
 | Insertion delay | 3.0 ns | 2.669 ns | `make clock-report` |
 | Macro clock lead | at least 0.3 ns | 0.428 to 1.157 ns, input slack met | `make clock-report` |
 | Clock trunks | Metal4/Metal5, 2x width and spacing | all 1,315 nets | `make trunk-report` |
-| Idle power, zero symbols | 15% of full load | 14.4% typical, 14.2% slow; root gates closed (`make idle-gates`) | `make idle-power-final` |
-| Idle power, no traffic | 15% of full load | 6.1% typical, 6.1% slow | `make idle-power-final` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20; each survivor settled outside the bench but one (runs/bench.rst) | sign-off mutants |
+| Idle power, zero symbols | 15% of full load | **missed**: 15.9% typical, 15.9% slow on extracted parasitics (14.4% and 14.2% on placement estimates); root gates closed (`make idle-gates`) | `make idle-power-final` |
+| Idle power, no traffic | 15% of full load | 7.6% typical, 7.6% slow | `make idle-power-final` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20; each survivor settled outside the bench, `ektara_clock_gate.sv:11` by a proof at the error window under six argued assumptions (runs/bench.rst) | sign-off mutants |
 | Timing models | wrapper within the stated margin | 0.163 ns slow, 0.078 ns fast, margin 0.200 ns | `make views-wrapper` |
-| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF PASS**, 30 checks | runs/closure_4.rst |
-| Release 1.1 | `signoff run --release` | **SIGNOFF PASS** | runs/release.rst |
+| Sign-off | SIGNOFF PASS in both modes | **SIGNOFF PASS**, 30 checks (second run on the same build) | runs/release.rst |
+| Release 1.1 | `signoff run --release` | **SIGNOFF PASS**, 31 checks, in the release 1.2 run | runs/release.rst |
+
+Revision 1 (the kernel-freeze ECO on that layout) gave these figures in the
+same run, from its own sign-off configuration unless another check is named.
+
+| Target (specification) | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.083 ns | sign-off slack |
+| Hold, both modes | >= 0 | +0.081 ns func, +0.097 ns shift (fast corner) | sign-off slack |
+| Clock skew, insertion | 0.6 ns, 3.0 ns | 0.513 ns, 2.689 ns | `make clock-report` |
+| Clock trunks | Metal4/Metal5, 2x width and spacing | all 1,313 nets | `make trunk-report` |
+| Scan | 16 chains within one flop, none ending on a new flop | 888 and 889 flops, 1,145 shift cycles | `make scan-shift-final`, `make check-layout` |
+| Equivalence | final netlist equals the patched RTL | EQUIVALENT, both steps; a changed cell is found | `make rev1-equivalence-bad` |
+| Frozen layout | ports, pins, outline, placement, clock tree kept | 7 of 7 | sign-off frozen |
+| ECO size | twice the plan's estimates | cells added 256 (320), removed 0 (120), moved 4 (30); **nets rerouted 1,464 (900), missed** | sign-off goals |
+| Idle power, zero symbols | 15% of full load | **missed**: 16.0% typical, 16.0% slow | `make idle-power-final` |
+| Bench, coverage, mutants | all runs pass; 26 of 30, 14 of 20 | 16 of 16; 96.4% lines, 93.4% branches; 26 of 30, 18 of 20 | `make rev1-bench` at a93b52d |
+| Settings at the line start | case `mask_edge` | **fails** as written (runs/bench.rst) | `make rev1-mask-edge` |
+| Revision 1 | `signoff run --release` | **SIGNOFF FAIL**: 31 checks pass, goals fail on the rerouted nets | runs/release.rst |
 
 The setup margin of +0.014 ns is thin. The worst path runs from the
 `out_tone_ready` port, at its 3.5 ns budget, into a window status gate's
-enable. The survivor at `ektara_clock_gate.sv:11` has no test that tells
-it apart, and its proof stayed undecided (runs/bench.rst).
+enable. No bench test tells the survivor at `ektara_clock_gate.sv:11`
+apart; its proof at the error window rests on six assumptions on the
+window's inputs, argued from the RTL and not proved (runs/bench.rst).
 
 ## Release
 
@@ -74,6 +113,17 @@ signoff/ektara_ec.toml --release` on one build, and sign-off's `rebuilt`
 check held the committed views to that build. The views are built by `make
 views` into `build/views`, the LEF and both models are in `views/`, and the
 integration notes are in doc/integration.rst.
+
+Revision 1 lives in `eco/rev1`: the RTL, model, case and bench changes as
+patches that `make rev1-tree` applies to a copy in `build/rev1/tree`, the
+netlist difference (`eco_netlist.py`), the ECO stages (`eco_edit.tcl`,
+`eco_repair.tcl`) and `rev1.mk`. `make rev1-route rev1-gds` runs the ECO on
+release 1.1's final layout into `build/rev1/flow`, `make rev1-signoff` runs
+its equivalence, sign-off (`signoff/ektara_ec_rev1.toml`) and own checks,
+and `make signoff` runs both releases. Its views are in `views/rev1`. CI
+runs revision 1's cases, bench and the proof of its synthesized netlist; the
+ECO stages and the final netlist's proof add about 15 minutes and run in
+`make signoff` alone.
 
 ## Building and testing
 
@@ -109,7 +159,8 @@ also holds the idle-power judge to hand-written reports
 | `make equivalence` | the RTL against the synthesized netlist, and that against the final netlist |
 | `make equivalence-bad` | the second step on a routed netlist with one changed cell, which must fail |
 | `make gds`, `make routed-picture` | merged GDS and the routed picture |
-| `make signoff` | `make signoff-run` (the whole sign-off, both modes, every corner) and `make own-checks` |
+| `make signoff` | `make signoff-run` (the whole sign-off, both modes, every corner) and `make own-checks`, then `make rev1-signoff` |
+| `make rev1-bench`, `make rev1-route`, `make rev1-signoff` | revision 1's bench, ECO stages, and equivalence, sign-off and own checks |
 | `make own-checks` | utilization at the floorplan, skew, insertion and macro lead, clock trunks, SDC set-up, route gate, scan shift and four-state reset on the final netlist, idle power in both windows on the routed layout, root gates closed in idle, the wrapper check of the timing models |
 | `make units` | cells, registers and area by unit |
 | `make views` | release views into `build/views`: GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF at both corners, SDC of each mode, trunk report |
