@@ -369,10 +369,13 @@ ENTRY_FIELDS = (("pair_line", 3), ("pair_index", 9), ("pair_step", 4), ("pair_fr
 
 
 def old_register(old, key):
-    for name, (cell, pins) in old["instances"].items():
-        if register_key(name) == key and "Q" in pins:
-            return name
-    return None
+    # the first instance of the key with a Q pin, indexed once per netlist
+    if "registers" not in old:
+        old["registers"] = {}
+        for name, (cell, pins) in old["instances"].items():
+            if "Q" in pins:
+                old["registers"].setdefault(register_key(name), name)
+    return old["registers"].get(key)
 
 
 def polarity(patch, value, target):
