@@ -6,7 +6,7 @@ REV1_DIR     := build/rev1
 REV1_TREE    := $(REV1_DIR)/tree
 REV1_CONFIG  := signoff/ektara_ec_rev1.toml
 REV1_PATCHES := eco/rev1/rtl.patch eco/rev1/model.patch eco/rev1/bench.patch
-REV1_COPIED  := rtl tb model tests/cases scripts
+REV1_COPIED  := rtl tb model tests/cases tests/units scripts
 
 .PHONY: rev1-tree rev1-cases-check rev1-bench
 
@@ -240,3 +240,5 @@ rev1-picture: rev1-layout
 	  || { tail -20 $(REV1_FLOW)/reports/eco_picture.log; exit 1; }
 	@grep '^picture:' $(REV1_FLOW)/reports/eco_picture.log
 	@test -s $(REV1_FLOW)/reports/eco_cells.png
+
+include eco/rev1/units.mk
