@@ -1,10 +1,10 @@
 # ============================================================================
-# units.mk  revision 1: unit tests of the patched tree
+# units.mk  revision 1: unit tests and assertion checks
 # ============================================================================
 
 REV1_UNITS := $(REV1_DIR)/units
 
-.PHONY: rev1-units
+.PHONY: rev1-units rev1-assertion-bad
 
 # ----------------------------------------------------------------------------
 # Unit tests
@@ -26,3 +26,38 @@ rev1-units: rev1-tree
 	  MUTANT_DIR=$(realpath $(REV1_DIR))/units/mutant_proof MUTANT_BAD_DIR=$(realpath $(REV1_DIR))/units/mutant_proof_bad; \
 	if [ -n "$$failed" ]; then echo "rev1-units failed:$$failed"; exit 1; fi; \
 	echo "rev1-units: every unit test passed on revision 1"
+
+# ----------------------------------------------------------------------------
+# Zero write in an allocation cycle
+# ----------------------------------------------------------------------------
+# A changed copy of the tone sequencer writes a tone's zero bits in its fetch
+# cycle, to the entry that the window allocates in that cycle. The bench run
+# of kernel_mask must report the window's zero_apart_from_allocation there,
+# and the same run on the copy's own RTL must pass without it.
+REV1_ASSERTION := $(REV1_DIR)/assertion_bad
+REV1_BAD_RTL    = $(patsubst $(REV1_TREE)/rtl/%,$(REV1_ASSERTION)/rtl/%,$(REV1_RTL))
+rev1_bench_run  = $(call run_simulation,$(1),ektara_tb,$(2),+test=kernel_mask +cases=$(REV1_TREE)/tests/cases)
+
+rev1-assertion-bad: rev1-tree
+	@rm -rf $(REV1_ASSERTION) && mkdir -p $(REV1_ASSERTION)/rtl
+	@cp $(REV1_RTL) $(REV1_ASSERTION)/rtl/
+	@sed -e 's/assign zero_write = stage_valid\[4\];/assign zero_write = fetch_take;/' \
+	  -e 's/assign zero_tag   = stage_tag\[4\];/assign zero_tag   = window_tail_tag;/' \
+	  $(REV1_TREE)/rtl/ektara_tone_sequencer.sv > $(REV1_ASSERTION)/rtl/ektara_tone_sequencer.sv
+	@test "$$(diff $(REV1_TREE)/rtl/ektara_tone_sequencer.sv $(REV1_ASSERTION)/rtl/ektara_tone_sequencer.sv | grep -c '^>')" = 2 \
+	  || { echo "rev1-assertion-bad: the change does not apply to ektara_tone_sequencer.sv" >&2; exit 1; }
+
+	@$(call file_list,$(REV1_ASSERTION)/good.f,$(KIT_CELLS) $(KIT_MACROS) $(REV1_RTL) $(REV1_TREE)/tb/ektara_tb.sv)
+	@$(call rev1_bench_run,$(REV1_ASSERTION)/good.f,$(REV1_ASSERTION)/good.log)
+	@tail -1 $(REV1_ASSERTION)/good.log | grep -q '^simulation exit 0 ' && grep -q '^BENCH PASS' $(REV1_ASSERTION)/good.log \
+	  && ! grep -q 'u_window\.zero_apart_from_allocation' $(REV1_ASSERTION)/good.log \
+	  || { tail -5 $(REV1_ASSERTION)/good.log; echo "rev1-assertion-bad: the run on the copy's RTL does not pass cleanly" >&2; exit 1; }
+	@echo "rev1-assertion-bad: kernel_mask on the copy's RTL passes, zero_apart_from_allocation silent"
+
+	@$(call file_list,$(REV1_ASSERTION)/bad.f,$(KIT_CELLS) $(KIT_MACROS) $(REV1_BAD_RTL) $(REV1_TREE)/tb/ektara_tb.sv)
+	@$(call rev1_bench_run,$(REV1_ASSERTION)/bad.f,$(REV1_ASSERTION)/bad.log)
+	@count=$$(grep -c 'u_window\.zero_apart_from_allocation' $(REV1_ASSERTION)/bad.log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(REV1_ASSERTION)/bad.log | tail -1 | cut -c1-60); \
+	  if [ "$$count" -eq 0 ]; then tail -5 $(REV1_ASSERTION)/bad.log; \
+	    echo "rev1-assertion-bad: zero_apart_from_allocation never fired on the changed copy" >&2; exit 1; fi; \
+	  echo "rev1-assertion-bad: zero_apart_from_allocation fired $$count times on the changed copy ($${verdict:-no bench verdict})"
