@@ -132,6 +132,119 @@ diff -ruN a/tests/units/fft/sequencer_tb.sv b/tests/units/fft/sequencer_tb.sv
      $display("sequencer bench: %0d lines, 0 failed checks", LINES);
      $finish;
    end
+diff -ruN a/tests/units/formal/Makefile b/tests/units/formal/Makefile
+--- a/tests/units/formal/Makefile
++++ b/tests/units/formal/Makefile
+@@ -6,6 +6,11 @@
+ BUILD := $(REPO)/build/formal
+ SBY   ?= sby
+ 
++# The proofs read the RTL and the changed copies through these, so that
++# REPO and BUILD choose them.
++export FORMAL_RTL   = $(REPO)/rtl
++export FORMAL_BUILD = $(BUILD)
++
+ SHELL       := /bin/bash
+ .SHELLFLAGS := -o pipefail -c
+ 
+diff -ruN a/tests/units/formal/line_handoff.sby b/tests/units/formal/line_handoff.sby
+--- a/tests/units/formal/line_handoff.sby
++++ b/tests/units/formal/line_handoff.sby
+@@ -29,10 +29,10 @@
+ [files]
+ kit_cells.sv
+ line_handoff.sv
+-../../../rtl/ektara_fe_coefficients.sv
+-../../../rtl/ektara_fe_lane.sv
+-../../../rtl/ektara_clock_gate.sv
+-../../../rtl/ektara_sequencer.sv
+-lanes2: ../../../rtl/ektara_front_end.sv
+-lanes4: ../../../rtl/ektara_front_end.sv
+-bad: ../../../build/formal/bad/ektara_front_end.sv
++$FORMAL_RTL/ektara_fe_coefficients.sv
++$FORMAL_RTL/ektara_fe_lane.sv
++$FORMAL_RTL/ektara_clock_gate.sv
++$FORMAL_RTL/ektara_sequencer.sv
++lanes2: $FORMAL_RTL/ektara_front_end.sv
++lanes4: $FORMAL_RTL/ektara_front_end.sv
++bad: $FORMAL_BUILD/bad/ektara_front_end.sv
+diff -ruN a/tests/units/formal/line_handoff.sv b/tests/units/formal/line_handoff.sv
+--- a/tests/units/formal/line_handoff.sv
++++ b/tests/units/formal/line_handoff.sv
+@@ -84,6 +84,7 @@
+   input  logic [31:0]      tail_rd_data,
+   input  logic [3:0]       step_value,
+   input  logic [7:0]       freeze_value,
++  input  logic [2:0]       kernel_freeze_value,
+   input  logic             fft_busy,
+   input  logic             fft_head_busy,
+   input  logic             pass_active
+@@ -169,6 +170,7 @@
+   logic [2:0] pass_start_line;
+   logic [3:0] pass_start_step;
+   logic       pass_start_freeze;
++  logic [2:0] pass_start_kernel_freeze;
+   logic       pass_start_zero;
+   logic [7:0] lines_waiting;
+   logic       next_line_waiting;
+@@ -182,6 +184,7 @@
+     .line_start_line   (line_start_line),
+     .step_value        (step_value),
+     .freeze_value      (freeze_value),
++    .kernel_freeze_value (kernel_freeze_value),
+     .load_done         (load_done),
+     .load_zero         (load_zero),
+     .body_waiting      (body_waiting),
+@@ -194,6 +197,7 @@
+     .pass_start_line   (pass_start_line),
+     .pass_start_step   (pass_start_step),
+     .pass_start_freeze (pass_start_freeze),
++    .pass_start_kernel_freeze (pass_start_kernel_freeze),
+     .pass_start_zero   (pass_start_zero),
+     .pass_active       (pass_active),
+     .lines_waiting     (lines_waiting),
+diff -ruN a/tests/units/formal/window_value.sby b/tests/units/formal/window_value.sby
+--- a/tests/units/formal/window_value.sby
++++ b/tests/units/formal/window_value.sby
+@@ -23,6 +23,6 @@
+ [files]
+ kit_cells.sv
+ window_value.sv
+-../../../rtl/ektara_clock_gate.sv
+-good: ../../../rtl/ektara_error_window.sv
+-bad: ../../../build/formal/window_bad/ektara_error_window.sv
++$FORMAL_RTL/ektara_clock_gate.sv
++good: $FORMAL_RTL/ektara_error_window.sv
++bad: $FORMAL_BUILD/window_bad/ektara_error_window.sv
+diff -ruN a/tests/units/formal/window_value.sv b/tests/units/formal/window_value.sv
+--- a/tests/units/formal/window_value.sv
++++ b/tests/units/formal/window_value.sv
+@@ -97,6 +97,7 @@
+   input  logic [8:0]  allocate_index,
+   input  logic [3:0]  allocate_step,
+   input  logic        allocate_freeze,
++  input  logic [2:0]  allocate_kernel_freeze,
+   input  logic        rx_retire,
+   input  logic        rx_cancel,
+   input  logic        discard,
+@@ -185,6 +186,7 @@
+     .allocate_index      (allocate_index),
+     .allocate_step       (allocate_step),
+     .allocate_freeze     (allocate_freeze),
++    .allocate_kernel_freeze (allocate_kernel_freeze),
+     .tail_tag            (tail_tag),
+     .occupancy           (occupancy),
+     .rx_head_valid       (rx_head_valid),
+@@ -252,6 +254,9 @@
+ 
+       // update_issue in the tone sequencer needs update_ready
+       assume (!update_issue || update_ready);
++
++      // the tone sequencer writes the zero bits of fetch stage 4's entry
++      assume (!zero_write || (stage_valid[4] && zero_tag == stage_tag[4]));
+     end
+   end
+ 
 diff -ruN a/tests/units/kernel/harness.cpp b/tests/units/kernel/harness.cpp
 --- a/tests/units/kernel/harness.cpp
 +++ b/tests/units/kernel/harness.cpp

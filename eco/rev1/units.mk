@@ -1,10 +1,11 @@
 # ============================================================================
-# units.mk  revision 1: unit tests and assertion checks
+# units.mk  revision 1: unit tests, proofs and assertion checks
 # ============================================================================
 
-REV1_UNITS := $(REV1_DIR)/units
+REV1_UNITS  := $(REV1_DIR)/units
+REV1_FORMAL := $(REV1_DIR)/formal
 
-.PHONY: rev1-units rev1-assertion-bad
+.PHONY: rev1-units rev1-formal rev1-assertion-bad
 
 # ----------------------------------------------------------------------------
 # Unit tests
@@ -19,6 +20,7 @@ rev1-units: rev1-tree
 	run front_end $(PYTHON) $$tree/tests/units/front_end/run_tests.py --work $$units/front_end; \
 	run kernel $(MAKE) --no-print-directory -C $$tree/tests/units/kernel test BUILD=$$units/kernel; \
 	run top $(MAKE) --no-print-directory -C $$tree/tests/units/top BUILD=$$units/top; \
+	run formal $(MAKE) --no-print-directory rev1-formal; \
 	run mutant-proof $(MAKE) --no-print-directory mutant-proof mutant-proof-bad \
 	  MUTANT_FROZEN=$(realpath $(REV1_TREE))/rtl/ektara_fft_twiddle.sv \
 	  MUTANT_SHARED=$(realpath $(REV1_TREE))/rtl/ektara_twiddle_rom.sv \
@@ -26,6 +28,25 @@ rev1-units: rev1-tree
 	  MUTANT_DIR=$(realpath $(REV1_DIR))/units/mutant_proof MUTANT_BAD_DIR=$(realpath $(REV1_DIR))/units/mutant_proof_bad; \
 	if [ -n "$$failed" ]; then echo "rev1-units failed:$$failed"; exit 1; fi; \
 	echo "rev1-units: every unit test passed on revision 1"
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+# The copy's harnesses prove the line hand-off and the window value claims on
+# the copy's RTL, and each bad leg must fail. Every leg runs. The proofs take
+# their sources through REPO and BUILD, and their logs must name no source
+# from outside the copy and its build folder.
+rev1-formal: rev1-tree
+	@rm -rf $(REV1_FORMAL)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -C $(REV1_TREE)/tests/units/formal REPO=$(abspath $(REV1_TREE)) \
+	  BUILD=$(abspath $(REV1_FORMAL)) || status=1; \
+	sources=$$(grep -ho "Copy '[^']*/ektara_[a-z_]*\.sv'" $(REV1_FORMAL)/*.log | sort -u); \
+	foreign=$$(echo "$$sources" | grep -v "'$(abspath $(REV1_TREE))/rtl/\|'$(abspath $(REV1_FORMAL))/"); \
+	if [ -z "$$sources" ] || [ -n "$$foreign" ]; then \
+	  echo "rev1-formal: a proof read RTL from outside the copy, or named none: $$foreign" >&2; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "rev1-formal: failed" >&2; exit 1; fi; \
+	echo "rev1-formal: both proofs hold on revision 1 and both bad legs fail"
 
 # ----------------------------------------------------------------------------
 # Zero write in an allocation cycle
