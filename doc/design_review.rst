@@ -246,17 +246,27 @@ The last row comes from the revision's bench.
    ===== ================================================== ======== ================================================ ===============================================
    Item  Failing case                                       Severity Fix                                              Cover
    ===== ================================================== ======== ================================================ ===============================================
-   R42   the unit benches leave the new ports open; the     hazard   connect the new ports and expect the new BUILD   not mended: the unit tests are not run on
-         kernel unit test on the patched RTL then fails              value in the unit benches                        revision 1's copy (its tree holds no
-         with 4,208 mismatches from a random mask                                                                     tests/units); the reviewer's run with the mask
-                                                                                                                      tied to 0 differs from release 1.1 only in the
-                                                                                                                      2 BUILD reads
+   R42   the unit benches leave the new ports open; the     hazard   connect the new ports and expect the new BUILD   ``make rev1-units`` at 46ee466: every unit test
+         kernel unit test on the patched RTL then fails              value in the unit benches, with runs at nonzero  and both proofs pass in the copy (kernel test
+         with 4,208 mismatches from a random mask                    masks; the copy holds tests/units, and           11,813 tones and 10,908 reads, release 1.1's
+                                                                     ``make rev1-units`` runs them there              stimulus at mask 0, then 11 passes with masks;
+                                                                                                                      sequencer and top smoke with and without
+                                                                                                                      masks); with release 1.1's benches the same
+                                                                                                                      target failed the kernel test with 4,208
+                                                                                                                      mismatches
    R43   a zero write in the cycle of a discard or of a     note     bench cases for both meetings                    not covered: argued from the RTL (a discard
          retire of its own entry is never reached by the                                                              comes only with a pass end, which stops
          kernel scenario                                                                                              allocation and clears the fetch stages)
-   R44   the new assertion was not seen to fail, and its    note     rename, and a negative run                       renamed ``zero_apart_from_allocation``; the
-         name said "after" where it checks "not in the same                                                           negative run is owed
-         cycle"
+   R44   the new assertion was not seen to fail, and its    note     rename, and a negative run                       renamed ``zero_apart_from_allocation``.
+         name said "after" where it checks "not in the same          (``make rev1-assertion-bad``)                    ``make rev1-assertion-bad`` at 89eb65e: it
+         cycle"                                                                                                       fired 14,336 times in the run of
+                                                                                                                      ``kernel_mask`` on a copy that writes the zero
+                                                                                                                      bits in the fetch cycle, and stayed silent in
+                                                                                                                      the passing run on the copy's RTL.
+                                                                                                                      ``make rev1-formal`` at 46ee466 proves it at
+                                                                                                                      the window under the tone sequencer's
+                                                                                                                      zero-write rule (argued, not proved at the
+                                                                                                                      kernel engine)
    R45   the added lines break the column alignment         note     realign                                          not mended
    R46   the interface said the settings are sampled at a   serious  the specification states the line start (1 cycle `make rev1-mask-edge``: the case as written
          line's first beat; the block takes them at its              after the first beat, or up to 15 when that beat fails and is listed in signoff/pending; release

@@ -185,7 +185,8 @@ stuck at 0 in the older snapshot's mask (``ektara_sequencer.sv:191``), and
 lines, and are settled as that release's table says, with one change:
 ``ektara_clock_gate.sv:11`` is now proved at the error window (below). The
 line-handoff proof that settles ``ektara_sequencer.sv:203`` (release line
-195) was run on release 1.1's RTL and not again on revision 1's.
+195) was run on release 1.1's RTL, and on revision 1's by
+``make rev1-formal`` (below).
 
 The case ``mask_edge`` writes the settings 1 cycle after a line's first
 beat and expects them to apply from the next line only, as the interface
@@ -193,6 +194,56 @@ specification then said. The block takes them at its line start, later, in
 release 1.1 too, so the run fails (reads 17 on: line 1's coefficients zero
 where they should have adapted). It stays as written, runs in
 ``make rev1-mask-edge`` and is listed in signoff/pending.
+
+The release's unit tests and both property proofs run in the copy too
+(``make rev1-units``, which calls ``make rev1-formal``). The bench patch
+connects the kernel mask in the unit benches and harnesses, keeps release
+1.1's stimulus with the mask at 0, and adds runs with nonzero masks. The
+kernel bench takes each pass's mask from KERNEL_FREEZE, as the sequencer's
+line-start snapshot does, and its freeze rule is checked against the
+patched block model. ``make rev1-assertion-bad`` runs ``kernel_mask`` on a
+copy of the RTL whose tone sequencer writes the zero bits in the fetch
+cycle, to the entry being allocated, and on the copy's own RTL. The runs
+are listed below.
+
+.. table:: Unit tests, proofs and the assertion's negative run of revision 1
+
+   ============================ ============ ===============================================
+   Command                      Commit       Result
+   ============================ ============ ===============================================
+   ``make rev1-units``,         before       fail: kernel test 4,208 mismatches (the mask
+   release 1.1's benches        ec681e7      port open); FFT 37 transforms, front end 20 of
+                                             20, top smoke and mutant proof pass
+   ``make rev1-units``          ec681e7      pass: kernel test 11,813 tones and 10,908
+                                             reads (release 1.1's 5,669 and 8,797, then 12
+                                             passes of the mask section); sequencer and top
+                                             smoke runs with and without masks
+   ``make rev1-assertion-bad``  89eb65e      pass: ``zero_apart_from_allocation`` fired
+                                             14,336 times on the changed copy (its run
+                                             fails too), and ``kernel_mask`` passes on the
+                                             copy's RTL with the assertion silent
+   ``make rev1-formal``, zero   before       fail: line hand-off proved, window value
+   writes free in the harness   46ee466      failed in its base case at step 5 on
+                                             ``zero_apart_from_allocation``, and its bad leg
+                                             failed on that assertion, not on its own claim
+   ``make rev1-formal``         46ee466      pass: line hand-off proved at 2 and 4 lanes
+                                             (8 and 11 s), window value proved (base 12,
+                                             induction at 11, 91 s), both bad legs fail
+   ``make rev1-units``          46ee466      pass, every unit test and both proofs, 4 min
+   ============================ ============ ===============================================
+
+The window harness now holds zero writes to the entry of fetch stage 4, as
+the tone sequencer makes them. That rule joins the six assumptions of the
+window value proof (below), is argued from the RTL and is not proved at the
+kernel engine. A first changed copy that only gave the zero write the
+window's tail tag never met an allocation, because zero writes come in phase
+A and allocations in phase B, so the negative copy moves the write into the
+fetch cycle as well. On scratch copies, the masked runs failed with the
+bench's mask held at 0 (7,030 mismatches), with the pass register's mask
+load removed (7,030), with the window's zero bits not loaded from the mask
+(7,018), with the older snapshot's mask loads removed (sequencer bench, 6
+failed checks) and with both snapshots' removed (top smoke, 2 failed
+snapshot checks). The kernel unit bench was not run on the negative copy.
 
 The window value proof
 ======================
