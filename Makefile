@@ -22,7 +22,7 @@ include eco/rev1/rev1.mk
 ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad idle-power-judge-bad bench bench-lanes2 bench-lanes4 \
     place check-layout check-layout-negative check-layout-gate-bad early layout-picture timing-report \
     route route-gate equivalence equivalence-bad mutant-proof mutant-proof-bad rev1-cases-check rev1-bench \
-    rev1-equivalence-synth
+    rev1-equivalence-synth rev1-units rev1-assertion-bad
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
