@@ -5,7 +5,6 @@
 # stays where it is: the new cells are legalized with the others locked.
 
 source [file normalize [file dirname [info script]]/../../flow/post_place.tcl]
-source [file normalize [file dirname [info script]]/held_routing.tcl]
 
 read_kit_corners
 read_stage $::env(FLOW_IN)
@@ -334,28 +333,6 @@ proc direct_link {flop} {
   return 0
 }
 
-# Where the only chains that may take a new register pass far from it, the
-# link would hang a long wire on a functional output of the release. Such a
-# link gets a buffer at each end instead, so the release's output sees one
-# buffer input beside it and the long wire has a scan net of its own.
-set scan_link_reach 100000
-set scan_buffers 0
-
-proc scan_link_buffer {anchor net} {
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
-  set name eco_rev1_scan_buffer_$::scan_buffers
-  incr ::scan_buffers
-  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
-  lassign [$anchor getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend ::new_cells $buffer
-  pin_connect $buffer A $net
-  set link [net_of ${name}_net]
-  pin_connect $buffer X $link
-  return $link
-}
-
 set chains [trace_chains]
 set lengths {}
 dict for {index flops} $chains {
@@ -389,16 +366,8 @@ foreach item $new_flops {
     error "eco_edit: direct scan link after [$best getName] not found"
   }
   set first [lindex $links 0 0]
-  if {[distance $inst $best] <= $scan_link_reach} {
-    pin_connect [$first getInst] [[$first getMTerm] getName] [[$inst findITerm Q] getNet]
-    pin_connect $inst SCD $q_net
-  } else {
-    set out_link [scan_link_buffer $best $q_net]
-    set back_link [scan_link_buffer $inst [[$inst findITerm Q] getNet]]
-    pin_connect $inst SCD $out_link
-    pin_connect [$first getInst] [[$first getMTerm] getName] $back_link
-    puts "eco_edit: links to and from [$inst getName] buffered, [expr {[distance $inst $best] / 1000}] um"
-  }
+  pin_connect [$first getInst] [[$first getMTerm] getName] [[$inst findITerm Q] getNet]
+  pin_connect $inst SCD $q_net
   set flops [dict get $chains $best_chain]
   set position [lsearch -exact $flops $best]
   dict set chains $best_chain [linsert $flops [expr {$position + 1}] $inst]

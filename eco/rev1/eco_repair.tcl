@@ -33,5 +33,4 @@ proc detailed_placement {args} {
   puts "eco_repair: legalized with [llength $locked] release cells locked"
 }
 
-source [file normalize [file dirname [info script]]/held_routing.tcl]
 source [file normalize [file dirname [info script]]/../../flow/eco.tcl]

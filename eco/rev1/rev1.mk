@@ -72,31 +72,28 @@ rev1-synth: $(REV1_SYNTH)
 # with the release's cells locked; final adds the fill and timing reads the
 # result in a session of its own.
 REV1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-rev1_repair   = eco/rev1/eco_repair.tcl eco/rev1/held_routing.tcl flow/eco.tcl flow/eco_common.tcl flow/extract.tcl $(post_place_scripts) \
+rev1_repair   = eco/rev1/eco_repair.tcl flow/eco.tcl flow/eco_common.tcl flow/extract.tcl $(post_place_scripts) \
                 $(kit_settings) $(SDC_FILE) constraints/shift.sdc \
                 $(call settings,Placement Power Corners Clock Routing)
 
 rev1_input_eco_edit     := $(FLOW_BUILD)/final
 rev1_input_eco_repair_1 := $(REV1_FLOW)/eco_edit
 rev1_input_eco_repair_2 := $(REV1_FLOW)/eco_repair_1
-rev1_input_eco_repair_3 := $(REV1_FLOW)/eco_repair_2
-rev1_input_final        := $(REV1_FLOW)/eco_repair_3
+rev1_input_final        := $(REV1_FLOW)/eco_repair_2
 rev1_input_timing       := $(REV1_FLOW)/final
 
 rev1_script_eco_edit     := eco/rev1/eco_edit.tcl
 rev1_script_eco_repair_1 := eco/rev1/eco_repair.tcl
 rev1_script_eco_repair_2 := eco/rev1/eco_repair.tcl
-rev1_script_eco_repair_3 := eco/rev1/eco_repair.tcl
 rev1_script_final        := flow/finish.tcl
 rev1_script_timing       := flow/final_timing.tcl
 
 rev1_inputs_eco_edit     = $(FLOW_BUILD)/final/$(DESIGN).v $(call stage_def,final) $(REV1_SYNTH) \
-                           eco/rev1/eco_netlist.py eco/rev1/eco_edit.tcl eco/rev1/held_routing.tcl $(post_place_scripts) $(kit_settings) \
+                           eco/rev1/eco_netlist.py eco/rev1/eco_edit.tcl $(post_place_scripts) $(kit_settings) \
                            $(call settings,Scan Routing)
 rev1_inputs_eco_repair_1 = $(call rev1_def,eco_edit) $(rev1_repair)
 rev1_inputs_eco_repair_2 = $(call rev1_def,eco_repair_1) $(rev1_repair)
-rev1_inputs_eco_repair_3 = $(call rev1_def,eco_repair_2) $(rev1_repair)
-rev1_inputs_final        = $(call rev1_def,eco_repair_3) flow/finish.tcl $(post_place_scripts) $(kit_settings) \
+rev1_inputs_final        = $(call rev1_def,eco_repair_2) flow/finish.tcl $(post_place_scripts) $(kit_settings) \
                            $(call settings,Routing)
 rev1_inputs_timing       = $(call rev1_def,final) flow/final_timing.tcl flow/eco_common.tcl flow/extract.tcl \
                            $(post_place_scripts) $(kit_settings) $(SDC_FILE) constraints/shift.sdc
@@ -104,8 +101,7 @@ rev1_inputs_timing       = $(call rev1_def,final) flow/final_timing.tcl flow/eco
 $(REV1_FLOW)/eco_edit/inputs.sha256:     $(REV1_SYNTH) $(call stage_db,final)
 $(REV1_FLOW)/eco_repair_1/inputs.sha256: $(call rev1_db,eco_edit)
 $(REV1_FLOW)/eco_repair_2/inputs.sha256: $(call rev1_db,eco_repair_1)
-$(REV1_FLOW)/eco_repair_3/inputs.sha256: $(call rev1_db,eco_repair_2)
-$(REV1_FLOW)/final/inputs.sha256:        $(call rev1_db,eco_repair_3)
+$(REV1_FLOW)/final/inputs.sha256:        $(call rev1_db,eco_repair_2)
 $(REV1_FLOW)/timing/inputs.sha256:       $(call rev1_db,final)
 
 $(REV1_FLOW)/%/inputs.sha256: FORCE
@@ -145,7 +141,7 @@ rev1-gds: $(REV1_GDS)
 # The release's own targets run on revision 1's folders. Its stages are
 # taken as they are (-o), so that no release stage rule rebuilds them; the
 # floorplan is the release's, and the placed checks read the last repair.
-REV1_STAGES := eco_edit eco_repair_1 eco_repair_2 eco_repair_3 final timing
+REV1_STAGES := eco_edit eco_repair_1 eco_repair_2 final timing
 REV1_MAKE    = $(MAKE) --no-print-directory FLOW_BUILD=$(REV1_FLOW) RTL_FILES="$(REV1_RTL)" \
                VIEWS_BUILD=$(REV1_DIR)/views VIEWS_COMMITTED=views/rev1 CHECKS_BUILD=$(REV1_DIR)/checks \
                SIGNOFF_CONFIG=$(REV1_CONFIG) SIGNOFF_OUT=build/signoff/rev1 \
@@ -156,7 +152,7 @@ REV1_MAKE    = $(MAKE) --no-print-directory FLOW_BUILD=$(REV1_FLOW) RTL_FILES="$
 
 rev1-layout: $(call rev1_db,timing) $(REV1_GDS)
 	@ln -sfn ../../flow/pdn $(REV1_FLOW)/pdn
-	@ln -sfn eco_repair_3 $(REV1_FLOW)/detail_place
+	@ln -sfn eco_repair_2 $(REV1_FLOW)/detail_place
 
 rev1-own-checks: rev1-layout
 	@failed=""; \
