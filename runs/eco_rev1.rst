@@ -160,4 +160,58 @@ the global one.
 
 A third edit, with one site of padding on each side of every cell being
 legalized, so that new cells stand apart, changed 954 nets against 964.
-Neither attempt touched the cause, so the rerouted nets stay listed.
+Neither attempt touched the cause.
+
+The third attempt went at the cause, the detailed router's freedom to rip
+up neighbours. Its scripts are commit e51ae41, which 4493ea4 reverts. For
+each detailed route of the ECO, every net that already had a route was made
+special, with a copy of its shapes as special wires, so that the router saw
+it as a fixed obstacle and routed only the nets without a route. Where the
+route check then found violations, the nets within 1 um of a marker were
+freed and the route ran again (up to three passes, at 1, 2 and 4 um). The
+copies were removed afterwards, and a round trip without routing was seen
+to leave the DEF unchanged. Each variant ran the ECO stages on the main
+build (``make rev1-route``). Rerouted nets and new nets below are counted
+against the release's last DEF before fill, as the frozen check does.
+
+.. table:: Held routes, by variant
+
+   ============================================= ========= ======= ============================================
+   Variant                                       Rerouted  Setup   Result
+                                                 and new   ns
+   ============================================= ========= ======= ============================================
+   release 1.2 layout (for comparison)           1,464     +0.083  every check but the bound passes
+   every routed net held, one pass               574       n/a     850 router violations left at fill
+   nets beside the markers freed                 1,027     +0.060  the edit reads -1.134 ns, and repair
+                                                                   touches 365 nets
+   scan links of more than 100 um buffered       870       +0.060  1 slew pin (0.81 ns) and 1 antenna left
+   antennas repaired on the detailed routes,     885       +0.060  no router violation, antenna or limit
+   and a third repair round                                        left; trunk report fails on 2 trunks
+   clock trunks never freed                      938       -0.772  7 data pins over limits left
+   ============================================= ========= ======= ============================================
+
+Three causes showed in these runs. First, holding every net leaves no room
+in the spine, so the new wires end in shorts (850 router violations) until
+the nets beside them are freed. Second, the chain rule of R37 puts a new
+register into each of the ten short chains, and five of those come no
+nearer than 570 to 910 um to any new register. The links made there were
+574 to 1,130 um long, each a wire of that length on a functional output of
+the release (``u_kernel.u_slice_3.operand_x[22]``,
+0.331 pF at a slew of 2.06 ns). A buffer at each end of such a link cut
+the pins over their limits after the edit from 65 to 26 and the nets that
+repair touched from 365 to 193. Third, the layout of 885 nets met timing
+but failed the trunk report on two clock trunks (6.2 and 9.9 um off
+Metal4 and Metal5), which had been freed beside markers and rerouted among
+held neighbours that could not give way to their double spacing. With the
+trunks held, the routes came out otherwise and the repair rounds diverged
+(setup -0.144 ns after round 1, -1.040 ns after round 2 and -0.772 ns at
+the end), and 938 nets were rerouted.
+
+With every clock net held, 11 violations stayed at clock leaf pins beside
+new cells, so only the trunks (the nets with a non-default rule) were held
+in the last variant. No variant passed the trunk report, timing and the
+bound together. A fourth variant, and the clean-clone rebuild of both
+releases that its layout would need, were not run. The ECO of release 1.2
+therefore stays as recorded, and the rerouted nets stay listed in
+signoff/pending. The buffered scan links and the held routes with the
+trunks held are the starting point for a next try.

@@ -101,9 +101,13 @@ The main figures of the two layouts follow, from sign-off unless named.
 The kit's extra DRC rules, which a release leaves out above 10,000 cells,
 ran once on release 1.1's GDS from the working build of route-36 (same
 layout) with ``signoff/ektara_ec_extra_drc.toml --only drc``: PASS, 862
-rules, no marker, 93 minutes. The same run on revision 1's GDS was stopped
+rules, no marker, 93 minutes. On revision 1, the first run was stopped
 after about 40 minutes, because beside the release runs it ran the machine
-out of memory, and it is not run.
+out of memory. It ran again alone, with ``-j 4``, on the GDS that the
+working build made at 71cd843 (``-D layout=`` a copy of that build's
+revision 1 folders): PASS, no marker, 86 minutes (5,175 s). That layout is
+the released one: its DEF equals the clean clone's line for line, and its
+GDS equals the clone's apart from the library and cell dates.
 
 Release 1.1
 ===========

@@ -57,6 +57,11 @@ modes).
    rev1-a   0f8af70 GDS          +0.080 0        +0.082 n/a      0      die 6.948      eco_rev1.rst
    rev1-b   (work)  GDS          +0.082 0        +0.082 n/a      0      die 6.948      eco_rev1.rst
    rev1-c   da1a3b0 GDS          +0.082 0        +0.082 n/a      0      die 6.948      eco_rev1.rst, release.rst
+   rev1-d   (work)  final        n/k    n/k      n/k    n/a      850    die 6.948      eco_rev1.rst
+   rev1-e   (work)  final        +0.060 n/k      +0.082 n/a      0      die 6.948      eco_rev1.rst
+   rev1-f   (work)  final        +0.060 n/k      +0.082 n/a      0      die 6.948      eco_rev1.rst
+   rev1-g   (work)  final        +0.060 n/k      +0.082 n/a      0      die 6.948      eco_rev1.rst
+   rev1-h   e51ae41 final        -0.772 -6.54    +0.082 n/a      0      die 6.948      eco_rev1.rst
    ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
@@ -94,4 +99,11 @@ revision 1's ECO on route-36 (the first edit, stopped at -18 ns, has no
 row): rev1-a put the new registers on the nearest register's nets, rev1-b
 on nets with room under the fanout limit, and rev1-c is rev1-b's scripts
 as committed; their slack is the final timing stage's, and the ECO's
-incremental routes report no overflow figure.
+incremental routes report no overflow figure. Rev1-d to rev1-h are the third
+attempt at the rerouted nets, with every routed net held during detailed
+routing (runs/eco_rev1.rst, section 4): rev1-d held them all, rev1-e freed
+the nets beside the remaining markers, rev1-f buffered the long scan
+links, rev1-g added antenna repair on the detailed routes and a third
+repair round, and rev1-h held the clock trunks. All but rev1-h ran from
+the working tree, and none was kept: rev1-h's scripts are e51ae41, which
+4493ea4 reverts. Their TNS was not kept except for rev1-h.

@@ -45,6 +45,13 @@ and then revision 1's ECO on it (runs/release.rst). On that build:
   alone (31 checks passed), and release 1.1 gave SIGNOFF PASS (31 checks).
   Revision 1 is not signed off.
 
+The kit's extra DRC rules pass on both released layouts, run alone after
+the release run (runs/release.rst). A third attempt at the rerouted nets
+held every routed net during detailed routing. It reached 885 nets with
+setup met but failed the trunk report, so it was reverted and the recorded
+layout stands (runs/eco_rev1.rst, section 4). Revision 1's unit tests and
+proofs now run on its copy.
+
 Every miss is listed in signoff/pending. Release 1.1 (96ad2d0) and release
 1.0 (f3e5683) stay recorded as they were.
 
@@ -92,7 +99,7 @@ same run, from its own sign-off configuration unless another check is named.
 | Scan | 16 chains within one flop, none ending on a new flop | 888 and 889 flops, 1,145 shift cycles | `make scan-shift-final`, `make check-layout` |
 | Equivalence | final netlist equals the patched RTL | EQUIVALENT, both steps; a changed cell is found | `make rev1-equivalence-bad` |
 | Frozen layout | ports, pins, outline, placement, clock tree kept | 7 of 7 | sign-off frozen |
-| ECO size | twice the plan's estimates | cells added 256 (320), removed 0 (120), moved 4 (30); **nets rerouted 1,464 (900), missed** | sign-off goals |
+| ECO size | twice the plan's estimates | cells added 256 (320), removed 0 (120), moved 4 (30); **nets rerouted 1,464 (900), missed after three attempts** (runs/eco_rev1.rst) | sign-off goals |
 | Idle power, zero symbols | 15% of full load | **missed**: 16.0% typical, 16.0% slow | `make idle-power-final` |
 | Bench, coverage, mutants | all runs pass; 26 of 30, 14 of 20 | 16 of 16; 96.4% lines, 93.4% branches; 26 of 30, 18 of 20 | `make rev1-bench` at a93b52d |
 | Settings at the line start | case `mask_edge` | **fails** as written (runs/bench.rst) | `make rev1-mask-edge` |
@@ -121,9 +128,10 @@ netlist difference (`eco_netlist.py`), the ECO stages (`eco_edit.tcl`,
 release 1.1's final layout into `build/rev1/flow`, `make rev1-signoff` runs
 its equivalence, sign-off (`signoff/ektara_ec_rev1.toml`) and own checks,
 and `make signoff` runs both releases. Its views are in `views/rev1`. CI
-runs revision 1's cases, bench and the proof of its synthesized netlist; the
-ECO stages and the final netlist's proof add about 15 minutes and run in
-`make signoff` alone.
+runs revision 1's cases, bench, unit tests and proofs (`make rev1-units`),
+the negative run of its new assertion (`make rev1-assertion-bad`) and the
+proof of its synthesized netlist; the ECO stages and the final netlist's
+proof add about 15 minutes and run in `make signoff` alone.
 
 ## Building and testing
 
@@ -161,6 +169,7 @@ also holds the idle-power judge to hand-written reports
 | `make gds`, `make routed-picture` | merged GDS and the routed picture |
 | `make signoff` | `make signoff-run` (the whole sign-off, both modes, every corner) and `make own-checks`, then `make rev1-signoff` |
 | `make rev1-bench`, `make rev1-route`, `make rev1-signoff` | revision 1's bench, ECO stages, and equivalence, sign-off and own checks |
+| `make rev1-units`, `make rev1-formal`, `make rev1-assertion-bad` | the release's unit tests and proofs on revision 1's copy, and its new window assertion seen to fire on a changed copy |
 | `make own-checks` | utilization at the floorplan, skew, insertion and macro lead, clock trunks, SDC set-up, route gate, scan shift and four-state reset on the final netlist, idle power in both windows on the routed layout, root gates closed in idle, the wrapper check of the timing models |
 | `make units` | cells, registers and area by unit |
 | `make views` | release views into `build/views`: GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF at both corners, SDC of each mode, trunk report |
