@@ -315,7 +315,8 @@ The outcomes below hold where requests meet.
    ======================================== ===========================================================
    Case                                     Outcome
    ======================================== ===========================================================
-   read-back against update, one coefficient section 3.4: errors 16 or more cycles earlier included, later ones not, order free between
+   read-back against update, one            section 3.4: errors 16 or more cycles earlier included, later ones not, order free between
+   coefficient
    read-back in mid-pass                    served in an inserted empty tone slot, the pass resumes after it
    configuration write in mid-line          takes effect at the next line start
    freeze toggled in mid-pass               takes effect at that line's next line start

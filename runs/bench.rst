@@ -3,9 +3,9 @@
    bench.rst  first bench runs on the whole design
    ===========================================================================
 
-=================================
+====================================
 First bench runs on the whole design
-=================================
+====================================
 
 The self-checking bench was written from the specifications and driven by
 the reference model's cases. Its first run on the integrated RTL failed all
@@ -13,16 +13,16 @@ ten runs. Three causes were found and fixed in the design.
 
 .. table:: Causes and fixes
 
-   ===================================== ======================================================= ===========================================
-   Symptom                               Cause                                                   Fix
-   ===================================== ======================================================= ===========================================
-   every line's tone 0 passed through    a tone sent the cycle after its line's first sample    the front end claims the line from its
-   uncancelled (kind 1)                  beat found the line not yet in process                  first beat; the claim feeds lines_waiting
-   cancelled tones 1,821 to 2,250 cycles received tones were taken before their pass started      received tones wait at the port until the
-   after their received tone             and held inside                                         pass can take them
-   1 LSB errors from the second symbol   the filter priming reads and the FFT's head-buffer      priming waits until pass 1 has read the
-   on                                    reads met on the tail macro's read port                 head buffer
-   ===================================== ======================================================= ===========================================
+   ===================================== =================================================== =========================================
+   Symptom                               Cause                                               Fix
+   ===================================== =================================================== =========================================
+   every line's tone 0 passed through    a tone sent the cycle after its line's first sample the front end claims the line from its
+   uncancelled (kind 1)                  beat found the line not yet in process              first beat; the claim feeds lines_waiting
+   cancelled tones 1,821 to 2,250 cycles received tones were taken before their pass started received tones wait at the port until the
+   after their received tone             and held inside                                     pass can take them
+   1 LSB errors from the second symbol   the filter priming reads and the FFT's head-buffer  priming waits until pass 1 has read the
+   on                                    reads met on the tail macro's read port             head buffer
+   ===================================== =================================================== =========================================
 
 The third cause was found by comparing the working memory's bins with the
 model's: the first symbol, primed from a zero tail, matched exactly, and the
@@ -129,12 +129,12 @@ the same six).
    newer_freeze snapshot            formal (``line-handoff``, 2 and 4      pass start with a newer line waiting;
                                     lanes)                                 the proof fails on a front end whose
                                                                            body load ignores the working memory
-   ektara_tone_sequencer.sv:307 (6) kernel unit test section              killed: the pass stays open where the
+   ektara_tone_sequencer.sv:307 (6) kernel unit test section               killed: the pass stays open where the
    rx_blocks_pass                   ``blocked_pass_section``               waiting beat must end it (the
                                                                            assertion ``pass_start_when_idle``
                                                                            fires)
    ektara_clock_gate.sv:11 (19)     kernel bench assertion                 open: taken as equivalent by
-   pair 3 value gate on the         ``value_read_apart_from_load``          reasoning (no entry is read in the
+   pair 3 value gate on the         ``value_read_apart_from_load``         reasoning (no entry is read in the
    inverted clock                                                          cycle that loads it); the property
                                                                            proof stayed undecided after 30 min
    ektara_fft_twiddle.sv:135 (25)   ``make mutant-proof``                  equivalent, proved: both legs
@@ -142,7 +142,7 @@ the same six).
                                                                            leg finds the difference
    ektara_fft.sv:120 (103, control) FFT unit case ``reset_in_head_read``    killed: memory requests not idle
    head_rd_en without reset                                                after a reset during the head read
-   ektara_front_end.sv:289 (104,    front-end unit test, head beats 1 to  killed at 4 lanes: 508 cycles for
+   ektara_front_end.sv:289 (104,    front-end unit test, head beats 1 to   killed at 4 lanes: 508 cycles for
    control) ready look-ahead        255 taken on consecutive cycles        254; at 2 lanes the mutant changes
                                                                            only port timing within the
                                                                            specification

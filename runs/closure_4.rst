@@ -83,7 +83,7 @@ fix went into the next run.
    ======== ============================================== ==============================================
    Run      Finding                                        Fix
    ======== ============================================== ==============================================
-   route-31 Four reset-tree pins at 0.83 to 0.85 ns of      Tree nets between the tree's own buffers
+   route-31 Four reset-tree pins at 0.83 to 0.85 ns of     Tree nets between the tree's own buffers
             slew after routing (the estimate read 0.44)    held to Metal4-Metal5; a fourth repair round
                                                            (eco_4), since a round's reroute took back
                                                            0.69 ns after one that ended at +0.004 ns

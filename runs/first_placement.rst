@@ -3,9 +3,9 @@
    first_placement.rst  first placed runs and their timing
    ===========================================================================
 
-==========================
+============================
 First placement of the block
-==========================
+============================
 
 The flow ran from synthesis through timing-driven detailed placement on the
 full-size design. The whole flow takes under a minute from synthesis (10 s)

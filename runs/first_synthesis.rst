@@ -3,9 +3,9 @@
    first_synthesis.rst  first synthesis and the choice of LANES
    ===========================================================================
 
-=====================================
+=======================================
 First synthesis and the choice of LANES
-=====================================
+=======================================
 
 The first full synthesis (slow corner, func constraints, kit cells) was run
 at both ``LANES`` values on the RTL of commit 1948d60 with the kernel engine

@@ -3,9 +3,9 @@
    full_signoff_1.rst  first whole sign-off run on a routed layout
    ===========================================================================
 
-=====================================
+=======================================
 First whole sign-off on a routed layout
-=====================================
+=======================================
 
 The flow was taken through the clock tree, routing, fill and the GDS merge,
 and ``signoff run signoff/ektara_ec.toml -D layout=FOLDER`` judged a saved

@@ -3,9 +3,9 @@
    route_fixes.rst  grid, tie-net and hold fixes after the first whole run
    ===========================================================================
 
-==========================================
+============================================
 Grid, tie-net and timing fixes after routing
-==========================================
+============================================
 
 The first whole sign-off run (full_signoff_1.rst) failed drc, slack,
 clocks and electrical. Five flow runs followed, each from the stage that
