@@ -13,7 +13,7 @@ include tests/cases/sdc/check.mk
 include scripts/checks.mk
 include eco/rev1/rev1.mk
 
-.PHONY: ci model-test cases cases-check unit-tests bench bench-lanes2 bench-lanes4 mutants early signoff-lock \
+.PHONY: extra-drc ci model-test cases cases-check unit-tests bench bench-lanes2 bench-lanes4 mutants early signoff-lock \
         route-gate route-gate-bad signoff signoff-run own-checks
 
 # ----------------------------------------------------------------------------
@@ -114,6 +114,14 @@ OWN_CHECKS  := check-layout clock-report trunk-report check-sdc route-gate \
 
 signoff-run: route gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The kit's extra DRC rules, which sign-off leaves out above 10,000 cells.
+# Each run takes about 90 minutes and 20 GB at 4 cores: never beside a
+# whole sign-off.
+EXTRA_DRC_JOBS ?= 4
+
+extra-drc: gds
+	$(SIGNOFF) run signoff/ektara_ec_extra_drc.toml --only drc --out build/signoff/extra_drc -j $(EXTRA_DRC_JOBS)
 
 own-checks: route gds
 	@failed=""; \

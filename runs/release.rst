@@ -100,7 +100,8 @@ The main figures of the two layouts follow, from sign-off unless named.
 
 The kit's extra DRC rules, which a release leaves out above 10,000 cells,
 ran once on release 1.1's GDS from the working build of route-36 (same
-layout) with ``signoff/ektara_ec_extra_drc.toml --only drc``: PASS, 862
+layout) with ``signoff/ektara_ec_extra_drc.toml --only drc`` (now ``make
+extra-drc``, and ``make rev1-extra-drc`` for revision 1): PASS, 862
 rules, no marker, 93 minutes. On revision 1, the first run was stopped
 after about 40 minutes, because beside the release runs it ran the machine
 out of memory. It ran again alone, with ``-j 4``, on the GDS that the

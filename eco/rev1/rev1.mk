@@ -183,6 +183,11 @@ rev1-views-commit: rev1-layout
 rev1-signoff-run: rev1-layout
 	$(REV1_MAKE) signoff-run
 
+.PHONY: rev1-extra-drc
+rev1-extra-drc: rev1-layout
+	$(SIGNOFF) run signoff/ektara_ec_extra_drc.toml --only drc -D layout=$(REV1_FLOW) --out build/signoff/rev1_extra_drc \
+	  -j $(EXTRA_DRC_JOBS)
+
 rev1-signoff: rev1-layout rev1-frozen-check
 	@status=0; \
 	$(MAKE) --no-print-directory rev1-equivalence-bad || status=1; \

@@ -50,7 +50,8 @@ the release run (runs/release.rst). A third attempt at the rerouted nets
 held every routed net during detailed routing. It reached 885 nets with
 setup met but failed the trunk report, so it was reverted and the recorded
 layout stands (runs/eco_rev1.rst, section 4). Revision 1's unit tests and
-proofs now run on its copy.
+proofs now run on its copy, in CI (`make rev1-units`, passing in a `make ci`
+of a clean clone at 042cb3b).
 
 Every miss is listed in signoff/pending. Release 1.1 (96ad2d0) and release
 1.0 (f3e5683) stay recorded as they were.
@@ -170,6 +171,7 @@ also holds the idle-power judge to hand-written reports
 | `make signoff` | `make signoff-run` (the whole sign-off, both modes, every corner) and `make own-checks`, then `make rev1-signoff` |
 | `make rev1-bench`, `make rev1-route`, `make rev1-signoff` | revision 1's bench, ECO stages, and equivalence, sign-off and own checks |
 | `make rev1-units`, `make rev1-formal`, `make rev1-assertion-bad` | the release's unit tests and proofs on revision 1's copy, and its new window assertion seen to fire on a changed copy |
+| `make extra-drc`, `make rev1-extra-drc` | the kit's extra DRC rules on each layout (about 90 minutes and 20 GB each; not beside a whole sign-off) |
 | `make own-checks` | utilization at the floorplan, skew, insertion and macro lead, clock trunks, SDC set-up, route gate, scan shift and four-state reset on the final netlist, idle power in both windows on the routed layout, root gates closed in idle, the wrapper check of the timing models |
 | `make units` | cells, registers and area by unit |
 | `make views` | release views into `build/views`: GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF at both corners, SDC of each mode, trunk report |
