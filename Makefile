@@ -11,7 +11,6 @@ include flow/flow.mk
 include flow/views.mk
 include tests/cases/sdc/check.mk
 include scripts/checks.mk
-include eco/rev1/rev1.mk
 
 .PHONY: extra-drc ci model-test cases cases-check unit-tests bench bench-lanes2 bench-lanes4 mutants early signoff-lock \
         route-gate route-gate-bad signoff signoff-run own-checks
@@ -21,8 +20,7 @@ include eco/rev1/rev1.mk
 # ----------------------------------------------------------------------------
 ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad idle-power-judge-bad bench bench-lanes2 bench-lanes4 \
     place check-layout check-layout-negative check-layout-gate-bad early layout-picture timing-report \
-    route route-gate equivalence equivalence-bad mutant-proof mutant-proof-bad rev1-cases-check rev1-bench \
-    rev1-equivalence-synth rev1-units rev1-assertion-bad
+    route route-gate equivalence equivalence-bad unit-tests assertion-bad
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -132,10 +130,61 @@ own-checks: route gds
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
-# Release 1.1 first, then revision 1's ECO on its final layout.
 signoff: route gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory rev1-signoff || status=1; \
+	$(MAKE) --no-print-directory mask-edge || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Zero write in an allocation cycle
+# ----------------------------------------------------------------------------
+# A changed copy of the tone sequencer writes a tone's zero bits in its fetch
+# cycle, to the entry that the window allocates in that cycle. The bench run
+# of kernel_mask must report the window's zero_apart_from_allocation there,
+# and the same run on the real RTL must pass without it.
+ASSERTION_BAD    := build/assertion_bad
+ASSERTION_BAD_RTL = $(patsubst rtl/%,$(ASSERTION_BAD)/rtl/%,$(RTL_FILES))
+kernel_mask_run   = $(call run_simulation,$(1),ektara_tb,$(2),+test=kernel_mask)
+
+.PHONY: assertion-bad mask-edge
+assertion-bad:
+	@rm -rf $(ASSERTION_BAD) && mkdir -p $(ASSERTION_BAD)/rtl
+	@cp $(RTL_FILES) $(ASSERTION_BAD)/rtl/
+	@sed -e 's/assign zero_write = stage_valid\[4\];/assign zero_write = fetch_take;/' \
+	  -e 's/assign zero_tag   = stage_tag\[4\];/assign zero_tag   = window_tail_tag;/' \
+	  rtl/ektara_tone_sequencer.sv > $(ASSERTION_BAD)/rtl/ektara_tone_sequencer.sv
+	@test "$$(diff rtl/ektara_tone_sequencer.sv $(ASSERTION_BAD)/rtl/ektara_tone_sequencer.sv | grep -c '^>')" = 2 \
+	  || { echo "assertion-bad: the change does not apply to ektara_tone_sequencer.sv" >&2; exit 1; }
+
+	@$(call file_list,$(ASSERTION_BAD)/good.f,$(KIT_CELLS) $(KIT_MACROS) $(RTL_FILES) tb/ektara_tb.sv)
+	@$(call kernel_mask_run,$(ASSERTION_BAD)/good.f,$(ASSERTION_BAD)/good.log)
+	@tail -1 $(ASSERTION_BAD)/good.log | grep -q '^simulation exit 0 ' && grep -q '^BENCH PASS' $(ASSERTION_BAD)/good.log \
+	  && ! grep -q 'u_window\.zero_apart_from_allocation' $(ASSERTION_BAD)/good.log \
+	  || { tail -5 $(ASSERTION_BAD)/good.log; echo "assertion-bad: the run on the real RTL does not pass cleanly" >&2; exit 1; }
+	@echo "assertion-bad: kernel_mask on the real RTL passes, zero_apart_from_allocation silent"
+
+	@$(call file_list,$(ASSERTION_BAD)/bad.f,$(KIT_CELLS) $(KIT_MACROS) $(ASSERTION_BAD_RTL) tb/ektara_tb.sv)
+	@$(call kernel_mask_run,$(ASSERTION_BAD)/bad.f,$(ASSERTION_BAD)/bad.log)
+	@count=$$(grep -c 'u_window\.zero_apart_from_allocation' $(ASSERTION_BAD)/bad.log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ASSERTION_BAD)/bad.log | tail -1 | cut -c1-60); \
+	  if [ "$$count" -eq 0 ]; then tail -5 $(ASSERTION_BAD)/bad.log; \
+	    echo "assertion-bad: zero_apart_from_allocation never fired on the changed copy" >&2; exit 1; fi; \
+	  echo "assertion-bad: zero_apart_from_allocation fired $$count times on the changed copy ($${verdict:-no bench verdict})"
+
+# ----------------------------------------------------------------------------
+# Settings written at a line's first beat
+# ----------------------------------------------------------------------------
+# The case mask_edge writes the settings one cycle after a line's first beat
+# and expects them to apply from the next line only. The block takes them
+# at its line start, later than that beat, so the run fails; it runs here,
+# outside the sign-off bench, and signoff/pending lists it.
+MASK_EDGE_RUN := build/mask_edge
+
+mask-edge:
+	@$(call file_list,$(MASK_EDGE_RUN)/files.f,$(KIT_CELLS) $(KIT_MACROS) $(RTL_FILES) tb/ektara_tb.sv)
+	@$(call run_simulation,$(MASK_EDGE_RUN)/files.f,ektara_tb,$(MASK_EDGE_RUN)/mask_edge.log,+test=mask_edge)
+	@grep -E "BENCH (PASS|FAIL)" $(MASK_EDGE_RUN)/mask_edge.log | tail -1
+	@tail -1 $(MASK_EDGE_RUN)/mask_edge.log | grep -q '^simulation exit 0 ' && grep -q '^BENCH PASS' $(MASK_EDGE_RUN)/mask_edge.log \
+	  || { echo "mask-edge: the run fails (signoff/pending)"; exit 1; }

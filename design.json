@@ -40,7 +40,7 @@
       "tests/cases/workload", "tests/cases/roundtrip", "tests/cases/readback", "tests/cases/errors",
       "tests/cases/truncated", "tests/cases/reset", "tests/cases/config", "tests/cases/stalls",
       "tests/cases/scan", "tests/cases/zeros", "tests/cases/idle_reset", "tests/cases/reset_access",
-      "tests/cases/reset_shift"
+      "tests/cases/reset_shift", "tests/cases/kernel_mask"
     ],
     "seconds": 40,
     "plusargs": [
@@ -52,10 +52,10 @@
       "+test=reset",
       "+test=config",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=scan",
       "+test=zeros",
-      "+test=idle_reset"
+      "+test=idle_reset",
+      "+test=kernel_mask"
     ]
   },
   "spec": "doc/specification.rst",

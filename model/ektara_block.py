@@ -15,6 +15,7 @@ STEP = 0x000
 CLIP = 0x001
 FREEZE = 0x002
 BUILD = 0x003
+KERNEL_FREEZE = 0x004
 ERR_MATCHED = 0x010
 ERR_FROZEN = 0x011
 ERR_UNMATCHED = 0x012
@@ -29,6 +30,12 @@ SAMPLE_DROPPED = 0x01A
 LINES_DONE = 0x01B
 COUNTERS = range(ERR_MATCHED, LINES_DONE + 1)
 WINDOW_ENTRIES = 16
+
+# design revision in BUILD[15:12]: 0 in release 1.1, 1 in revision 1
+REVISION = 2
+
+# KERNEL_FREEZE bits, one a kernel
+KERNEL_MASK = 0x7
 
 # tone-stream beat kinds
 KIND_TONE = 0
@@ -65,11 +72,12 @@ class Timing:
 
 
 class Line:
-    def __init__(self, line, step, clip, frozen, tail):
+    def __init__(self, line, step, clip, frozen, tail, kernel_mask=0):
         self.line = line
         self.step = step
         self.clip = clip
         self.frozen = frozen
+        self.kernel_mask = kernel_mask
         self.tail = tail
         self.samples = []
         self.beats = 0
@@ -85,14 +93,17 @@ class Entry:
         self.coefficients = coefficients
         self.step = record.step
         self.frozen = record.frozen
+        self.kernel_frozen = tuple(bool(record.frozen or (record.kernel_mask >> k) & 1)
+                                   for k in range(len(arith.KERNELS)))
         self.state = "rx"
         self.cancel_time = None
         self.fetched = fetched
 
 
 class Block:
-    def __init__(self, lanes=4, timing=None):
+    def __init__(self, lanes=4, timing=None, revision=REVISION):
         self.lanes = lanes
+        self.revision = revision
         self.timing = timing or Timing()
         self.outputs = []
         self.reads = []
@@ -107,6 +118,8 @@ class Block:
 
     def reset(self):
         self.registers = {STEP: 8, CLIP: 0x7FFF, FREEZE: 0}
+        if self.revision >= 1:
+            self.registers[KERNEL_FREEZE] = 0
         self.counters = {address: 0 for address in COUNTERS}
         zero = np.zeros(arith.TONES, dtype=np.int64)
         self.coefficients = {(k, line): (zero.copy(), zero.copy())
@@ -171,7 +184,9 @@ class Block:
             return
         if self.sample_mode == "idle":
             frozen = (self.registers[FREEZE] >> line) & 1
-            self.front = Line(line, self.registers[STEP], self.registers[CLIP], frozen, self.tails[line].copy())
+            mask = self.registers.get(KERNEL_FREEZE, 0)
+            self.front = Line(line, self.registers[STEP], self.registers[CLIP], frozen, self.tails[line].copy(),
+                              mask)
             self.in_process.append(self.front)
             self.sample_mode = "line"
         front = self.front
@@ -284,6 +299,8 @@ class Block:
             self.registers[CLIP] = data & 0x7FFF
         elif address == FREEZE:
             self.registers[FREEZE] = data & 0xFF
+        elif address == KERNEL_FREEZE and KERNEL_FREEZE in self.registers:
+            self.registers[KERNEL_FREEZE] = data & KERNEL_MASK
         elif address in self.counters:
             self.counters[address] = 0
 
@@ -291,7 +308,7 @@ class Block:
         if address in self.registers:
             return self.registers[address]
         if address == BUILD:
-            return self.lanes | (WINDOW_ENTRIES << 4)
+            return self.lanes | (WINDOW_ENTRIES << 4) | (self.revision << 12)
         if address in self.counters:
             if self.window or self.errors:
                 self.uncertain.append(f"counter 0x{address:03X} read with tones in flight")
@@ -398,13 +415,15 @@ class Block:
             self.count(ENTRY_SKIPPED)
         self.window.remove(match)
         self.settled[(line, index % arith.TONES)] = self.time
-        if match.frozen:
+        if all(match.kernel_frozen):
             self.count(ERR_FROZEN)
             return
         self.count(ERR_MATCHED)
         tone = index % arith.TONES
         e = arith.unpack(value)
-        for kernel, h, b in zip(arith.KERNELS, match.coefficients, match.bases):
+        for kernel, h, b, frozen in zip(arith.KERNELS, match.coefficients, match.bases, match.kernel_frozen):
+            if frozen:
+                continue
             re, im = self.coefficients[(kernel, line)]
             new = arith.update(h, e, b, match.step)
             re[tone], im[tone] = new

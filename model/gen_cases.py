@@ -116,6 +116,9 @@ class Case:
         self.starts = []
         self.unchecked = set()
         self.zero_tones = 0
+        self.reads_issued = 0
+        self.same_passes = []
+        self.same_reads = []
 
     # streams
 
@@ -126,6 +129,8 @@ class Case:
     def tx(self, kind, line, index, data):
         self.ops.append(("tx", kind, line, index, data))
         self.counts[TX] += 1
+        if kind in (block.KIND_COEFFICIENT, block.KIND_REGISTER):
+            self.reads_issued += 1
 
     def rx(self, line, index, data, action=block.ACT_NORMAL, decision=0):
         self.ops.append(("rx", line, index, data, action, decision))
@@ -267,7 +272,20 @@ class Case:
             raise RuntimeError(f"{self.name}: {first.zero_tones} tones of zero lines cancelled, "
                                f"the case expects {self.zero_tones}")
         self.check_marks(first)
+        self.check_same(first)
         return first
+
+    def check_same(self, model):
+        """Passes and read groups that the case declares equal must be equal."""
+        for line, passes in self.same_passes:
+            cancelled = [item for item in model.outputs if item[1] == line]
+            groups = [cancelled[n * arith.TONES:(n + 1) * arith.TONES] for n in passes]
+            if any(len(group) != arith.TONES or group != groups[0] for group in groups):
+                raise RuntimeError(f"{self.name}: passes {passes} of line {line} differ")
+        for starts, length in self.same_reads:
+            groups = [model.reads[start:start + length] for start in starts]
+            if any(len(group) != length or group != groups[0] for group in groups):
+                raise RuntimeError(f"{self.name}: read groups at {starts} differ")
 
     def check_marks(self, model):
         """Every mark must fall on a line's last output."""
@@ -829,8 +847,316 @@ def reset_shift():
     return access_run("reset_shift", 1313, (4, 5, 2), shift=True)
 
 
+# ----------------------------------------------------------------------------
+# Kernel mask runs
+# ----------------------------------------------------------------------------
+
+# tones whose coefficients are read back after each phase
+MASK_TONES = (5, 100, 260, 511)
+
+# a write in a line's load waits for this many of its beats
+MID_LOAD = 128
+
+# A pause of 3 cycles on a write held behind a line's first beat puts it 2
+# cycles after that beat at the bench's timing. Without it, the write
+# follows the beat by 1 cycle, as in mask_edge.
+EDGE_PAUSE = 3
+
+
+def masked_line_card(case, schedule, masks, tone_options=None):
+    """Line card order with KERNEL_FREEZE written for each slot whose mask is not None.
+
+    The write for a slot goes out in the previous slot's load, after its beat
+    MID_LOAD, and the slot's first beat waits for it.
+    """
+    tone_options = tone_options or {}
+    first = len(case.starts)
+    if masks[0] is not None:
+        case.write(block.KERNEL_FREEZE, masks[0])
+        resume(case)
+    case.samples(schedule[0][1]["beats"], line=schedule[0][0])
+    for slot, (line, sym) in enumerate(schedule):
+        start = case.starts[first + slot]
+        following = schedule[slot + 1] if slot + 1 < len(schedule) else None
+        if following is not None:
+            if masks[slot + 1] is not None:
+                case.gate(TX, SMP, start + MID_LOAD)
+                case.write(block.KERNEL_FREEZE, masks[slot + 1])
+                resume(case)
+            case.samples(following[1]["beats"], 0, arith.HEAD, line=following[0])
+        case.tones(line, sym, start, **tone_options.get(slot, {}))
+        if following is not None:
+            case.samples(following[1]["beats"], arith.HEAD, line=following[0])
+
+
+def read_kernels(case, lines, tones=MASK_TONES):
+    """At rest, reads every kernel's coefficient of the given lines and tones."""
+    rest(case)
+    first = case.reads_issued
+    for line in lines:
+        for tone in tones:
+            for selector in range(3):
+                case.read_coefficient(line, tone, selector)
+    return first
+
+
+def set_mask(case, value):
+    case.write(block.KERNEL_FREEZE, value)
+    case.read_register(block.KERNEL_FREEZE)
+
+
+def start_after_tone(sym, line, address, value, pause):
+    """Starts the next line after the tone just sent, then writes a register after a pause."""
+    def action(c):
+        resume(c)
+        c.samples(sym["beats"], 0, arith.HEAD, line=line)
+        c.gate(TX, SMP, c.starts[-1] + 1)
+        if pause:
+            c.pause([TX], pause)
+        c.write(address, value)
+        c.read_register(address)
+    return action
+
+
+def mask_registers(case):
+    """Reset values, read-back and the neighbours of 0x004."""
+    case.read_register(block.KERNEL_FREEZE, line=6)
+    case.read_register(block.BUILD, line=6)
+    for value in (0xFFFFFFFF, 0x00000008, 0x00000005, 0x00000002):
+        set_mask(case, value)
+    for address in (block.STEP, block.CLIP, block.FREEZE):
+        case.read_register(address)
+    case.write(block.FREEZE, 0x81)
+    case.write(0x005, 0x7)
+    for address in (block.KERNEL_FREEZE, block.FREEZE, 0x005, block.BUILD):
+        case.read_register(address, line=3)
+    case.write(block.BUILD, 0)
+    case.write(block.FREEZE, 0)
+    set_mask(case, 0)
+    case.read_register(block.BUILD)
+
+
+def mask_kernels(case):
+    """Single kernels and pairs frozen, all three against FREEZE, zero lines."""
+
+    # every line adapts with the mask at 0
+    warm = symbols(case, range(arith.LINES), 1)
+    masked_line_card(case, warm, [None] * len(warm))
+    read_kernels(case, range(arith.LINES))
+    clear_counters(case)
+
+    # single kernels and pairs, two symbols each, the mask changing at every line
+    resume(case)
+    masks = [0x1, 0x2, 0x4, 0x3, 0x5, 0x6]
+    schedule = symbols(case, range(len(masks)), 2)
+    masked_line_card(case, schedule, masks * 2)
+    read_kernels(case, range(len(masks)))
+    clear_counters(case)
+
+    # All three kernels by the mask against the line's FREEZE bit, on one
+    # symbol sent four times. The last three have the same primed tail, so
+    # their cancelled tones must be equal too.
+    frozen_line = 6
+    repeated = case.driver.symbol(frozen_line)
+    settings = [(0x7, 0x00), (0x7, 0x00), (0x0, 1 << frozen_line), (0x1, 1 << frozen_line)]
+    groups = []
+    for mask, freeze in settings:
+        resume(case)
+        case.write(block.FREEZE, freeze)
+        masked_line_card(case, [(frozen_line, repeated)], [mask])
+        groups.append(read_kernels(case, [frozen_line]))
+        clear_counters(case)
+    case.same_passes.append((frozen_line, [2, 3, 4]))
+    case.same_reads.append((groups, len(MASK_TONES) * 3 + 2 * len(block.COUNTERS)))
+    case.write(block.FREEZE, 0)
+
+    # line 7 from a normal tail into zero symbols with two live tones, then none
+    zero_line_number = 7
+    isolated = (100, 300)
+    zero_masks = [0x3, 0x6, 0x1, 0x7, 0x0]
+    live_tones = [isolated, isolated, isolated, (), ()]
+    for mask, live in zip(zero_masks, live_tones):
+        resume(case)
+        masked_line_card(case, [(zero_line_number, zero_symbol(case, zero_line_number, live))], [mask])
+        read_kernels(case, [zero_line_number], (99, 100, 300, 301))
+        clear_counters(case)
+    case.zero_tones += 2 * (arith.TONES - len(isolated)) + 2 * arith.TONES
+
+    # the mask back at 0 on the lines that had masks
+    resume(case)
+    again = symbols(case, range(len(masks)), 1)
+    masked_line_card(case, again, [0x0] + [None] * (len(again) - 1))
+    read_kernels(case, range(len(masks)))
+    clear_counters(case)
+
+
+def mask_timing(case):
+    """Writes in mid-load and in mid-pass after the next line's start."""
+    lines = (1, 2, 3, 4)
+    first = [case.driver.symbol(line) for line in lines]
+
+    # slot 0 starts with 0x5, and 0x2 is written in its load
+    resume(case)
+    set_mask(case, 0x5)
+    resume(case)
+    case.samples(first[0]["beats"], 0, 600, line=lines[0])
+    slot0 = case.starts[-1]
+    case.gate(TX, SMP, slot0 + 600)
+    set_mask(case, 0x2)
+    case.samples(first[0]["beats"], 600, line=lines[0])
+
+    # slot 1 starts at slot 0's tone 100, and 0x6 follows in slot 0's pass
+    late_start = start_after_tone(first[1], lines[1], block.KERNEL_FREEZE, 0x6, EDGE_PAUSE)
+    case.tones(lines[0], first[0], slot0, extra={100: [late_start]})
+    slot1 = case.starts[-1]
+    case.samples(first[1]["beats"], arith.HEAD, line=lines[1])
+
+    # Slot 2 starts in the usual order and keeps 0x6. In its pass 0x7 is
+    # written before slot 3 starts at tone 250, and 0x0 just after.
+    case.samples(first[2]["beats"], 0, arith.HEAD, line=lines[2])
+    slot2 = case.starts[-1]
+    case.tones(lines[1], first[1], slot1)
+    case.samples(first[2]["beats"], arith.HEAD, line=lines[2])
+    late_start = start_after_tone(first[3], lines[3], block.KERNEL_FREEZE, 0x0, EDGE_PAUSE)
+    case.tones(lines[2], first[2], slot2, extra={150: [lambda c: set_mask(c, 0x7)], 250: [late_start]})
+    slot3 = case.starts[-1]
+    case.samples(first[3]["beats"], arith.HEAD, line=lines[3])
+    case.tones(lines[3], first[3], slot3)
+    read_kernels(case, lines)
+    clear_counters(case)
+
+    # the same lines again with the mask at 0
+    resume(case)
+    masked_line_card(case, symbols(case, lines, 1), [None] * len(lines))
+    read_kernels(case, lines)
+    clear_counters(case)
+
+
+def mask_meeting(case):
+    """Line starts swept across the pass start of the line before."""
+    # A line's pass starts about 1,150 cycles after its last beat at the
+    # bench's timing. The next line's first beat waits 1,136 to 1,152 cycles
+    # after that last beat, so that one of these line starts meets a pass
+    # start with no newer line waiting. The mask changes at every line.
+    pauses = range(1136, 1153)
+    lines = [n % arith.LINES for n in range(len(pauses) + 1)]
+    chain = [(line, case.driver.symbol(line)) for line in lines]
+    resume(case)
+    set_mask(case, 0x1)
+    resume(case)
+    case.samples(chain[0][1]["beats"], line=chain[0][0])
+    for slot, (line, sym) in enumerate(chain):
+        start = case.starts[-1]
+        if slot < len(pauses):
+            case.gate(TX, SMP, start + MID_LOAD)
+            set_mask(case, (slot + 2) % 8)
+            resume(case)
+            case.pause([SMP], pauses[slot])
+            case.samples(chain[slot + 1][1]["beats"], line=chain[slot + 1][0])
+        case.tones(line, sym, start)
+    read_kernels(case, range(arith.LINES))
+    clear_counters(case)
+
+
+def mask_reset(case):
+    """Reset with 0x3 in a pass, 0x5 in the next line's head and 0x6 in the register."""
+    pass_line, head_line = 5, 6
+    doomed = case.driver.symbol(pass_line)
+    held = case.driver.symbol(head_line)
+    resume(case)
+    set_mask(case, 0x3)
+    resume(case)
+    case.samples(doomed["beats"], line=pass_line)
+    pass_start = case.starts[-1]
+    case.gate(TX, SMP, pass_start + MID_LOAD)
+    set_mask(case, 0x5)
+    resume(case)
+    case.samples(held["beats"], 0, arith.HEAD, line=head_line)
+    case.gate(TX, SMP, case.starts[-1] + 1)
+    case.pause([TX], EDGE_PAUSE)
+    set_mask(case, 0x6)
+    case.tones(pass_line, doomed, pass_start, indices=range(150), rx_indices=range(150 - LAG))
+    case.gate(TX, RX)
+    case.pause([TX], 12)
+    case.write(UNUSED, 0)
+    case.access_reset(error=(pass_line, 140, 0x00200020))
+
+    # The first access after the sweep reads the mask. The other held beats
+    # are a received tone of the ended pass and the rest of the head line.
+    case.read_register(block.KERNEL_FREEZE)
+    case.rx(pass_line, 150 - LAG, doomed["rx"][150 - LAG])
+    case.samples(held["beats"], arith.HEAD, line=head_line)
+    case.gate(TX, SMP)
+    for address in (block.BUILD, block.STEP, block.FREEZE, block.KERNEL_FREEZE):
+        case.read_register(address)
+    case.read_coefficient(1, 100, 1)
+    case.write(block.STEP, 1)
+
+    # both lines from swept tails and zero coefficients, the mask still at 0
+    resume(case)
+    for line in range(arith.LINES):
+        case.driver.tails[line][:] = 0
+    masked_line_card(case, symbols(case, (pass_line, head_line), 2), [None] * 4)
+    read_kernels(case, (pass_line, head_line, 1))
+
+
+def kernel_mask():
+    case = Case("kernel_mask", seed=1414, rms=9000)
+    mask_registers(case)
+    configure(case, step=1)
+    mask_kernels(case)
+    mask_timing(case)
+    mask_meeting(case)
+    mask_reset(case)
+    return case
+
+
+def mask_edge():
+    case = Case("mask_edge", seed=1616, rms=9000)
+    configure(case, step=1)
+    lines = range(6)
+    first = [case.driver.symbol(line) for line in lines]
+
+    # KERNEL_FREEZE 7 in the cycle after line 1's first beat, in line 0's pass
+    case.samples(first[0]["beats"], line=0)
+    edge = start_after_tone(first[1], 1, block.KERNEL_FREEZE, 0x7, 0)
+    case.tones(0, first[0], case.starts[0], extra={100: [edge]})
+    case.samples(first[1]["beats"], arith.HEAD, line=1)
+
+    # line 2 takes 7, and the mask is cleared in its load
+    case.samples(first[2]["beats"], 0, arith.HEAD, line=2)
+    case.tones(1, first[1], case.starts[1])
+    case.samples(first[2]["beats"], arith.HEAD, line=2)
+    case.gate(TX, SMP, case.starts[2] + MID_LOAD)
+    set_mask(case, 0x0)
+
+    # FREEZE bit 3 in the cycle after line 3's first beat, in line 2's pass
+    edge = start_after_tone(first[3], 3, block.FREEZE, 1 << 3, 0)
+    case.tones(2, first[2], case.starts[2], extra={100: [edge]})
+    case.samples(first[3]["beats"], arith.HEAD, line=3)
+
+    # Line 4 follows line 3's last beat at once, and KERNEL_FREEZE 5 is
+    # written 10 cycles after its first beat. Line 5 takes 5.
+    case.samples(first[4]["beats"], 0, arith.HEAD, line=4)
+    case.gate(TX, SMP, case.starts[4] + 1)
+    case.read_register(block.STEP)
+    case.pause([TX], 8)
+    set_mask(case, 0x5)
+    case.tones(3, first[3], case.starts[3])
+    case.samples(first[4]["beats"], arith.HEAD, line=4)
+    case.samples(first[5]["beats"], 0, arith.HEAD, line=5)
+    case.tones(4, first[4], case.starts[4])
+    case.samples(first[5]["beats"], arith.HEAD, line=5)
+    case.tones(5, first[5], case.starts[5])
+    read_kernels(case, lines)
+    clear_counters(case)
+    return case
+
+
+REVISION_RUNS = [kernel_mask, mask_edge]
+
 BENCH_RUNS = [workload, roundtrip, readback, errors, truncated, reset, config, stalls, scan, zeros, idle_reset,
-              reset_access, reset_shift]
+              reset_access, reset_shift] + REVISION_RUNS
 
 
 def main(arguments):

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ektara_block as block  # noqa: E402
 import ektara_model as arith  # noqa: E402
-from line_driver import LineDriver, adapt, symbol_pool  # noqa: E402
+from line_driver import LineDriver, adapt, qam_points, symbol_pool  # noqa: E402
 
 FFT_SCALE = 32
 FFT_RMS_LIMIT = 8.0
@@ -211,6 +211,136 @@ class BlockRules(unittest.TestCase):
         self.assertEqual(model.in_process[0].step, 8)
         self.assertEqual(model.in_process[0].frozen, 0)
         self.assertEqual(model.reads, [(3, 4, 0, 3), (3, 4, 2, 0xFF)])
+
+
+# ----------------------------------------------------------------------------
+# Kernel mask
+# ----------------------------------------------------------------------------
+
+
+def line_symbol(seed, zero=False):
+    """Samples and tones of one line's symbol, all zero for a zero symbol."""
+    driver = LineDriver(seed, rms=9000)
+    x1 = qam_points(driver.rng, arith.TONES, driver.tone_amplitude)
+    if zero:
+        x1 = (np.zeros(arith.TONES, dtype=np.int64), np.zeros(arith.TONES, dtype=np.int64))
+        return np.zeros(arith.SAMPLES, dtype=np.int64), x1
+    return driver.samples(x1), x1
+
+
+class KernelMask(unittest.TestCase):
+
+    def run_line(self, model, line, samples, x1, tones=range(8), received=0x12340567, decision=0x00100010):
+        beats = arith.samples_to_beats(samples)
+        for b, data in enumerate(beats):
+            model.sample(line, int(data), int(b == arith.BEATS - 1))
+        words = arith.pack_array(x1)
+        for tone in tones:
+            model.transmit(block.KIND_TONE, line, tone, int(words[tone]))
+            model.receive(line, tone, received, decision=decision)
+        model.settle()
+
+    def coefficients(self, model, line, tones=range(8)):
+        return [[(int(model.coefficients[(k, line)][0][t]), int(model.coefficients[(k, line)][1][t]))
+                 for t in tones] for k in arith.KERNELS]
+
+    def masked_block(self, mask, frozen_lines=0):
+        model = block.Block(lanes=2)
+        model.transmit(block.KIND_WRITE, 0, block.STEP, 1)
+        model.transmit(block.KIND_WRITE, 0, block.KERNEL_FREEZE, mask)
+        model.transmit(block.KIND_WRITE, 0, block.FREEZE, frozen_lines)
+        model.sample(0, 0, 1)
+        return model
+
+    def test_register_and_build(self):
+        model = block.Block(lanes=2)
+        for value in (0x5, 0xFFFFFFFF, 0x2):
+            model.transmit(block.KIND_WRITE, 0, block.KERNEL_FREEZE, value)
+            model.transmit(block.KIND_REGISTER, 1, block.KERNEL_FREEZE, 0)
+        model.transmit(block.KIND_REGISTER, 1, block.BUILD, 0)
+        model.transmit(block.KIND_REGISTER, 1, block.STEP, 0)
+        self.assertEqual([read[3] for read in model.reads], [0x5, 0x7, 0x2, 0x2102, 8])
+        model.reset()
+        model.transmit(block.KIND_REGISTER, 1, block.KERNEL_FREEZE, 0)
+        self.assertEqual(model.reads[-1][3], 0)
+
+        release = block.Block(lanes=2, revision=0)
+        release.transmit(block.KIND_WRITE, 0, block.KERNEL_FREEZE, 0x7)
+        release.transmit(block.KIND_REGISTER, 1, block.KERNEL_FREEZE, 0)
+        release.transmit(block.KIND_REGISTER, 1, block.BUILD, 0)
+        self.assertEqual([read[3] for read in release.reads], [0, 0x0102])
+
+    def test_each_mask_leaves_its_kernels(self):
+        samples, x1 = line_symbol(21)
+        free = self.masked_block(0)
+        self.run_line(free, 3, samples, x1)
+        adapted = self.coefficients(free, 3)
+        for k in range(3):
+            self.assertTrue(any(value != (0, 0) for value in adapted[k]), f"kernel {arith.KERNELS[k]} idle")
+        for mask in range(8):
+            model = self.masked_block(mask)
+            self.run_line(model, 3, samples, x1)
+            result = self.coefficients(model, 3)
+            for k in range(3):
+                expected = [(0, 0)] * 8 if (mask >> k) & 1 else adapted[k]
+                self.assertEqual(result[k], expected, f"mask {mask}, kernel {arith.KERNELS[k]}")
+            frozen = 8 if mask == 7 else 0
+            self.assertEqual(model.counters[block.ERR_FROZEN], frozen, f"mask {mask}")
+            self.assertEqual(model.counters[block.ERR_MATCHED], 8 - frozen, f"mask {mask}")
+
+    def test_mask_and_freeze_agree(self):
+        samples, x1 = line_symbol(22)
+        masked = self.masked_block(0x7)
+        frozen = self.masked_block(0, frozen_lines=0x08)
+        both = self.masked_block(0x1, frozen_lines=0x08)
+        for model in (masked, frozen, both):
+            self.run_line(model, 3, samples, x1)
+        for model in (frozen, both):
+            self.assertEqual(model.outputs, masked.outputs)
+            self.assertEqual(model.counters, masked.counters)
+        self.assertEqual(masked.counters[block.ERR_FROZEN], 8)
+        self.assertEqual(masked.counters[block.ERR_MATCHED], 0)
+
+    def test_zero_line_counts_as_matched(self):
+        samples, x1 = line_symbol(23, zero=True)
+        for mask, matched, frozen in ((0, 8, 0), (0x3, 8, 0), (0x6, 8, 0), (0x7, 0, 8)):
+            model = self.masked_block(mask)
+            self.run_line(model, 5, samples, x1)
+            self.assertEqual(self.coefficients(model, 5), [[(0, 0)] * 8] * 3)
+            self.assertEqual(model.counters[block.ERR_MATCHED], matched, f"mask {mask}")
+            self.assertEqual(model.counters[block.ERR_FROZEN], frozen, f"mask {mask}")
+
+    def test_mask_sampled_at_line_start(self):
+        model = block.Block(lanes=2)
+        model.sample(0, 0, 1)
+        model.transmit(block.KIND_WRITE, 0, block.KERNEL_FREEZE, 0x3)
+        model.sample(1, 0, 0)
+        model.transmit(block.KIND_WRITE, 0, block.KERNEL_FREEZE, 0x4)
+        for b in range(1, arith.BEATS):
+            model.sample(1, 0, int(b == arith.BEATS - 1))
+        model.sample(2, 0, 0)
+        self.assertEqual([record.kernel_mask for record in model.in_process], [0x3, 0x4])
+
+    def test_mask_zero_equals_release(self):
+        outcomes = []
+        for revision in (0, block.REVISION):
+            model = block.Block(lanes=2, revision=revision)
+            model.transmit(block.KIND_WRITE, 0, block.STEP, 2)
+            model.transmit(block.KIND_WRITE, 0, block.FREEZE, 0x02)
+            model.sample(0, 0, 1)
+            for line, seed in ((1, 24), (3, 25)):
+                samples, x1 = line_symbol(seed)
+                self.run_line(model, line, samples, x1)
+            for address in (block.STEP, block.FREEZE, block.BUILD, block.KERNEL_FREEZE):
+                model.transmit(block.KIND_REGISTER, 0, address, 0)
+            outcomes.append(model)
+        release, revised = outcomes
+        self.assertEqual(revised.outputs, release.outputs)
+        self.assertEqual(revised.counters, release.counters)
+        self.assertEqual(self.coefficients(revised, 3), self.coefficients(release, 3))
+        self.assertEqual(revised.reads[:2], release.reads[:2])
+        self.assertEqual(revised.reads[2][3], release.reads[2][3] | (block.REVISION << 12))
+        self.assertEqual(revised.counters[block.ERR_FROZEN], 8)
 
 
 # ----------------------------------------------------------------------------

@@ -31,7 +31,8 @@ module ektara_config #(
 
   output logic [3:0]  step_value,
   output logic [14:0] clip_value,
-  output logic [7:0]  freeze_value
+  output logic [7:0]  freeze_value,
+  output logic [2:0]  kernel_freeze_value
 );
 
   // ==========================================================================
@@ -41,9 +42,11 @@ module ektara_config #(
   localparam logic [8:0] ADDRESS_CLIP    = 9'h001;
   localparam logic [8:0] ADDRESS_FREEZE  = 9'h002;
   localparam logic [8:0] ADDRESS_BUILD   = 9'h003;
+  localparam logic [8:0] ADDRESS_KERNEL_FREEZE = 9'h004;
   localparam logic [8:0] ADDRESS_COUNTER = 9'h010;
   localparam int         COUNTERS        = 12;
-  localparam logic [11:0] BUILD_VALUE    = {8'd16, 4'(LANES)};
+  localparam logic [3:0] REVISION        = 4'd2;
+  localparam logic [15:0] BUILD_VALUE    = {REVISION, 8'd16, 4'(LANES)};
 
   localparam int ERR_MATCHED     = 0;
   localparam int ERR_FROZEN      = 1;
@@ -84,7 +87,7 @@ module ektara_config #(
 
   assign settings_write = write_enable
                           && (write_address == ADDRESS_STEP || write_address == ADDRESS_CLIP
-                              || write_address == ADDRESS_FREEZE);
+                              || write_address == ADDRESS_FREEZE || write_address == ADDRESS_KERNEL_FREEZE);
 
   ektara_clock_gate u_gate_settings (
     .clk         (clk),
@@ -98,6 +101,7 @@ module ektara_config #(
       step_value   <= 4'd8;
       clip_value   <= 15'h7FFF;
       freeze_value <= 8'h00;
+      kernel_freeze_value <= 3'd0;
     end else if (write_enable) begin
       if (write_address == ADDRESS_STEP) begin
         step_value <= write_data[3:0];
@@ -107,6 +111,9 @@ module ektara_config #(
       end
       if (write_address == ADDRESS_FREEZE) begin
         freeze_value <= write_data[7:0];
+      end
+      if (write_address == ADDRESS_KERNEL_FREEZE) begin
+        kernel_freeze_value <= write_data[2:0];
       end
     end
   end
@@ -233,7 +240,9 @@ module ektara_config #(
     end else if (read_address == ADDRESS_FREEZE) begin
       read_data = {8'd0, freeze_value};
     end else if (read_address == ADDRESS_BUILD) begin
-      read_data = {4'd0, BUILD_VALUE};
+      read_data = BUILD_VALUE;
+    end else if (read_address == ADDRESS_KERNEL_FREEZE) begin
+      read_data = {13'd0, kernel_freeze_value};
     end else if (read_address[8:4] == ADDRESS_COUNTER[8:4] && read_address[3:0] < 4'(COUNTERS)) begin
       read_data = counter[read_address[3:0]];
     end

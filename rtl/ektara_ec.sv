@@ -142,12 +142,14 @@ module ektara_ec #(
   logic [2:0]       pass_start_line;
   logic [3:0]       pass_start_step;
   logic             pass_start_freeze;
+  logic [2:0]       pass_start_kernel_freeze;
   logic             pass_start_zero;
   logic             pass_active;
   logic [7:0]       lines_waiting;
   logic             next_line_waiting;
   logic [3:0]       step_value;
   logic [7:0]       freeze_value;
+  logic [2:0]       kernel_freeze_value;
 
   // shared memories
   logic [1:0]       work_rd_en;
@@ -250,6 +252,7 @@ module ektara_ec #(
     .line_start_line   (line_start_line),
     .step_value        (step_value),
     .freeze_value      (freeze_value),
+    .kernel_freeze_value (kernel_freeze_value),
     .load_done         (load_done),
     .load_zero         (load_zero),
     .body_waiting      (body_waiting),
@@ -262,6 +265,7 @@ module ektara_ec #(
     .pass_start_line   (pass_start_line),
     .pass_start_step   (pass_start_step),
     .pass_start_freeze (pass_start_freeze),
+    .pass_start_kernel_freeze (pass_start_kernel_freeze),
     .pass_start_zero   (pass_start_zero),
     .pass_active       (pass_active),
     .lines_waiting     (lines_waiting),
@@ -372,6 +376,7 @@ module ektara_ec #(
     .pass_start_line    (pass_start_line),
     .pass_start_step    (pass_start_step),
     .pass_start_freeze  (pass_start_freeze),
+    .pass_start_kernel_freeze (pass_start_kernel_freeze),
     .pass_start_zero    (pass_start_zero),
     .pass_active        (pass_active),
     .lines_waiting      (lines_waiting),
@@ -379,6 +384,7 @@ module ektara_ec #(
     .step_value         (step_value),
     .clip_value         (clip_value),
     .freeze_value       (freeze_value),
+    .kernel_freeze_value (kernel_freeze_value),
     .framing_fault      (framing_fault),
     .sample_dropped     (sample_dropped)
   );

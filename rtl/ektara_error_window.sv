@@ -12,6 +12,7 @@ module ektara_error_window (
   input  logic [8:0]  allocate_index,
   input  logic [3:0]  allocate_step,
   input  logic        allocate_freeze,
+  input  logic [2:0]  allocate_kernel_freeze,
   output logic [3:0]  tail_tag,
   output logic [4:0]  occupancy,
 
@@ -321,16 +322,19 @@ module ektara_error_window (
       .gated_clk   (status_clk)
     );
 
+    // The zero bits start from the line's kernel mask and gather the bases'
+    // zero bits, which always come later for the same entry.
     always_ff @(posedge pair_clk) begin
       for (int member = 0; member < 2; member++) begin
+        if (load_zero[2 * pair + member]) begin
+          pair_zero[member] <= pair_zero[member] | zero_value;
+        end
         if (load_entry[2 * pair + member]) begin
           pair_line[member]   <= allocate_line;
           pair_index[member]  <= allocate_index;
           pair_step[member]   <= allocate_step;
-          pair_freeze[member] <= allocate_freeze;
-        end
-        if (load_zero[2 * pair + member]) begin
-          pair_zero[member] <= zero_value;
+          pair_freeze[member] <= allocate_freeze || allocate_kernel_freeze == 3'b111;
+          pair_zero[member]   <= allocate_kernel_freeze;
         end
       end
     end
@@ -508,5 +512,7 @@ module ektara_error_window (
     !transferred || state[transferred_tag] == OUT_WAIT);
   issue_of_pending : assert property (@(posedge clk) disable iff (!checks_armed)
     !update_issue || (update_ready && state[update_tag] == UPD_WAIT));
+  zero_apart_from_allocation : assert property (@(posedge clk) disable iff (!checks_armed)
+    (load_entry & load_zero) == '0);
 
 endmodule

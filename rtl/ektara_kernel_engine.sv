@@ -44,6 +44,7 @@ module ektara_kernel_engine #(
   input  logic [2:0]       pass_start_line,
   input  logic [3:0]       pass_start_step,
   input  logic             pass_start_freeze,
+  input  logic [2:0]       pass_start_kernel_freeze,
   input  logic             pass_start_zero,
   output logic             pass_active,
   input  logic [7:0]       lines_waiting,
@@ -52,6 +53,7 @@ module ektara_kernel_engine #(
   output logic [3:0]       step_value,
   output logic [14:0]      clip_value,
   output logic [7:0]       freeze_value,
+  output logic [2:0]       kernel_freeze_value,
   input  logic             framing_fault,
   input  logic             sample_dropped
 );
@@ -165,6 +167,7 @@ module ektara_kernel_engine #(
   logic [8:0]       allocate_index;
   logic [3:0]       allocate_step;
   logic             allocate_freeze;
+  logic [2:0]       allocate_kernel_freeze;
   logic             rx_head_valid;
   logic [3:0]       rx_head_tag;
   logic [8:0]       rx_head_index;
@@ -269,6 +272,7 @@ module ektara_kernel_engine #(
     .pass_start_line     (pass_start_line),
     .pass_start_step     (pass_start_step),
     .pass_start_freeze   (pass_start_freeze),
+    .pass_start_kernel_freeze (pass_start_kernel_freeze),
     .pass_start_zero     (pass_start_zero),
     .pass_active         (pass_active),
     .lines_waiting       (lines_waiting),
@@ -280,6 +284,7 @@ module ektara_kernel_engine #(
     .allocate_index      (allocate_index),
     .allocate_step       (allocate_step),
     .allocate_freeze     (allocate_freeze),
+    .allocate_kernel_freeze (allocate_kernel_freeze),
     .rx_head_valid       (rx_head_valid),
     .rx_head_tag         (rx_head_tag),
     .rx_head_index       (rx_head_index),
@@ -365,6 +370,7 @@ module ektara_kernel_engine #(
     .allocate_index      (allocate_index),
     .allocate_step       (allocate_step),
     .allocate_freeze     (allocate_freeze),
+    .allocate_kernel_freeze (allocate_kernel_freeze),
     .tail_tag            (window_tail_tag),
     .occupancy           (window_occupancy),
     .rx_head_valid       (rx_head_valid),
@@ -582,7 +588,8 @@ module ektara_kernel_engine #(
     .sample_dropped   (sample_dropped),
     .step_value       (step_value),
     .clip_value       (clip_value),
-    .freeze_value     (freeze_value)
+    .freeze_value     (freeze_value),
+    .kernel_freeze_value (kernel_freeze_value)
   );
 
 endmodule

@@ -15,6 +15,7 @@ module ektara_sequencer #(
   input  logic [2:0] line_start_line,
   input  logic [3:0] step_value,
   input  logic [7:0] freeze_value,
+  input  logic [2:0] kernel_freeze_value,
   input  logic       load_done,
   input  logic       load_zero,
   input  logic       body_waiting,
@@ -29,6 +30,7 @@ module ektara_sequencer #(
   output logic [2:0] pass_start_line,
   output logic [3:0] pass_start_step,
   output logic       pass_start_freeze,
+  output logic [2:0] pass_start_kernel_freeze,
   output logic       pass_start_zero,
   input  logic       pass_active,
   output logic [7:0] lines_waiting,
@@ -49,10 +51,12 @@ module ektara_sequencer #(
   logic [2:0]  older_line;
   logic [3:0]  older_step;
   logic        older_freeze;
+  logic [2:0]  older_kernel_freeze;
   logic        newer_valid;
   logic [2:0]  newer_line;
   logic [3:0]  newer_step;
   logic        newer_freeze;
+  logic [2:0]  newer_kernel_freeze;
   logic        start_freeze;
   logic        head_unread;
   logic        fft_taken;
@@ -179,33 +183,40 @@ module ektara_sequencer #(
       older_line   <= 3'd0;
       older_step   <= 4'd0;
       older_freeze <= 1'b0;
+      older_kernel_freeze <= 3'd0;
       newer_line   <= 3'd0;
       newer_step   <= 4'd0;
       newer_freeze <= 1'b0;
+      newer_kernel_freeze <= 3'd0;
     end else if (pass_start) begin
       if (newer_valid) begin
         older_line   <= newer_line;
         older_step   <= newer_step;
         older_freeze <= newer_freeze;
+        older_kernel_freeze <= newer_kernel_freeze;
       end else if (line_start) begin
         older_line   <= line_start_line;
         older_step   <= step_value;
         older_freeze <= start_freeze;
+        older_kernel_freeze <= kernel_freeze_value;
       end
       if (newer_valid && line_start) begin
         newer_line   <= line_start_line;
         newer_step   <= step_value;
         newer_freeze <= start_freeze;
+        newer_kernel_freeze <= kernel_freeze_value;
       end
     end else if (line_start) begin
       if (!older_valid) begin
         older_line   <= line_start_line;
         older_step   <= step_value;
         older_freeze <= start_freeze;
+        older_kernel_freeze <= kernel_freeze_value;
       end else begin
         newer_line   <= line_start_line;
         newer_step   <= step_value;
         newer_freeze <= start_freeze;
+        newer_kernel_freeze <= kernel_freeze_value;
       end
     end
   end
@@ -213,6 +224,7 @@ module ektara_sequencer #(
   assign pass_start_line   = older_line;
   assign pass_start_step   = older_step;
   assign pass_start_freeze = older_freeze;
+  assign pass_start_kernel_freeze = older_kernel_freeze;
 
   // A line is in process from its first beat, which the front end claims
   // before its line_start.

@@ -48,6 +48,7 @@ module ektara_tone_sequencer (
   input  logic [2:0]       pass_start_line,
   input  logic [3:0]       pass_start_step,
   input  logic             pass_start_freeze,
+  input  logic [2:0]       pass_start_kernel_freeze,
   input  logic             pass_start_zero,
   output logic             pass_active,
   input  logic [7:0]       lines_waiting,
@@ -61,6 +62,7 @@ module ektara_tone_sequencer (
   output logic [8:0]       allocate_index,
   output logic [3:0]       allocate_step,
   output logic             allocate_freeze,
+  output logic [2:0]       allocate_kernel_freeze,
   input  logic             rx_head_valid,
   input  logic [3:0]       rx_head_tag,
   input  logic [8:0]       rx_head_index,
@@ -151,10 +153,12 @@ module ektara_tone_sequencer (
   logic [2:0] pass_line;
   logic [3:0] pass_step;
   logic       pass_freeze;
+  logic [2:0] pass_kernel_freeze;
   logic       pass_zero;
   logic [2:0] fetch_line;
   logic [3:0] fetch_step;
   logic       fetch_freeze;
+  logic [2:0] fetch_kernel_freeze;
   logic       fetch_zero;
   logic       tx_fetch_line;
 
@@ -203,6 +207,7 @@ module ektara_tone_sequencer (
   assign fetch_line    = pass_start ? pass_start_line : pass_line;
   assign fetch_step    = pass_start ? pass_start_step : pass_step;
   assign fetch_freeze  = pass_start ? pass_start_freeze : pass_freeze;
+  assign fetch_kernel_freeze = pass_start ? pass_start_kernel_freeze : pass_kernel_freeze;
   assign fetch_zero    = pass_start ? pass_start_zero : pass_zero;
   assign tx_fetch_line = tx_full && tx_kind == KIND_TONE && (pass_active || pass_start)
                          && tx_line == fetch_line;
@@ -404,6 +409,7 @@ module ektara_tone_sequencer (
       pass_line   <= '0;
       pass_step   <= '0;
       pass_freeze <= 1'b0;
+      pass_kernel_freeze <= 3'd0;
       pass_zero   <= 1'b0;
       idle_count  <= '0;
     end else begin
@@ -412,6 +418,7 @@ module ektara_tone_sequencer (
         pass_line   <= pass_start_line;
         pass_step   <= pass_start_step;
         pass_freeze <= pass_start_freeze;
+        pass_kernel_freeze <= pass_start_kernel_freeze;
         pass_zero   <= pass_start_zero;
       end else if (pass_end) begin
         pass_active <= 1'b0;
@@ -498,6 +505,7 @@ module ektara_tone_sequencer (
   assign allocate_index  = tx_index;
   assign allocate_step   = fetch_step;
   assign allocate_freeze = fetch_freeze;
+  assign allocate_kernel_freeze = fetch_kernel_freeze;
 
   // basis reads: Z(t) in F, Z(N - t) in F+1
   // The gate opens for a tone of a line with nonzero samples, for a second

@@ -77,6 +77,13 @@ files    = ["tb/ektara_tb.sv"]
 plusargs = ["+test=reset_access +verilator+rand+reset+2 +verilator+seed+5",
             "+test=reset_shift +verilator+rand+reset+2 +verilator+seed+6"]
 
+# The stall run with its second seed, which the twelve runs no longer hold
+# beside the kernel-mask run.
+[[extra_bench]]
+top      = "ektara_tb"
+files    = ["tb/ektara_tb.sv"]
+plusargs = ["+test=stalls +seed=2"]
+
 # ============================================================================
 # Power
 # ============================================================================

@@ -183,9 +183,9 @@ def build_sequencer(rtl_dir, build_dir, sram_dir):
     return object_dir / "sequencer_sim"
 
 
-def run_sequencer(binary):
+def run_sequencer(binary, *plusargs):
     try:
-        result = run([str(binary)], timeout=SIMULATION_TIMEOUT, capture_output=True, text=True)
+        result = run([str(binary), *plusargs], timeout=SIMULATION_TIMEOUT, capture_output=True, text=True)
     except subprocess.TimeoutExpired:
         print("sequencer bench timed out")
         return False
@@ -356,6 +356,8 @@ def main():
         print("sequencer bench build failed")
         return 2
     if not run_sequencer(sequencer):
+        failures += 1
+    if not run_sequencer(sequencer, "+kernel_masks"):
         failures += 1
 
     print(f"{len(case_list)} transforms, {failures} failed checks")

@@ -33,10 +33,12 @@ module sequencer_tb;
   logic [2:0] pass_start_line;
   logic [3:0] pass_start_step;
   logic       pass_start_freeze;
+  logic [2:0] pass_start_kernel_freeze;
   logic       pass_start_zero;
   logic       pass_active;
   logic [7:0] lines_waiting;
   logic       next_line_waiting;
+  logic [2:0] kernel_freeze_value;
 
   ektara_sequencer u_sequencer (
     .clk               (clk),
@@ -47,6 +49,7 @@ module sequencer_tb;
     .line_start_line   (line_start_line),
     .step_value        (4'd8),
     .freeze_value      (8'd0),
+    .kernel_freeze_value (kernel_freeze_value),
     .load_done         (load_done),
     .load_zero         (load_zero),
     .body_waiting      (1'b0),
@@ -59,6 +62,7 @@ module sequencer_tb;
     .pass_start_line   (pass_start_line),
     .pass_start_step   (pass_start_step),
     .pass_start_freeze (pass_start_freeze),
+    .pass_start_kernel_freeze (pass_start_kernel_freeze),
     .pass_start_zero   (pass_start_zero),
     .pass_active       (pass_active),
     .lines_waiting     (lines_waiting),
@@ -142,6 +146,8 @@ module sequencer_tb;
   int enable_in_zero_line;
   int pass_delay [LINES];
   int head_delay [LINES];
+  logic [2:0] line_mask [LINES];
+  bit kernel_masks;
   logic head_seen;
 
   always_ff @(posedge clk) begin
@@ -173,6 +179,8 @@ module sequencer_tb;
     load_done           = 1'b0;
     load_zero           = 1'b0;
     pass_active         = 1'b0;
+    kernel_masks        = $test$plusargs("kernel_masks");
+    kernel_freeze_value = 3'd0;
     repeat (4) step();
     rst_n = 1'b1;
     repeat (3) step();
@@ -190,10 +198,17 @@ module sequencer_tb;
           $fatal(1, "sequencer bench stopped");
         end
       end
-      line_start      = 1'b1;
-      line_start_line = 3'(line);
+      // With +kernel_masks each line takes a mask of its own at its start,
+      // and the mask written just after must not reach it.
+      line_mask[line]     = kernel_masks ? 3'(line + 1) : 3'd0;
+      kernel_freeze_value = line_mask[line];
+      line_start          = 1'b1;
+      line_start_line     = 3'(line);
       step();
       line_start = 1'b0;
+      if (kernel_masks) begin
+        kernel_freeze_value = ~line_mask[line];
+      end
       repeat (5) step();
 
       current_line = line;
@@ -222,6 +237,11 @@ module sequencer_tb;
       pass_delay[line] = cycle - load_cycle;
       if (pass_start_zero !== ZERO_LINES[line] || pass_start_line !== 3'(line)) begin
         $display("FAIL line %0d: pass_start_zero %0d line %0d", line, pass_start_zero, pass_start_line);
+        failures++;
+      end
+      if (pass_start_kernel_freeze !== line_mask[line]) begin
+        $display("FAIL line %0d: pass_start_kernel_freeze %b, mask at line start %b", line,
+                 pass_start_kernel_freeze, line_mask[line]);
         failures++;
       end
       current_line = -1;
@@ -258,6 +278,11 @@ module sequencer_tb;
     if (failures != 0) begin
       $display("sequencer bench: %0d failed checks", failures);
       $fatal(1, "sequencer bench failed");
+    end
+    if (kernel_masks) begin
+      $display("kernel masks: one a line, changed after its start");
+    end else begin
+      $display("kernel masks: 0");
     end
     $display("sequencer bench: %0d lines, 0 failed checks", LINES);
     $finish;

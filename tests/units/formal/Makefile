@@ -6,6 +6,11 @@ REPO  := $(abspath ../../..)
 BUILD := $(REPO)/build/formal
 SBY   ?= sby
 
+# The proofs read the RTL and the changed copies through these, so that
+# REPO and BUILD choose them.
+export FORMAL_RTL   = $(REPO)/rtl
+export FORMAL_BUILD = $(BUILD)
+
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 

@@ -84,6 +84,7 @@ module line_handoff #(
   input  logic [31:0]      tail_rd_data,
   input  logic [3:0]       step_value,
   input  logic [7:0]       freeze_value,
+  input  logic [2:0]       kernel_freeze_value,
   input  logic             fft_busy,
   input  logic             fft_head_busy,
   input  logic             pass_active
@@ -169,6 +170,7 @@ module line_handoff #(
   logic [2:0] pass_start_line;
   logic [3:0] pass_start_step;
   logic       pass_start_freeze;
+  logic [2:0] pass_start_kernel_freeze;
   logic       pass_start_zero;
   logic [7:0] lines_waiting;
   logic       next_line_waiting;
@@ -182,6 +184,7 @@ module line_handoff #(
     .line_start_line   (line_start_line),
     .step_value        (step_value),
     .freeze_value      (freeze_value),
+    .kernel_freeze_value (kernel_freeze_value),
     .load_done         (load_done),
     .load_zero         (load_zero),
     .body_waiting      (body_waiting),
@@ -194,6 +197,7 @@ module line_handoff #(
     .pass_start_line   (pass_start_line),
     .pass_start_step   (pass_start_step),
     .pass_start_freeze (pass_start_freeze),
+    .pass_start_kernel_freeze (pass_start_kernel_freeze),
     .pass_start_zero   (pass_start_zero),
     .pass_active       (pass_active),
     .lines_waiting     (lines_waiting),

@@ -97,6 +97,7 @@ module window_value (
   input  logic [8:0]  allocate_index,
   input  logic [3:0]  allocate_step,
   input  logic        allocate_freeze,
+  input  logic [2:0]  allocate_kernel_freeze,
   input  logic        rx_retire,
   input  logic        rx_cancel,
   input  logic        discard,
@@ -185,6 +186,7 @@ module window_value (
     .allocate_index      (allocate_index),
     .allocate_step       (allocate_step),
     .allocate_freeze     (allocate_freeze),
+    .allocate_kernel_freeze (allocate_kernel_freeze),
     .tail_tag            (tail_tag),
     .occupancy           (occupancy),
     .rx_head_valid       (rx_head_valid),
@@ -252,6 +254,9 @@ module window_value (
 
       // update_issue in the tone sequencer needs update_ready
       assume (!update_issue || update_ready);
+
+      // the tone sequencer writes the zero bits of fetch stage 4's entry
+      assume (!zero_write || (stage_valid[4] && zero_tag == stage_tag[4]));
     end
   end
 

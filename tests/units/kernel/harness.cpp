@@ -61,6 +61,7 @@ class Bench {
     top_->pass_start_line = 0;
     top_->pass_start_step = 0;
     top_->pass_start_freeze = 0;
+    top_->pass_start_kernel_freeze = 0;
     top_->pass_start_zero = 0;
     top_->lines_waiting = 0;
     top_->next_line_waiting = 0;
@@ -88,9 +89,9 @@ class Bench {
       }
     }
     std::fprintf(log_, "final %ld step %u clip %u freeze %u slice_clock_cycles %ld basis_reads_idle %ld "
-                 "scan_requests %ld scan_pin_enables %ld\n",
+                 "scan_requests %ld scan_pin_enables %ld kernel_freeze %u\n",
                  edge_, top_->step_value, top_->clip_value, top_->freeze_value, slice_clock_cycles_,
-                 basis_reads_idle_, scan_requests_, scan_pin_enables_);
+                 basis_reads_idle_, scan_requests_, scan_pin_enables_, top_->kernel_freeze_value);
     return true;
   }
 
@@ -148,6 +149,9 @@ class Bench {
       top_->pass_start_line = line;
       top_->pass_start_step = step;
       top_->pass_start_freeze = freeze;
+      // The bench stands in for the sequencer, whose snapshot takes the
+      // kernel mask from KERNEL_FREEZE at the line start.
+      top_->pass_start_kernel_freeze = top_->kernel_freeze_value;
       top_->pass_start_zero = zero;
       Step();
       top_->pass_start = 0;

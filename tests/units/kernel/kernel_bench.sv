@@ -40,6 +40,7 @@ module kernel_bench (
   input  logic [2:0]  pass_start_line,
   input  logic [3:0]  pass_start_step,
   input  logic        pass_start_freeze,
+  input  logic [2:0]  pass_start_kernel_freeze,
   input  logic        pass_start_zero,
   output logic        pass_active,
   input  logic [7:0]  lines_waiting,
@@ -53,7 +54,8 @@ module kernel_bench (
   output logic        macro_pin_enable,
   output logic [3:0]  step_value,
   output logic [14:0] clip_value,
-  output logic [7:0]  freeze_value
+  output logic [7:0]  freeze_value,
+  output logic [2:0]  kernel_freeze_value
 );
 
   // slice clock gates, latch transparent while the clock is low
@@ -171,6 +173,7 @@ module kernel_bench (
     .pass_start_line    (pass_start_line),
     .pass_start_step    (pass_start_step),
     .pass_start_freeze  (pass_start_freeze),
+    .pass_start_kernel_freeze (pass_start_kernel_freeze),
     .pass_start_zero    (pass_start_zero),
     .pass_active        (pass_active),
     .lines_waiting      (lines_waiting),
@@ -178,6 +181,7 @@ module kernel_bench (
     .step_value         (step_value),
     .clip_value         (clip_value),
     .freeze_value       (freeze_value),
+    .kernel_freeze_value (kernel_freeze_value),
     .framing_fault      (framing_fault),
     .sample_dropped     (sample_dropped)
   );

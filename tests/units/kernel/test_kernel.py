@@ -5,7 +5,8 @@
 """Builds the bench script, runs the Verilator harness and checks its log.
 
 The reference below follows the block specification, sections 5.1 to 5.3,
-and the fault rules of the interface specification, section 4.
+and the register and fault rules of the interface specification, sections 2
+and 4.
 """
 
 import argparse
@@ -102,6 +103,34 @@ def check_reference(seed):
         if update(coefficient, error, basis, step) != want:
             failures.append(f"update {coefficient} {error} {basis} step {step} differs from the model")
             break
+    failures += check_freeze_rule(draw)
+    return failures
+
+
+def frozen_kernels(freeze, mask):
+    return [bool(freeze or (mask >> kernel) & 1) for kernel in range(3)]
+
+
+def check_freeze_rule(draw):
+    """Checks frozen_kernels and the counter of a matched error against the block model."""
+    import ektara_block
+    failures = []
+    for freeze in (0, 1):
+        for mask in range(8):
+            block = ektara_block.Block()
+            record = ektara_block.Line(5, 0, 0x7FFF, bool(freeze), None, kernel_mask=mask)
+            bases = [(draw.randint(1000, 30000), draw.randint(1000, 30000)) for _ in range(3)]
+            entry = ektara_block.Entry(record, 9, *bases, [(0, 0)] * 3, None)
+            entry.state = "error"
+            block.window.append(entry)
+            block.error(5, 9, pack(20000, -20000))
+            written = [bool(block.coefficients[(kernel, 5)][0][9] or block.coefficients[(kernel, 5)][1][9])
+                       for kernel in ektara_block.arith.KERNELS]
+            frozen = frozen_kernels(freeze, mask)
+            counted = "ERR_FROZEN" if block.counters[ektara_block.ERR_FROZEN] else "ERR_MATCHED"
+            wanted = "ERR_FROZEN" if all(frozen) else "ERR_MATCHED"
+            if written != [not held for held in frozen] or counted != wanted:
+                failures.append(f"freeze {freeze} mask {mask}: model writes {written} and counts {counted}")
     return failures
 
 
@@ -122,7 +151,7 @@ class Scenario:
         self.lines = []
         self.coefficients = {}
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
-        self.registers = {0: 8, 1: 0x7FFF, 2: 0, 3: 0x104}
+        self.registers = {0: 8, 1: 0x7FFF, 2: 0, 3: 0x1104, 4: 0}
         self.expected_tones = []
         self.expected_reads = []
         self.image = {}
@@ -146,8 +175,8 @@ class Scenario:
 
     def write_register(self, address, value):
         self.command(f"tx 1 0 {address} {value:08x}")
-        if address in (0, 1, 2):
-            width = {0: 0xF, 1: 0x7FFF, 2: 0xFF}[address]
+        if address in (0, 1, 2, 4):
+            width = {0: 0xF, 1: 0x7FFF, 2: 0xFF, 4: 0x7}[address]
             self.registers[address] = value & width
         elif 0x10 <= address < 0x10 + len(COUNTER_NAMES):
             self.counters[COUNTER_NAMES[address - 0x10]] = 0
@@ -219,7 +248,10 @@ class Scenario:
     # a whole pass of well-behaved tones ---------------------------------------
 
     def normal_pass(self, line, step, freeze, gap_choices, error_delay=16, limit=32767,
-                    readbacks=None, name="pass", values=None, delays=None, zero_line=False):
+                    readbacks=None, name="pass", values=None, delays=None, zero_line=False, writes=None):
+        # the pass takes the kernel mask written before it
+        frozen = frozen_kernels(freeze, self.registers[4])
+        writes = writes or {}
         self.command(f"waiting {1 << line:02x}")
         self.command(f"pass {line} {step} {freeze} {int(zero_line)}")
         self.command("waiting 00")
@@ -242,13 +274,16 @@ class Scenario:
             self.command(f"err {line} {index} {error:08x} {delay}")
             self.expected_tones.append((0, line, index, cancelled, f"{name} tone {index}"))
             self.pass_tones.setdefault(name, []).append((received, cancelled))
-            if freeze:
+            if all(frozen):
                 self.counters["ERR_FROZEN"] += 1
             else:
                 self.counters["ERR_MATCHED"] += 1
                 for kernel in range(3):
-                    updates[(kernel, line, index)] = self.update_value(fetched[kernel], bases[kernel],
-                                                                      unpack(error), step)
+                    if not frozen[kernel]:
+                        updates[(kernel, line, index)] = self.update_value(fetched[kernel], bases[kernel],
+                                                                          unpack(error), step)
+            if index in writes:
+                self.write_register(*writes[index])
             for kernel, read_line, read_tone, expected_kind in readbacks.get(index, []):
                 if expected_kind == "updated":
                     expected = updates[(kernel, read_line, read_tone)]
@@ -602,6 +637,48 @@ def zero_section(scenario):
 
 
 # ----------------------------------------------------------------------------
+# Kernel mask
+# ----------------------------------------------------------------------------
+
+
+def mask_section(scenario):
+    """KERNEL_FREEZE: single kernels, pairs and all three, with FREEZE and on a zero line."""
+    s = scenario
+    line, step = 3, 1
+
+    # every kernel of the line adapts first, so that a frozen one shows
+    s.load_image()
+    s.normal_pass(line, step, 0, gap_choices=[1], name="mask warm pass")
+    for mask in (1, 2, 4, 3, 5, 6, 7):
+        s.write_register(4, mask)
+        s.read_register(4)
+        s.command("drain 8")
+        s.normal_pass(line, step, 0, gap_choices=[1, 2], name=f"mask {mask} pass")
+        s.read_line(line, tones=range(mask, 512, 23))
+    s.check_counters()
+
+    # the line's FREEZE bit with one kernel masked, and a zero line with two
+    s.write_register(4, 1)
+    s.command("drain 8")
+    s.normal_pass(line, step, 1, gap_choices=[1], name="mask freeze pass")
+    s.write_register(4, 3)
+    s.command("drain 8")
+    s.normal_pass(line, step, 0, gap_choices=[1], name="mask zero pass", zero_line=True)
+    s.read_line(line, tones=range(0, 512, 29))
+    s.check_counters()
+
+    # A write in mid-pass leaves the pass with the mask it started with, and
+    # the next pass takes the new one.
+    s.write_register(4, 2)
+    s.command("drain 8")
+    s.normal_pass(line, step, 0, gap_choices=[1], name="mask write pass", writes={200: (4, 5)})
+    s.normal_pass(line, step, 0, gap_choices=[1], name="mask after write pass")
+    s.read_line(line)
+    s.read_register(4)
+    s.check_counters()
+
+
+# ----------------------------------------------------------------------------
 # Whole scenario
 # ----------------------------------------------------------------------------
 
@@ -703,6 +780,8 @@ def build(seed):
     s.read_register(0x12)
     s.read_register(0x10)
     s.command("drain 8")
+
+    mask_section(s)
     return s
 
 
@@ -864,6 +943,8 @@ def check(scenario, events):
     if int(final[11]) != 0:
         failures.append(f"{final[11]} basis reads outside a pass")
     report["scan"] = (int(final[13]), int(final[15]))
+    if int(final[17]) != scenario.registers[4]:
+        failures.append(f"kernel mask output {final[17]}, last written {scenario.registers[4]}")
     if int(final[13]) == 0 or int(final[15]) != 0:
         failures.append(f"scan mode: {final[13]} cycles of macro requests, {final[15]} with an enable at the pins")
     negative = sum(1 for (kernel, line, tone), value in scenario.coefficients.items()

@@ -53,6 +53,8 @@ smoke-4 smoke-2: smoke-%:
 	  -GLANES=$* --top-module ektara_ec_smoke_tb -Mdir $(BUILD)/smoke_$* -o smoke \
 	  $(VERILATOR_KIT) $(TESTBENCH) $(DESIGN) > $(BUILD)/smoke_$*.build.log 2>&1
 	cd $(BUILD) && ./smoke_$*/smoke +verilator+seed+$(SEED) +verilator+rand+reset+$(RESET_INIT) | tee $(BUILD)/smoke_$*.log
+	cd $(BUILD) && ./smoke_$*/smoke +verilator+seed+$(SEED) +verilator+rand+reset+$(RESET_INIT) +kernel_masks \
+	  | tee $(BUILD)/smoke_$*_masks.log
 
 # File list for other simulators
 filelist:

@@ -270,6 +270,7 @@ module ektara_ec_smoke_tb;
     logic [2:0] line;
     logic [3:0] step;
     logic       freeze;
+    logic [2:0] kernel_freeze;
   } snapshot_t;
 
   snapshot_t snapshots [$];
@@ -328,7 +329,8 @@ module ektara_ec_smoke_tb;
       // snapshots
       if (dut.line_start) begin
         lines_started++;
-        snapshots.push_back({dut.line_start_line, dut.step_value, dut.freeze_value[dut.line_start_line]});
+        snapshots.push_back({dut.line_start_line, dut.step_value, dut.freeze_value[dut.line_start_line],
+                             dut.kernel_freeze_value});
       end
       if (dut.pass_start) begin
         passes_started++;
@@ -337,10 +339,12 @@ module ektara_ec_smoke_tb;
         end else begin
           expected = snapshots.pop_front();
           check(CHECK_SNAPSHOT,
-                {dut.pass_start_line, dut.pass_start_step, dut.pass_start_freeze} == expected,
-                $sformatf("pass line %0d step %0d freeze %b, expected line %0d step %0d freeze %b",
+                {dut.pass_start_line, dut.pass_start_step, dut.pass_start_freeze, dut.pass_start_kernel_freeze}
+                == expected,
+                $sformatf("pass line %0d step %0d freeze %b mask %b, expected line %0d step %0d freeze %b mask %b",
                           dut.pass_start_line, dut.pass_start_step, dut.pass_start_freeze,
-                          expected.line, expected.step, expected.freeze));
+                          dut.pass_start_kernel_freeze, expected.line, expected.step, expected.freeze,
+                          expected.kernel_freeze));
         end
       end
 
@@ -427,7 +431,11 @@ module ektara_ec_smoke_tb;
     end
   endtask
 
+  bit kernel_masks;
+
   initial begin
+    kernel_masks = $test$plusargs("kernel_masks");
+
     // every stream offers a beat through reset and the sweep
     tx_smp_valid  = 1'b1;
     tx_tone_valid = 1'b1;
@@ -462,6 +470,9 @@ module ektara_ec_smoke_tb;
     // the drop after reset.
     register_write(9'h000, 32'd3);
     register_write(9'h002, 32'h0000_0020);
+    if (kernel_masks) begin
+      register_write(9'h004, 32'd5);
+    end
     send_beat(3'd0, 1'b1);
 
     // Line 2's pass starts before line 7 does, so the snapshots are seen
@@ -479,6 +490,9 @@ module ektara_ec_smoke_tb;
         @(negedge clk);
         register_write(9'h000, 32'd6);
         register_write(9'h002, 32'h0000_0000);
+        if (kernel_masks) begin
+          register_write(9'h004, 32'd2);
+        end
       end
     join
 
@@ -519,6 +533,9 @@ module ektara_ec_smoke_tb;
     end
     $display("LANES %0d: ready after %0d %0d %0d %0d cycles, %0d lines started, %0d passes started",
              LANES, ready_cycle[0], ready_cycle[1], ready_cycle[2], ready_cycle[3], lines_started, passes_started);
+    if (kernel_masks) begin
+      $display("kernel masks: 5, then 2 after the first line start");
+    end
     $display("smoke: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "top smoke test failed");
