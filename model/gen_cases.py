@@ -34,6 +34,8 @@ EVENT_GATE = 5
 EVENT_MARK = 6
 EVENT_RESET_ACCESS = 7
 EVENT_RELEASE_ERROR = 8
+EVENT_OUTPUT_HOLD = 9
+EVENT_ERROR = 10
 
 # flags of an access reset, above its length
 ACCESS_SHIFT = 1 << 16
@@ -185,6 +187,16 @@ class Case:
             line, index, data = error
             self.events.append((EVENT_RELEASE_ERROR, (line << 9) | index, data))
             self.ops.append(("error", line, index, data))
+
+    def error(self, line, index, data):
+        """A decision error given alone, once the transmit tones so far are transferred."""
+        self.events.append((EVENT_ERROR, 0, self.counts[TX]))
+        self.events.append((EVENT_RELEASE_ERROR, (line << 9) | index, data))
+        self.ops.append(("error", line, index, data))
+
+    def hold_output(self, cycles, outputs):
+        """out_tone_ready low for `cycles` once `outputs` expected outputs have arrived."""
+        self.events.append((EVENT_OUTPUT_HOLD, cycles, outputs))
 
     def idle(self, cycles):
         self.events.append((EVENT_IDLE_START, 0, self.counts[TX]))
@@ -1153,10 +1165,46 @@ def mask_edge():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Tone-stream faults
+# ----------------------------------------------------------------------------
+
+
+def pass_timeout():
+    case = Case("pass_timeout", seed=2222)
+    configure(case, step=1)
+    lines = (1, 2, 3)
+    syms = [case.driver.symbol(line) for line in lines]
+
+    # Line 1 loses tone 511 on both streams, so no entry awaits a received
+    # tone while line 2's samples wait for the working memory.
+    case.samples(syms[0]["beats"], line=lines[0])
+    case.samples(syms[1]["beats"], 0, arith.HEAD, line=lines[1])
+    case.tones(lines[0], syms[0], case.starts[0], indices=range(arith.TONES - 1))
+    case.samples(syms[1]["beats"], arith.HEAD, line=lines[1])
+    case.pause([TX, RX], 400)
+
+    # Line 2's received tones stop at 479. Entries 480 to 495 fill the
+    # window and tone 496 waits for one. The model takes the time-out before
+    # tone 496, which then finds its line no longer in process.
+    case.samples(syms[2]["beats"], 0, arith.HEAD, line=lines[2])
+    case.tones(lines[1], syms[1], case.starts[1], indices=range(496), rx_indices=range(480))
+    case.samples(syms[2]["beats"], arith.HEAD, line=lines[2])
+    case.ops.append(("pause", 400))
+    for index in range(496, arith.TONES):
+        case.tx(block.KIND_TONE, lines[1], index, syms[1]["tones"][index])
+    case.pause([TX, RX], 400)
+
+    case.tones(lines[2], syms[2], case.starts[2])
+    return case
+
+
+TONE_FAULT_RUNS = [pass_timeout]
+
 REVISION_RUNS = [kernel_mask, mask_edge]
 
 BENCH_RUNS = [workload, roundtrip, readback, errors, truncated, reset, config, stalls, scan, zeros, idle_reset,
-              reset_access, reset_shift] + REVISION_RUNS
+              reset_access, reset_shift] + REVISION_RUNS + TONE_FAULT_RUNS
 
 
 def main(arguments):

@@ -84,6 +84,13 @@ top      = "ektara_tb"
 files    = ["tb/ektara_tb.sv"]
 plusargs = ["+test=stalls +seed=2"]
 
+# Passes that the time-out must still end, with no entry and with 16
+# entries awaiting received tones that never come.
+[[extra_bench]]
+top      = "ektara_tb"
+files    = ["tb/ektara_tb.sv"]
+plusargs = ["+test=pass_timeout"]
+
 # ============================================================================
 # Power
 # ============================================================================

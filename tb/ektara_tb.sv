@@ -248,6 +248,9 @@ module ektara_tb;
   int  rx_gap;
   int  out_hold;
 
+  // output holds of events.hex: out_tone_ready low before this cycle
+  int  out_held_until;
+
   // values seen at the coming edge
   bit  e_rst;
   bit  e_smp_valid,  e_smp_ready;
@@ -405,8 +408,10 @@ module ektara_tb;
       event_count++;
 
     for (int e = 0; e < event_count; e++) begin
-      if (events_mem[e][63:60] == 4'd8 && (e == 0 || events_mem[e - 1][63:60] != 4'd7))
-        fail($sformatf("events.hex: decision error %0d follows no access reset", e));
+      if (events_mem[e][63:60] == 4'd8 && (e == 0 || !(events_mem[e - 1][63:60] inside {4'd7, 4'd10})))
+        fail($sformatf("events.hex: decision error %0d follows no access reset or error event", e));
+      if (events_mem[e][63:60] == 4'd10 && (e + 1 >= event_count || events_mem[e + 1][63:60] != 4'd8))
+        fail($sformatf("events.hex: error event %0d is not followed by its decision error", e));
       if (events_mem[e][63:60] == 4'd7 && events_mem[e][32 + AccessPowerOn] && e != 0)
         fail($sformatf("events.hex: power-on reset %0d is not the first event", e));
     end
@@ -822,6 +827,17 @@ module ektara_tb;
         start_access_reset(e);
       end else if (code == 8) begin
         continue;
+      end else if (code == 9) begin
+        if (out_ptr >= position) begin
+          event_fired[e] = 1'b1;
+          if (cycle + argument > out_held_until) out_held_until = cycle + argument;
+        end
+      end else if (code == 10) begin
+        if (!rst_n || tx_ptr < position) continue;
+        event_fired[e] = 1'b1;
+        event_fired[e + 1] = 1'b1;
+        schedule_error(cycle + 1, events_mem[e + 1][31:0], events_mem[e + 1][43:41], events_mem[e + 1][40:32],
+                       cycle, 1'b0, 1'b1);
       end else if (code == 4 || code == 5) begin
         event_fired[e] = 1'b1;
       end else if (code == 6) begin
@@ -839,6 +855,7 @@ module ektara_tb;
 
   // Marks never hold the end of the streams, and finish_case checks them.
   function automatic bit events_done();
+    if (cycle < out_held_until) return 1'b0;
     for (int e = 0; e < event_count; e++)
       if (!event_fired[e] && events_mem[e][63:60] != 4'd6) return 1'b0;
     return 1'b1;
@@ -1137,9 +1154,12 @@ module ektara_tb;
     end
     if (hold_streams && rst_n) present_at_release();
 
-    // Output back-pressure mixes single-cycle drops with bursts long enough
-    // to fill the output buffer, and stays well clear of the pass time-out.
-    if (test_name != "stalls") begin
+    // An output hold of events.hex comes first. The stall run's own
+    // back-pressure mixes single-cycle drops with bursts long enough to fill
+    // the output buffer, and stays well clear of the pass time-out.
+    if (cycle < out_held_until) begin
+      out_tone_ready = 1'b0;
+    end else if (test_name != "stalls") begin
       out_tone_ready = 1'b1;
     end else if (out_hold > 0) begin
       out_tone_ready = 1'b0;
@@ -1304,6 +1324,7 @@ module ektara_tb;
     tx_gap = 0;
     rx_gap = 0;
     out_hold = 0;
+    out_held_until = 0;
     e_rst = 1'b0;
     e_smp_valid = 1'b0;
     e_smp_ready = 1'b0;
