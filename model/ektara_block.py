@@ -286,10 +286,10 @@ class Block:
         x1 = arith.unpack(data)
         fetched = tuple((int(self.coefficients[(k, line)][0][tone]), int(self.coefficients[(k, line)][1][tone]))
                         for k in arith.KERNELS)
-        if any(e.line == line and e.index == index for e in self.window):
-            self.uncertain.append(f"tone {line}/{index} fetched twice in flight")
+        twin = any(e.line == line and e.index == index for e in self.window)
         entry = Entry(record, index, x1, (int(x3[0][tone]), int(x3[1][tone])),
                       (int(x5[0][tone]), int(x5[1][tone])), fetched, self.time)
+        entry.twin = twin
         self.window.append(entry)
 
     def write(self, address, data):
@@ -366,6 +366,10 @@ class Block:
         self.actions.append(ACT_NONE)
 
     def cancel(self, entry, data, action, decision):
+        # A tone fetched while an entry of its index was in flight may or may
+        # not see that entry's update, which matters only once it is cancelled.
+        if entry.twin:
+            self.uncertain.append(f"tone {entry.line}/{entry.index} fetched twice in flight")
         received = arith.unpack(data)
         cancelled = arith.cancel(received, entry.coefficients, entry.bases)
         cancelled = (int(cancelled[0]), int(cancelled[1]))

@@ -1170,6 +1170,61 @@ def mask_edge():
 # ----------------------------------------------------------------------------
 
 
+def rx_ahead():
+    case = Case("rx_ahead", seed=1717)
+    configure(case, step=1)
+    line = 7
+    sym = case.driver.symbol(line)
+    case.samples(sym["beats"], line=line)
+
+    # Transmit tone 0 follows the last sample beat, and received tone 19 is
+    # offered from the next cycle on, long before the pass starts. The model
+    # takes it after transmit tone 19, which gives the same outcome.
+    case.gate(TX, SMP, case.starts[-1] + arith.BEATS)
+    case.tx(block.KIND_TONE, line, 0, sym["tones"][0])
+    case.gate(RX, TX)
+    for index in range(1, 20):
+        case.tx(block.KIND_TONE, line, index, sym["tones"][index])
+    case.received(line, sym, 19, {})
+
+    pending = list(range(20, arith.TONES))
+    for index in range(20, arith.TONES):
+        case.tx(block.KIND_TONE, line, index, sym["tones"][index])
+        while pending and pending[0] <= index - LAG:
+            case.received(line, sym, pending.pop(0), {})
+    for index in pending:
+        case.received(line, sym, index, {})
+    return case
+
+
+def rx_pairs():
+    case = Case("rx_pairs", seed=1818)
+    configure(case, step=1)
+    line = 3
+    sym = case.driver.symbol(line)
+    case.samples(sym["beats"], line=line)
+    case.gate(TX, SMP, case.starts[-1] + 1)
+    case.gate(RX, SMP, case.starts[-1] + 1)
+
+    # Each received tone waits for the second transmit tone of its pair.
+    # Received tone 510 has no pair and waits for the pair of tone 0 too, so
+    # that the window holds 509, 510, 0, 0 and on when it is offered.
+    groups = [(index, index) for index in range(500, 510)] + [(510,)]
+    groups += [(index, index) for index in range(9)] + [(511,)]
+    held = []
+    for group in groups:
+        for index in group:
+            case.tx(block.KIND_TONE, line, index, sym["tones"][index])
+        held.append(group[0])
+        if group == (510,):
+            continue
+        case.gate(RX, TX)
+        for index in held:
+            case.received(line, sym, index, {})
+        held = []
+    return case
+
+
 def pass_timeout():
     case = Case("pass_timeout", seed=2222)
     configure(case, step=1)
@@ -1199,7 +1254,7 @@ def pass_timeout():
     return case
 
 
-TONE_FAULT_RUNS = [pass_timeout]
+TONE_FAULT_RUNS = [rx_ahead, rx_pairs, pass_timeout]
 
 REVISION_RUNS = [kernel_mask, mask_edge]
 

@@ -84,6 +84,14 @@ top      = "ektara_tb"
 files    = ["tb/ektara_tb.sv"]
 plusargs = ["+test=stalls +seed=2"]
 
+# Tone-stream faults beyond the twelve runs: a received tone above every
+# waiting entry, a stream of tone pairs, a read burst and output holds in
+# mid-pass, and a register read behind a full output buffer.
+[[extra_bench]]
+top      = "ektara_tb"
+files    = ["tb/ektara_tb.sv"]
+plusargs = ["+test=rx_ahead", "+test=rx_pairs"]
+
 # Passes that the time-out must still end, with no entry and with 16
 # entries awaiting received tones that never come.
 [[extra_bench]]
