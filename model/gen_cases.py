@@ -1225,6 +1225,36 @@ def rx_pairs():
     return case
 
 
+def read_burst():
+    case = Case("read_burst", seed=1919)
+    configure(case, step=1)
+
+    # 40 reads back to back after the second line's tone 200
+    def burst(c):
+        for tone in (1, 50, 100, 150, 200, 250, 300, 350, 400, 450, 500, 511):
+            for selector in range(3):
+                c.read_coefficient(0, tone, selector)
+        c.read_coefficient(1, 300, 0)
+        c.read_coefficient(1, 450, 3)
+        c.read_coefficient(2, 10, 1)
+        c.read_coefficient(0, 5, 3)
+
+    line_card(case, symbols(case, (0, 1, 2), 1), {1: {"extra": {200: [burst]}}})
+    return case
+
+
+def out_stall():
+    case = Case("out_stall", seed=2020)
+    configure(case, step=1)
+
+    # out_tone_ready low after the 200th cancelled tone of each line
+    holds = (100, 200, 600, 2500, 40)
+    for slot, cycles in enumerate(holds):
+        case.hold_output(cycles, slot * arith.TONES + 200)
+    line_card(case, symbols(case, range(len(holds)), 1))
+    return case
+
+
 def pass_timeout():
     case = Case("pass_timeout", seed=2222)
     configure(case, step=1)
@@ -1254,7 +1284,7 @@ def pass_timeout():
     return case
 
 
-TONE_FAULT_RUNS = [rx_ahead, rx_pairs, pass_timeout]
+TONE_FAULT_RUNS = [rx_ahead, rx_pairs, read_burst, out_stall, pass_timeout]
 
 REVISION_RUNS = [kernel_mask, mask_edge]
 
