@@ -40,8 +40,8 @@
       "tests/cases/workload", "tests/cases/roundtrip", "tests/cases/readback", "tests/cases/errors",
       "tests/cases/truncated", "tests/cases/reset", "tests/cases/config", "tests/cases/stalls",
       "tests/cases/scan", "tests/cases/zeros", "tests/cases/idle_reset", "tests/cases/reset_access",
-      "tests/cases/reset_shift", "tests/cases/kernel_mask", "tests/cases/rx_ahead", "tests/cases/rx_pairs", "tests/cases/read_burst",
-      "tests/cases/out_stall", "tests/cases/pass_timeout"
+      "tests/cases/reset_shift", "tests/cases/kernel_mask", "tests/cases/rx_ahead", "tests/cases/rx_pairs",
+      "tests/cases/read_burst", "tests/cases/out_stall", "tests/cases/read_held", "tests/cases/pass_timeout"
     ],
     "seconds": 40,
     "plusargs": [

@@ -1255,6 +1255,24 @@ def out_stall():
     return case
 
 
+def read_held():
+    case = Case("read_held", seed=2121)
+
+    # Received tones of lines not in process fill the output buffer while
+    # out_tone_ready is low, then ERR_UNMATCHED is read and twelve stray
+    # errors follow the read's transfer.
+    case.hold_output(1000, 0)
+    case.write(UNUSED, 0)
+    case.gate(RX, TX)
+    for number in range(12):
+        case.rx(number % arith.LINES, 40 + number, int(case.driver.rng.integers(0, 1 << 32)))
+    case.pause([TX], 60)
+    case.read_register(block.ERR_UNMATCHED)
+    for number in range(12):
+        case.error(number % arith.LINES, 100 + number, 0x00010001 * number)
+    return case
+
+
 def pass_timeout():
     case = Case("pass_timeout", seed=2222)
     configure(case, step=1)
@@ -1284,7 +1302,7 @@ def pass_timeout():
     return case
 
 
-TONE_FAULT_RUNS = [rx_ahead, rx_pairs, read_burst, out_stall, pass_timeout]
+TONE_FAULT_RUNS = [rx_ahead, rx_pairs, read_burst, out_stall, read_held, pass_timeout]
 
 REVISION_RUNS = [kernel_mask, mask_edge]
 

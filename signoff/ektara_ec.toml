@@ -90,7 +90,7 @@ plusargs = ["+test=stalls +seed=2"]
 [[extra_bench]]
 top      = "ektara_tb"
 files    = ["tb/ektara_tb.sv"]
-plusargs = ["+test=rx_ahead", "+test=rx_pairs", "+test=read_burst", "+test=out_stall"]
+plusargs = ["+test=rx_ahead", "+test=rx_pairs", "+test=read_burst", "+test=out_stall", "+test=read_held"]
 
 # Passes that the time-out must still end, with no entry and with 16
 # entries awaiting received tones that never come.
