@@ -20,7 +20,7 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad idle-power-judge-bad bench bench-lanes2 bench-lanes4 \
     place check-layout check-layout-negative check-layout-gate-bad early layout-picture timing-report \
-    route route-gate equivalence equivalence-bad unit-tests assertion-bad
+    route route-gate equivalence equivalence-bad unit-tests assertion-bad timeout-bad
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -172,6 +172,38 @@ assertion-bad:
 	  if [ "$$count" -eq 0 ]; then tail -5 $(ASSERTION_BAD)/bad.log; \
 	    echo "assertion-bad: zero_apart_from_allocation never fired on the changed copy" >&2; exit 1; fi; \
 	  echo "assertion-bad: zero_apart_from_allocation fired $$count times on the changed copy ($${verdict:-no bench verdict})"
+
+# ----------------------------------------------------------------------------
+# Time-out held by a waiting tone beat
+# ----------------------------------------------------------------------------
+# A changed copy of the tone sequencer restarts the pass time-out whenever the
+# transmit-tone port holds a beat. The bench run of pass_timeout must then
+# hang on line 2, whose tone 496 waits behind a full window, and the same run
+# on the real RTL must pass.
+TIMEOUT_BAD     := build/timeout_bad
+TIMEOUT_BAD_RTL  = $(patsubst rtl/%,$(TIMEOUT_BAD)/rtl/%,$(RTL_FILES))
+pass_timeout_run = $(call run_simulation,$(1),ektara_tb,$(2),+test=pass_timeout)
+
+.PHONY: timeout-bad
+timeout-bad:
+	@rm -rf $(TIMEOUT_BAD) && mkdir -p $(TIMEOUT_BAD)/rtl
+	@cp $(RTL_FILES) $(TIMEOUT_BAD)/rtl/
+	@sed -e 's/if (pass_start || pass_tone_seen) begin/if (pass_start || pass_tone_seen || tx_full) begin/' \
+	  rtl/ektara_tone_sequencer.sv > $(TIMEOUT_BAD)/rtl/ektara_tone_sequencer.sv
+	@test "$$(diff rtl/ektara_tone_sequencer.sv $(TIMEOUT_BAD)/rtl/ektara_tone_sequencer.sv | grep -c '^>')" = 1 \
+	  || { echo "timeout-bad: the change does not apply to ektara_tone_sequencer.sv" >&2; exit 1; }
+
+	@$(call file_list,$(TIMEOUT_BAD)/good.f,$(KIT_CELLS) $(KIT_MACROS) $(RTL_FILES) tb/ektara_tb.sv)
+	@$(call pass_timeout_run,$(TIMEOUT_BAD)/good.f,$(TIMEOUT_BAD)/good.log)
+	@tail -1 $(TIMEOUT_BAD)/good.log | grep -q '^simulation exit 0 ' && grep -q '^BENCH PASS' $(TIMEOUT_BAD)/good.log \
+	  || { tail -5 $(TIMEOUT_BAD)/good.log; echo "timeout-bad: pass_timeout fails on the real RTL" >&2; exit 1; }
+	@echo "timeout-bad: pass_timeout passes on the real RTL"
+
+	@$(call file_list,$(TIMEOUT_BAD)/bad.f,$(KIT_CELLS) $(KIT_MACROS) $(TIMEOUT_BAD_RTL) tb/ektara_tb.sv)
+	@$(call pass_timeout_run,$(TIMEOUT_BAD)/bad.f,$(TIMEOUT_BAD)/bad.log)
+	@grep -q '^BENCH FAIL' $(TIMEOUT_BAD)/bad.log && ! grep -q '^BENCH PASS' $(TIMEOUT_BAD)/bad.log \
+	  || { tail -5 $(TIMEOUT_BAD)/bad.log; echo "timeout-bad: pass_timeout does not fail on the changed copy" >&2; exit 1; }
+	@echo "timeout-bad: pass_timeout fails on the changed copy ($$(grep '^BENCH FAIL' $(TIMEOUT_BAD)/bad.log | cut -c1-100))"
 
 # ----------------------------------------------------------------------------
 # Settings written at a line's first beat

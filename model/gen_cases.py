@@ -1273,6 +1273,22 @@ def read_held():
     return case
 
 
+# cycles that the model lets pass for a time-out
+TIMEOUT_WAIT = 400
+
+
+def timeout_end(case, start, model=True):
+    """Only the time-out can end the pass: the next line's tones wait for all its samples.
+
+    Those samples wait for the working memory, which the pass holds, so the
+    run hangs if the time-out never comes.
+    """
+    if model:
+        case.ops.append(("pause", TIMEOUT_WAIT))
+    case.gate(TX, SMP, start + arith.BEATS)
+    case.gate(RX, SMP, start + arith.BEATS)
+
+
 def pass_timeout():
     case = Case("pass_timeout", seed=2222)
     configure(case, step=1)
@@ -1285,7 +1301,7 @@ def pass_timeout():
     case.samples(syms[1]["beats"], 0, arith.HEAD, line=lines[1])
     case.tones(lines[0], syms[0], case.starts[0], indices=range(arith.TONES - 1))
     case.samples(syms[1]["beats"], arith.HEAD, line=lines[1])
-    case.pause([TX, RX], 400)
+    timeout_end(case, case.starts[1])
 
     # Line 2's received tones stop at 479. Entries 480 to 495 fill the
     # window and tone 496 waits for one. The model takes the time-out before
@@ -1293,10 +1309,10 @@ def pass_timeout():
     case.samples(syms[2]["beats"], 0, arith.HEAD, line=lines[2])
     case.tones(lines[1], syms[1], case.starts[1], indices=range(496), rx_indices=range(480))
     case.samples(syms[2]["beats"], arith.HEAD, line=lines[2])
-    case.ops.append(("pause", 400))
+    case.ops.append(("pause", TIMEOUT_WAIT))
     for index in range(496, arith.TONES):
         case.tx(block.KIND_TONE, lines[1], index, syms[1]["tones"][index])
-    case.pause([TX, RX], 400)
+    timeout_end(case, case.starts[2], model=False)
 
     case.tones(lines[2], syms[2], case.starts[2])
     return case
