@@ -79,6 +79,7 @@ module ektara_kernel_engine #(
   logic        rx_foreign_taken;
   logic        rx_held;
   logic [2:0]  rx_held_line;
+  logic [8:0]  rx_held_index;
   logic        error_valid;
   logic [31:0] error_data;
   logic [2:0]  error_line;
@@ -129,6 +130,7 @@ module ektara_kernel_engine #(
     .rx_foreign_taken (rx_foreign_taken),
     .rx_held          (rx_held),
     .rx_held_line     (rx_held_line),
+    .rx_held_index    (rx_held_index),
     .dec_err_valid    (dec_err_valid),
     .dec_err_ready    (dec_err_ready),
     .dec_err_data     (dec_err_data),
@@ -259,6 +261,7 @@ module ektara_kernel_engine #(
     .rx_foreign_taken (rx_foreign_taken),
     .rx_held             (rx_held),
     .rx_held_line        (rx_held_line),
+    .rx_held_index       (rx_held_index),
     .out_room            (out_room),
     .out_reserve         (out_reserve),
     .push_valid          (push_valid),

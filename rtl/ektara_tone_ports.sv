@@ -39,6 +39,7 @@ module ektara_tone_ports (
   output logic        rx_foreign_taken,
   output logic        rx_held,
   output logic [2:0]  rx_held_line,
+  output logic [8:0]  rx_held_index,
 
   // decision errors
   input  logic        dec_err_valid,
@@ -161,11 +162,13 @@ module ektara_tone_ports (
   // beat held at the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_held      <= 1'b0;
-      rx_held_line <= '0;
+      rx_held       <= 1'b0;
+      rx_held_line  <= '0;
+      rx_held_index <= '0;
     end else begin
-      rx_held      <= enable && rx_tone_valid && !rx_take;
-      rx_held_line <= rx_tone_line;
+      rx_held       <= enable && rx_tone_valid && !rx_take;
+      rx_held_line  <= rx_tone_line;
+      rx_held_index <= rx_tone_index;
     end
   end
 

@@ -31,6 +31,7 @@ module ektara_tone_sequencer (
   input  logic             rx_foreign_taken,
   input  logic             rx_held,
   input  logic [2:0]       rx_held_line,
+  input  logic [8:0]       rx_held_index,
 
   // output buffer
   input  logic             out_room,
@@ -298,6 +299,7 @@ module ektara_tone_sequencer (
   logic rx_foreign;
   logic rx_compare;
   logic rx_behind;
+  logic held_behind;
   logic rx_ahead;
   logic rx_equal;
   logic consume_slot;
@@ -323,7 +325,7 @@ module ektara_tone_sequencer (
   assign rx_cancel_early = rx_equal && early_ready && consume_slot;
   assign rx_cancel_late  = rx_equal && rx_head_ready && consume_slot;
   assign rx_pass         = (rx_ahead || rx_foreign) && consume_slot;
-  assign rx_retire       = enable && rx_behind;
+  assign rx_retire       = enable && (rx_behind || held_behind);
   assign rx_cancel       = rx_cancel_early || rx_cancel_late;
   assign rx_consume      = rx_cancel || rx_pass;
   assign out_reserve     = rx_consume || read_take;
@@ -334,6 +336,9 @@ module ektara_tone_sequencer (
   // A beat on the port is admitted if its line is not in process, or if it
   // is the pass line and the oldest or newest entry awaiting its received
   // tone has an index not below the beat's, so a taken beat never waits.
+  // A beat of the pass line that waits at the port retires the oldest entry
+  // below its index, as it would from the register. Otherwise a beat above
+  // every entry of a full window would wait there for ever.
   // With no beat on the port, ready is offered only in the first cycle after
   // the sweep, because at any other time a line may start on the next edge
   // before lines_waiting shows it. Right after the sweep the front end is
@@ -385,6 +390,8 @@ module ektara_tone_sequencer (
   // A beat held at the port for a line in process ends the open pass, unless
   // a beat of the pass line is still in the register ahead of it.
   assign held_pass_line   = pass_active && rx_held_line == pass_line;
+  assign held_behind      = rx_held && !rx_full && held_pass_line && rx_head_valid
+                            && rx_head_index < rx_held_index;
   assign held_blocks_pass = rx_held && !rx_full && !held_pass_line && in_process[rx_held_line];
 
   // ==========================================================================
