@@ -203,6 +203,7 @@ module ektara_tone_sequencer (
   logic       early_end;
   logic       timeout;
   logic       pass_tone_seen;
+  logic       pass_held;
 
   // A tone waiting for its pass is taken in the cycle of pass_start.
   assign fetch_line    = pass_start ? pass_start_line : pass_line;
@@ -400,6 +401,12 @@ module ektara_tone_sequencer (
   assign pass_tone_seen = pass_active
                           && ((tx_fresh && tx_kind == KIND_TONE && tx_line == pass_line)
                               || (rx_fresh && rx_line == pass_line));
+  // Cycles in which the block holds the pass itself clear the count: a read
+  // or write in the transmit-tone register, or a received tone of the pass
+  // line kept back by the full output buffer. The count then only runs while
+  // the pass waits on the line card.
+  assign pass_held      = (tx_full && tx_kind != KIND_TONE)
+                          || (!out_room && ((rx_full && rx_pass_line) || (rx_held && held_pass_line)));
   assign timeout        = next_line_waiting && idle_count >= PASS_TIMEOUT && !pass_tone_seen;
   assign normal_end     = rx_consume && rx_pass_line && rx_index == 9'd511;
   // A received tone of the pass line already in the register was taken before
@@ -432,6 +439,8 @@ module ektara_tone_sequencer (
       end
       if (pass_start || pass_tone_seen) begin
         idle_count <= 7'd1;
+      end else if (pass_held) begin
+        idle_count <= 7'd0;
       end else if (idle_count < PASS_TIMEOUT) begin
         idle_count <= idle_count + 7'd1;
       end
