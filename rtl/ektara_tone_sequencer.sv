@@ -610,8 +610,12 @@ module ektara_tone_sequencer (
   logic [15:0]      register_late;
   logic [31:0]      readback_data;
   logic             coefficient_take;
+  logic             register_capture;
 
   assign coefficient_take = read_take && tx_kind == KIND_COEFFICIENT;
+  // A register read may wait in the port register for room in the output
+  // buffer, so the value is taken in its first cycle there, not at the take.
+  assign register_capture = tx_fresh && tx_kind == KIND_REGISTER;
   assign config_address   = tx_index;
   assign config_write     = tx_write;
   assign config_data      = tx_data;
@@ -628,7 +632,7 @@ module ektara_tone_sequencer (
 
   ektara_clock_gate u_gate_readback (
     .clk         (clk),
-    .enable      (read_take || readback_valid[3:0] != '0),
+    .enable      (read_take || register_capture || readback_valid[3:0] != '0),
     .test_enable (scan_mode),
     .gated_clk   (readback_clk)
   );
@@ -639,7 +643,9 @@ module ektara_tone_sequencer (
       readback_kernel[0]   <= tx_data[1:0];
       readback_line[0]     <= tx_line;
       readback_index[0]    <= tx_index;
-      register_early       <= config_read_data;
+    end
+    if (register_capture) begin
+      register_early <= config_read_data;
     end
     for (int stage = 1; stage < READBACK_STAGES; stage++) begin
       readback_register[stage] <= readback_register[stage - 1];
