@@ -174,36 +174,42 @@ assertion-bad:
 	  echo "assertion-bad: zero_apart_from_allocation fired $$count times on the changed copy ($${verdict:-no bench verdict})"
 
 # ----------------------------------------------------------------------------
-# Time-out held by a waiting tone beat
+# Time-out held by a waiting beat
 # ----------------------------------------------------------------------------
-# A changed copy of the tone sequencer restarts the pass time-out whenever the
-# transmit-tone port holds a beat. The bench run of pass_timeout must then
-# hang on line 2, whose tone 496 waits behind a full window, and the same run
-# on the real RTL must pass.
-TIMEOUT_BAD     := build/timeout_bad
-TIMEOUT_BAD_RTL  = $(patsubst rtl/%,$(TIMEOUT_BAD)/rtl/%,$(RTL_FILES))
-pass_timeout_run = $(call run_simulation,$(1),ektara_tb,$(2),+test=pass_timeout)
+# Two changed copies of the tone sequencer must make the bench run of
+# pass_timeout hang, and the same run on the real RTL must pass. In the first
+# the time-out restarts whenever the transmit-tone port holds a beat, which
+# stops line 2's pass with tone 496 waiting behind a full window. In the
+# second no early end comes while a received tone of the pass line waits at
+# its port, which stops line 3's pass with received tone 500 waiting.
+TIMEOUT_BAD      := build/timeout_bad
+pass_timeout_run  = $(call run_simulation,$(1),ektara_tb,$(2),+test=pass_timeout)
+TIMEOUT_CHANGE_1 := s/if (pass_start || pass_tone_seen) begin/if (pass_start || pass_tone_seen || tx_full) begin/
+TIMEOUT_CHANGE_2 := s/\(assign early_end *= pass_active && enable && !(rx_full && rx_pass_line)\)/\1 \&\& !(rx_held \&\& held_pass_line)/
+
+# $(call timeout_bad_leg,NAME,SED); the run on a copy with one change must fail
+define timeout_bad_leg
+rm -rf $(TIMEOUT_BAD)/$(1) && mkdir -p $(TIMEOUT_BAD)/$(1)/rtl; \
+cp $(RTL_FILES) $(TIMEOUT_BAD)/$(1)/rtl/; \
+sed -e '$(2)' rtl/ektara_tone_sequencer.sv > $(TIMEOUT_BAD)/$(1)/rtl/ektara_tone_sequencer.sv; \
+test "$$(diff rtl/ektara_tone_sequencer.sv $(TIMEOUT_BAD)/$(1)/rtl/ektara_tone_sequencer.sv | grep -c '^>')" = 1 \
+  || { echo "timeout-bad: change $(1) does not apply to ektara_tone_sequencer.sv" >&2; exit 1; }; \
+$(call file_list,$(TIMEOUT_BAD)/$(1)/files.f,$(KIT_CELLS) $(KIT_MACROS) $(patsubst rtl/%,$(TIMEOUT_BAD)/$(1)/rtl/%,$(RTL_FILES)) tb/ektara_tb.sv); \
+$(call pass_timeout_run,$(TIMEOUT_BAD)/$(1)/files.f,$(TIMEOUT_BAD)/$(1)/run.log); \
+grep -q '^BENCH FAIL' $(TIMEOUT_BAD)/$(1)/run.log && ! grep -q '^BENCH PASS' $(TIMEOUT_BAD)/$(1)/run.log \
+  || { tail -5 $(TIMEOUT_BAD)/$(1)/run.log; echo "timeout-bad: pass_timeout does not fail with change $(1)" >&2; exit 1; }; \
+echo "timeout-bad: pass_timeout fails with change $(1) ($$(grep '^BENCH FAIL' $(TIMEOUT_BAD)/$(1)/run.log | cut -c1-100))"
+endef
 
 .PHONY: timeout-bad
 timeout-bad:
-	@rm -rf $(TIMEOUT_BAD) && mkdir -p $(TIMEOUT_BAD)/rtl
-	@cp $(RTL_FILES) $(TIMEOUT_BAD)/rtl/
-	@sed -e 's/if (pass_start || pass_tone_seen) begin/if (pass_start || pass_tone_seen || tx_full) begin/' \
-	  rtl/ektara_tone_sequencer.sv > $(TIMEOUT_BAD)/rtl/ektara_tone_sequencer.sv
-	@test "$$(diff rtl/ektara_tone_sequencer.sv $(TIMEOUT_BAD)/rtl/ektara_tone_sequencer.sv | grep -c '^>')" = 1 \
-	  || { echo "timeout-bad: the change does not apply to ektara_tone_sequencer.sv" >&2; exit 1; }
-
-	@$(call file_list,$(TIMEOUT_BAD)/good.f,$(KIT_CELLS) $(KIT_MACROS) $(RTL_FILES) tb/ektara_tb.sv)
-	@$(call pass_timeout_run,$(TIMEOUT_BAD)/good.f,$(TIMEOUT_BAD)/good.log)
-	@tail -1 $(TIMEOUT_BAD)/good.log | grep -q '^simulation exit 0 ' && grep -q '^BENCH PASS' $(TIMEOUT_BAD)/good.log \
-	  || { tail -5 $(TIMEOUT_BAD)/good.log; echo "timeout-bad: pass_timeout fails on the real RTL" >&2; exit 1; }
+	@$(call file_list,$(TIMEOUT_BAD)/good/files.f,$(KIT_CELLS) $(KIT_MACROS) $(RTL_FILES) tb/ektara_tb.sv)
+	@$(call pass_timeout_run,$(TIMEOUT_BAD)/good/files.f,$(TIMEOUT_BAD)/good/run.log)
+	@tail -1 $(TIMEOUT_BAD)/good/run.log | grep -q '^simulation exit 0 ' && grep -q '^BENCH PASS' $(TIMEOUT_BAD)/good/run.log \
+	  || { tail -5 $(TIMEOUT_BAD)/good/run.log; echo "timeout-bad: pass_timeout fails on the real RTL" >&2; exit 1; }
 	@echo "timeout-bad: pass_timeout passes on the real RTL"
-
-	@$(call file_list,$(TIMEOUT_BAD)/bad.f,$(KIT_CELLS) $(KIT_MACROS) $(TIMEOUT_BAD_RTL) tb/ektara_tb.sv)
-	@$(call pass_timeout_run,$(TIMEOUT_BAD)/bad.f,$(TIMEOUT_BAD)/bad.log)
-	@grep -q '^BENCH FAIL' $(TIMEOUT_BAD)/bad.log && ! grep -q '^BENCH PASS' $(TIMEOUT_BAD)/bad.log \
-	  || { tail -5 $(TIMEOUT_BAD)/bad.log; echo "timeout-bad: pass_timeout does not fail on the changed copy" >&2; exit 1; }
-	@echo "timeout-bad: pass_timeout fails on the changed copy ($$(grep '^BENCH FAIL' $(TIMEOUT_BAD)/bad.log | cut -c1-100))"
+	@$(call timeout_bad_leg,1,$(TIMEOUT_CHANGE_1))
+	@$(call timeout_bad_leg,2,$(TIMEOUT_CHANGE_2))
 
 # ----------------------------------------------------------------------------
 # Settings written at a line's first beat

@@ -1292,7 +1292,7 @@ def timeout_end(case, start, model=True):
 def pass_timeout():
     case = Case("pass_timeout", seed=2222)
     configure(case, step=1)
-    lines = (1, 2, 3)
+    lines = (1, 2, 3, 4)
     syms = [case.driver.symbol(line) for line in lines]
 
     # Line 1 loses tone 511 on both streams, so no entry awaits a received
@@ -1314,7 +1314,18 @@ def pass_timeout():
         case.tx(block.KIND_TONE, lines[1], index, syms[1]["tones"][index])
     timeout_end(case, case.starts[2], model=False)
 
-    case.tones(lines[2], syms[2], case.starts[2])
+    # Line 3 loses transmit tones from 480 and received tones 470 to 499.
+    # Received tone 500 retires entries 470 to 479 and waits with no entry,
+    # until the time-out ends the pass and it leaves uncancelled. The model
+    # takes it after the time-out.
+    case.samples(syms[3]["beats"], 0, arith.HEAD, line=lines[3])
+    case.tones(lines[2], syms[2], case.starts[2], indices=range(480), rx_indices=range(470))
+    case.samples(syms[3]["beats"], arith.HEAD, line=lines[3])
+    case.ops.append(("pause", TIMEOUT_WAIT))
+    case.received(lines[2], syms[2], 500, {})
+    timeout_end(case, case.starts[3], model=False)
+
+    case.tones(lines[3], syms[3], case.starts[3])
     return case
 
 

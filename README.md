@@ -177,7 +177,7 @@ also holds the idle-power judge to hand-written reports
 | `make views` | release views into `build/views`: GDS, LEF, Liberty at slow and fast, netlists with and without physical cells, SPEF at both corners, SDC of each mode, trunk report |
 | `make views-commit` | copies the LEF and both Liberty models into `views/`, which sign-off holds to the rebuilt ones |
 | `make views-wrapper`, `make views-wrapper-bad` | a top of only the block, timed on the LEF and each corner's model, against the flat block's port slacks; the bad case reads the fast model as the slow one |
-| `make timeout-bad` | the case `pass_timeout` on the RTL and on a copy whose pass time-out restarts while a transmit-tone beat waits at the port, which must hang |
+| `make timeout-bad` | the case `pass_timeout` on the RTL, and on two changed copies that must hang: one whose pass time-out restarts while a transmit-tone beat waits at the port, and one with no early end while a received tone of the pass line waits at its port |
 | `make unit-tests` | unit tests of the FFT, front end, kernel engine and top, the property proof of `tests/units/formal` (needs `sby`) and the mutant proof |
 | `make views-setup-table` | the slow model written again without uncertainties and without derates, and the figures of the three side by side |
 
