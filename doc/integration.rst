@@ -367,10 +367,9 @@ gives the differences below. Most pins differ by a few picoseconds.
    fast      0.002 ns     0.112 ns ``out_tone_kind[1]``               1 of 295
    ========= ============ =========================================== ==================
 
-A line card that writes STEP, CLIP, FREEZE or KERNEL_FREEZE must do so
-before the line start, which follows the line's first sample beat by 1
-cycle, or by up to 15 cycles when the line directly follows the previous
-one (interface specification section 2). Release 1.1 behaves the same.
+A line card that writes STEP, CLIP, FREEZE or KERNEL_FREEZE for a line must
+do so before that line's start, which interface specification section 2
+places. Release 1.1 behaves the same.
 
 Idle power of revision 1 on its own extracted layout (``make
 idle-power-final`` in the release 1.2 run) follows. The ECO keeps release

@@ -128,15 +128,20 @@ Unused bits read as zero. A write to any other address is ignored, and a read
 of it returns zero. The status counters (0x010 to 0x01B) saturate at 0xFFFF.
 Writing a counter clears it, whatever the data. When a clear and an
 increment meet in one cycle, the clear wins and the event is not counted.
+An event is counted within 16 cycles of the transfer, expiry or pass end
+that causes it. A received tone that waits in its port register is counted
+when it leaves it.
 
 STEP, CLIP, FREEZE and KERNEL_FREEZE read back the value last written. The
 block samples all four at the line start, when its front end starts the
-line. That is not the cycle of the line's first beat but later: a write
-transferred 1 cycle after the first beat still applies to the line, or up
-to 15 cycles after it when the first beat directly follows the previous
-line's last beat, because the front end first finishes that line (figures
-of the bench case ``mask_edge`` at ``LANES`` = 2, not measured at 4 lanes).
-Release 1.1 takes STEP, CLIP and FREEZE at the same point. The clip level
+line. That is not the cycle of the line's first beat but later. A write
+transferred 1 cycle after the first beat still applies to the line. A write
+transferred 2 to 15 cycles after the first beat may apply to the line or
+not, at both ``LANES`` values, and a later one does not. After a line that
+ended early, the line start follows that line's padding instead (block
+specification section 3.5), so it can come thousands of cycles after the
+next line's first beat. Release 1.1 takes STEP, CLIP and FREEZE at the same
+point. The clip level
 applies to that line's samples, and
 the step shift, the line's freeze bit and the kernel mask stay with the line
 through its tone pass and its outstanding errors. A write in mid-line, or a
@@ -230,6 +235,9 @@ Cancelled and passed tones leave in the order their received tones were
 taken, and read data in the order of the requests. How the two interleave is
 free. When ``out_tone_ready`` is low, outputs wait in a small buffer and the
 block stops taking received tones and read requests once the buffer is full.
+A received tone taken as the buffer fills, after a read request has taken
+the last free place, waits in its port register and is handled when it
+leaves it.
 
 3.6 Decision errors
 -------------------
@@ -241,8 +249,9 @@ has room. With one error per cancelled tone it never falls.
 ===========================
 
 Faults never stop the block. Each case below is counted in its status
-register. A line is in process from its front-end start until its tone pass
-ends. The line in its tone pass is the pass line.
+register. A line is in process from its first sample beat until its tone
+pass ends. A beat of the line transferred on the edge of that first beat may
+find it in process or not. The line in its tone pass is the pass line.
 
 4.1 Tone beats
 --------------
@@ -274,12 +283,15 @@ The rules for a received tone beat of line ``L``:
 -----------------
 
 A pass ends normally once the received tone with index 511 of the pass line
-has been taken. It ends early when a tone beat of another line in process
+leaves its port register. It ends early when a tone beat of another line in process
 arrives, as above, or when the next line's front end is waiting for the
 working memory and no tone beat of the pass line has been transferred for 64
 cycles. An early end counts PASS_ENDED. Any end counts LINES_DONE, retires
 the entries still awaiting their received tones (TONE_UNANSWERED each) and
-frees the working memory. Entries awaiting errors stay in the window.
+frees the working memory. Entries awaiting errors stay in the window. When a
+tone of the pass line, or a beat of another line in process, is transferred
+on the same edge as the pass line's received tone 511, the order of the two
+is free.
 
 4.3 Errors
 ----------
@@ -287,8 +299,9 @@ frees the working memory. Entries awaiting errors stay in the window.
 An error is compared, by line and index, with the entries whose cancelled
 tone has been transferred and which have not expired:
 
-* It matches an entry: every kernel of that entry that is not frozen is
-  updated, and the frozen ones are left as they are. The error counts in
+* It matches the oldest entry with its line and index: every kernel of
+  that entry that is not frozen is updated, and the frozen ones are left as
+  they are. The error counts in
   ERR_FROZEN when all three kernels of the entry are frozen, and in
   ERR_MATCHED otherwise, whatever the entry's bases (a zero line's errors
   with no kernel frozen count in ERR_MATCHED, as in release 1.1). Every older
@@ -297,7 +310,8 @@ tone has been transferred and which have not expired:
 * It matches none: it is dropped (ERR_UNMATCHED). Late, duplicated and
   unexpected errors end here.
 
-An entry expires when no matching error has been transferred 16 cycles after
+An error transferred on the same edge as its cancelled tone matches it. An
+entry expires when no matching error has been transferred 16 cycles after
 its cancelled tone's transfer. It is retired without an update
 (ENTRY_EXPIRED), so eight or more missing errors in a row cannot fill the
 window. An error transferred exactly 16 cycles after its cancelled tone still
@@ -317,6 +331,9 @@ The outcomes below hold where requests meet.
    ======================================== ===========================================================
    read-back against update, one            section 3.4: errors 16 or more cycles earlier included, later ones not, order free between
    coefficient
+   fetch against update, one coefficient    a fetch includes every update of the line's earlier symbols; for a tone
+                                            repeated within one pass, whether its fetch includes the earlier entry's
+                                            update is free
    read-back in mid-pass                    served in an inserted empty tone slot, the pass resumes after it
    configuration write in mid-line          takes effect at the next line start
    freeze toggled in mid-pass               takes effect at that line's next line start

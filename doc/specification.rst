@@ -163,8 +163,10 @@ working memory.
 --------------------------------
 
 A line is exactly 1,024 beats. If ``last`` comes on beat ``b`` < 1,023, the
-front end continues with zero samples for beats ``b + 1`` to 1,023 without
-taking further beats, and counts a framing fault. If beat 1,023 comes without
+front end continues with zero samples for beats ``b + 1`` to 1,023, and
+counts a framing fault. The next line's first beat may be taken meanwhile,
+but that line starts only after the padding, and its settings are sampled
+then (interface specification section 2). If beat 1,023 comes without
 ``last``, the line ends there, a framing fault is counted, and the following
 beats are dropped up to and including the next ``last`` (each counted as
 dropped).
