@@ -151,7 +151,7 @@ class Scenario:
         self.lines = []
         self.coefficients = {}
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
-        self.registers = {0: 8, 1: 0x7FFF, 2: 0, 3: 0x1104, 4: 0}
+        self.registers = {0: 8, 1: 0x7FFF, 2: 0, 3: 0x2104, 4: 0}
         self.expected_tones = []
         self.expected_reads = []
         self.image = {}
