@@ -103,7 +103,7 @@ follows.
    0x001   CLIP             14:0  0x7FFF   clip level
    0x002   FREEZE           7:0   0x00     bit l freezes the kernels of line l
    0x003   BUILD            15:0  (build)  read-only: [3:0] ``LANES``, [11:4] window entries (16),
-                                           [15:12] design revision (rev. 1)
+                                           [15:12] design revision (2)
    0x004   KERNEL_FREEZE    2:0   0        bit k freezes kernel k on every line (rev. 1)
    0x010   ERR_MATCHED      15:0  0        errors matched to an entry with a kernel not frozen
    0x011   ERR_FROZEN       15:0  0        errors matched to an entry with every kernel frozen
@@ -119,9 +119,10 @@ follows.
    0x01B   LINES_DONE       15:0  0        tone passes ended, in any way
    ======= ================ ===== ======== ===================================================
 
-Rows marked (rev. 1) are new in revision 1, the kernel-freeze change made to
-release 1.1 as an ECO. Revision 1 reads 1 in BUILD[15:12]. Release 1.1 reads
-0 there and treats 0x004 as an unused address. In KERNEL_FREEZE, kernel 0 is
+Rows marked (rev. 1) are new in revision 1, which added the kernel mask.
+This design is revision 2 (block specification section 14) and reads 2 in
+BUILD[15:12]. Revision 1 read 1 there. Release 1.1 reads 0
+and treats 0x004 as an unused address. In KERNEL_FREEZE, kernel 0 is
 the linear kernel, 1 the third-order kernel and 2 the fifth-order kernel.
 
 Unused bits read as zero. A write to any other address is ignored, and a read

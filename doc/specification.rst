@@ -703,13 +703,14 @@ changes, and the report behind each, are in the commit log from 628087a to
 ==============
 
 Revision 1 adds the kernel mask of section 5.3 (KERNEL_FREEZE at 0x004) and
-the design revision in BUILD[15:12]. It is made as an ECO on the routed
-database of release 1.1, which stays as it is and is rebuilt by ``make``.
-The RTL, model, case and bench changes are patches in ``eco/rev1/``, which
-``make`` applies to a copy of the tree under ``build/rev1/``. Everything
-else (cancellation, read-back, reset, port timing, the latency of 7 cycles
-and 29,704 cycles a symbol at ``LANES`` = 2) is release 1.1's, and with
-KERNEL_FREEZE at 0 every output and counter equals release 1.1's,
+the design revision in BUILD[15:12]. It was made as an ECO on the routed
+database of release 1.1 and released in release 1.2 (commit 2fa4220). Its
+RTL, model, case and bench changes are now part of the main sources. The
+ECO's patches and scripts stay in ``eco/rev1/``, and they run at that
+commit only, where ``make`` applies the patches to a copy of the tree.
+Everything else (cancellation, read-back, reset, port timing, the latency
+of 7 cycles and 29,704 cycles a symbol at ``LANES`` = 2) is release 1.1's,
+and with KERNEL_FREEZE at 0 every output and counter equals release 1.1's,
 BUILD[15:12] aside.
 
 14.1 Logic change
@@ -733,7 +734,7 @@ a write to 0x004 too. At allocation the window loads the kernel mask into
 the entry's zero bits and ORs the line's FREEZE bit with the AND of the
 mask into the entry's freeze flag. When the basis split writes the zero
 bits of the bases, they are ORed into the stored bits instead of replacing
-them. Read-back returns the mask at 0x004 and 1 in BUILD[15:12].
+them. Read-back returns the mask at 0x004.
 
 14.2 ECO plan
 -------------
