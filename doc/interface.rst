@@ -221,7 +221,8 @@ transferred after it. For an error transferred in between, the order is free
 and either value may be returned. Tones still awaiting their errors are never
 included. Kernel selector 3 returns zero. A register read returns
 ``out_tone_kind`` = 3 with the address in the index, the request's line, and
-the register's value at the cycle of the request.
+the register's value when the request is taken from the stream, also when
+the request then waits behind a full output buffer.
 
 3.5 Received and cancelled tones
 --------------------------------
@@ -274,7 +275,10 @@ The rules for a received tone beat of line ``L``:
   (TONE_UNANSWERED) and the beat is compared again with the next. If that
   entry's index is higher, the beat is passed through uncancelled
   (``out_tone_kind`` = 1, TONE_PASSED). With no entry awaiting, the beat
-  waits.
+  waits at the port with ``rx_tone_ready`` low. While it waits, each new
+  entry of the pass line with a lower index is retired as it comes
+  (TONE_UNANSWERED), and the beat is taken once an entry with its index or
+  a higher one awaits.
 * ``L`` is in process but not the pass line: an open pass of another line is
   ended (PASS_ENDED), and the beat waits.
 * ``L`` is not in process: the beat is passed through uncancelled
@@ -284,10 +288,17 @@ The rules for a received tone beat of line ``L``:
 -----------------
 
 A pass ends normally once the received tone with index 511 of the pass line
-leaves its port register. It ends early when a tone beat of another line in process
-arrives, as above, or when the next line's front end is waiting for the
-working memory and no tone beat of the pass line has been transferred for 64
-cycles. An early end counts PASS_ENDED. Any end counts LINES_DONE, retires
+leaves its port register. It ends early when a tone beat of another line in
+process arrives, as above, or by the time-out, when the next line's front
+end is waiting for the working memory and the pass has waited 64 cycles on
+its line card. Those cycles are counted from the last transfer of a transmit
+or received tone of the pass line. A cycle in which the transmit-tone port
+register holds a read or a write, or in which the full output buffer holds
+back a received tone of the pass line, is not counted, and the count starts
+again after it. A cycle in which a tone beat of the pass line waits for a
+window entry, or in which no beat arrives, is counted. The pass ends in the
+65th cycle after the last transfer or uncounted cycle. An early end counts
+PASS_ENDED. Any end counts LINES_DONE, retires
 the entries still awaiting their received tones (TONE_UNANSWERED each) and
 frees the working memory. Entries awaiting errors stay in the window. When a
 tone of the pass line, or a beat of another line in process, is transferred
