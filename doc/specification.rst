@@ -770,3 +770,51 @@ cells).
    nets rerouted    450       3 nets a new cell, the scan links and the repair's nets
    ================ ========= ==============================================================
 
+
+15. Revision 2
+==============
+
+Revision 2 is revision 1's function with three changes to the tone path,
+laid out again from synthesis on release 1.1's outline and pins. It reads 2
+in BUILD[15:12]. Cancellation, read-back values, reset, port timing, the
+latency of 7 cycles and the cycles a symbol (29,704 at ``LANES`` = 2, 23,680
+at 4) are revision 1's.
+
+15.1 Logic change
+-----------------
+
+Each change below carries out a rule of the interface specification.
+
+.. table:: Changes of revision 2
+
+   ============================ ======================= ===========================================
+   Rule (interface section)     Unit                    Change
+   ============================ ======================= ===========================================
+   received tone above every    tone ports, tone        the port keeps the index of a beat that
+   awaiting entry (4.1)         sequencer               waits there (9 flops), and the sequencer
+                                                        retires the oldest awaiting entry below it,
+                                                        one a cycle, as it does for a beat in the
+                                                        port register
+   pass time-out (4.2)          tone sequencer          the idle count is cleared in a cycle in
+                                                        which the transmit-tone register holds a
+                                                        read or write, or the full output buffer
+                                                        holds back a received tone of the pass line
+   register read (3.4)          tone sequencer          the register is sampled in the read's first
+                                                        cycle in the transmit-tone register, not when
+                                                        it leaves for the output
+   ============================ ======================= ===========================================
+
+A beat that waits at the port is not taken, so the rule that a taken
+received tone never waits stays true, and the early end of a pass by the
+time-out or by another line's beat acts while it waits. The read-back gate's
+enable includes the capture cycle.
+
+15.2 Layout change
+------------------
+
+Every clock pin is held to the 0.4 ns clock transition of section 8.2 at the
+slow corner. The clock tree and each repair round size up the driver of a
+clock net whose pins exceed it, and the final timing counts the clock pins
+over it for the route gate. The scan clock's net from its pin through its
+port buffer to the clock mux takes the trunk rule (Metal4 and Metal5, double
+width and spacing), and the trunk report walks it with the functional tree.

@@ -65,6 +65,12 @@ set core_width  [expr {max($die_aspect * $die_height - $inset2, $least_width)}]
 set die_height  [expr {($core_width + $inset2) / $die_aspect}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - $inset2) / $row_height) * $row_height}]
+
+# A kept core overrides the derived one, so the outline and the pins that the
+# chip already holds stay where they are.
+if {[llength $kept_core] == 2} {
+  lassign $kept_core core_width core_height
+}
 set die_width   [expr {$core_width + $inset2}]
 set die_height  [expr {$core_height + $inset2}]
 set front_end_width [expr {$core_width - $spine_width - $slice_width - $clock_notch - $fft_column_width}]

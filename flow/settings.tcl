@@ -52,6 +52,9 @@ set max_die_area           7.0
 set core_inset             25.0
 # The kit has no well-tap cells, so the tap estimate is zero.
 set tap_area_estimate      0.0
+# Release 1.1's core, kept for integration while the utilization it gives
+# stays within the layout check's band around 62%; empty derives the core.
+set kept_core              {3179.04 2101.68}
 
 # region widths along x, in um
 set tail_width             686.0
