@@ -228,6 +228,23 @@ lappend top_cells $root_buffer
 place_cell $mux [expr {$clock_x - [width_um $mux] / 2.0}] $centre_y
 lappend top_cells $mux
 
+# The scan clock comes down the notch beside the clock: its port buffer, at
+# the root buffer's size, stands under its pin a row below the root buffer,
+# and drives the trunk to the mux.
+set scan_nets [scan_clock_nets]
+if {[llength $scan_nets] < 2} {
+  set scan_buffer [insert_buffer -buffer_cell $gate_buffer -net [get_nets [[lindex $scan_nets 0] getName]] \
+                     -buffer_name scan_clock_root -net_name scan_clock_root_net]
+  set scan_buffer [$block findInst [get_full_name $scan_buffer]]
+} else {
+  set scan_buffer [[driver_of [lindex $scan_nets 1]] getInst]
+  replace_cell [get_cells [$scan_buffer getName]] $gate_buffer
+}
+set scan_pin_box [box_um [[$block findBTerm $scan_clock_port] getBBox]]
+set scan_x [expr {([lindex $scan_pin_box 0] + [lindex $scan_pin_box 2]) / 2.0}]
+place_cell $scan_buffer [expr {$scan_x - [width_um $scan_buffer] / 2.0}] [expr {$core_y1 - 2.0 * $row_height}]
+lappend top_cells $scan_buffer
+
 # Sinks on the mux output that no gate takes get a buffer of their own, the
 # top of the ungated subtree.
 set subtrees {}
@@ -419,14 +436,14 @@ foreach inst $top_cells {
 }
 puts "cts: [llength $top_cells] cells at the top of the tree, $tap_count taps"
 
-# Every clock net above the leaves gets the trunk rule and layers, before
-# anything is timed on them: the estimates price such nets by those layers.
+# Every clock net above the leaves, and the scan clock's nets to the mux,
+# get the trunk rule and layers before anything is timed on them: the
+# estimates price such nets by those layers.
 create_ndr -name $trunk_rule -width *$trunk_width_factor -spacing *$trunk_spacing_factor
 proc rule_trunks {} {
   set count 0
-  foreach item [clock_nets $::clock_port] {
-    lassign $item net leaf
-    if {!$leaf && [$net getNonDefaultRule] eq "NULL"} {
+  foreach net [clock_trunk_nets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
       assign_ndr -ndr $::trunk_rule -net [$net getName]
       keep_net_on_layers [$net getName] $::trunk_layers
       incr count
@@ -919,22 +936,16 @@ detailed_placement
 # Trunk rule and layers
 # ----------------------------------------------------------------------------
 rule_trunks
-set trunk_count 0
-foreach item [clock_nets $clock_port] {
-  lassign $item net leaf
-  if {!$leaf} {
-    incr trunk_count
-  }
-}
-puts "cts: $trunk_count trunk nets on $trunk_layers at $trunk_width_factor x width and spacing"
+set trunk_count [llength [clock_trunk_nets]]
+puts "cts: $trunk_count trunk nets on $trunk_layers at $trunk_width_factor x width and spacing,\
+      [llength [scan_clock_nets]] of them the scan clock's"
 
 # The tree stays as built, nets too: later legalizing moved its buffers,
 # the repair rounds then rerouted their nets along with the data nets, and
 # slew repair strung small buffers on a long clock net.
 set clock_cells {}
 set clock_net_names {}
-foreach item [clock_nets $clock_port] {
-  lassign $item net leaf
+foreach net [concat [lmap item [clock_nets $clock_port] {lindex $item 0}] [scan_clock_nets]] {
   lappend clock_net_names [get_nets [$net getName]]
   set driver [driver_of $net]
   if {$driver ne "NULL"} {

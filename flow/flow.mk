@@ -295,14 +295,17 @@ trunk-report: $(call stage_db,final)
 	  timeout 600 $(OPENROAD) -exit -no_init -no_splash flow/trunk_report.tcl > $(REPORTS)/trunk.log 2>&1; \
 	  status=$$?; grep '^trunk_report' $(REPORTS)/trunk.log || { tail -20 $(REPORTS)/trunk.log; exit 1; }; exit $$status
 
-# The final layout with the trunk rule taken off every net must fail.
+# The final layout with the trunk rule taken off every net must fail, the
+# scan clock's nets among them.
 trunk-report-negative: $(call stage_db,final)
 	@mkdir -p $(REPORTS)
 	sed 's/ + NONDEFAULTRULE [A-Za-z_0-9]*//' $(FINAL_DEF) > $(REPORTS)/trunk_negative.def
 	@if FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_DEF=$(REPORTS)/trunk_negative.def TRUNK_REPORT=$(REPORTS)/trunk_negative.rpt \
 	     timeout 600 $(OPENROAD) -exit -no_init -no_splash flow/trunk_report.tcl > $(REPORTS)/trunk_negative.log 2>&1; then \
 	  echo "trunk_report passed trunks without their rule" >&2; rm -f $(REPORTS)/trunk_negative.def; exit 1; \
-	elif grep -q '^trunk_report: FAIL, [1-9][0-9]* of [0-9]* nets miss' $(REPORTS)/trunk_negative.log; then \
+	elif grep -q '^trunk_report: FAIL, [1-9][0-9]* of [0-9]* nets miss' $(REPORTS)/trunk_negative.log \
+	     && grep -q '^trunk_report: scan clock net .* MISS$$' $(REPORTS)/trunk_negative.log \
+	     && ! grep -q '^trunk_report: scan clock net .* ok$$' $(REPORTS)/trunk_negative.log; then \
 	  grep '^trunk_report' $(REPORTS)/trunk_negative.log; rm -f $(REPORTS)/trunk_negative.def; \
 	  echo "trunk_report failed the trunks without their rule, as it must"; \
 	else \

@@ -73,6 +73,41 @@ proc clock_nets {port} {
   return $result
 }
 
+# Nets of the scan clock from its port to the clock mux, through any port
+# buffer. In the func mode the scan clock is no clock, so these nets are
+# found by their place in the netlist, not by the timer.
+proc scan_clock_nets {} {
+  set block [ord::get_db_block]
+  set mux [find_instance $::clock_mux]
+  set net [[$block findBTerm $::scan_clock_port] getNet]
+  set nets {}
+  while {$net ne "NULL" && $net ni $nets} {
+    lappend nets $net
+    set loads [input_loads $net]
+    if {[lsearch -exact [lmap iterm $loads {$iterm getInst}] $mux] >= 0} {
+      return $nets
+    }
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set net [output_net [[lindex $loads 0] getInst]]
+  }
+  error "no path of buffers from the port $::scan_clock_port to [$mux getName]"
+}
+
+# Clock nets above the leaves that carry the trunk rule: those of the clock
+# port's tree and the scan clock's nets to the mux.
+proc clock_trunk_nets {} {
+  set nets {}
+  foreach item [clock_nets $::clock_port] {
+    lassign $item net leaf
+    if {!$leaf} {
+      lappend nets $net
+    }
+  }
+  concat $nets [scan_clock_nets]
+}
+
 # ----------------------------------------------------------------------------
 # Net and pin queries
 # ----------------------------------------------------------------------------

@@ -163,6 +163,7 @@ set extraction_c_scale     {slow 1.12 fast 0.88}
 # Clock
 # ----------------------------------------------------------------------------
 set clock_port             clk
+set scan_clock_port        scan_clk
 set clock_mux              u_clock_mux/u_mux
 set root_gate_pattern      u_gate_*
 set trunk_layers           Metal4-Metal5

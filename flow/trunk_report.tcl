@@ -78,18 +78,16 @@ proc wire_by_layer {net} {
 }
 
 # ----------------------------------------------------------------------------
-# Every clock net above the leaves
+# Every clock net above the leaves, and the scan clock's to the mux
 # ----------------------------------------------------------------------------
 set misses 0
 set trunks 0
+set scan_nets [scan_clock_nets]
+set scan_verdicts {}
 set report [open $::env(TRUNK_REPORT) w]
 puts $report "pin access allowed off $trunk_layers: $trunk_pin_access_um um for each pin of a net"
 puts $report [format "%-44s %-14s %8s %8s  %s" net rule "width x" "space x" "wire um by layer"]
-foreach item [clock_nets $clock_port] {
-  lassign $item net leaf
-  if {$leaf} {
-    continue
-  }
+foreach net [clock_trunk_nets] {
   incr trunks
   set problems {}
   set rule [$net getNonDefaultRule]
@@ -147,13 +145,19 @@ foreach item [clock_nets $clock_port] {
   if {[llength $problems]} {
     incr misses
   }
+  if {$net in $scan_nets} {
+    lappend scan_verdicts "[$net getName] $verdict"
+  }
   puts $report [format "%-44s %-14s %8.2f %8.2f  %s%s" [$net getName] $rule_name $width_factor $spacing_factor \
                   [join $layer_text ", "] [expr {[llength $problems] ? "  MISS: [join $problems {; }]" : ""}]]
 }
 close $report
 
-puts "trunk_report: $trunks clock nets above the leaves, allowed layers [join $allowed_names {, }],\
-      at least $trunk_width_factor x width and $trunk_spacing_factor x spacing"
+puts "trunk_report: $trunks clock nets above the leaves, [llength $scan_nets] of them the scan clock's,\
+      allowed layers [join $allowed_names {, }], at least $trunk_width_factor x width and $trunk_spacing_factor x spacing"
+foreach verdict $scan_verdicts {
+  puts "trunk_report: scan clock net $verdict"
+}
 if {$trunks == 0} {
   puts "trunk_report: FAIL, no clock net above the leaves was found"
   exit 1
