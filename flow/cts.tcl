@@ -924,6 +924,10 @@ while 1 {
 }
 puts "cts: $idle_buffers builder buffers without loads removed"
 
+# Clock slew
+lassign [repair_clock_slew $clock_slew_aim $clock_slew_passes {estimate_parasitics -placement}] resized still_over
+puts "cts: [llength $resized] clock cells sized up for slew, [llength $still_over] clock pins over [format %.2f $clock_slew_aim] ns (placement estimate)"
+
 # The gates' moves changed the loads of the trunks.
 balance_taps 3
 lappend top_cells {*}$balance_buffers

@@ -2,11 +2,11 @@
 # eco.tcl  one round of repair on sign-off's extraction
 # ============================================================================
 # The round extracts the routed layout as sign-off does (extract.tcl, in
-# OpenROAD), repairs slew, setup and hold in both modes on that extraction,
-# places the new and changed cells, and routes again only the nets that they
-# touch. Each round is a stage of its own and starts from its database: read
-# into a session that had repaired, the extraction left setup reading 0.49 ns
-# better than sign-off's on the same routes.
+# OpenROAD), repairs clock and data slew, setup and hold in both modes on
+# that extraction, places the new and changed cells, and routes again only
+# the nets that they touch. Each round is a stage of its own and starts
+# from its database: read into a session that had repaired, the extraction
+# left setup reading 0.49 ns better than sign-off's on the same routes.
 
 source [file dirname [info script]]/post_place.tcl
 
@@ -53,14 +53,22 @@ proc touched_nets {before} {
 # ----------------------------------------------------------------------------
 set round [file tail $output]
 read_extracted extracted
-lassign [slacks] setup hold shift_hold limits
-puts [format "eco: round %s on sign-off's extraction: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d data pins over limits" \
-        $round $setup $hold $shift_hold $limits]
-if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $limits == 0} {
+lassign [slacks] setup hold shift_hold limits clock_misses
+puts [format "eco: round %s on sign-off's extraction: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d data pins over limits, %d clock pins over the clock path's limit" \
+        $round $setup $hold $shift_hold $limits [llength $clock_misses]]
+if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $limits == 0 && ![llength $clock_misses]} {
   puts "eco: round $round has nothing to repair"
 } else {
   set before [cell_state]
   global_route -start_incremental
+
+  # Clock drivers grow first, so that the data repair below times the
+  # arrivals that they give.
+  set resized {}
+  if {[llength $clock_misses]} {
+    lassign [repair_clock_slew $clock_slew_aim $clock_slew_passes {}] resized still_over
+    puts "eco: round $round sized up [llength $resized] clock cells, [llength $still_over] clock pins left over [format %.2f $clock_slew_aim] ns"
+  }
   if {$limits > 0} {
     repair_limits
   }
@@ -74,6 +82,9 @@ if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $limits == 0} {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
   detailed_placement
+  foreach inst $resized {
+    $inst setPlacementStatus FIRM
+  }
   set nets [touched_nets $before]
   foreach net $nets {
     set wire [$net getWire]

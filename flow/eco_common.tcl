@@ -38,21 +38,55 @@ proc worst {kind} {
 }
 
 # Setup and hold in func, hold in shift, the data pins over a slew or
-# capacitance limit and the clock pins over the clock path's slew limit; the
-# func constraints stay loaded.
+# capacitance limit in func, and the clock pins over the clock path's slew
+# limit in either mode as {pin slew limit} rows; the func constraints stay
+# loaded.
 proc slacks {} {
   set setup [worst max]
   set hold  [worst min]
-  # Clock pins over the clock path's limit are counted apart: repair leaves
-  # clock nets alone, and sign-off holds them to the data limit only.
-  set clock_pins [llength [clock_slew_misses]]
-  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] - $clock_pins}]
+  set clock_misses [clock_slew_misses func]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                      - [llength $clock_misses]}]
   read_sdc $::shift_sdc
   set_propagated_clock [all_clocks]
   set shift_hold [worst min]
+  foreach row [clock_slew_misses shift] {
+    if {[lsearch -exact -index 0 $clock_misses [lindex $row 0]] < 0} {
+      lappend clock_misses $row
+    }
+  }
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  list $setup $hold $shift_hold $limits $clock_pins
+
+  # Not every timer holds clock pins to a -clock_path limit (OpenROAD's
+  # report left a 0.49 ns clock pin out), so the clock nets are walked too.
+  set limit [clock_path_limit]
+  foreach row [clock_pins_over $limit] {
+    lassign $row pin slew
+    if {[lsearch -exact -index 0 $clock_misses $pin] < 0} {
+      lappend clock_misses [list $pin $slew $limit]
+    }
+  }
+  list $setup $hold $shift_hold $limits [lsort -real -decreasing -index 1 $clock_misses]
+}
+
+# Tightest set_max_transition -clock_path of the func and shift constraints.
+proc clock_path_limit {} {
+  set limits {}
+  foreach sdc [list $::env(FLOW_SDC) $::shift_sdc] {
+    set handle [open $sdc]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path\s} $line -> value]
+          || [regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s} $line -> value]} {
+        lappend limits $value
+      }
+    }
+    close $handle
+  }
+  if {![llength $limits]} {
+    error "no set_max_transition -clock_path in $::env(FLOW_SDC) or $::shift_sdc"
+  }
+  tcl::mathfunc::min {*}$limits
 }
 
 # The test ports are constant under either mode's case analysis, so repair
@@ -65,22 +99,24 @@ proc repair_limits {} {
   set_propagated_clock [all_clocks]
 }
 
-
-# Clock pins over the clock path's slew limit, from the timer's report.
-# They are counted apart from the data pins and not repaired: a repeater on
-# a routed trunk moved its branch's arrival and cost 0.4 ns of setup.
-proc clock_slew_misses {} {
-  set file $::output/clock_slew.rpt
+# Clock pins over the clock path's slew limit in the loaded mode, from the
+# timer's report: a pin over a limit tighter than the data limit is on a
+# clock path. The slew is read again at full precision.
+proc clock_slew_misses {mode} {
+  set file $::output/clock_slew_$mode.rpt
   report_check_types -max_slew -violators > $file
-  set pins {}
+  set rows {}
   set handle [open $file]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
-      if {$limit < $::max_transition && $pin ni $pins} {
-        lappend pins $pin
+      if {$limit < $::max_transition && [lsearch -exact -index 0 $rows $pin] < 0} {
+        if {[catch {get_property [get_pins $pin] slew_max} exact]} {
+          set exact $slew
+        }
+        lappend rows [list $pin $exact $limit]
       }
     }
   }
   close $handle
-  return $pins
+  return $rows
 }

@@ -68,7 +68,7 @@ inputs_reroute      = $(call stage_def,eco_4) flow/reroute.tcl $(post_place_scri
 inputs_final        = $(call stage_def,reroute) flow/finish.tcl $(post_place_scripts) $(kit_settings) \
                       $(call settings,Routing)
 inputs_timing       = $(call stage_def,final) flow/final_timing.tcl flow/eco_common.tcl flow/extract.tcl \
-                      $(post_place_scripts) $(kit_settings) $(SDC_FILE) constraints/shift.sdc
+                      $(post_place_scripts) $(kit_settings) $(SDC_FILE) constraints/shift.sdc $(call settings,Clock)
 
 text_synth  = $(SYNTHESIS_VERSION)
 text_layout = $(LAYOUT_VERSION) threads=$(LAYOUT_THREADS)

@@ -109,6 +109,82 @@ proc clock_trunk_nets {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew repair
+# ----------------------------------------------------------------------------
+# Pins of the clock nets, both clocks, whose slew is over the aim, as
+# {pin slew net} rows, worst first.
+proc clock_pins_over {aim} {
+  set nets [concat [lmap item [clock_nets $::clock_port] {lindex $item 0}] [scan_clock_nets]]
+  set rows {}
+  foreach net [lsort -unique $nets] {
+    foreach iterm [$net getITerms] {
+      set slew [get_property [sta_pin $iterm] slew_max]
+      if {[string is double -strict $slew] && $slew > $aim} {
+        lappend rows [list [get_full_name [sta_pin $iterm]] $slew $net]
+      }
+    }
+  }
+  lsort -real -decreasing -index 1 $rows
+}
+
+# Next size up of a clock buffer or inverter, or none.
+proc larger_clock_cell {master} {
+  foreach sizes [list $::clock_buffer_sizes $::clock_inverter_sizes] {
+    set index [lsearch -exact $sizes $master]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      return [lindex $sizes [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+# The driver of each clock net with a pin over the aim grows one size a pass,
+# held cells too, until no pin is over or no driver can grow; UPDATE brings
+# the parasitics up to date after a pass. Resized cells are left PLACED, so
+# that legalizing can make room for them. Returns the resized cells and the
+# rows still over the aim.
+proc repair_clock_slew {aim passes update} {
+  set resized {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set rows [clock_pins_over $aim]
+    set grown 0
+    set fixed {}
+    foreach row $rows {
+      set net [lindex $row 2]
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [dict exists $fixed [$net getName]]} {
+        continue
+      }
+      dict set fixed [$net getName] 1
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set larger [larger_clock_cell $master]
+      if {$larger eq ""} {
+        puts [format "clock slew: %s at %.3f ns, its driver %s (%s) has no larger size" \
+                [lindex $row 0] [lindex $row 1] [$inst getName] $master]
+        continue
+      }
+      set cell [get_cells [$inst getName]]
+      unset_dont_touch $cell
+      replace_cell $cell $larger
+      set_dont_touch $cell
+      $inst setPlacementStatus PLACED
+      puts [format "clock slew: %s at %.3f ns, %s from %s to %s" [lindex $row 0] [lindex $row 1] \
+              [$inst getName] $master $larger]
+      if {$inst ni $resized} {
+        lappend resized $inst
+      }
+      incr grown
+    }
+    if {!$grown} {
+      break
+    }
+    eval $update
+  }
+  list $resized [clock_pins_over $aim]
+}
+
+# ----------------------------------------------------------------------------
 # Net and pin queries
 # ----------------------------------------------------------------------------
 proc sta_pin {iterm} {

@@ -204,6 +204,12 @@ set trunk_buffer_distance  800.0
 # early subtrees are delayed at their tap, buffer by buffer, to the latest
 set balance_tolerance      0.05
 set balance_levels_max     16
+# Clock pins are repaired to this slew, 10% inside the SDC's clock-path
+# limit, because a reroute after a round moves a pin's slew.
+set clock_slew_aim         0.36
+set clock_slew_passes      3
+set clock_buffer_sizes     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_inverter_sizes   {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set hold_margin            0.1
 set shift_sdc              constraints/shift.sdc
 
