@@ -97,9 +97,14 @@ route-gate-bad:
 	expect_fail unrouted.log empty.rpt "unrouted nets"; \
 	expect_fail no_figures.log empty.rpt "expected one final slack line"; \
 	expect_fail clean.log one_violation.rpt "router DRC violations"; \
+	expect_fail unlisted_clock_slew.log empty.rpt "clock pin u_tail.u_gate_capture.u_icg/CLK at 0.512 ns"; \
+	expect_fail clock_count_unnamed.log empty.rpt "2 clock pins over the clock path's slew limit counted, but 1 named"; \
 	$(PYTHON) scripts/route_gate.py $$cases/clean.log $$cases/empty.log $$cases/empty.rpt $$cases/pending_empty > build/route_gate_bad.txt \
 	  || { cat build/route_gate_bad.txt; echo "route-gate failed the clean case"; exit 1; }; \
-	echo "route-gate passed the clean case, as it must"
+	echo "route-gate passed the clean case, as it must"; \
+	$(PYTHON) scripts/route_gate.py $$cases/unlisted_clock_slew.log $$cases/empty.log $$cases/empty.rpt $$cases/pending_clock_slew \
+	  > build/route_gate_bad.txt || { cat build/route_gate_bad.txt; echo "route-gate failed a listed clock pin"; exit 1; }; \
+	echo "route-gate passed the clock pin that pending lists, as it must"
 
 # ----------------------------------------------------------------------------
 # Sign-off

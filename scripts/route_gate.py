@@ -3,9 +3,10 @@
 # route_gate.py  router DRC, unrouted nets and slack of the final layout
 # ============================================================================
 # Reads the logs of the final timing and of the last layout stage, and the
-# final DRC report, and fails on a router DRC violation, an unrouted net or a
-# negative slack that signoff/pending does not list. A missing log, report or
-# figure fails too.
+# final DRC report, and fails on a router DRC violation, an unrouted net, a
+# negative slack or a clock pin over the clock path's slew limit that
+# signoff/pending does not list. A clock pin is listed by a row whose key is
+# clock_slew/PIN. A missing log, report or figure fails too.
 #
 #   route_gate.py TIMING_LOG FINISH_LOG DRC_REPORT PENDING
 import re
@@ -14,6 +15,8 @@ import sys
 FINAL = re.compile(r"^final_timing: on sign-off's extraction: setup (-?[0-9.]+) ns, "
                    r"hold (-?[0-9.]+) ns, shift hold (-?[0-9.]+) ns$")
 UNROUTED = re.compile(r"^finish: unrouted nets ([0-9]+)$")
+CLOCK_COUNT = re.compile(r"^final_timing: clock pins over the clock path's slew limit ([0-9]+)$")
+CLOCK_PIN = re.compile(r"^final_timing: clock pin over its slew limit (\S+) ([0-9.]+) ns \(limit ([0-9.]+)\)$")
 DRC_ENTRY = re.compile(r"^\s*violation type:", re.IGNORECASE)
 
 # Each figure with the pending key prefix that may list its miss
@@ -23,6 +26,7 @@ SLACKS = (
     ("hold, shift", "ektara_ec:slack:hold/shift/"),
 )
 ROUTING_KEY = "ektara_ec:routing:"
+CLOCK_KEY = "clock_slew/"
 
 
 def pending_keys(path):
@@ -55,9 +59,16 @@ def main(argv):
 
     finals = [FINAL.match(line) for line in log if FINAL.match(line)]
     unrouted = [UNROUTED.match(line) for line in log if UNROUTED.match(line)]
-    if len(finals) != 1 or len(unrouted) != 1:
-        print(f"ROUTEGATE FAIL {log_path}: expected one final slack line and one unrouted count, "
-              f"found {len(finals)} and {len(unrouted)}")
+    clock_counts = [CLOCK_COUNT.match(line) for line in log if CLOCK_COUNT.match(line)]
+    clock_pins = [CLOCK_PIN.match(line) for line in log if CLOCK_PIN.match(line)]
+    if len(finals) != 1 or len(unrouted) != 1 or len(clock_counts) != 1:
+        print(f"ROUTEGATE FAIL {log_path}: expected one final slack line, one unrouted count and one "
+              f"clock pin count, found {len(finals)}, {len(unrouted)} and {len(clock_counts)}")
+        return 1
+    clock_count = int(clock_counts[0].group(1))
+    if clock_count != len(clock_pins):
+        print(f"ROUTEGATE FAIL {log_path}: {clock_count} clock pins over the clock path's slew limit "
+              f"counted, but {len(clock_pins)} named")
         return 1
     slacks = [float(value) for value in finals[0].groups()]
     unrouted_count = int(unrouted[0].group(1))
@@ -76,6 +87,16 @@ def main(argv):
         print(f"route_gate: {name:22s} {count:6d}  {state}")
         if count and not routing_rows:
             misses.append(f"{count} {name}")
+
+    label = "clock pins over the clock path's slew limit"
+    print(f"route_gate: {label:42s} {clock_count:6d}")
+    for match in clock_pins:
+        pin, slew, limit = match.group(1), float(match.group(2)), float(match.group(3))
+        row = CLOCK_KEY + pin
+        state = "listed in pending: " + row if row in keys else "NOT LISTED"
+        print(f"route_gate: clock pin {pin} {slew:.3f} ns (limit {limit:.2f})  {state}")
+        if row not in keys:
+            misses.append(f"clock pin {pin} at {slew:.3f} ns over its {limit:.2f} ns slew limit")
 
     if misses:
         print("ROUTEGATE FAIL " + "; ".join(misses))
