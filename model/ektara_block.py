@@ -251,6 +251,25 @@ class Block:
                 self.end_pass(early=True)
         return True
 
+    def hold_received(self, line):
+        """A received tone of `line` waits in its port register behind other lines.
+
+        Its line is in process but not next, so the pass of each line ahead of
+        it ends early as it starts. The tone itself is given later, as the
+        pass of its line runs.
+        """
+        record = self.find(line)
+        if record is None:
+            raise ValueError(f"received tone of line {line} held with its line not in process")
+        while self.in_process[0] is not record:
+            head = self.in_process[0]
+            if not head.complete:
+                raise ValueError(f"received tone of line {line} would wait for line {head.line}'s samples")
+            if self.pass_line is None:
+                self.advance(PASS_GAP)
+                self.pass_line = head
+            self.end_pass(early=True)
+
     def timeout(self, cycles):
         """The pass line's tones stopped for the given number of cycles."""
         self.advance(cycles)

@@ -264,6 +264,8 @@ class Case:
                 model.reset()
             elif op[0] == "error":
                 model.error(*op[1:])
+            elif op[0] == "held":
+                model.hold_received(op[1])
         model.settle()
         if model.uncertain:
             raise RuntimeError(f"{self.name}: timing-dependent outcome: {model.uncertain[:4]}")
@@ -1329,7 +1331,72 @@ def pass_timeout():
     return case
 
 
-TONE_FAULT_RUNS = [rx_ahead, rx_pairs, read_burst, out_stall, read_held, pass_timeout]
+# Received tone 97 must be taken on the edge that the time-out ends line 1's
+# pass. The first of the four passed tones therefore waits 55 cycles after
+# the pass's last transfer, a figure found on the RTL, whose pass start and
+# time-out it follows to the cycle. Line 2's transmit tones wait 5,000 cycles
+# after line 1's last one, about 2,000 beyond line 2's pass start, so that
+# none meets that start.
+PASSED_TONES_PAUSE = 55
+SECOND_TONES_PAUSE = 5000
+
+
+def timeout_edge():
+    case = Case("timeout_edge", seed=2323)
+    configure(case, step=1)
+    first, second = 1, 2
+    sym_first = case.driver.symbol(first)
+    sym_second = case.driver.symbol(second)
+    sym_again = case.driver.symbol(first)
+
+    # Line 1's received tones stop at 96 with entries 97 to 100 awaiting,
+    # while line 2's body samples wait for the working memory.
+    case.samples(sym_first["beats"], line=first)
+    case.samples(sym_second["beats"], 0, arith.HEAD, line=second)
+    case.tones(first, sym_first, case.starts[-2], indices=range(101), rx_indices=range(97))
+    case.samples(sym_second["beats"], arith.HEAD, line=second)
+    case.ops.append(("pause", TIMEOUT_WAIT))
+
+    # With out_tone_ready low, four passed tones of lines not in process fill
+    # the output buffer, the last as received tone 97 is admitted. Tone 97 is
+    # taken on the edge that the time-out ends line 1's pass, and stays in
+    # its port register.
+    case.hold_output(4000, 97)
+    case.gate(RX, PAUSE, PASSED_TONES_PAUSE)
+    for number, line in enumerate((5, 6, 7, 4)):
+        case.rx(line, 300 + number, int(case.driver.rng.integers(0, 1 << 32)))
+
+    # Line 1's next symbol is in process from its first beat, so line 2's
+    # pass ends as it starts and line 2's transmit tones are dropped. The
+    # rest of line 1's samples wait for all of them.
+    case.samples(sym_again["beats"], 0, 1, line=first)
+    case.ops.append(("held", first))
+    case.gate(TX, SMP)
+    case.gate(TX, PAUSE, SECOND_TONES_PAUSE)
+    for index in range(arith.TONES):
+        case.tx(block.KIND_TONE, second, index, sym_second["tones"][index])
+    case.gate(SMP, TX)
+    case.samples(sym_again["beats"], 1, line=first)
+
+    # Tone 97 retires line 1's new entries 0 to 96 and is cancelled with
+    # entry 97; received tones 98 on follow as usual.
+    case.gate(TX, SMP)
+    for index in range(98):
+        case.tx(block.KIND_TONE, first, index, sym_again["tones"][index])
+    case.received(first, sym_first, 97, {})
+    pending = list(range(98, arith.TONES))
+    for index in range(98, arith.TONES):
+        case.tx(block.KIND_TONE, first, index, sym_again["tones"][index])
+        if index == 98 + LAG:
+            case.gate(RX, TX)
+        while pending and pending[0] <= index - LAG:
+            case.received(first, sym_again, pending.pop(0), {})
+    for index in pending:
+        case.received(first, sym_again, index, {})
+    return case
+
+
+TONE_FAULT_RUNS = [rx_ahead, rx_pairs, read_burst, out_stall, read_held, pass_timeout, timeout_edge]
 
 REVISION_RUNS = [kernel_mask, mask_edge]
 
