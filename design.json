@@ -41,7 +41,8 @@
       "tests/cases/truncated", "tests/cases/reset", "tests/cases/config", "tests/cases/stalls",
       "tests/cases/scan", "tests/cases/zeros", "tests/cases/idle_reset", "tests/cases/reset_access",
       "tests/cases/reset_shift", "tests/cases/kernel_mask", "tests/cases/rx_ahead", "tests/cases/rx_pairs",
-      "tests/cases/read_burst", "tests/cases/out_stall", "tests/cases/read_held", "tests/cases/pass_timeout"
+      "tests/cases/read_burst", "tests/cases/out_stall", "tests/cases/read_held", "tests/cases/pass_timeout",
+      "tests/cases/timeout_edge"
     ],
     "seconds": 40,
     "plusargs": [

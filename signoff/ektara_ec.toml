@@ -93,11 +93,13 @@ files    = ["tb/ektara_tb.sv"]
 plusargs = ["+test=rx_ahead", "+test=rx_pairs", "+test=read_burst", "+test=out_stall", "+test=read_held"]
 
 # Passes that the time-out must still end, with no entry and with 16
-# entries awaiting received tones that never come.
+# entries awaiting received tones that never come, and a received tone taken
+# on the edge of that end, which must end the next line's pass from its port
+# register.
 [[extra_bench]]
 top      = "ektara_tb"
 files    = ["tb/ektara_tb.sv"]
-plusargs = ["+test=pass_timeout"]
+plusargs = ["+test=pass_timeout", "+test=timeout_edge"]
 
 # ============================================================================
 # Power
