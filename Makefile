@@ -20,7 +20,7 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 ci: signoff-lock model-test cases-check check-sdc check-sdc-bad route-gate-bad idle-power-judge-bad bench bench-lanes2 bench-lanes4 \
     place check-layout check-layout-negative check-layout-gate-bad early layout-picture timing-report \
-    route route-gate equivalence equivalence-bad unit-tests assertion-bad timeout-bad
+    route route-gate equivalence equivalence-bad unit-tests assertion-bad timeout-bad edge-bad
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -215,6 +215,36 @@ timeout-bad:
 	@echo "timeout-bad: pass_timeout passes on the real RTL"
 	@$(call timeout_bad_leg,1,$(TIMEOUT_CHANGE_1))
 	@$(call timeout_bad_leg,2,$(TIMEOUT_CHANGE_2))
+
+# ----------------------------------------------------------------------------
+# Received tone held across the time-out's end
+# ----------------------------------------------------------------------------
+# In a changed copy of the tone sequencer a received tone held in its port
+# register never ends another line's pass. The bench run of timeout_edge
+# must then hang with line 2's pass open, and pass on the real RTL.
+EDGE_BAD      := build/edge_bad
+EDGE_BAD_RTL   = $(patsubst rtl/%,$(EDGE_BAD)/rtl/%,$(RTL_FILES))
+EDGE_CHANGE   := s/\(assign rx_blocks_pass = rx_full && !rx_pass_line && \)!rx_foreign_taken/\11'b0/
+timeout_edge_run = $(call run_simulation,$(1),ektara_tb,$(2),+test=timeout_edge)
+
+.PHONY: edge-bad
+edge-bad:
+	@$(call file_list,$(EDGE_BAD)/good.f,$(KIT_CELLS) $(KIT_MACROS) $(RTL_FILES) tb/ektara_tb.sv)
+	@$(call timeout_edge_run,$(EDGE_BAD)/good.f,$(EDGE_BAD)/good.log)
+	@tail -1 $(EDGE_BAD)/good.log | grep -q '^simulation exit 0 ' && grep -q '^BENCH PASS' $(EDGE_BAD)/good.log \
+	  || { tail -5 $(EDGE_BAD)/good.log; echo "edge-bad: timeout_edge fails on the real RTL" >&2; exit 1; }
+	@echo "edge-bad: timeout_edge passes on the real RTL"
+
+	@rm -rf $(EDGE_BAD)/rtl && mkdir -p $(EDGE_BAD)/rtl
+	@cp $(RTL_FILES) $(EDGE_BAD)/rtl/
+	@sed -e "$(EDGE_CHANGE)" rtl/ektara_tone_sequencer.sv > $(EDGE_BAD)/rtl/ektara_tone_sequencer.sv
+	@test "$$(diff rtl/ektara_tone_sequencer.sv $(EDGE_BAD)/rtl/ektara_tone_sequencer.sv | grep -c '^>')" = 1 \
+	  || { echo "edge-bad: the change does not apply to ektara_tone_sequencer.sv" >&2; exit 1; }
+	@$(call file_list,$(EDGE_BAD)/bad.f,$(KIT_CELLS) $(KIT_MACROS) $(EDGE_BAD_RTL) tb/ektara_tb.sv)
+	@$(call timeout_edge_run,$(EDGE_BAD)/bad.f,$(EDGE_BAD)/bad.log)
+	@grep -q '^BENCH FAIL' $(EDGE_BAD)/bad.log && ! grep -q '^BENCH PASS' $(EDGE_BAD)/bad.log \
+	  || { tail -5 $(EDGE_BAD)/bad.log; echo "edge-bad: timeout_edge does not fail on the changed copy" >&2; exit 1; }
+	@echo "edge-bad: timeout_edge fails on the changed copy ($$(grep '^BENCH FAIL' $(EDGE_BAD)/bad.log | cut -c1-100))"
 
 # ----------------------------------------------------------------------------
 # Settings written at a line's first beat

@@ -178,6 +178,7 @@ also holds the idle-power judge to hand-written reports
 | `make views-commit` | copies the LEF and both Liberty models into `views/`, which sign-off holds to the rebuilt ones |
 | `make views-wrapper`, `make views-wrapper-bad` | a top of only the block, timed on the LEF and each corner's model, against the flat block's port slacks; the bad case reads the fast model as the slow one |
 | `make timeout-bad` | the case `pass_timeout` on the RTL, and on two changed copies that must hang: one whose pass time-out restarts while a transmit-tone beat waits at the port, and one with no early end while a received tone of the pass line waits at its port |
+| `make edge-bad` | the case `timeout_edge` on the RTL, and on a changed copy that must hang, in which a received tone held in its port register never ends another line's pass |
 | `make unit-tests` | unit tests of the FFT, front end, kernel engine and top, the property proof of `tests/units/formal` (needs `sby`) and the mutant proof |
 | `make views-setup-table` | the slow model written again without uncertainties and without derates, and the figures of the three side by side |
 
