@@ -259,3 +259,63 @@ the window. The proof rests on six assumptions on the window's inputs, each
 argued from the RTL of the tone sequencer and the output buffer and not
 proved at the kernel engine. That last step is reasoning, and a bench test
 that tells the mutant apart is still owed if one exists.
+
+Survivors of the draw at 840c5bb
+================================
+
+``make bench`` at 840c5bb (sign-off 1.6d) left two survivors that the
+earlier draws had settled outside the bench: ``ektara_sequencer.sv:203``
+(mutant 2) and ``ektara_tone_sequencer.sv:315`` (mutant 6). The case
+``timeout_edge``, an extra run beside ``pass_timeout``, now kills mutant 6,
+and mutant 2 stays settled by the line hand-off proof. The results are
+listed below.
+
+.. table:: Survivors 2 and 6 at 840c5bb and what settles each
+
+   ================================ ====================================== =======================================
+   Survivor                         Test or proof                          Result on the mutant
+   ================================ ====================================== =======================================
+   ektara_sequencer.sv:203 (2)      ``line-handoff`` and                   unreachable: proved at 2 and 4 lanes
+   newer_freeze snapshot            ``line-handoff-bad`` in tests/units/   at 840c5bb, the bad leg ends UNKNOWN;
+                                    formal                                 workload, kernel_mask, pass_timeout
+                                                                           and timeout_edge pass on the mutant
+   ektara_tone_sequencer.sv:315 (6) bench run ``timeout_edge``             killed: watchdog with line 2's pass
+   rx_blocks_pass                   (``make edge-bad``)                    open, transmit tone 17 of line 2
+                                                                           waiting (tx 119/1126, rx 102/516)
+   ================================ ====================================== =======================================
+
+Mutant 2 inverts the freeze bit that the newer line snapshot takes when a
+pass starts, a newer line waits and a line starts, all in one cycle. A line
+starts only after the previous line's load, whose body waits for the
+working memory, and that memory is free only once the older line's pass has
+ended. A newer line that waits at a pass start therefore has no load done,
+and no third line can start in that cycle. The proof holds this for any
+samples, configuration, FFT flags, pass activity and reset, with
+``scan_mode`` low. Sign-off's own proof cuts the front end out and leaves
+the mutant undecided.
+
+Mutant 6 drops the early end by a received tone in the port register whose
+line is in process but not the pass line, where that tone was admitted for
+the pass line. Such a tone reaches the register only on the edge that ends
+its own pass. In ``timeout_edge`` it is taken on the time-out's edge while a
+full output buffer holds it, and it is still there when line 1's next
+symbol starts and line 2's pass opens. The real RTL ends line 2's pass at
+once and drops its 512 transmit tones. The mutant keeps the pass open,
+takes 16 of them, and the run hangs. ``make bench`` at 470233f gave the
+results below.
+
+.. table:: make bench at 470233f
+
+   ============ ===============================================================
+   Check        Result
+   ============ ===============================================================
+   bench        16 of 16 items; ``timeout_edge`` passes
+   coverage     3 of 3: lines 96.3%, branches 93.3% by the main runs alone
+   mutants      27 of 30 in the general draw (26 at 840c5bb), 18 of 20 in the
+                control draw; survivors 2, 19, 26, 104 and 106
+   ============ ===============================================================
+
+The case is timed to the cycle on this RTL. Received tone 97 must be taken
+on the very edge of the time-out's end, so a change of one cycle in the pass
+start, the admission or the time-out makes the run fail on the real RTL,
+and the first passed tone's 55-cycle pause must then be found again.
