@@ -868,29 +868,29 @@ foreach gate $bank_gates {
     }
     set feed_master [[$feed getMaster] getName]
     set late [gated_latest $gate]
-    # A net far up the trunk leads too far, so buffers in series take it
-    # back. They go after the gate, where they stop with it in idle.
-    set pads {}
-    while {$late < $balance_aim - $balance_tolerance && $padding < $balance_levels_max} {
-      set pad [insert_buffer -buffer_cell $lead_buffer -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
-                 -buffer_name bank_clock_pad -net_name bank_clock_pad_net]
-      set pad [$block findInst [get_full_name $pad]]
-      set pads [linsert $pads 0 $pad]
+  }
+  # A gate that leads, on a net far up the trunk or on its own tap net,
+  # gets buffers in series after it, where they stop with it in idle.
+  set pads {}
+  while {$late < $balance_aim - $balance_tolerance && $padding < $balance_levels_max} {
+    set pad [insert_buffer -buffer_cell $lead_buffer -net [get_nets [[[$gate findITerm GCLK] getNet] getName]] \
+               -buffer_name bank_clock_pad -net_name bank_clock_pad_net]
+    set pad [$block findInst [get_full_name $pad]]
+    set pads [linsert $pads 0 $pad]
+    place_after_gate $gate $pads
+    estimate_parasitics -placement
+    set was $late
+    set late [gated_latest $gate]
+    if {$late - $balance_aim > $balance_aim - $was} {
+      remove_buffer $pad
+      set pads [lrange $pads 1 end]
       place_after_gate $gate $pads
       estimate_parasitics -placement
-      set was $late
-      set late [gated_latest $gate]
-      if {$late - $balance_aim > $balance_aim - $was} {
-        remove_buffer $pad
-        set pads [lrange $pads 1 end]
-        place_after_gate $gate $pads
-        estimate_parasitics -placement
-        set late $was
-        break
-      }
-      lappend gate_buffers $pad
-      incr padding
+      set late $was
+      break
     }
+    lappend gate_buffers $pad
+    incr padding
   }
   puts [format "cts: bank gate %-50s %d nets tried, %s feed, %d after the gate, latest flop %6.3f -> %6.3f ns (aim %6.3f)" \
           [$gate getName] $steps $feed_master $padding $start $late $balance_aim]
