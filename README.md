@@ -79,8 +79,9 @@ commit da1a3b0, which rebuilt the same layout, unless another run is named.
 | Reset arrival | half a period after the synchronizer's clock | 3.181 ns (limit 3.906), recovery +3.885 ns | `make clock-report` |
 | Clock skew over every flop | 0.6 ns | 0.497 ns | `make clock-report` |
 | Insertion delay | 3.0 ns | 2.669 ns | `make clock-report` |
+| Clock pin transition, slow corner | 0.4 ns | 0 pins over, worst 0.394 ns, on route-36 rebuilt (sign-off does not judge this limit, see signoff/pending) | runs/closure_5.rst |
 | Macro clock lead | at least 0.3 ns | 0.428 to 1.157 ns, input slack met | `make clock-report` |
-| Clock trunks | Metal4/Metal5, 2x width and spacing | all 1,315 nets | `make trunk-report` |
+| Clock trunks | Metal4/Metal5, 2x width and spacing | all 1,315 nets of the clk tree; the scan clock's nets to the mux were not walked then and miss the rule (runs/closure_5.rst) | `make trunk-report` |
 | Idle power, zero symbols | 15% of full load | **missed**: 15.9% typical, 15.9% slow on extracted parasitics (14.4% and 14.2% on placement estimates); root gates closed (`make idle-gates`) | `make idle-power-final` |
 | Idle power, no traffic | 15% of full load | 7.6% typical, 7.6% slow | `make idle-power-final` |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20; each survivor settled outside the bench, `ektara_clock_gate.sv:11` by a proof at the error window under six argued assumptions (runs/bench.rst) | sign-off mutants |
@@ -96,7 +97,7 @@ same run, from its own sign-off configuration unless another check is named.
 | Core clock, func, slow corner | 128 MHz (WNS >= 0) | +0.083 ns | sign-off slack |
 | Hold, both modes | >= 0 | +0.081 ns func, +0.097 ns shift (fast corner) | sign-off slack |
 | Clock skew, insertion | 0.6 ns, 3.0 ns | 0.513 ns, 2.689 ns | `make clock-report` |
-| Clock trunks | Metal4/Metal5, 2x width and spacing | all 1,313 nets | `make trunk-report` |
+| Clock trunks | Metal4/Metal5, 2x width and spacing | all 1,313 nets of the clk tree, the scan clock's not walked | `make trunk-report` |
 | Scan | 16 chains within one flop, none ending on a new flop | 888 and 889 flops, 1,145 shift cycles | `make scan-shift-final`, `make check-layout` |
 | Equivalence | final netlist equals the patched RTL | EQUIVALENT, both steps; a changed cell is found | `make rev1-equivalence-bad` |
 | Frozen layout | ports, pins, outline, placement, clock tree kept | 7 of 7 | sign-off frozen |
@@ -185,8 +186,9 @@ also holds the idle-power judge to hand-written reports
 Placement ends with `reset_tree` (the synchronized reset's buffer tree,
 held from repair) and `detail_place`. The layout stages after placement are `cts`, `route` (global and detailed
 routing, antennas, routed repair), `eco_1` to `eco_4` (each extracts its
-input as sign-off does, repairs slew, setup and hold in both modes and
-reroutes what it touched), `reroute` (listed cells moved or mirrored and
+input as sign-off does, sizes up the drivers of clock pins over the
+clock path's transition limit, repairs slew, setup and hold in both modes
+and reroutes what it touched), `reroute` (listed cells moved or mirrored and
 listed nets routed again, for markers of sign-off's router check), `final`
 (fill and checks) and `timing` (the final
 timing on sign-off's extraction, read in a session of its own). Build results
