@@ -249,10 +249,7 @@ set eco_cap_margin         10
 # the router tapered three bank-gate feed nets to the default width over
 # more than their pins' access (trunk report); turning the cell at the long
 # end moved its pin across the track, and the three nets then passed.
-set reroute_nets           {
-  bank_clock_net33775
-  clock_u_gate_slice_3_u_icg_tap8_334384_delay_net33709
-}
+set reroute_nets           {}
 set reroute_moves          {}
 
 # ----------------------------------------------------------------------------

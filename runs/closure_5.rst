@@ -48,25 +48,26 @@ The following commits make the change.
    ======== ===============================================================
    Commit   Change
    ======== ===============================================================
-   35bdca5  The scan_clk nets from the port through its port buffer to the
+   ac93c49  The scan_clk nets from the port through its port buffer to the
             clock mux carry the trunk rule and Metal4-Metal5; the port
             buffer takes the root buffer's cell under its pin and is held
             with the tree; the trunk report walks those nets
-   0c7da1f  The tree and every repair round size up the driver of a clock
+   7b232ca  The tree and every repair round size up the driver of a clock
             net whose pins pass 0.36 ns; clock pins over the -clock_path
             limit are counted in both modes, from the timer's report and
             from the walked clock nets, and named by the final timing
-   2976160  The route gate fails on a clock pin over the limit without a
+   cae7551  The route gate fails on a clock pin over the limit without a
             ``clock_slew/PIN`` row in signoff/pending, and on a count that
             does not match the pins named
-   0788904  An early bank gate gets buffers in series after it
-   fdbf89e  Reroute lists of route-39
+   5792eb7  An early bank gate gets buffers in series after it
+   (work)   Reroute lists of route-39, kept only in that run's tree, since
+            reroute lists belong to one layout
    ======== ===============================================================
 
 3. Runs
 =======
 
-The first run of the day rebuilt route-36 from the release sources. The
+The first run rebuilt route-36 from the release sources. The
 revision 1 merge (fc1dcea) changed the RTL, so route-37 is that commit with
 the flow as it was and empty reroute lists, and route-38 and route-39 carry
 the commits above.
@@ -102,7 +103,7 @@ reroute list took five of them back and mirroring the gate of
 revision 1 that hangs on a tap net and arrives early, came at 1.903 ns.
 Route-37 missed the same way (0.957 ns) with a macro lead of 0.133 ns.
 Route-39 pads an early bank gate after the gate as a fed one is padded
-(0788904), which took that gate's flops to the rest. Its own reports:
+(5792eb7), which took that gate's flops to the rest. Its own reports:
 
 .. code-block:: text
 
@@ -118,7 +119,7 @@ Route-39 pads an early bank gate after the gate as a fed one is padded
 
 Every macro lead is 0.421 ns or more. After the last round six trunk nets
 had tapered, the port net of the scan clock among them. Routed again with
-two cells turned (fdbf89e), five passed, and each try left one net 0.1 um
+two cells turned (route-39's lists), five passed, and each try left one net 0.1 um
 over its pins' access, a different one each time: now
 ``clock_u_gate_slice_3_u_icg_tap4_net_132818`` with 2.1 um below Metal4
 against 2.0 um. It is listed in signoff/pending.

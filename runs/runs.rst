@@ -64,7 +64,7 @@ modes).
    rev1-h   e51ae41 final        -0.772 -6.54    +0.082 n/a      0      die 6.948      eco_rev1.rst
    route-37 fc1dcea final        -0.195 n/k      +0.085 n/k      0      die 6.951      closure_5.rst
    route-38 (work)  GDS          +0.054 0        +0.081 n/k      0      die 6.951      closure_5.rst
-   route-39 fdbf89e GDS          +0.053 0        +0.078 n/k      0      die 6.951      closure_5.rst
+   route-39 (work)  GDS          +0.053 0        +0.078 n/k      0      die 6.951      closure_5.rst
    ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
@@ -113,6 +113,6 @@ the working tree, and none was kept: rev1-h's scripts are e51ae41, which
 
 Routes 37 to 39 are the first layouts of the revision 1 sources
 (runs/closure_5.rst). Route-37 is fc1dcea with empty reroute lists,
-route-38 ran from the working tree at 2976160 with reroute lists of its
-own, and route-39 is fdbf89e. Their die is 3,230.48 x 2,151.68 um, and
+route-38 ran from the working tree at cae7551 with reroute lists of its
+own, and route-39 ran from a tree at 5792eb7 with reroute lists of its own. Their die is 3,230.48 x 2,151.68 um, and
 their overflow was not kept.
