@@ -850,6 +850,12 @@ foreach gate $bank_gates {
       if {![vertical_clear $feed_x $feed_y $gate_y] && ![vertical_clear $gate_x $feed_y $gate_y]} {
         continue
       }
+      # The placement estimate misses the slew of a long feed: on route-40 a
+      # 2,299 um feed from the largest buffer read 0.217 ns there and 0.457 ns
+      # on extraction, over the clock transition limit.
+      if {abs($feed_x - $gate_x) + abs($feed_y - $gate_y) > $feed_reach_max} {
+        continue
+      }
       size_feed $feed $gate
       set late [gated_latest $gate]
       incr steps

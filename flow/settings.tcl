@@ -193,6 +193,10 @@ set lead_buffer            sg13g2_buf_4
 set gate_buffer            sg13g2_buf_16
 # a bank gate's feed, smallest first
 set gate_feed_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Longest feed from a net up the tree to its bank gate, in um. On route-40
+# feeds up to 1,706 um kept their gates' clock pins under 0.4 ns on
+# extraction, and one of 2,299 um read 0.457 ns.
+set feed_reach_max         2000.0
 set lead_levels_max        6
 # planned top of the tree: a subtree's sinks go to taps by region (west of
 # the slice stack, east of it, each band between its macro rows), and the
@@ -249,8 +253,23 @@ set eco_cap_margin         10
 # the router tapered three bank-gate feed nets to the default width over
 # more than their pins' access (trunk report); turning the cell at the long
 # end moved its pin across the track, and the three nets then passed.
-set reroute_nets           {}
-set reroute_moves          {}
+set reroute_nets           {
+  _000988_
+  _001016_
+  _001010_
+  clock_ungated_tap6_net_136834
+  bank_clock_net37109
+  clock_u_gate_slice_5_u_icg_tap4_net_236933
+  clock_u_gate_slice_1_u_icg_tap4_net_236876
+  bank_clock_net37310
+  clknet_0__000997_
+  clknet_3_2_0__001024_
+  clknet_3_1__f__000980_
+  clknet_4_17__f_clock_u_gate_fft_u_icg_tap5_net_236855
+  clknet_1_0_0__001032_
+  clknet_0__001019_
+}
+set reroute_moves          {clkbuf_0__001019_ 0 0 MY}
 
 # ----------------------------------------------------------------------------
 # Reports
