@@ -905,12 +905,19 @@ lappend top_cells {*}$gate_buffers
 
 # A builder buffer whose only load was a bank gate's clock pin drives
 # nothing once the gate's feed moves up the tree; it goes, and so does a
-# buffer above it that is left without loads in turn.
+# buffer above it that is left without loads in turn. A tap buffer and its
+# trunk buffers, left without loads the same way, go too.
+set tree_buffers {}
+foreach inst [concat $top_cells $tap_buffers] {
+  if {[[$inst getMaster] getName] in [concat $clock_buffer_sizes $clock_inverter_sizes]} {
+    lappend tree_buffers $inst
+  }
+}
 set idle_buffers 0
 while 1 {
   set unloaded {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
+    if {![string match clkbuf_* [$inst getName]] && $inst ni $tree_buffers} {
       continue
     }
     set net [output_net $inst]
@@ -919,6 +926,9 @@ while 1 {
     }
   }
   foreach {inst net} $unloaded {
+    foreach list_name {top_cells tap_buffers lead_buffers tree_buffers} {
+      set $list_name [lsearch -all -inline -not -exact [set $list_name] $inst]
+    }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
@@ -928,7 +938,7 @@ while 1 {
     break
   }
 }
-puts "cts: $idle_buffers builder buffers without loads removed"
+puts "cts: $idle_buffers clock buffers without loads removed"
 
 # Clock slew
 lassign [repair_clock_slew $clock_slew_aim $clock_slew_passes {estimate_parasitics -placement}] resized still_over

@@ -169,32 +169,53 @@ set die_top      [um [$die_box yMax]]
 set notch_centre [expr {$fft_x + $fft_column_width + $clock_notch / 2.0}]
 set front_end_east [expr {$core_x + $front_end_width}]
 
-# The clock pin is on the lower trunk layer, so that the clock leaves it on
-# the trunk layers from the start.
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $notch_centre $die_top] \
-  -force_to_die_boundary
+# Kept pins stand where the released LEF has them, each on its layer and at
+# its size. Without a list the pins are placed by side below.
+if {$kept_pins ne ""} {
+  set pin_file [open $kept_pins]
+  set kept 0
+  foreach line [split [read $pin_file] "\n"] {
+    if {[string match "#*" $line] || [llength $line] != 6} {
+      continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr kept
+  }
+  close $pin_file
+  set signal_pins [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$kept != $signal_pins} {
+    error "floorplan: $kept pins kept from $kept_pins, but the block has $signal_pins signal pins"
+  }
+  puts "floorplan: $kept pins kept from $kept_pins"
+} else {
+  # The clock pin is on the lower trunk layer, so that the clock leaves it on
+  # the trunk layers from the start.
+  place_pin -pin_name clk -layer $clock_pin_layer -location [list $notch_centre $die_top] \
+    -force_to_die_boundary
 
-set clock_ports {}
-foreach pattern $pins_north {
-  foreach port [get_ports $pattern] {
-    set name [get_full_name $port]
-    if {$name ne "clk"} {
-      lappend clock_ports $name
+  set clock_ports {}
+  foreach pattern $pins_north {
+    foreach port [get_ports $pattern] {
+      set name [get_full_name $port]
+      if {$name ne "clk"} {
+        lappend clock_ports $name
+      }
     }
   }
+  set scan_ports [lsearch -all -inline -glob $clock_ports scan_in*]
+  lappend scan_ports {*}[lsearch -all -inline -glob $clock_ports scan_out*]
+  set control_ports [lsearch -all -inline -not -glob $clock_ports scan_in*]
+  set control_ports [lsearch -all -inline -not -glob $control_ports scan_out*]
+
+  set control_west [expr {$notch_centre - 120.0}]
+  set control_east [expr {$notch_centre + 120.0}]
+  set_io_pin_constraint -pin_names $control_ports -region top:$control_west-$control_east
+  set_io_pin_constraint -pin_names $scan_ports -region top:$core_x-$front_end_east
+  set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
+  set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
+
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
 }
-set scan_ports [lsearch -all -inline -glob $clock_ports scan_in*]
-lappend scan_ports {*}[lsearch -all -inline -glob $clock_ports scan_out*]
-set control_ports [lsearch -all -inline -not -glob $clock_ports scan_in*]
-set control_ports [lsearch -all -inline -not -glob $control_ports scan_out*]
-
-set control_west [expr {$notch_centre - 120.0}]
-set control_east [expr {$notch_centre + 120.0}]
-set_io_pin_constraint -pin_names $control_ports -region top:$control_west-$control_east
-set_io_pin_constraint -pin_names $scan_ports -region top:$core_x-$front_end_east
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
 
 write_stage $::env(FLOW_OUT)

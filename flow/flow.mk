@@ -39,7 +39,7 @@ layout_scripts := flow/common.tcl $(LAYOUT_HOOKS)
 post_place_scripts := $(layout_scripts) flow/post_place.tcl
 
 inputs_synth        = $(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(kit_settings) $(call settings,Synthesis)
-inputs_floorplan    = $(SYNTH_NETLIST) flow/floorplan.tcl $(layout_scripts) $(kit_settings) \
+inputs_floorplan    = $(SYNTH_NETLIST) flow/floorplan.tcl flow/kept_pins.txt $(layout_scripts) $(kit_settings) \
                       $(call settings,Floorplan Scan)
 inputs_scan_swap    = $(call stage_def,floorplan) flow/scan_swap.tcl $(layout_scripts) $(kit_settings) \
                       $(call settings,Scan)
@@ -170,6 +170,14 @@ $(FLOW_BUILD)/%/$(DESIGN).odb: $(FLOW_BUILD)/%/inputs.sha256
 	@$(call run_layout,$(script_$*),$(stage_input_$*),$(@D))
 
 floorplan: $(call stage_db,pdn)
+
+# Release 1.1's pin places, from its committed LEF
+KEPT_PINS_RELEASE := 96ad2d0
+kept-pins:
+	@mkdir -p $(FLOW_BUILD)
+	git show $(KEPT_PINS_RELEASE):views/ektara_ec.lef > $(FLOW_BUILD)/kept_pins_source.lef
+	$(PYTHON) scripts/kept_pins.py $(FLOW_BUILD)/kept_pins_source.lef \
+	  "the LEF of release 1.1 (views/ektara_ec.lef at $(KEPT_PINS_RELEASE))" flow/kept_pins.txt
 
 place: $(call stage_db,detail_place)
 

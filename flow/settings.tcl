@@ -55,6 +55,9 @@ set tap_area_estimate      0.0
 # Release 1.1's core, kept for integration while the utilization it gives
 # stays within the layout check's band around 62%; empty derives the core.
 set kept_core              {3179.04 2101.68}
+# Release 1.1's pin places, written by scripts/kept_pins.py from its LEF;
+# empty places the pins by side.
+set kept_pins              flow/kept_pins.txt
 
 # region widths along x, in um
 set tail_width             686.0
@@ -254,22 +257,15 @@ set eco_cap_margin         10
 # more than their pins' access (trunk report); turning the cell at the long
 # end moved its pin across the track, and the three nets then passed.
 set reroute_nets           {
-  _000988_
-  _001016_
-  _001010_
-  clock_ungated_tap6_net_136834
-  bank_clock_net37109
-  clock_u_gate_slice_5_u_icg_tap4_net_236933
-  clock_u_gate_slice_1_u_icg_tap4_net_236876
-  bank_clock_net37310
-  clknet_0__000997_
-  clknet_3_2_0__001024_
-  clknet_3_1__f__000980_
-  clknet_4_17__f_clock_u_gate_fft_u_icg_tap5_net_236855
-  clknet_1_0_0__001032_
-  clknet_0__001019_
+  bank_clock_net34750
+  bank_clock_pad_net34772
+  macro_feed_net34557
+  bank_clock_net34841
+  bank_clock_net34899
+  net43068
+  clock_u_gate_slice_3_u_icg_tap4_335618_delay_net34689
 }
-set reroute_moves          {clkbuf_0__001019_ 0 0 MY}
+set reroute_moves          {bank_clock35910 0 0 MY}
 
 # ----------------------------------------------------------------------------
 # Reports
