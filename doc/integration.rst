@@ -232,29 +232,29 @@ release 1.1 and printed these figures.
 ----------------
 
 The committed LEF and models were built by ``make views`` from the final
-stage of route-36 and committed at 96ad2d0, the commit of release 1.1. The
-release run of ``make signoff`` in a clean clone of that commit built the
-layout and the views again, and sign-off's ``rebuilt`` check found them
-equal to the committed files (3 of 3 items). The sizes of that build follow.
-Release 1.0 carries the views of route-26 (runs/release.rst).
+stage of route-43 and committed at 141c62d (revision 2). The sign-off run
+of ``make signoff`` on that build found them equal to the views just built
+(its ``rebuilt`` check, 3 of 3 items). The sizes of that build follow.
+Release 1.1 (96ad2d0) carries the views of route-36, and release 1.0 those
+of route-26 (runs/release.rst).
 
-.. table:: View sizes (release 1.1)
+.. table:: View sizes (revision 2)
 
    ========================== ============
    File                       Bytes
    ========================== ============
-   ektara_ec.gds              178,673,112
-   ektara_ec.lef              141,081
-   ektara_ec_slow.lib         899,825
-   ektara_ec_fast.lib         898,788
-   ektara_ec.v                18,843,856
-   ektara_ec_physical.v       39,125,058
-   ektara_ec_slow.spef        162,534,284
-   ektara_ec_fast.spef        162,534,284
+   ektara_ec.gds              178,618,500
+   ektara_ec.lef              134,691
+   ektara_ec_slow.lib         899,692
+   ektara_ec_fast.lib         899,390
+   ektara_ec.v                18,961,130
+   ektara_ec_physical.v       39,254,771
+   ektara_ec_slow.spef        161,969,222
+   ektara_ec_fast.spef        161,969,222
    ========================== ============
 
 Every trunk net of this layout keeps to Metal4 and Metal5 at double width
-and spacing (trunk report, 1,315 nets).
+and spacing (trunk report, 1,236 nets, the scan clock's two among them).
 
 6.5 Wrapper check
 -----------------
@@ -341,48 +341,30 @@ normal rate, received tones keep arriving and every line is frozen.
   supplies at its TopMetal1 pins.
 - Antennas of nets that cross into the block are judged only inside it.
 
-9. Revision 1
+9. Revision 2
 =============
 
-Revision 1 adds the kernel mask (KERNEL_FREEZE at 0x004) and the design
-revision in BUILD[15:12] as an ECO on release 1.1's layout (interface
-specification section 2, block specification section 14). For integration
-nothing changes at the ports or pins. Its LEF equals release 1.1's byte for
-byte, and the outline, the pin places and the port budgets are the same.
-Its views are in ``views/rev1`` and are built by ``make rev1-views``.
+Revision 2 holds revision 1's kernel mask (KERNEL_FREEZE at 0x004) and the
+tone-path changes of block specification section 15, and reads 2 in
+BUILD[15:12]. It is a new layout (route-43) on release 1.1's outline, with
+every signal pin at the place, on the layer and at the size that release
+1.1's LEF gives it. Its LEF differs from release 1.1's only in the antenna
+figures of the pins, since the wires behind them are new. The timing models
+are built from route-43 and differ from release 1.1's throughout, so the
+chip must be timed again with them.
 
-The timing models differ from release 1.1's where the ECO's repair touched
-a port's path or its clock leaf. A comparison of every table value of each
-pin in the committed models (``views`` against ``views/rev1`` at d34061f)
-gives the differences below. Most pins differ by a few picoseconds.
+Three port behaviours differ from release 1.1 and revision 1, as the
+interface specification states:
 
-.. table:: Timing model differences, revision 1 against release 1.1
-
-   ========= ============ =========================================== ==================
-   Corner    Median pin   Largest                                     Pins over 0.05 ns
-   ========= ============ =========================================== ==================
-   slow      0.003 ns     0.218 ns ``dec_err_ready``, 0.147 ns        10 of 295
-                          ``out_tone_ready``, 0.108 ns
-                          ``tx_tone_valid``
-   fast      0.002 ns     0.112 ns ``out_tone_kind[1]``               1 of 295
-   ========= ============ =========================================== ==================
+- A received tone of the pass line with an index above every awaiting
+  entry waits at the port with ``rx_tone_ready`` low, and retires the lower
+  entries as they come, where it used to stop the block (section 4.1).
+- The pass time-out counts only cycles in which the pass waits on its line
+  card, so read-back bursts and output stalls no longer end a pass (section
+  4.2).
+- A register read returns the value at its request, also when it waits
+  behind a full output buffer (section 3.4).
 
 A line card that writes STEP, CLIP, FREEZE or KERNEL_FREEZE for a line must
 do so before that line's start, which interface specification section 2
 places. Release 1.1 behaves the same.
-
-Idle power of revision 1 on its own extracted layout (``make
-idle-power-final`` in the release 1.2 run) follows. The ECO keeps release
-1.1's clock network, and its zero-symbol window misses the 15% limit as
-release 1.1's does.
-
-.. table:: Standard-cell power by window (revision 1, extracted)
-
-   ======================== ============ ============ ============ ============
-   Window                   Typical      Share        Slow         Share
-   ======================== ============ ============ ============ ============
-   full load                69.954 mW    100%         58.486 mW    100%
-   zero symbols, frozen     11.218 mW    16.0%        9.361 mW     16.0%
-   no traffic               5.378 mW     7.7%         4.518 mW     7.7%
-   ======================== ============ ============ ============ ============
-

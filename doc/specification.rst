@@ -682,14 +682,17 @@ every tone in flight for the update.
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit ``4531fe1``, which took ``|| !rst_n`` out of
-twelve clock-gate enables (the sign-off of route-29 found the reset net on
-the gates' enable paths, at +0.066 ns). The frozen floorplan is a die of
-3,229.04 x 2,151.68 um (6.948 mm2), with a core of 3,179.04 x 2,101.68 um
-at 62.02% utilization and 1.891 mm2 of cells (``make check-layout`` at the
-floorplan of route-36, commit 95e2651).
-Every later change to ``rtl/`` gives in its commit message the report,
-review finding or failing test that calls for it.
+The RTL is frozen at commit ``5ad5e3c``, revision 2 (section 15). Its
+floorplan keeps release 1.1's die of 3,229.04 x 2,151.68 um (6.948 mm2),
+with a core of 3,179.04 x 2,101.68 um at 62.12% utilization and 1.897 mm2
+of cells (``make check-layout`` at the floorplan of route-43, commit
+daa6884). Every later change to ``rtl/`` gives in its commit message the
+report, review finding or failing test that calls for it.
+
+Release 1.1 was frozen at commit ``4531fe1``, which took ``|| !rst_n`` out
+of twelve clock-gate enables (the sign-off of route-29 found the reset net
+on the gates' enable paths, at +0.066 ns), with 62.02% utilization and
+1.891 mm2 of cells at the floorplan of route-36 (commit 95e2651).
 
 The first freeze, at commit ``fa14cc1`` with a die of 8.296 mm2, was lifted
 for the outline and for idle power with quiet lines. The second, at

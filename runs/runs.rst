@@ -65,6 +65,10 @@ modes).
    route-37 fc1dcea final        -0.195 n/k      +0.085 n/k      0      die 6.951      closure_5.rst
    route-38 (work)  GDS          +0.054 0        +0.081 n/k      0      die 6.951      closure_5.rst
    route-39 (work)  GDS          +0.053 0        +0.078 n/k      0      die 6.951      closure_5.rst
+   route-40 7d14108 GDS          +0.108 0        +0.080 n/k      0      die 6.948      revision_2.rst
+   route-41 fbdcd57 GDS          +0.080 0        +0.082 n/k      0      die 6.948      revision_2.rst
+   route-42 (work)  GDS          +0.064 0        +0.077 n/k      0      die 6.948      revision_2.rst
+   route-43 daa6884 GDS          +0.108 0        +0.076 8,456    0      die 6.948      revision_2.rst
    ======== ======= ============ ====== ======== ====== ======== ====== ============== =========================
 
 Runs place-a and place-b were made on the RTL before ``LANES`` = 2 became the
@@ -114,5 +118,10 @@ the working tree, and none was kept: rev1-h's scripts are e51ae41, which
 Routes 37 to 39 are the first layouts of the revision 1 sources
 (runs/closure_5.rst). Route-37 is fc1dcea with empty reroute lists,
 route-38 ran from the working tree at cae7551 with reroute lists of its
-own, and route-39 ran from a tree at 5792eb7 with reroute lists of its own. Their die is 3,230.48 x 2,151.68 um, and
-their overflow was not kept.
+own, and route-39 ran from a tree at 5792eb7 with reroute lists of its
+own. Their die is 3,230.48 x 2,151.68 um, and their overflow was not kept.
+
+Routes 40 to 43 are revision 2, on release 1.1's outline
+(runs/revision_2.rst). Route-42 ran from the working tree at fbdcd57 with
+the kept pins and without the removal of unloaded tap buffers, and
+route-43 is the layout of revision 2's sign-off.

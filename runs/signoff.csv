@@ -7,19 +7,19 @@ ektara_ec,bench_quiet_end_ns,1.20044e+06
 ektara_ec,bench_quiet_start_ns,1.16919e+06
 ektara_ec,bench_rx_latency_cycles,7
 ektara_ec,bench_symbol_cycles,29704
-ektara_ec,cell_area_um2,2.11593e+06
+ektara_ec,cell_area_um2,2.12245e+06
 ektara_ec,core_area_um2,6.68132e+06
 ektara_ec,die_area_um2,6.94786e+06
-ektara_ec,excepted_endpoints,1854
+ektara_ec,excepted_endpoints,1896
 ektara_ec,exceptions,8
-ektara_ec,hold_slack_ns,0.081328
+ektara_ec,hold_slack_ns,0.075945
 ektara_ec,max_delays_ns,27.8125
 ektara_ec,period_ns,7.8125
-ektara_ec,power_mw,76.0965
-ektara_ec,setup_slack_ns,0.014255
-ektara_ec,synth_cells,118142
-ektara_ec,timed_endpoints,60708
-ektara_ec,wire_length_um,8.16285e+06
+ektara_ec,power_mw,74.9701
+ektara_ec,setup_slack_ns,0.111588
+ektara_ec,synth_cells,118867
+ektara_ec,timed_endpoints,60834
+ektara_ec,wire_length_um,7.76203e+06
 ektara_ec_rev1,bench_idle_end_ns,1.16891e+06
 ektara_ec_rev1,bench_idle_start_ns,936862
 ektara_ec_rev1,bench_load_end_ns,704564
