@@ -303,33 +303,31 @@ With the fast model read as the slow one the check failed by up to 3.121 ns
 ========
 
 Standard-cell power from the workload's activity on the routed layout of
-route-36 follows, at the typical and at the slow corner, where the
+route-43 follows, at the typical and at the slow corner, where the
 specification states its target, each window against full load at the same
 corner. The wires are read from the layout's own extraction, as sign-off
 extracts it, with the capacitance scaled by 1.12 at the slow corner
-(``make idle-power`` on the final layout at c93e4be). The macros add
+(``make idle-power-final`` in the sign-off run at 141c62d). The macros add
 6.2 mW at full load at the typical corner. Sign-off's power check reads
-76.1 mW for cells and macros in the same load window, and this run reads
-76.06 mW.
+74.97 mW for cells and macros in the same load window.
 
-.. table:: Standard-cell power by window (release 1.1, extracted)
+.. table:: Standard-cell power by window (revision 2, extracted)
 
    ======================== ============ ============ ============ ============
    Window                   Typical      Share        Slow         Share
    ======================== ============ ============ ============ ============
-   full load                69.841 mW    100%         58.391 mW    100%
-   zero symbols, frozen     11.110 mW    15.9%        9.269 mW     15.9%
-   no traffic               5.301 mW     7.6%         4.453 mW     7.6%
+   full load                68.701 mW    100%         57.402 mW    100%
+   zero symbols, frozen     11.214 mW    16.3%        9.351 mW     16.3%
+   no traffic               5.149 mW     7.5%         4.320 mW     7.5%
    ======================== ============ ============ ============ ============
 
 The limit is 15% in each window, and the zero-symbol window misses it at
-both corners. The release was signed off on placement estimates of the
-wires, which gave 14.4% and 14.2%. The extraction adds most to the clock
-network's switching power, from 1.29 to 2.76 mW in the zero-symbol window
-and from 5.79 to 9.20 mW at full load at the typical corner, and the clock
-is a larger share of the idle window. The miss is listed in signoff/pending.
-In the zero-symbol window every line sends zero samples and tones at the
-normal rate, received tones keep arriving and every line is frozen.
+both corners, as release 1.1's (15.9%) and revision 1's (16.0%) did on
+their extractions. On release 1.1 the extraction had doubled the clock
+network's switching power in that window, from 1.29 to 2.76 mW at the
+typical corner. The miss is listed in signoff/pending. In the zero-symbol
+window every line sends zero samples and tones at the normal rate, received
+tones keep arriving and every line is frozen.
 
 8. What was not checked
 =======================
