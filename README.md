@@ -15,7 +15,8 @@ The picture shows the routed design of route-43 (revision 2, 6.948 mm2):
 the tail memory at the south-west corner, the FFT column with FFT-A (north)
 and FFT-B (south), the three kernel slices of four coefficient macros each
 with their channels and the 60 um trunk gap between the two macro columns,
-and the spine on the east edge.
+and the spine on the east edge. The placed design is in
+[doc/figures/ektara_ec_placed.png](doc/figures/ektara_ec_placed.png).
 
 ## Status
 
