@@ -206,8 +206,11 @@ The kind field selects the meaning of a beat.
    ==== ================= ===================== ============================================
 
 Beats are taken at most one every 2 cycles (one tone slot). A tone beat takes
-a window entry, and waits while all 16 are in use. Read requests wait while
-the output buffer is full. Beats behind a waiting beat wait too.
+a window entry, and waits while all 16 are in use. Entries are freed in the
+order they were taken. An entry stays in use for up to 26 cycles after it and
+every older entry have been retired, or longer while a coefficient read waits
+for a free place in the output buffer. Read requests wait while the output
+buffer has no free place. Beats behind a waiting beat wait too.
 
 3.4 Read-back
 -------------
@@ -230,16 +233,19 @@ the request then waits behind a full output buffer.
 A received tone of the line in its tone pass is cancelled with the entry of
 its transmit tone, and its cancelled tone leaves with ``out_tone_kind`` = 0.
 Valid on the cancelled tone rises at most 8 cycles after the received tone's
-transfer, while ``out_tone_ready`` is high. Coefficients and bases are
-fetched when the transmit tone is taken, ahead of the received tone.
+transfer while ``out_tone_ready`` is high, or at most 17 cycles when the
+received tone first retires entries of a lower index (section 4.1).
+Coefficients and bases are fetched when the transmit tone is taken, ahead of
+the received tone.
 
 Cancelled and passed tones leave in the order their received tones were
 taken, and read data in the order of the requests. How the two interleave is
-free. When ``out_tone_ready`` is low, outputs wait in a small buffer and the
-block stops taking received tones and read requests once the buffer is full.
-A received tone taken as the buffer fills, after a read request has taken
-the last free place, waits in its port register and is handled when it
-leaves it.
+free. When ``out_tone_ready`` is low, outputs wait in a buffer of 4 places.
+A received tone holds a place from when it is answered, and a read request
+from when it is taken, until its output is transferred. While no place is
+free, the block takes no received tones and no read requests. A received
+tone taken as the buffer fills, after a read request has taken the last free
+place, waits in its port register as section 4.2 states.
 
 3.6 Decision errors
 -------------------
@@ -252,8 +258,9 @@ has room. With one error per cancelled tone it never falls.
 
 Faults never stop the block. Each case below is counted in its status
 register. A line is in process from its first sample beat until its tone
-pass ends. A beat of the line transferred on the edge of that first beat may
-find it in process or not. The line in its tone pass is the pass line.
+pass ends. A tone of the line transferred on the edge of that first beat, or
+a received tone transferred on that edge or the next, may find it in process
+or not. The line in its tone pass is the pass line.
 
 4.1 Tone beats
 --------------
@@ -297,13 +304,25 @@ register holds a read or a write, or in which the full output buffer holds
 back a received tone of the pass line, is not counted, and the count starts
 again after it. A cycle in which a tone beat of the pass line waits for a
 window entry, or in which no beat arrives, is counted. The pass ends in the
-65th cycle after the last transfer or uncounted cycle. An early end counts
-PASS_ENDED. Any end counts LINES_DONE, retires
-the entries still awaiting their received tones (TONE_UNANSWERED each) and
-frees the working memory. Entries awaiting errors stay in the window. When a
-tone of the pass line, or a beat of another line in process, is transferred
-on the same edge as the pass line's received tone 511, the order of the two
-is free.
+65th cycle after the last transfer or uncounted cycle.
+
+A received tone stays in its port register until it is answered, up to 16
+cycles after its transfer. It stays longer while the output buffer has no
+free place, and while it waits for its line's pass (section 4.1). An early
+end waits while a received tone of the pass line is in its port register. A
+tone of the pass line taken before the pass ends joins it, a transmit tone
+once it has its window entry and a received tone once it is transferred. A
+received tone transferred on the edge on which the pass ends is handled
+after the end. Whether a transmit tone that is still in its port register
+then, waiting for its tone slot or for an entry, joins the pass or is
+handled after its end is free.
+
+An early end counts PASS_ENDED. Any end counts LINES_DONE, retires the
+entries still awaiting their received tones (TONE_UNANSWERED each) and frees
+the working memory. Entries awaiting errors stay in the window. When a tone
+of the pass line, or a beat of another line in process, is transferred on
+the same edge as the pass line's received tone 511, the order of the two is
+free.
 
 4.3 Errors
 ----------

@@ -807,10 +807,10 @@ Each change below carries out a rule of the interface specification.
                                                         it leaves for the output
    ============================ ======================= ===========================================
 
-A beat that waits at the port is not taken, so the rule that a taken
-received tone never waits stays true, and the early end of a pass by the
-time-out or by another line's beat acts while it waits. The read-back gate's
-enable includes the capture cycle.
+A beat that waits at the port is not taken, so a received tone of the pass
+line is still taken only when an entry that can answer it awaits, and the
+early end of a pass by the time-out or by another line's beat acts while it
+waits. The read-back gate's enable includes the capture cycle.
 
 15.2 Layout change
 ------------------
