@@ -9,12 +9,12 @@ Revision 2: port-register and window-entry worst cases
 
 The interface specification (sections 3.3, 3.5 and 4.2) gives how long a
 received tone stays in its port register and how long a retired window
-entry stays in use. Both figures are the worst cases of the RTL frozen at
-5ad5e3c, which is unchanged since. They were found by reading the tone
-sequencer, the tone ports and the error window, and checked with probe
-simulations that are not part of the repository: a monitor added to a copy
-of the bench, one directed case, and a search on the error window alone.
-Only the documents changed.
+entry stays in use, as worst cases of the RTL frozen at 5ad5e3c, which is
+unchanged since. The first is argued from the tone sequencer and the tone
+ports and was reached in simulation. The second is the largest that a
+search on the error window found, and is not proved. The probe simulations
+are not part of the repository: a monitor added to a copy of the bench, one
+directed case, and the search harness. Only the documents changed.
 
 1. Received tone in its port register
 =====================================
